@@ -123,18 +123,27 @@ load_ff = 10000.0
 
 # ------------------------------------------------------------------
 # Throughput
-# One reply every two core cycles at eight compare lanes.  At four
-# lanes the window takes two passes and the interval doubles, so the
-# product of interval and lanes is 16 at both lane counts that the
-# plan allows.  The workload prints both figures from the status
-# registers.
+# The design is built with eight compare lanes, which the specification
+# rates at one reply every two core cycles.  The product of interval and
+# lanes stays at most 16.  The workload prints both figures from the
+# status registers.
 # ------------------------------------------------------------------
 
 [[goal]]
 figure = "bench_corr_cycles_per_reply"
-max    = 4.0
+max    = 2.0
 
 [[goal]]
 figure = "lane_cycles_per_reply"
 value  = "bench_corr_cycles_per_reply * bench_corr_lanes"
 max    = 16.0
+
+# ------------------------------------------------------------------
+# Outline
+# Fixed at RTL freeze: a square core at 54% starting utilization,
+# 2037.6 um a side, inside a die 2799.36 um square with the pad ring.
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 7836500.0
