@@ -229,7 +229,7 @@ handoff_lib: $(HANDOFF)/$(DESIGN_TOP)_slow.lib $(HANDOFF)/$(DESIGN_TOP)_fast.lib
 handoff_netlist: $(HANDOFF)/$(DESIGN_TOP).v
 handoff_spef: $(HANDOFF)/$(DESIGN_TOP).spef
 handoff_sdc: $(HANDOFF)/sdc
-handoff_chains: $(HANDOFF)/chains
+handoff_chains: $(HANDOFF)/$(DESIGN_TOP).chains
 handoff_pads: $(HANDOFF)/$(DESIGN_TOP).pads
 
 handoff: handoff_gds handoff_lef handoff_lib handoff_netlist handoff_spef handoff_sdc \
@@ -257,12 +257,13 @@ $(HANDOFF)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP)_slow.lib $(HANDOFF)/$(DESI
 	  VIEW_CORNER=fast VIEW_LIBS="$(FAST_VIEW_LIBS)" VIEW_SDC=$(VIEW_SDC) \
 	  VIEW_LIB=$(HANDOFF)/$(DESIGN_TOP)_fast.lib VIEW_LEF=$(HANDOFF)/$(DESIGN_TOP).lef
 
-# Chain order files come from the scan checks' tracer on the final
-# layout, and the pad order is the floorplan's own file
-$(HANDOFF)/chains: $(FLOW_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory -C $(PROJECT_DIR) scan_order SCAN_LAYOUT=$(FLOW_RESULTS)/6_final.odb
-	mkdir -p $@
-	cp $(FLOW_BUILD)/scan/chains/chain_*.txt $@
+# The chain file is traced in the final layout's own netlist. The pad
+# order is the floorplan's own file.
+$(HANDOFF)/$(DESIGN_TOP).chains: $(FLOW_RESULTS)/6_final.odb \
+    $(addprefix $(PROJECT_DIR)/scripts/,scan_order.tcl scan_trace.tcl)
+	mkdir -p $(HANDOFF)
+	$(ORFS_OPEN) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/scan_order.tcl RUN_LOG_NAME_STEM=handoff_chains \
+	  SCAN_DEF=$(FLOW_RESULTS)/6_final.def SCAN_CHAINS=$@
 
 $(HANDOFF)/$(DESIGN_TOP).pads: $(FLOW_DIR)/wantage_pex.pads
 	mkdir -p $(HANDOFF)
@@ -325,7 +326,7 @@ handoff_lib: $(HANDOFF)/$(DESIGN_TOP)_slow.lib $(HANDOFF)/$(DESIGN_TOP)_fast.lib
 handoff_netlist: $(HANDOFF)/$(DESIGN_TOP).v
 handoff_spef: $(HANDOFF)/$(DESIGN_TOP).spef
 handoff_sdc: $(HANDOFF)/sdc
-handoff_chains: $(HANDOFF)/chains
+handoff_chains: $(HANDOFF)/$(DESIGN_TOP).chains
 handoff_pads: $(HANDOFF)/$(DESIGN_TOP).pads
 
 handoff: handoff_gds handoff_lef handoff_lib handoff_netlist handoff_spef handoff_sdc \

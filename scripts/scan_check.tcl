@@ -262,30 +262,68 @@ check [expr {[llength $wide_nets] == 0}] \
   "no net of the scan enable tree drives more than 8 pins" $wide_nets
 
 # ------------------------------------------------------------------
-# Order files
+# Chain file
 # ------------------------------------------------------------------
 
-# The hand-off order files must list the chains of this layout
-set stale {}
+# The hand-off chain file must give the chains of this layout line for
+# line: ports and length, then every register with its clock and edge
+# and every lockup latch in its place
+set expected {}
 for {set k 0} {$k < $chain_count} {incr k} {
-  set path [file join $::env(SCAN_ORDER_DIR) chain_$k.txt]
-  if {![file exists $path]} {
-    lappend stale "no $path"
-    continue
+  set last [lindex $chain($k) end]
+  set scan_out [expr {$last eq "" ? "" : [lindex [pads_driven_by $last] 0]}]
+  set latch_count 0
+  foreach inst $chain($k) {
+    incr latch_count [llength $lockups($inst)]
   }
-  set listed {}
-  set file [open $path]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^\d+\s+\S+\s+\S+\s+(\S+)} $line -> name]} {
-      lappend listed $name
+  lappend expected [list chain $k "smp_d\[$k\]" $scan_out [llength $chain($k)] $latch_count]
+}
+for {set k 0} {$k < $chain_count} {incr k} {
+  set position 0
+  foreach inst $chain($k) {
+    foreach latch $lockups($inst) {
+      lassign [clock_of [$latch findITerm GATE_N]] clock phase
+      lappend expected [list lockup $k $position $clock [expr {$phase eq "rise" ? "low" : "high"}] \
+        [plain_name $latch]]
     }
-  }
-  close $file
-  if {$listed ne [lmap inst $chain($k) {plain_name $inst}]} {
-    lappend stale "chain $k"
+    incr position
+    lappend expected [list register $k $position {*}$domain($inst) [plain_name $inst]]
   }
 }
-check [expr {[llength $stale] == 0}] "order files in $::env(SCAN_ORDER_DIR) match the layout" $stale
+
+set chains_path $::env(SCAN_CHAINS)
+set listed {}
+set unparsed {}
+if {[file exists $chains_path]} {
+  set file [open $chains_path]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^(chain|register|lockup)\s} $line] || [catch {llength $line} count] || $count != 6} {
+      lappend unparsed $line
+      continue
+    }
+    lappend listed [lrange $line 0 end]
+  }
+  close $file
+} else {
+  lappend unparsed "no file $chains_path"
+}
+check [expr {[llength $unparsed] == 0}] "every line of [file tail $chains_path] parsed" $unparsed
+
+proc shown {line} {
+  return [expr {[llength $line] == 0 ? "(no line)" : [join $line]}]
+}
+
+set differences {}
+foreach want $expected have $listed {
+  if {$want ne $have} {
+    lappend differences "file: [shown $have]  layout: [shown $want]"
+  }
+}
+check [expr {[llength $differences] == 0}] \
+  "[file tail $chains_path] gives the [llength $expected] lines of this layout's chains" $differences
 
 # ------------------------------------------------------------------
 # Verdict
