@@ -91,13 +91,13 @@ BIST run. The workload's power has not yet been measured.
 4. Pad order
 ============
 
-The pads sit at a pitch of 86 um, 25 slots on each side, with 70 um bond
-pads. Slots count from the south end of the west and east sides and from
-the west end of the north and south sides, so slot 0 lies nearest the
-southwest corner on the west and south sides, nearest the northwest
-corner on the north side and nearest the southeast corner on the east
-side. Every free slot, and the space between pads, holds I/O filler. The
-next table gives the pad in every slot.
+The pads sit at a pitch of 86 um, 25 slots on each side, each with a
+70 um bond pad on its outer side. Slots count from the south end of the
+west and east sides and from the west end of the north and south sides,
+so slot 0 lies nearest the southwest corner on the west and south sides,
+nearest the northwest corner on the north side and nearest the southeast
+corner on the east side. Every free slot, and the space between pads,
+holds I/O filler. The next table gives the pad in every slot.
 
 ======  ==================  ==================  ==================  ==================
 Slot    West                North               East                South
@@ -128,6 +128,37 @@ Slot    West                North               East                South
 23      ``smp_d[13]``       free                VDD                 free
 24      ``smp_d[14]``       free                VSS                 free
 ======  ==================  ==================  ==================  ==================
+
+The bond pad centres follow from the slot ``s`` as the next table gives,
+in um from the lower left corner of the die.
+
+======  ================  ================
+Side    Centre x (um)     Centre y (um)
+======  ================  ================
+West    105               365 + 86 s
+North   365 + 86 s        2694
+East    2694              365 + 86 s
+South   365 + 86 s        105
+======  ================  ================
+
+The pad cells are those of the kit's I/O library, as the next table
+gives.
+
+=======================  =====  ========================================
+Cell                     Pads   Use
+=======================  =====  ========================================
+``sg13g2_IOPadIn``       42     signal inputs
+``sg13g2_IOPadOut16mA``  21     signal outputs, 16 mA drive
+``sg13g2_IOPadVdd``      6      core supply VDD
+``sg13g2_IOPadVss``      6      core ground VSS
+``sg13g2_IOPadIOVdd``    3      pad supply IOVDD
+``sg13g2_IOPadIOVss``    3      pad ground IOVSS
+=======================  =====  ========================================
+
+The hand-off's pad order file (``wantage_pex.pads``) is read from the
+final layout, and gives one pad a line: side, slot, pad cell, port or
+supply net, and bond pad centre. ``make handoff_pads`` writes it only
+when the three tables above agree with it.
 
 5. Clocks
 =========

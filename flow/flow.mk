@@ -257,17 +257,23 @@ $(HANDOFF)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP)_slow.lib $(HANDOFF)/$(DESI
 	  VIEW_CORNER=fast VIEW_LIBS="$(FAST_VIEW_LIBS)" VIEW_SDC=$(VIEW_SDC) \
 	  VIEW_LIB=$(HANDOFF)/$(DESIGN_TOP)_fast.lib VIEW_LEF=$(HANDOFF)/$(DESIGN_TOP).lef
 
-# The chain file is traced in the final layout's own netlist. The pad
-# order is the floorplan's own file.
+# The chain file is traced in the final layout's own netlist, and the
+# pad order is read from its pad and bond pad cells. The pad table of
+# the integration notes must agree with the pad order, or no file is
+# written.
 $(HANDOFF)/$(DESIGN_TOP).chains: $(FLOW_RESULTS)/6_final.odb \
     $(addprefix $(PROJECT_DIR)/scripts/,scan_order.tcl scan_trace.tcl)
 	mkdir -p $(HANDOFF)
 	$(ORFS_OPEN) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/scan_order.tcl RUN_LOG_NAME_STEM=handoff_chains \
 	  SCAN_DEF=$(FLOW_RESULTS)/6_final.def SCAN_CHAINS=$@
 
-$(HANDOFF)/$(DESIGN_TOP).pads: $(FLOW_DIR)/wantage_pex.pads
+$(HANDOFF)/$(DESIGN_TOP).pads: $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/scripts/pad_order.tcl \
+    $(PROJECT_DIR)/scripts/pad_table_check.py $(PROJECT_DIR)/doc/integration.rst
 	mkdir -p $(HANDOFF)
-	cp $< $@
+	$(ORFS_OPEN) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/pad_order.tcl RUN_LOG_NAME_STEM=handoff_pads \
+	  PAD_DEF=$(FLOW_RESULTS)/6_final.def PAD_FILE=$@.part
+	python3 $(PROJECT_DIR)/scripts/pad_table_check.py $@.part $(PROJECT_DIR)/doc/integration.rst
+	mv $@.part $@
 
 # ------------------------------------------------------------------
 # Sign-off
