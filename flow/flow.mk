@@ -263,12 +263,14 @@ $(HANDOFF)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP)_slow.lib $(HANDOFF)/$(DESI
 # written.
 $(HANDOFF)/$(DESIGN_TOP).chains: $(FLOW_RESULTS)/6_final.odb \
     $(addprefix $(PROJECT_DIR)/scripts/,scan_order.tcl scan_trace.tcl)
+	rm -f $@
 	mkdir -p $(HANDOFF)
 	$(ORFS_OPEN) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/scan_order.tcl RUN_LOG_NAME_STEM=handoff_chains \
 	  SCAN_DEF=$(FLOW_RESULTS)/6_final.def SCAN_CHAINS=$@
 
 $(HANDOFF)/$(DESIGN_TOP).pads: $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/scripts/pad_order.tcl \
     $(PROJECT_DIR)/scripts/pad_table_check.py $(PROJECT_DIR)/doc/integration.rst
+	rm -f $@
 	mkdir -p $(HANDOFF)
 	$(ORFS_OPEN) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/pad_order.tcl RUN_LOG_NAME_STEM=handoff_pads \
 	  PAD_DEF=$(FLOW_RESULTS)/6_final.def PAD_FILE=$@.part
