@@ -220,54 +220,145 @@ SNAPSHOT write is needed.
 7. Test access
 ==============
 
+A tester reaches the chip through the test port, a serial wrapper
+instruction register (WIR) on its own pins on the south side. The port
+selects the scan and BIST modes. The scan chains use the functional
+sample and report pins, so no pin is added for scan.
+
 7.1 Test port
 -------------
 
-The test port is a serial wrapper instruction register with its own pins
-on the south side, clocked by ``ring_clk`` and reset by ``wrstn``. Its
-instructions and registers are given in the interface specification,
-section 5. An instruction is loaded with ``select_wir`` high by three
-shifts, bit 0 first, followed by one update.
+The port is clocked by the rising edge of ``ring_clk`` at 25 MHz, which
+is its WRCK, and reset asynchronously by ``wrstn`` low. Its registers are
+given in the interface specification, section 5. The instructions that a
+tester uses are listed in the next table, and any other code acts as
+BYPASS.
 
-7.2 Memory BIST
----------------
+======  ===========  ==================================================
+Code    Name         Use
+======  ===========  ==================================================
+000     BYPASS       functional mode, and the way out of SCAN and BIST
+010     SCAN         scan shift and capture, ``shift_wr`` is the scan
+                     enable
+100     BIST         March C- on all 11 macros, status register selected
+110     BIST_FAULT   as BIST with inverted compares, so every fail bit
+                     must set
+======  ===========  ==================================================
 
-BIST runs March C- on all 11 macros at once at 115 MHz and takes about
-5,200 core cycles (45 us). A run is made as follows.
+An instruction is loaded in five WRCK cycles with ``select_wir`` high,
+code bit 0 first, as the next table gives. The controls of each cycle are
+set after one rising edge and act at the next. The new instruction takes
+effect at the rising edge of the update cycle, and ``wso``, read before
+each shift edge, shows the captured 001 bit 0 first.
 
-1. Release ``wrstn`` and load BIST (100) with an update.
-2. Wait at least 45 us, then capture and shift out the 12-bit status
-   register with ``select_wir`` low. Repeat until bit 0 (done) is 1.
-3. A pass reads 0x001. A run under BIST_FAULT (110) must read 0xFFF.
-4. Load BYPASS (000) with an update. The core is then reset and
-   invalidates its banks.
+=====  ============  ============  ==========  ===========  ===========
+Cycle  select_wir    capture_wr    shift_wr    update_wr    wsi
+=====  ============  ============  ==========  ===========  ===========
+1      1             1             0           0            0
+2      1             0             1           0            code bit 0
+3      1             0             1           0            code bit 1
+4      1             0             1           0            code bit 2
+5      1             0             0           1            0
+=====  ============  ============  ==========  ===========  ===========
 
-The core is held in reset for the whole run, so reports and samples stop
-and the counters clear.
+The testbench loads every instruction this way (task ``wir_load``, with
+the controls set 10 ns after the rising edge) and checks the captured
+001. The BIST netlist simulation drives the same five cycles. The scan
+shift simulation leaves out the capture cycle and changes the controls at
+the falling edge of its one tester clock.
 
-7.3 Scan
+7.2 Scan
 --------
 
-The design has eight scan chains of 1,060 registers each, with lockup
-latches at every change of clock. The 24 registers of the test port stay
-out of the chains, so that ``wso`` shows the bypass register while the
-chains shift. Chain ``k`` enters on ``smp_d[k]`` and
-leaves on ``rpt_data[k]``, so no pin is added for scan. A scan test is
-made as follows.
+The design has eight scan chains of 1,060 registers each, with 18 lockup
+latches at the changes of clock or edge. Chain ``k`` enters on
+``smp_d[k]`` and leaves on ``rpt_data[k]``. The 24 registers of the test
+port stay out of the chains, so ``wso`` shows the bypass register while
+the chains shift.
 
-1. Load SCAN (010) with an update. ``shift_wr`` is then the scan enable.
-2. Shift with ``shift_wr`` high, all three clock pins at 25 MHz in phase
-   and ``rst_n`` held high, since under the SCAN instruction ``rst_n``
-   drives every register reset directly.
-3. Capture with ``shift_wr`` low and the clocks at their functional
-   periods.
-4. Load BYPASS and pulse ``rst_n`` before functional use, because scan
-   leaves every register as the last shift or capture left it.
+The hand-off's chain file (``wantage_pex.chains``) is traced in the
+final layout. It gives each chain's scan-in and scan-out ports and
+length, and then every register in shift order with its clock and edge,
+and every lockup latch after the register that feeds it. Its header
+names the script that wrote it and describes the columns. The lockup
+latches add no shift cycle. On the final layout ``make scan_check``
+compares the file with the layout line for line, and ``make scan_shift``
+reads the file, shifts random bits through the routed netlist and reads
+every listed cell in both clock phases over 32 cycles, so a wrong order,
+edge or latch place fails it.
 
-The chain order files give the registers of each chain in shift order.
-The lockup latches add no shift cycle. In shift mode the scan pins keep
-the test port's budgets: inputs have 45% of the 40 ns period and outputs
-are valid 12 ns after the clock.
+A scan test is made as follows.
+
+1. Hold ``rst_n`` low, release ``wrstn`` and load SCAN (010).
+2. Raise ``rst_n`` and hold it high. Under SCAN, ``rst_n`` drives every
+   register reset directly, so a low level clears the chains.
+3. Shift with ``shift_wr`` high and ``select_wir`` low, and all three
+   clock pins (``smp_clk``, ``clk_core``, ``ring_clk``) driven in phase
+   at 25 MHz. Drive ``smp_d[k]`` and read ``rpt_data[k]`` at the falling
+   edge. A bit driven at falling edge ``c`` appears on ``rpt_data[k]`` at
+   falling edge ``c + 1060``. ``wso`` follows ``wsi`` one rising edge
+   later.
+4. Capture with ``shift_wr`` low and the clocks at their functional
+   periods, then shift again.
+5. Leave scan as section 7.4 gives.
+
+In shift mode the scan pins keep the test port's budgets: inputs have 45%
+of the 40 ns period and outputs are valid 12 ns after the clock. Steps 1
+to 3 are what the scan shift simulation drives on the routed netlist. No
+simulation of the project captures into the chains and shifts the result
+out. The testbench covers the functional side of step 4 only, in its
+testport run, where the control ring works with SCAN loaded and
+``shift_wr`` low, and the bypass register captures 0.
+
+7.3 Memory BIST
+---------------
+
+BIST runs March C- on all 11 macros at once on ``clk_core`` at 115 MHz
+and takes about 5,200 core cycles (45 us). The core is held in reset for
+the whole run, so reports and samples stop and the counters clear. A run
+is made as follows.
+
+1. With ``clk_core`` and ``ring_clk`` running, release ``wrstn`` and load
+   BIST (100). The update starts the run.
+2. Wait 5 us, then read the status register: one cycle with
+   ``capture_wr`` high and ``select_wir`` low, then 12 cycles with
+   ``shift_wr`` high. ``wso``, read before each shift edge, gives bits 0
+   to 11.
+3. Repeat step 2 every 5 us until bit 0 (done) reads 1. The first read
+   must show done low, since the register captures zeros from the update
+   until the previous result has been cleared.
+4. A pass reads 0x001. A run under BIST_FAULT (110) must read 0xFFF.
+5. Leave BIST as section 7.4 gives.
+
+The status bits are given in the interface specification, section 5.
+The testbench drives this sequence in its bist run, for BIST and then
+BIST_FAULT, and shifts 16 bits with a known pattern behind the status
+to check its length. It first reads done 45.8 us after it starts to poll,
+on the RTL and on the routed netlist (r10). The BIST netlist simulation
+drives the same sequence for BIST alone and reads 0x001 50.0 us after the
+load (r10).
+
+7.4 Leaving test mode
+---------------------
+
+Scan and BIST are left in one of two ways, as the next table gives.
+
+==================================  ==========================================
+Action                              Result
+==================================  ==========================================
+Load BYPASS (000) with an update    SCAN or BIST ends at the update edge
+``wrstn`` low                       both WIR stages return to BYPASS at once,
+                                    and SCAN or BIST ends
+==================================  ==========================================
+
+After scan the registers hold what the last shift or capture left, so
+``rst_n`` must be pulsed low before functional use. After BIST the core
+reset runs by itself with the bank invalidation.
+
+The testbench drives both. Its testport run loads BYPASS after SCAN and
+pulses ``rst_n``, and its bist run loads BYPASS after each run and aborts
+a third run with ``wrstn`` low. Its resets run takes ``wrstn`` low under
+SCAN before ``rst_n`` rises, which keeps the scan enable low throughout.
 
 8. Sign-off state
 =================
