@@ -80,6 +80,7 @@ module scan_shift;
   scan_probes probes ();
 
   int           expected [CHAINS];
+  int           expected_lockups [CHAINS];
   int           longest;
   listed_cell_t listed [CHAINS][$];
 
@@ -124,6 +125,7 @@ module scan_shift;
           $fatal(1, "%s: chain %0d runs from %s to %s, the bench drives smp_d[%0d] and reads rpt_data[%0d]",
                  path, chain, scan_in, scan_out, chain, chain);
         expected[chain] = length;
+        expected_lockups[chain] = lockups;
         continue;
       end
       if ($sscanf(line, "%s %d %d %s %s %s", kind, chain, position, clock, edge_name, name) != 6
@@ -163,11 +165,15 @@ module scan_shift;
     longest = 0;
     for (int k = 0; k < CHAINS; k++) begin
       length = 0;
+      lockups = 0;
       for (int i = 0; i < listed[k].size(); i++)
-        if (!listed[k][i].lockup)
+        if (listed[k][i].lockup)
+          lockups++;
+        else
           length++;
-      if (expected[k] < 0 || length != expected[k]) begin
-        $error("%s gives chain %0d a length of %0d and lists %0d registers", path, k, expected[k], length);
+      if (expected[k] < 0 || length != expected[k] || lockups != expected_lockups[k]) begin
+        $error("%s gives chain %0d %0d registers and %0d lockup latches, and lists %0d and %0d",
+               path, k, expected[k], expected_lockups[k], length, lockups);
         errors++;
       end
       if (expected[k] > longest)
