@@ -284,7 +284,8 @@ $(HANDOFF)/$(DESIGN_TOP).pads: $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/script
 # The flow from a clean build to the GDS and the hand-off views, then
 # the sign-off command and the project's own checks. Every step runs
 # whatever the others gave, each verdict goes into one summary, and the
-# target fails if any step failed.
+# target fails if any step failed. The scan checks read the final
+# layout, so that the shift simulation proves the hand-off chain file.
 SIGNOFF_CONFIG ?= signoff/wantage_pex.toml
 SIGNOFF_SUMMARY = $(FLOW_BUILD)/signoff_summary.txt
 SIGNOFF_CHECKS  = check_floorplan equiv scan_check scan_shift checks
@@ -297,7 +298,8 @@ signoff:
 	step clean $(MAKE) --no-print-directory clean_flow; \
 	step flow $(MAKE) --no-print-directory gds handoff; \
 	step signoff signoff run $(SIGNOFF_CONFIG) --out build/signoff/full; \
-	for check in $(SIGNOFF_CHECKS); do step $$check $(MAKE) --no-print-directory -k $$check; done; \
+	for check in $(SIGNOFF_CHECKS); do step $$check $(MAKE) --no-print-directory -k $$check \
+	  SCAN_LAYOUT=$(FLOW_RESULTS)/6_final.odb; done; \
 	echo "sign-off summary (logs: $(FLOW_BUILD)/signoff_STEP.log)"; cat $(SIGNOFF_SUMMARY) \
 	  && ! grep -q " FAIL " $(SIGNOFF_SUMMARY)
 
