@@ -124,3 +124,12 @@ A record of each run lies beside this file.
      - 4
      - 0 markers, main rules and density
      - 7.836 mm2 die, 4.151 mm2 core, 933,710 um2 cells
+   * - r11
+     - 7240547 (layout of r10)
+     - electrical check with the bond pads listed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - entry refused: bond pad is no macro or pad pin
