@@ -57,7 +57,9 @@ FLOW_LOGS     = $(ORFS_WORK)/logs/ihp-sg13g2/$(DESIGN_TOP)/base
 # ------------------------------------------------------------------
 
 # Each stage reads a stamp of its inputs, which is rewritten only when
-# their checksums change, so a touched but unchanged file redoes nothing
+# their checksums change, so a touched but unchanged file redoes nothing.
+# Paths are kept relative to the checkout, so that a build copied to
+# another checkout of the same files redoes nothing either.
 STAMPS = $(FLOW_BUILD)/stamps
 
 .PHONY: FORCE
@@ -67,7 +69,7 @@ FORCE:
 define content_stamp
 $(STAMPS)/$(1).sum: $(2) FORCE
 	@mkdir -p $(STAMPS)
-	@{ $(if $(strip $(2)),sha256sum $(2);) echo '$(strip $(3))'; } > $$@.new
+	@{ $(if $(strip $(2)),sha256sum $(2);) echo '$(strip $(3))'; } | sed 's|$(PROJECT_DIR)/||g' > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
 endef
 
