@@ -55,6 +55,27 @@ PNR_FLOW_VARS = CTS_ARGS="$(PNR_CTS_ARGS)" CTS_SKEW_TCL=$(TOOLS_DIR)/clock_skew.
 # checks would trip on a netlist without delays.
 GATE_SIM = poppy sim --threads 2 -DFUNCTIONAL -nospecify +notimingchecks -f $(1) --top $(2) $(3)
 
+# With the layout's delays, as $(call GATE_SIM_TIMED,file list,top,run
+# arguments,SDF file,scope,min|max,violation report). The SRAM models
+# then take their timed view. A failed timing check sets the flop's
+# notifier, so the flop goes unknown, and every failure is listed.
+GATE_SIM_TIMED = poppy sim --threads 2 -sdf $(6):$(5)=$(4) -tchk_xgen -tchk_report $(7) \
+                 -f $(1) --top $(2) $(3)
+
+# $(call GATE_SIM_ANNOTATED,log) passes when every entry of the SDF file
+# was applied
+GATE_SIM_ANNOTATED = ! grep -q "entries were not applied" $(1) && \
+  grep -Eq '^\[sdf\] .*\(0 not found, 0 CELLTYPE mismatch\); IOPATH ([0-9]+) \(\1 applied\); \
+INTERCONNECT/PORT ([0-9]+) \(\2 applied, 0 unresolved\); TIMINGCHECK ([0-9]+) \(\3 applied\);.* parse errors 0;' $(1)
+
+# $(call GATE_SIM_VIOLATIONS,violation report,log,from ns) prints the
+# timing check failures from that time on, one a line, and a line that
+# says so where the report or its time unit is missing
+GATE_SIM_VIOLATIONS = unit=$$(sed -n 's/^\[tchk\] .*, unit \([0-9]*\)ps).*/\1/p' $(2)); \
+  if [ -z "$$unit" ] || [ ! -f $(1) ]; then echo "no timing check report in $(2)"; else \
+  awk -F'\t' -v unit=$$unit -v from=$(3) 'NR > 1 && $$1 * unit >= from * 1000 \
+    { printf "%.3f ns  %s  %s  short by %d ps\n", $$1 * unit / 1000, $$2, $$4, $$8 * unit }' $(1); fi
+
 # ------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
 # ------------------------------------------------------------------
