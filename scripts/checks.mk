@@ -107,6 +107,63 @@ $(BIST_VCD): $(LAYOUT_NETLIST) $(BIST_TB)
 	mv $@.part $@
 
 # ------------------------------------------------------------------
+# Timed runs on the routed layout's delays
+# ------------------------------------------------------------------
+
+# Each corner's delays come from the sign-off extraction at that corner,
+# in one file for the reset and March C- runs and one for the shift
+SDF_DIR       = $(CHECKS_BUILD)/sdf
+TIMED_DIR     = $(CHECKS_BUILD)/timed
+TIMED_CORNERS = slow fast
+
+TIMED_slow_DELAYS = max
+TIMED_fast_DELAYS = min
+
+define sdf_rule
+$(SDF_DIR)/$(1).sdf $(SDF_DIR)/$(1)_shift.sdf &: $(LAYOUT_DEF) $(CHECKS_DIR)/sdf_write.tcl $(2)
+	mkdir -p $(SDF_DIR)
+	test -n "$(2)" || { echo "SDF $(1): no sign-off extraction under $(CHECKS_SIGNOFF)"; exit 1; }
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(LAYOUT_DEF) CORNER=$(1) CORNER_LIBS="$(CORNER_$(1)_LIBS)" \
+	  CORNER_SPEF=$(2) SDF_FILE=$(SDF_DIR)/$(1).sdf SDF_SHIFT_FILE=$(SDF_DIR)/$(1)_shift.sdf \
+	  $(call CHECKS_OPENROAD,900) $(CHECKS_DIR)/sdf_write.tcl > $(SDF_DIR)/$(1).log 2>&1 \
+	  && grep -q "^SDF $(1) written" $(SDF_DIR)/$(1).log \
+	  || { rm -f $(SDF_DIR)/$(1).sdf $(SDF_DIR)/$(1)_shift.sdf; tail -20 $(SDF_DIR)/$(1).log; exit 1; }
+	grep "^SDF $(1) " $(SDF_DIR)/$(1).log
+endef
+
+$(foreach corner,$(TIMED_CORNERS),$(eval $(call sdf_rule,$(corner),$(strip \
+  $(call signoff_file,parasitics/*$(CORNER_$(corner)_NAME)*.spef)))))
+
+# GATE_SIM_TIMED and its two report filters come from the tool settings.
+# $(call checks_timed,RUN,FILES,TOP,PLUSARGS,PREFIX,PASSED,SDF,FROM_NS)
+# runs at every corner and passes where checks_sim would, every entry of
+# the SDF file is applied, and no timing check fails from FROM_NS on.
+# Checks before that fail while the netlist settles from unknown, and
+# are counted apart.
+define checks_timed
+	$(if $(GATE_SIM_TIMED),,$(error GATE_SIM_TIMED, the timed netlist simulation command, is not set))
+	mkdir -p $(TIMED_DIR)
+	failed=0; for corner in $(TIMED_CORNERS); do \
+	  run=$(1)_$$corner; sdf=$(SDF_DIR)/$${corner}$(7).sdf; \
+	  case $$corner in slow) delays=$(TIMED_slow_DELAYS);; fast) delays=$(TIMED_fast_DELAYS);; \
+	    *) echo "$(1) $$corner FAIL  no delay choice for this corner"; failed=1; continue;; esac; \
+	  printf '%s\n' $(CHECKS_MODELS) $(2) > $(TIMED_DIR)/$$run.f; \
+	  rm -f $(TIMED_DIR)/$$run.violations; SECONDS=0; \
+	  ( cd $(TIMED_DIR) && $(CHECKS_TIMEOUT) 1800 $(call GATE_SIM_TIMED,$(TIMED_DIR)/$$run.f,$(3),$(4),$$sdf,$(3).dut,$$delays,$(TIMED_DIR)/$$run.violations) \
+	    > $$run.log 2>&1 ); status=$$?; seconds=$$SECONDS; \
+	  grep -E "^$(5)" $(TIMED_DIR)/$$run.log | sed "s/^/$$corner  /"; \
+	  late=$$($(call GATE_SIM_VIOLATIONS,$(TIMED_DIR)/$$run.violations,$(TIMED_DIR)/$$run.log,$(8))); \
+	  count=$$(printf '%s' "$$late" | grep -c .); \
+	  all=$$(awk 'NR > 1' $(TIMED_DIR)/$$run.violations 2>/dev/null | wc -l); \
+	  printf '%s\n' "$$late" | grep . | head -10 | sed "s/^/$$corner  timing check failed at /"; \
+	  if test $$status -eq 0 && grep -q "^$(6)" $(TIMED_DIR)/$$run.log \
+	     && $(call GATE_SIM_ANNOTATED,$(TIMED_DIR)/$$run.log) && test $$count -eq 0; then \
+	    verdict=pass; else verdict=FAIL; failed=1; fi; \
+	  echo "$(1) $$corner $$verdict  $$seconds s, exit $$status, $$count timing check failures from $(8) ns on, $$(($$all - $$count)) before, log $(TIMED_DIR)/$$run.log"; \
+	done; exit $$failed
+endef
+
+# ------------------------------------------------------------------
 # Static drop at 1.25 times the larger load
 # ------------------------------------------------------------------
 
@@ -156,9 +213,10 @@ board_pads_env = LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(LAYOUT_DEF) \
 # ------------------------------------------------------------------
 
 .PHONY: checks xstate xstate_netlist bist_netlist_sim ir_drop clock_tree bist_netlist \
-        board_pads signal_layers
+        board_pads signal_layers sdf xstate_netlist_timed bist_netlist_timed scan_shift_timed
 
-checks: xstate xstate_netlist bist_netlist_sim ir_drop clock_tree bist_netlist board_pads signal_layers
+checks: xstate xstate_netlist bist_netlist_sim ir_drop clock_tree bist_netlist board_pads signal_layers \
+        xstate_netlist_timed bist_netlist_timed scan_shift_timed
 
 xstate:
 	$(call checks_sim,$(XSTATE_DIR),rtl,$(CHECKS_RTL) $(XSTATE_TB),xstate_tb,,XSTATE,XSTATE PASS)
@@ -210,3 +268,20 @@ board_pads:
 
 signal_layers:
 	$(CHECKS_TIMEOUT) 600 python3 $(CHECKS_DIR)/signal_layers_check.py $(LAYOUT_DEF)
+
+sdf: $(foreach corner,$(TIMED_CORNERS),$(SDF_DIR)/$(corner).sdf)
+
+# The reset is released at 251 ns in both benches
+xstate_netlist_timed: $(LAYOUT_NETLIST) $(foreach corner,$(TIMED_CORNERS),$(SDF_DIR)/$(corner).sdf)
+	$(call checks_timed,xstate,$(LAYOUT_NETLIST) $(XSTATE_TB),xstate_tb,,XSTATE,XSTATE PASS,,251)
+
+bist_netlist_timed: $(LAYOUT_NETLIST) $(foreach corner,$(TIMED_CORNERS),$(SDF_DIR)/$(corner).sdf)
+	$(call checks_timed,march,$(LAYOUT_NETLIST) $(BIST_TB),bist_netlist_tb,,BIST_NETLIST,BIST_NETLIST PASS,,251)
+
+# The shift bench and its order files are the scan checks' own. The test
+# port leaves reset at 160 ns.
+SCAN_SHIFT_ARGS ?= +order=$(SCAN_ORDER_DIR)
+
+scan_shift_timed: $(LAYOUT_NETLIST) $(foreach corner,$(TIMED_CORNERS),$(SDF_DIR)/$(corner)_shift.sdf) $(SCAN_ORDER)
+	$(call checks_timed,scan_shift,$(RTL_DIR)/pex_pkg.sv $(LAYOUT_NETLIST) \
+	  $(CHECKS_DIR)/scan_shift.sv,scan_shift,$(SCAN_SHIFT_ARGS),(chain|bypass|scan shift|ERROR|FATAL),scan shift: all,_shift,160)
