@@ -278,10 +278,13 @@ xstate_netlist_timed: $(LAYOUT_NETLIST) $(foreach corner,$(TIMED_CORNERS),$(SDF_
 bist_netlist_timed: $(LAYOUT_NETLIST) $(foreach corner,$(TIMED_CORNERS),$(SDF_DIR)/$(corner).sdf)
 	$(call checks_timed,march,$(LAYOUT_NETLIST) $(BIST_TB),bist_netlist_tb,,BIST_NETLIST,BIST_NETLIST PASS,,251)
 
-# The shift bench and its order files are the scan checks' own. The test
-# port leaves reset at 160 ns.
-SCAN_SHIFT_ARGS ?= +order=$(SCAN_ORDER_DIR)
+# The shift bench, the hand-off chain file and the probes are the scan
+# checks' own, made for the final layout. The test port leaves reset at
+# 160 ns.
+FINAL_SCAN_PROBES = $(FLOW_BUILD)/scan/6_final/scan_probes.sv
+FINAL_CHAINS      = $(HANDOFF)/$(DESIGN_TOP).chains
 
-scan_shift_timed: $(LAYOUT_NETLIST) $(foreach corner,$(TIMED_CORNERS),$(SDF_DIR)/$(corner)_shift.sdf) $(SCAN_ORDER)
-	$(call checks_timed,scan_shift,$(RTL_DIR)/pex_pkg.sv $(LAYOUT_NETLIST) \
-	  $(CHECKS_DIR)/scan_shift.sv,scan_shift,$(SCAN_SHIFT_ARGS),(chain|bypass|scan shift|ERROR|FATAL),scan shift: all,_shift,160)
+scan_shift_timed: $(LAYOUT_NETLIST) $(foreach corner,$(TIMED_CORNERS),$(SDF_DIR)/$(corner)_shift.sdf)
+	$(MAKE) --no-print-directory $(FINAL_CHAINS) $(FINAL_SCAN_PROBES) SCAN_LAYOUT=$(FLOW_RESULTS)/6_final.odb
+	$(call checks_timed,scan_shift,$(RTL_DIR)/pex_pkg.sv $(LAYOUT_NETLIST) $(FINAL_SCAN_PROBES) \
+	  $(CHECKS_DIR)/scan_shift.sv,scan_shift,+chains=$(FINAL_CHAINS),(chain|bypass|scan shift|ERROR|FATAL),scan shift: all,_shift,160)
