@@ -210,54 +210,112 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(SEAL_GDS) $(STAMPS)/g
 
 # Views of the last layout, built whatever its state. The timing views
 # take the constraints without the board's driving cell.
-HANDOFF     = $(FLOW_BUILD)/handoff
-VIEW_SDC    = $(HANDOFF)/sdc_views/$(notdir $(FLOW_SDC))
+HANDOFF        = $(FLOW_BUILD)/handoff
+VIEW_MODES     = func shift capture bist
+VIEW_SDC_DIR   = $(HANDOFF)/sdc_views
+VIEW_SDCS      = $(addprefix $(VIEW_SDC_DIR)/,$(sort $(notdir $(SDC_FILES))))
+VIEW_SDC       = $(VIEW_SDC_DIR)/$(notdir $(FLOW_SDC))
 FAST_VIEW_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                  $(KIT_REF)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
                  $(foreach m,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 
-$(VIEW_SDC): $(SDC_FILES)
-	mkdir -p $(dir $@)
-	cp $(SDC_FILES) $(dir $@)
-	sed -i '/set_driving_cell/d' $(dir $@)common.sdc
+# Corners as the sign-off names them, with their cell views
+VIEW_CORNERS     = slow typ fast
+VIEW_slow_CORNER = slow_1p08V_125C
+VIEW_typ_CORNER  = typ_1p20V_25C
+VIEW_fast_CORNER = fast_1p32V_m40C
+VIEW_slow_LIBS   = $(SLOW_CELL_LIB) $(SLOW_PAD_LIBS) $(SLOW_MACRO_LIBS)
+VIEW_fast_LIBS   = $(FAST_VIEW_LIBS)
+
+$(VIEW_SDCS) &: $(SDC_FILES)
+	mkdir -p $(VIEW_SDC_DIR)
+	cp $(sort $(SDC_FILES)) $(VIEW_SDC_DIR)
+	sed -i '/set_driving_cell/d' $(VIEW_SDC_DIR)/common.sdc
 
 $(HANDOFF)/$(DESIGN_TOP).gds: $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-handoff_gds: $(HANDOFF)/$(DESIGN_TOP).gds
-handoff_lef: $(HANDOFF)/$(DESIGN_TOP).lef
-handoff_lib: $(HANDOFF)/$(DESIGN_TOP)_slow.lib $(HANDOFF)/$(DESIGN_TOP)_fast.lib
-handoff_netlist: $(HANDOFF)/$(DESIGN_TOP).v
-handoff_spef: $(HANDOFF)/$(DESIGN_TOP).spef
-handoff_sdc: $(HANDOFF)/sdc
-handoff_chains: $(HANDOFF)/$(DESIGN_TOP).chains
-handoff_pads: $(HANDOFF)/$(DESIGN_TOP).pads
-
-handoff: handoff_gds handoff_lef handoff_lib handoff_netlist handoff_spef handoff_sdc \
-         handoff_chains handoff_pads
-
 $(HANDOFF)/$(DESIGN_TOP).v: $(FLOW_RESULTS)/6_final.odb
 	mkdir -p $(HANDOFF)
 	cp $(FLOW_RESULTS)/6_final.v $@
 
-$(HANDOFF)/$(DESIGN_TOP).spef: $(FLOW_RESULTS)/6_final.odb
-	mkdir -p $(HANDOFF)
-	cp $(FLOW_RESULTS)/6_final.spef $@
-
 $(HANDOFF)/sdc: $(SDC_FILES)
 	mkdir -p $@
-	cp $(SDC_FILES) $@
+	cp $(sort $(SDC_FILES)) $@
 	touch $@
 
+# The parasitics are the sign-off's own extraction of the final DEF, one
+# file a corner, from a run of that check alone in a folder of its own
+HANDOFF_RC    = $(PROJECT_DIR)/build/signoff/handoff
+HANDOFF_SPEFS = $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/spef/$(DESIGN_TOP)_$(VIEW_$(c)_CORNER).spef)
+
+$(HANDOFF_SPEFS) &: $(FLOW_RESULTS)/6_final.odb
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(FLOW_THREADS) \
+	  --out build/signoff/handoff > $(FLOW_BUILD)/handoff_parasitics.log 2>&1 \
+	  || { tail -5 $(FLOW_BUILD)/handoff_parasitics.log; exit 1; }
+	mkdir -p $(HANDOFF)/spef
+	$(foreach c,$(VIEW_CORNERS),cp $(HANDOFF_RC)/parasitics/$(VIEW_$(c)_CORNER).spef \
+	  $(HANDOFF)/spef/$(DESIGN_TOP)_$(VIEW_$(c)_CORNER).spef;)
+
+# Slow and fast views each in a session of their own
+# $(call timing_view,CORNER)
+timing_view = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_$(1) \
+  VIEW_CORNER=$(1) VIEW_LIBS="$(VIEW_$(1)_LIBS)" VIEW_SDC=$(VIEW_SDC) \
+  VIEW_SPEF=$(HANDOFF)/spef/$(DESIGN_TOP)_$(VIEW_$(1)_CORNER).spef \
+  VIEW_LIB=$(HANDOFF)/$(DESIGN_TOP)_$(1).lib VIEW_LEF=$(HANDOFF)/$(DESIGN_TOP).lef
+
 $(HANDOFF)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP)_slow.lib $(HANDOFF)/$(DESIGN_TOP)_fast.lib &: \
-    $(FLOW_RESULTS)/6_final.odb $(VIEW_SDC) $(FLOW_DIR)/handoff_views.tcl
-	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_slow \
-	  VIEW_CORNER=slow VIEW_LIBS="$(SLOW_CELL_LIB) $(SLOW_PAD_LIBS) $(SLOW_MACRO_LIBS)" VIEW_SDC=$(VIEW_SDC) \
-	  VIEW_LIB=$(HANDOFF)/$(DESIGN_TOP)_slow.lib VIEW_LEF=$(HANDOFF)/$(DESIGN_TOP).lef
-	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_fast \
-	  VIEW_CORNER=fast VIEW_LIBS="$(FAST_VIEW_LIBS)" VIEW_SDC=$(VIEW_SDC) \
-	  VIEW_LIB=$(HANDOFF)/$(DESIGN_TOP)_fast.lib VIEW_LEF=$(HANDOFF)/$(DESIGN_TOP).lef
+    $(FLOW_RESULTS)/6_final.odb $(VIEW_SDCS) $(HANDOFF_SPEFS) $(FLOW_DIR)/handoff_views.tcl
+	$(call timing_view,slow)
+	$(call timing_view,fast)
+
+# ------------------------------------------------------------------
+# Port timing of the views against flat timing
+# ------------------------------------------------------------------
+
+# Flat timing of the routed DEF in the open timer, one mode and corner a
+# session, with the sign-off extraction and the view constraints
+PORT_TIMING = $(HANDOFF)/port_timing
+PORT_LEFS   = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+              $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(MACRO_LEFS) \
+              $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
+              $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+PORT_TABLES = $(foreach m,$(VIEW_MODES),$(foreach c,slow fast,$(PORT_TIMING)/$(m)_$(c).tsv))
+
+# $(call port_timing_rule,MODE,CORNER)
+define port_timing_rule
+$(PORT_TIMING)/$(1)_$(2).tsv: $(FLOW_RESULTS)/6_final.odb $(VIEW_SDCS) \
+    $(HANDOFF)/spef/$(DESIGN_TOP)_$(VIEW_$(2)_CORNER).spef $(FLOW_DIR)/port_timing.tcl
+	mkdir -p $(PORT_TIMING)
+	PORT_LEFS="$(PORT_LEFS)" PORT_LIBS="$(VIEW_$(2)_LIBS)" PORT_DEF=$(FLOW_RESULTS)/6_final.def \
+	  PORT_SDC=$(VIEW_SDC_DIR)/$(1).sdc PORT_SPEF=$(HANDOFF)/spef/$(DESIGN_TOP)_$(VIEW_$(2)_CORNER).spef \
+	  PORT_MODE=$(1) PORT_CORNER=$(VIEW_$(2)_CORNER) PORT_TIMING=$$@.new \
+	  openroad -no_init -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/port_timing.tcl > $(PORT_TIMING)/$(1)_$(2).log 2>&1 \
+	  || { tail -5 $(PORT_TIMING)/$(1)_$(2).log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach m,$(VIEW_MODES),$(foreach c,slow fast,$(eval $(call port_timing_rule,$(m),$(c)))))
+
+# Each view's setup, hold and clock-to-output at every port, against
+# the flat timing of the mode that it was written from. The two delay
+# calculators differ by up to 52 ps on the test port's inputs, whose
+# paths run through the scan muxes. The table is kept only when every
+# port matches.
+PORT_TOLERANCE_NS  = 0.02
+PORT_TOLERANCE_REL = 0.015
+
+$(PORT_TIMING)/compare_%.txt: $(HANDOFF)/$(DESIGN_TOP)_%.lib $(PORT_TIMING)/$(basename $(notdir $(FLOW_SDC)))_%.tsv \
+    $(FLOW_DIR)/port_compare.py
+	python3 $(FLOW_DIR)/port_compare.py --liberty $< --flat $(word 2,$^) --constraints $(VIEW_SDC_DIR)/common.sdc \
+	  --tolerance $(PORT_TOLERANCE_NS) --relative $(PORT_TOLERANCE_REL) --out $@.new
+	mv $@.new $@
+
+# Port timing by mode for the integration notes
+$(PORT_TIMING)/by_mode.rst: $(PORT_TABLES) $(FLOW_DIR)/port_modes.py
+	python3 $(FLOW_DIR)/port_modes.py --out $@ $(PORT_TABLES)
+
+handoff_timing: $(PORT_TIMING)/compare_slow.txt $(PORT_TIMING)/compare_fast.txt $(PORT_TIMING)/by_mode.rst
 
 # The chain file is traced in the final layout's own netlist, and the
 # pad order is read from its pad and bond pad cells. The pad table of
@@ -311,7 +369,7 @@ signoff:
 
 .PHONY: synth cells floorplan place cts global_route route final gds route_estimate \
         handoff handoff_gds handoff_lef handoff_lib handoff_netlist handoff_spef handoff_sdc \
-        handoff_chains handoff_pads signoff check_floorplan place_image clean_flow
+        handoff_chains handoff_pads handoff_timing signoff check_floorplan place_image clean_flow
 
 synth: $(FLOW_NETLIST)
 
@@ -336,13 +394,13 @@ handoff_gds: $(HANDOFF)/$(DESIGN_TOP).gds
 handoff_lef: $(HANDOFF)/$(DESIGN_TOP).lef
 handoff_lib: $(HANDOFF)/$(DESIGN_TOP)_slow.lib $(HANDOFF)/$(DESIGN_TOP)_fast.lib
 handoff_netlist: $(HANDOFF)/$(DESIGN_TOP).v
-handoff_spef: $(HANDOFF)/$(DESIGN_TOP).spef
+handoff_spef: $(HANDOFF_SPEFS)
 handoff_sdc: $(HANDOFF)/sdc
 handoff_chains: $(HANDOFF)/$(DESIGN_TOP).chains
 handoff_pads: $(HANDOFF)/$(DESIGN_TOP).pads
 
 handoff: handoff_gds handoff_lef handoff_lib handoff_netlist handoff_spef handoff_sdc \
-         handoff_chains handoff_pads
+         handoff_chains handoff_pads handoff_timing
 
 route_estimate: $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/route_estimate.tcl RUN_LOG_NAME_STEM=route_estimate

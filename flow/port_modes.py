@@ -1,0 +1,131 @@
+#!/usr/bin/env python3
+# ====================================================================
+# port_modes.py  Port timing tables by mode for the notes
+# ====================================================================
+
+import argparse
+import os
+import re
+from collections import defaultdict
+
+MODES = ["func", "shift", "capture", "bist"]
+INPUT_KINDS = ("setup", "hold")
+OUTPUT_KINDS = ("output_max", "output_min")
+
+
+def read(paths):
+    rows = defaultdict(list)
+    for path in paths:
+        mode, corner = os.path.basename(path)[:-4].rsplit("_", 1)
+        for line in open(path):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 9:
+                raise SystemExit(f"{path}: unparsed line: {line.rstrip()}")
+            port, kind, clock, edge, data, value, slack, pin, bound = fields
+            rows[mode].append((port, kind, clock, edge, float(value), float(slack), bound, corner))
+    return rows
+
+
+def port_group(port):
+    match = re.fullmatch(r"(\w+)\[(\d+)\]", port)
+    return (match.group(1), int(match.group(2))) if match else (port, None)
+
+
+def bits(name, indices):
+    if indices == [None]:
+        return f"``{name}``"
+    indices = sorted(indices)
+    runs = []
+    start = previous = indices[0]
+    for index in indices[1:] + [None]:
+        if index is not None and index == previous + 1:
+            previous = index
+            continue
+        runs.append(f"{start}" if start == previous else f"{previous}:{start}")
+        if index is not None:
+            start = previous = index
+    return f"``{name}[{','.join(reversed(runs))}]``"
+
+
+def table(header, lines):
+    widths = [max(len(cell) for cell in column) for column in zip(header, *lines)]
+    rule = "  ".join("=" * width for width in widths)
+    out = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for line in lines:
+        out.append("  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip())
+    out.append(rule)
+    return out
+
+
+def mode_tables(mode, rows):
+    # Worst figure over bits, data edges and corners, for each group of
+    # ports that share their clock edge and the kind of bound
+    inputs = defaultdict(lambda: {"setup": None, "hold": None, "bits": set()})
+    outputs = defaultdict(lambda: {"output_max": None, "output_min": None, "bits": set()})
+    bounded = defaultdict(lambda: {"value": None, "bits": set(), "clocks": set()})
+    for port, kind, clock, edge, value, slack, bound, corner in rows:
+        name, index = port_group(port)
+        if bound == "max_delay":
+            entry = bounded[name]
+            entry["bits"].add(index)
+            entry["clocks"].add(clock)
+            entry["value"] = value if entry["value"] is None else max(entry["value"], value)
+            continue
+        if kind in INPUT_KINDS:
+            entry = inputs[(name, clock, edge)]
+            entry[kind] = value if entry[kind] is None else max(entry[kind], value)
+        else:
+            entry = outputs[(name, clock, edge)]
+            if entry[kind] is None:
+                entry[kind] = value
+            elif kind == "output_max":
+                entry[kind] = max(entry[kind], value)
+            else:
+                entry[kind] = min(entry[kind], value)
+        entry["bits"].add(index)
+
+    def figure(value):
+        return "--" if value is None else f"{value:.2f}"
+
+    lines = []
+    if inputs:
+        body = []
+        for (name, clock, edge), entry in sorted(inputs.items()):
+            body.append([bits(name, sorted(entry["bits"], key=lambda b: -1 if b is None else b)),
+                         f"{clock} {edge}", figure(entry["setup"]), figure(entry["hold"])])
+        lines += table(["Input", "Clock edge", "Setup (ns)", "Hold (ns)"], body) + [""]
+    if outputs:
+        body = []
+        for (name, clock, edge), entry in sorted(outputs.items()):
+            body.append([bits(name, sorted(entry["bits"], key=lambda b: -1 if b is None else b)),
+                         f"{clock} {edge}", figure(entry["output_max"]), figure(entry["output_min"])])
+        lines += table(["Output", "Clock edge", "Valid after (ns)", "Held after (ns)"], body) + [""]
+    if bounded:
+        names = ", ".join(bits(name, sorted(entry["bits"], key=lambda b: -1 if b is None else b))
+                          for name, entry in sorted(bounded.items()))
+        lines += [f"Bounded by a maximum delay, with no window: {names}.", ""]
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("tables", nargs="+")
+    options = parser.parse_args()
+    rows = read(options.tables)
+    missing = [mode for mode in MODES if mode not in rows]
+    if missing:
+        raise SystemExit(f"no port timing for mode {', '.join(missing)}")
+    lines = [".. Generated by flow/port_modes.py from the flat port timing of make handoff", ""]
+    for mode in MODES:
+        corners = sorted({row[-1] for row in rows[mode]})
+        lines += [f"Mode {mode} ({', '.join(corners)})", ""]
+        lines += mode_tables(mode, rows[mode])
+    with open(options.out, "w") as out:
+        out.write("\n".join(lines))
+
+
+if __name__ == "__main__":
+    main()
