@@ -22,45 +22,72 @@ sign-off.
 ========
 
 The hand-off holds the views in the next table, all of the one flat level
-``wantage_pex``. None has yet been written from a routed database, and
-section 8 gives the state that they will reflect.
+``wantage_pex`` and all written by ``make handoff`` from the final layout
+of r10 (commit 7240547). The column on the right gives what each view was
+compared with.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 14 30 28 28
 
    * - View
-     - Content
-     - State
+     - File and content
+     - Made by
+     - Compared with
    * - GDS
-     - the die with pads, bond pads, seal ring and fill, macros merged
-     - not yet written
+     - ``wantage_pex.gds``, the die with pads, bond pads, seal ring and
+       fill, macros merged
+     - the flow's GDS step of r10
+     - byte for byte the GDS that the sign-off of r10 ran DRC and LVS on
    * - LEF
-     - the die outline, the bond pad pins and the blockages
-     - not yet written
+     - ``wantage_pex.lef``, the die outline (2799.36 um square), 63
+       signal and 4 supply pins on the bond pads, and the blockages
+     - the slow timing view's session
+     - the die area of the final DEF
    * - Liberty
-     - timing of every port at the slow, typical and fast corners,
-       counted from the clock pins
-     - not yet written
+     - ``wantage_pex_slow.lib`` and ``wantage_pex_fast.lib``, setup and
+       hold of every input and clock-to-output of every output against
+       its clock pin, in functional mode
+     - one session for each corner, on that corner's SPEF and the func
+       constraints without the board's driving cell
+     - flat timing of the same ports in the open timer, section 9.1
    * - Netlist
-     - Verilog of the routed design with the scan chains stitched
-     - placed netlist only
+     - ``wantage_pex.v``, Verilog of the routed design with the scan
+       chains stitched
+     - the flow's final stage of r10
+     - written from the same database as the DEF that the sign-off read
    * - SPEF
-     - extracted parasitics at each corner
-     - not yet extracted
+     - ``spef/wantage_pex_slow_1p08V_125C.spef``, ``_typ_1p20V_25C`` and
+       ``_fast_1p32V_m40C``, parasitics of every routed net at each corner
+     - the sign-off's own extraction, run on its own
+       (``signoff run --only parasitics``)
+     - equal, but for the date line, to the SPEF of the whole sign-off
+       run of r10
    * - SDC
-     - one set of constraints for each mode: func, shift, capture, bist
-     - complete
+     - ``sdc/``, the constraints of each mode: ``func.sdc``,
+       ``shift.sdc``, ``capture.sdc`` and ``bist.sdc``, with the
+       ``common.sdc`` and ``functional.sdc`` that they source
+     - the committed constraints
+     - the files that the sign-off times every mode with
    * - Pad order
-     - one pad a line: side, slot and port or supply (section 4)
-     - complete
+     - ``wantage_pex.pads``, one pad a line: side, slot and port or
+       supply (section 4)
+     - the floorplan's own file, from which the pad ring is placed
+     - not compared with the layout itself
    * - Scan chain order
-     - one list a chain, in shift order from ``smp_d[k]`` to
-       ``rpt_data[k]``
-     - written from the placed database
+     - ``chains/``, one list a chain, in shift order from ``smp_d[k]``
+       to ``rpt_data[k]``
+     - the scan check's tracer on the final layout
+     - the scan shift simulation of the routed netlist in r10, which
+       takes the chain lengths from these files
 
-The fast corner uses the SRAM macros' only fast view, characterised at
-1.32 V and -55 C, beside the cells' -40 C view.
+The SPEF of each corner scales the capacitance of one extraction, by 1.12
+at slow, 1.0 at typical and 0.88 at fast, as the sign-off does. The
+Liberty's clock-to-output figures carry no on-chip variation, because a
+design that reads them as cell arcs derates them itself (5% in the
+project's constraints). Its setup and hold figures hold the derates
+already. The fast corner uses the SRAM macros' only fast view,
+characterised at 1.32 V and -55 C, beside the cells' -40 C view.
 
 3. Supplies
 ===========
@@ -410,3 +437,183 @@ sign-off and its state in that run.
    * - Scan shift through every chain
      - A pattern passes unchanged through all eight chains of the routed
        netlist, and ``wso`` follows the bypass register meanwhile.
+
+9. Port timing by mode
+======================
+
+The figures below count from the clock edge at its pin, with ideal edges
+at the pins, so the board's driver and flight times come on top. They
+are the worst over the bits of a bus, both data edges and the slow and
+fast corners, from flat timing of the routed layout in the open timer,
+on the sign-off extraction of each corner and with the 5% derates of the
+constraints, one session for each mode and corner (``make handoff``, on
+the final layout of r10). Setup is the time that an input must be valid
+before the clock edge and hold the time that it must stay after it, so a
+negative hold may change before the edge. Outputs are valid at the pin
+into 10 pF at most the first figure after the edge, and stay at least
+the second. The tables of sections 9.2 to 9.5 are generated by
+``flow/port_modes.py``.
+
+9.1 Liberty against flat timing
+-------------------------------
+
+Every setup, hold and clock-to-output figure of the two Liberty views,
+which are written in functional mode, was compared with the same figure
+of flat timing in functional mode at the view's corner. The check fails
+when a port is missing from either side or a figure differs by more than
+20 ps or 1.5% of the flat figure, whichever is larger. The Liberty's
+clock-to-output was taken with the 5% derates that a reading design
+applies to it. The next table gives the largest difference of each kind,
+over 296 arcs of 60 ports at each corner.
+
+============  =========================  =========================
+Figure        Slow (ns)                  Fast (ns)
+============  =========================  =========================
+Setup         -0.052 (``wsi``)           -0.020 (``wsi``)
+Hold          +0.003 (``smp_d[8]``)      +0.001 (``az[3]``)
+Valid after   +0.007 (``wso``)           +0.002 (``rpt_data[6]``)
+Held after    -0.002 (``rpt_data[12]``)  -0.001 (``rpt_data[11]``)
+============  =========================  =========================
+
+The largest differences lie on the test port's inputs, whose paths run
+through the scan muxes, where the layout tool's model writer and the open
+timer calculate delays apart. The inputs ``rst_n`` and ``wrstn`` carry a
+maximum delay in the constraints, not a window, and the Liberty gives
+them a setup figure against each clock, which the check compares like
+the others.
+
+9.2 Functional mode
+-------------------
+
+In functional use every port is timed against its own clock, as the next tables give.
+
+================  =============  ==========  =========
+Input             Clock edge     Setup (ns)  Hold (ns)
+================  =============  ==========  =========
+``az[11:0]``      smp_clk rise   1.07        0.54
+``capture_wr``    ring_clk rise  3.93        -0.72
+``mode_c``        smp_clk rise   0.43        0.49
+``ring_in``       ring_clk rise  3.09        -0.75
+``ring_sync_in``  ring_clk rise  3.59        -0.59
+``rpt_ready``     smp_clk rise   10.29       -0.50
+``select_wir``    ring_clk rise  4.92        -0.76
+``shift_wr``      ring_clk rise  4.57        -0.82
+``smp_d[14:0]``   smp_clk fall   2.93        0.78
+``smp_d[14:0]``   smp_clk rise   3.29        0.71
+``trig``          smp_clk rise   0.43        0.48
+``update_wr``     ring_clk rise  4.92        -0.76
+``wsi``           ring_clk rise  4.03        -0.84
+================  =============  ==========  =========
+
+==================  =============  ================  ===============
+Output              Clock edge     Valid after (ns)  Held after (ns)
+==================  =============  ================  ===============
+``ring_out``        ring_clk rise  6.71              2.21
+``ring_sync_out``   ring_clk rise  6.66              2.19
+``rpt_data[15:0]``  smp_clk rise   6.80              2.23
+``rpt_last``        smp_clk rise   6.72              2.26
+``rpt_valid``       smp_clk rise   6.68              2.25
+``wso``             ring_clk rise  6.70              2.22
+==================  =============  ================  ===============
+
+Bounded by a maximum delay, with no window: ``rst_n``, ``wrstn``.
+
+9.3 Scan shift
+--------------
+
+In scan shift only the scan inputs ``smp_d[7:0]`` and the test port keep a window, as the next tables give. The other inputs reach only deselected D pins.
+
+==============  =============  ==========  =========
+Input           Clock edge     Setup (ns)  Hold (ns)
+==============  =============  ==========  =========
+``capture_wr``  ring_clk rise  3.93        -0.72
+``select_wir``  ring_clk rise  4.92        -0.76
+``smp_d[7:0]``  smp_clk fall   0.38        --
+``smp_d[7:0]``  smp_clk rise   3.29        -0.40
+``update_wr``   ring_clk rise  4.92        -0.76
+``wsi``         ring_clk rise  4.03        -0.84
+==============  =============  ==========  =========
+
+==================  =============  ================  ===============
+Output              Clock edge     Valid after (ns)  Held after (ns)
+==================  =============  ================  ===============
+``ring_out``        ring_clk rise  6.71              2.21
+``ring_sync_out``   ring_clk rise  6.66              2.19
+``rpt_data[15:0]``  smp_clk rise   6.80              2.23
+``rpt_last``        smp_clk rise   6.72              2.26
+``rpt_valid``       smp_clk rise   6.68              2.25
+``wso``             ring_clk rise  6.70              2.22
+==================  =============  ================  ===============
+
+Bounded by a maximum delay, with no window: ``az[11:0]``, ``mode_c``, ``ring_in``, ``ring_sync_in``, ``rpt_ready``, ``smp_d[14:8]``, ``trig``, ``wrstn``.
+
+9.4 Scan capture
+----------------
+
+In scan capture the clocks run at their functional periods and ``rst_n`` is held high, as the next tables give.
+
+================  =============  ==========  =========
+Input             Clock edge     Setup (ns)  Hold (ns)
+================  =============  ==========  =========
+``az[11:0]``      smp_clk rise   1.07        0.54
+``capture_wr``    ring_clk rise  3.93        -0.72
+``mode_c``        smp_clk rise   0.43        0.49
+``ring_in``       ring_clk rise  3.09        -0.75
+``ring_sync_in``  ring_clk rise  3.59        -0.59
+``rpt_ready``     smp_clk rise   10.29       -0.50
+``select_wir``    ring_clk rise  4.92        -0.76
+``smp_d[14:0]``   smp_clk fall   2.93        0.78
+``smp_d[14:0]``   smp_clk rise   3.29        0.71
+``trig``          smp_clk rise   0.43        0.48
+``update_wr``     ring_clk rise  4.92        -0.76
+``wsi``           ring_clk rise  4.03        -0.84
+================  =============  ==========  =========
+
+==================  =============  ================  ===============
+Output              Clock edge     Valid after (ns)  Held after (ns)
+==================  =============  ================  ===============
+``ring_out``        ring_clk rise  6.71              2.21
+``ring_sync_out``   ring_clk rise  6.66              2.19
+``rpt_data[15:0]``  smp_clk rise   6.80              2.23
+``rpt_last``        smp_clk rise   6.72              2.26
+``rpt_valid``       smp_clk rise   6.68              2.25
+``wso``             ring_clk rise  6.70              2.22
+==================  =============  ================  ===============
+
+Bounded by a maximum delay, with no window: ``wrstn``.
+
+9.5 Memory BIST
+---------------
+
+During BIST the test port and the functional ports are timed as the next tables give.
+
+================  =============  ==========  =========
+Input             Clock edge     Setup (ns)  Hold (ns)
+================  =============  ==========  =========
+``az[11:0]``      smp_clk rise   1.07        0.54
+``capture_wr``    ring_clk rise  5.77        -0.72
+``mode_c``        smp_clk rise   0.43        0.49
+``ring_in``       ring_clk rise  3.09        -0.75
+``ring_sync_in``  ring_clk rise  3.59        -0.59
+``rpt_ready``     smp_clk rise   10.29       -0.50
+``select_wir``    ring_clk rise  6.23        -0.76
+``shift_wr``      ring_clk rise  5.87        -0.79
+``smp_d[14:0]``   smp_clk fall   2.93        0.78
+``smp_d[14:0]``   smp_clk rise   3.29        0.71
+``trig``          smp_clk rise   0.43        0.48
+``update_wr``     ring_clk rise  4.92        -0.76
+``wsi``           ring_clk rise  3.54        -0.83
+================  =============  ==========  =========
+
+==================  =============  ================  ===============
+Output              Clock edge     Valid after (ns)  Held after (ns)
+==================  =============  ================  ===============
+``ring_out``        ring_clk rise  6.71              2.21
+``ring_sync_out``   ring_clk rise  6.66              2.19
+``rpt_data[15:0]``  smp_clk rise   6.80              2.23
+``rpt_last``        smp_clk rise   6.72              2.26
+``rpt_valid``       smp_clk rise   6.68              2.25
+``wso``             ring_clk rise  6.70              2.22
+==================  =============  ================  ===============
+
+Bounded by a maximum delay, with no window: ``rst_n``, ``wrstn``.
