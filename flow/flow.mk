@@ -246,14 +246,15 @@ $(HANDOFF)/sdc: $(SDC_FILES)
 	touch $@
 
 # The parasitics are the sign-off's own extraction of the final DEF, one
-# file a corner, from a run of that check alone in a folder of its own
-HANDOFF_RC    = $(PROJECT_DIR)/build/signoff/handoff
+# file a corner: from a run of that check alone in a folder of its own,
+# or from the whole sign-off run's folder when HANDOFF_RC_FROM names it
+HANDOFF_RC    = $(or $(HANDOFF_RC_FROM),$(PROJECT_DIR)/build/signoff/handoff)
 HANDOFF_SPEFS = $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/spef/$(DESIGN_TOP)_$(VIEW_$(c)_CORNER).spef)
 
 $(HANDOFF_SPEFS) &: $(FLOW_RESULTS)/6_final.odb
-	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(FLOW_THREADS) \
+	$(if $(HANDOFF_RC_FROM),,cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(FLOW_THREADS) \
 	  --out build/signoff/handoff > $(FLOW_BUILD)/handoff_parasitics.log 2>&1 \
-	  || { tail -5 $(FLOW_BUILD)/handoff_parasitics.log; exit 1; }
+	  || { tail -5 $(FLOW_BUILD)/handoff_parasitics.log; exit 1; })
 	mkdir -p $(HANDOFF)/spef
 	$(foreach c,$(VIEW_CORNERS),cp $(HANDOFF_RC)/parasitics/$(VIEW_$(c)_CORNER).spef \
 	  $(HANDOFF)/spef/$(DESIGN_TOP)_$(VIEW_$(c)_CORNER).spef;)
@@ -341,10 +342,10 @@ $(HANDOFF)/$(DESIGN_TOP).pads: $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/script
 # Sign-off
 # ------------------------------------------------------------------
 
-# The flow from a clean build to the GDS and the hand-off views, then
-# the sign-off command and the project's own checks. Every step runs
-# whatever the others gave, each verdict goes into one summary, and the
-# target fails if any step failed. The scan checks read the final
+# The flow from a clean build to the GDS, the sign-off command, the
+# hand-off views on its extraction, and the project's own checks. Every
+# step runs whatever the others gave, each verdict goes into one summary,
+# and the target fails if any step failed. The scan checks read the final
 # layout, so that the shift simulation proves the hand-off chain file.
 SIGNOFF_CONFIG ?= signoff/wantage_pex.toml
 SIGNOFF_SUMMARY = $(FLOW_BUILD)/signoff_summary.txt
@@ -356,8 +357,9 @@ signoff:
 	  if "$$@" > $$log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
 	  printf "%-16s %-5s %s\n" $$name $$verdict "$$(grep -h '^SIGNOFF ' $$log | tail -1)" >> $(SIGNOFF_SUMMARY); }; \
 	step clean $(MAKE) --no-print-directory clean_flow; \
-	step flow $(MAKE) --no-print-directory gds handoff; \
+	step flow $(MAKE) --no-print-directory gds; \
 	step signoff signoff run $(SIGNOFF_CONFIG) --out build/signoff/full; \
+	step handoff $(MAKE) --no-print-directory handoff HANDOFF_RC_FROM=$(PROJECT_DIR)/build/signoff/full; \
 	for check in $(SIGNOFF_CHECKS); do step $$check $(MAKE) --no-print-directory -k $$check \
 	  SCAN_LAYOUT=$(FLOW_RESULTS)/6_final.odb; done; \
 	echo "sign-off summary (logs: $(FLOW_BUILD)/signoff_STEP.log)"; cat $(SIGNOFF_SUMMARY) \
