@@ -42,7 +42,7 @@ $(FLOW_NETLIST): $(STAMPS)/synth.sum
 
 # The tree builder's own options and its skew repair go to the flow on
 # its command line. The leaves take 8 sinks for Liberty's fanout limit.
-PNR_CTS_ARGS  = -sink_clustering_size 8 -max_skew 0.3 -keep_inverter_copies -no_gate_clones
+PNR_CTS_ARGS  = -sink_clustering_size 8 -max_skew 0.3 -keep_inverter_copies -no_gate_clones -no_timing
 PNR_CTS_FILES = $(TOOLS_DIR)/clock_skew.tcl
 PNR_FLOW_VARS = CTS_ARGS="$(PNR_CTS_ARGS)" CTS_SKEW_TCL=$(TOOLS_DIR)/clock_skew.tcl
 
