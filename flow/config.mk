@@ -124,6 +124,14 @@ export CLOCK_MACRO_HALO = $(MACRO_PLACE_HALO)
 # settings add the tree builder's own options.
 export CTS_CLUSTER_SIZE = 8
 
+# The repair hook evens out clk_core after the builder, on the placement
+# estimate with the constraints' 5% derates, down to this skew in ns or
+# for this many steps. A skew of 0.30 ns there read about 0.27 ns without
+# derates, and the routed tree on the sign-off extraction adds some
+# 0.03 ns to the placement estimate.
+export CLOCK_BALANCE_SKEW  = 0.30
+export CLOCK_BALANCE_STEPS = 80
+
 # Repair runs in the hook, after the constraints are read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DESIGN_DIR)/cts_repair.tcl
