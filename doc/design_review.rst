@@ -13,7 +13,8 @@ The plan was reviewed before design work against the requirements alone,
 and a second set of cases was later worked through the plan. Each finding
 below was shown by a concrete case (R1 to R14 from the first review, S1 to
 S6 from the second, K1 to K3 from the review of the change to the clock
-tree below the root, 8.1 of the specification). The next table
+tree below the root, and K4 from that of the balance step after the tree
+builder, both in 8.1 of the specification). The next table
 gives every finding with its severity, the fix that the design carries and
 the test or run that covers it. Test names are runs of the testbench
 (``test=NAME``), and sign-off items are named as the sign-off command
@@ -220,6 +221,20 @@ reports them.
      - The figures of the tree are recorded from each layout that was
        built with it.
      - Run records of the clock study and of the sign-off run.
+   * - K4
+     - The builder's tree met the clk_core skew target at the slow
+       corner by 0.004 ns. The registers behind the correlator's write
+       clock gates, two of them 500 um from their gate, ended 0.2 ns after
+       the rest, and a lockup latch at the east edge first. Between
+       placements the builder's result moved by 0.2 ns.
+     - serious
+     - The builder times no data paths, and a balance step after it moves
+       late branches up the tree and puts a buffer ahead of early ones,
+       down to 0.30 ns on the placement estimate. The step only changes
+       connections and adds buffers inside the tree, never past a clock
+       gate, and keeps the fanout limit of eight.
+     - Own clock tree check at every corner, on each layout. Setup and
+       hold in every mode at both corners in sign-off.
 
 2. Not adopted
 ==============

@@ -798,7 +798,7 @@ are built.
        crosses the correlator band to a root buffer at the core centre.
        From the root the tree builder fans out a balanced tree to every
        sink, macro clock pins included, with at most eight sinks on a
-       leaf buffer.
+       leaf buffer. A balance step then evens out its extremes.
      - 6,548 registers, 22 macro clock pins
    * - smp_clk
      - west, slot 16
@@ -824,6 +824,20 @@ insertion reached 3.59 ns at the slow corner on the sign-off extraction.
 With two levels and four taps the skew moved between 0.54 and 0.70 ns
 from one placement to the next. The change is entered in the design
 review table.
+
+The builder balances the branches behind clock gates coarsely, and
+times them against the data paths unless told not to. Its own tree ended
+the registers behind a clock gate, or a few of them far from their gate,
+up to 0.2 ns after every other sink, and the registers and lockup latches
+at the east edge first. It is therefore built without regard to the data
+paths, and a balance step follows it before any timing repair. On the
+placement estimate, with the constraints' derates, the step moves the
+latest branch up to a net nearer the root (up to three levels, past
+buffers only, and never past a clock gate or onto a net with eight
+loads), or puts a buffer ahead of the earliest branch. A step is kept
+only if the skew, or the number of sinks within 20 ps of either end,
+falls, and the step stops at 0.30 ns. That change is entered in the
+design review table too.
 
 8.2 Targets
 -----------
