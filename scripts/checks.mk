@@ -164,25 +164,53 @@ define checks_timed
 endef
 
 # ------------------------------------------------------------------
+# Cell views of the flow and the sign-off
+# ------------------------------------------------------------------
+
+# The flow and the sign-off time and cost the standard cells with the
+# platform's Liberty, an older revision than the kit's, so the drop and
+# the margins use that one to compare with them
+signoff_libs = $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
+               $(CHECKS_KIT)/sg13g2_io/lib/sg13g2_io_$(2).lib \
+               $(foreach m,$(CHECKS_SRAMS),$(CHECKS_KIT)/sg13g2_sram/lib/$(m)_$(3).lib)
+
+SIGNOFF_slow_LIBS = $(call signoff_libs,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C)
+SIGNOFF_typ_LIBS  = $(call signoff_libs,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C)
+SIGNOFF_fast_LIBS = $(call signoff_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)
+
+# ------------------------------------------------------------------
 # Static drop at 1.25 times the larger load
 # ------------------------------------------------------------------
 
-# The BIST load is computed here at the typical corner, with the own
-# run's activity. The workload's comes from the sign-off's power check,
-# which simulates the testbench.
-IR_DIR         = $(CHECKS_BUILD)/ir_drop
-IR_BIST_TABLE  = $(IR_DIR)/bist_power.tsv
-IR_WORK_TABLE ?= $(call signoff_file,power/instances.tsv)
-IR_FEED       ?= pads
+# Both loads are costed here at the drop's corner: BIST with the own
+# run's activity, the workload with the activity that the sign-off's
+# simulation of the testbench recorded
+IR_DIR          = $(CHECKS_BUILD)/ir_drop
+IR_CORNER       = typ
+IR_CORNER_VOLTS = 1.2
+IR_BIST_TABLE   = $(IR_DIR)/bist_power.tsv
+IR_WORK_TABLE   = $(IR_DIR)/workload_power.tsv
+IR_WORK_ACTIVITY ?= $(or $(call signoff_file,activity/activity.tcl),$(CHECKS_SIGNOFF)/*/activity/activity.tcl)
+IR_FEED         ?= pads
 
-ir_drop_env = LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(LAYOUT_DEF) \
-              POWER_LIBS="$(CORNER_typ_LIBS)" POWER_SDC=$(CHECKS_ROOT)/constraints/bist.sdc \
-              POWER_SPEF="$(call signoff_file,parasitics/*$(CORNER_typ_NAME)*.spef)" \
-              POWER_VCD=$(BIST_VCD) POWER_VCD_SCOPE=bist_netlist_tb/dut \
-              RC_SETUP=$(CHECKS_PLATFORM)/setRC.tcl POWER_TABLE=$(IR_BIST_TABLE) \
-              SUPPLY_VOLTS=1.2 IR_SCALE=1.25 IR_LIMIT_PCT=2.0 IR_FEED=$(IR_FEED) IR_OUT=$(IR_DIR) \
+ir_power_env = LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(LAYOUT_DEF) \
+               POWER_LIBS="$(SIGNOFF_$(IR_CORNER)_LIBS)" POWER_CORNER=$(CORNER_$(IR_CORNER)_NAME) \
+               POWER_SPEF="$(call signoff_file,parasitics/*$(CORNER_$(IR_CORNER)_NAME)*.spef)" \
+               RC_SETUP=$(CHECKS_PLATFORM)/setRC.tcl
+
+ir_drop_env = LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(LAYOUT_DEF) IR_CORNER=$(CORNER_$(IR_CORNER)_NAME) \
+              SUPPLY_VOLTS=$(IR_CORNER_VOLTS) IR_SCALE=1.25 IR_LIMIT_PCT=2.0 IR_FEED=$(IR_FEED) IR_OUT=$(IR_DIR) \
               IR_PADS="VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss" \
-              IR_LOADS="bist $(IR_BIST_TABLE) workload $(or $(IR_WORK_TABLE),$(CHECKS_SIGNOFF)/*/power/instances.tsv)"
+              IR_LOADS="bist $(IR_BIST_TABLE) workload $(IR_WORK_TABLE)"
+
+# $(call ir_power,LOAD,SDC,ACTIVITY,TABLE,MORE) costs one load
+define ir_power
+	rm -f $(4)
+	set -o pipefail; $(ir_power_env) POWER_LOAD=$(1) POWER_SDC=$(2) POWER_ACTIVITY="$(3)" POWER_TABLE=$(4) $(5) \
+	  $(call CHECKS_OPENROAD,1800) $(CHECKS_DIR)/ir_drop_power.tcl 2>&1 \
+	  | tee $(IR_DIR)/power_$(1).log | grep -E "^(LOAD_POWER|ERROR|Error)" \
+	  || { echo "IR_LOAD  $(1) cannot be computed, see $(IR_DIR)/power_$(1).log"; rm -f $(4); }
+endef
 
 # ------------------------------------------------------------------
 # Clock tree at every corner
@@ -229,10 +257,10 @@ bist_netlist_sim: $(LAYOUT_NETLIST)
 
 ir_drop: $(BIST_VCD)
 	mkdir -p $(IR_DIR)
-	set -o pipefail; $(ir_drop_env) $(call CHECKS_OPENROAD,1800) $(CHECKS_DIR)/ir_drop_power.tcl 2>&1 \
-	  | tee $(IR_DIR)/power.log | grep -E "^(BIST load|ERROR|Error)"
+	$(call ir_power,bist,$(CHECKS_ROOT)/constraints/bist.sdc,$(BIST_VCD),$(IR_BIST_TABLE),POWER_VCD_SCOPE=bist_netlist_tb/dut)
+	$(call ir_power,workload,$(CHECKS_ROOT)/constraints/func.sdc,$(IR_WORK_ACTIVITY),$(IR_WORK_TABLE))
 	set -o pipefail; $(ir_drop_env) $(call CHECKS_OPENROAD,1800) $(CHECKS_DIR)/ir_drop_grid.tcl 2>&1 \
-	  | tee $(IR_DIR)/grid.log | grep -E "^(IR_DROP|FAIL|feed [A-Z]+:|estimate|Error)"; \
+	  | tee $(IR_DIR)/grid.log | grep -E "^(IR_LOAD|IR_DROP|IR_PAD|FAIL|feed [A-Z]+:|estimate|Error)"; \
 	  status=$$?; grep -q "^IR_DROP PASS" $(IR_DIR)/grid.log || exit 1; exit $$status
 
 clock_tree:

@@ -106,8 +106,9 @@ proc write_feeds {net_name pad_master file} {
       set side [expr {min($x1 - $x0, $y1 - $y0)}]
       for {set x $x0} {$x < $x1} {incr x $side} {
         for {set y $y0} {$y < $y1} {incr y $side} {
-          puts $channel [format "%.3f,%.3f,%.3f,%g" [um [expr {min($x + $side / 2, $x1)}]] \
-            [um [expr {min($y + $side / 2, $y1)}]] [um $side] $volts]
+          set square [list [um [expr {min($x + $side / 2, $x1)}]] [um [expr {min($y + $side / 2, $y1)}]] [um $side]]
+          puts $channel [format "%.3f,%.3f,%.3f,%g" {*}$square $volts]
+          lappend ::squares($net_name,[$inst getName]) $square
           incr squares
         }
       }
@@ -117,6 +118,7 @@ proc write_feeds {net_name pad_master file} {
     } elseif {$::feed eq "nearest"} {
       lassign [core_edge_point $box] x y
       puts $channel [format "%.3f,%.3f,1.000,%g" $x $y $volts]
+      lappend ::squares($net_name,[$inst getName]) [list $x $y 1.0]
       puts "feed $net_name [$inst getName]: no [$layer getName] wire on the pad, nearest grid point used"
     } else {
       puts "feed $net_name [$inst getName]: no [$layer getName] wire of $net_name on the pad"
@@ -124,7 +126,7 @@ proc write_feeds {net_name pad_master file} {
   }
   close $channel
   puts "feed $net_name: $joined of $pads pads ($pad_master) joined on [$layer getName]"
-  return [list $joined $pads]
+  return [list $joined $pads [$layer getName]]
 }
 
 # ------------------------------------------------------------------
@@ -137,53 +139,140 @@ foreach inst [$block getInsts] {
 }
 
 # Pads draw their own current from their own rings, so they are left out
-proc load_power {table} {
+proc read_load {table} {
   set channel [open $table r]
   gets $channel header
-  set columns [split $header \t]
-  set power_column [lsearch -exact $columns total_w]
+  set power_column [lsearch -exact [split $header \t] total_w]
+  if {$power_column < 0} {
+    close $channel
+    return -code error "no total_w column in $table"
+  }
   set power {}
+  set total 0.0
+  set unknown 0
   while {[gets $channel line] >= 0} {
     set fields [split $line \t]
-    dict set power [lindex $fields 0] [lindex $fields $power_column]
-  }
-  close $channel
-
-  set unknown 0
-  dict for {name watts} $power {
+    set name [lindex $fields 0]
+    set watts [lindex $fields $power_column]
+    if {![string is double -strict $watts]} {
+      close $channel
+      return -code error "unreadable power of $name in $table"
+    }
     if {![dict exists $::instance_of $name]} {
       incr unknown
+      continue
     }
+    if {[string match PAD* [[[dict get $::instance_of $name] getMaster] getType]]} continue
+    dict set power $name $watts
+    set total [expr {$total + $watts}]
   }
+  close $channel
   if {$unknown > 0} {
     return -code error "$unknown instances of $table are not in the layout"
   }
+  if {$total <= 0.0} {
+    return -code error "no power in $table"
+  }
+  return [list $total $power]
+}
 
-  set total 0.0
+proc apply_load {power} {
   foreach inst [$::block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    set watts 0.0
-    if {[dict exists $power $name] && ![string match PAD* [[$inst getMaster] getType]]} {
-      set watts [dict get $power $name]
-    }
-    set total [expr {$total + $watts}]
+    set watts [expr {[dict exists $power $name] ? [dict get $power $name] : 0.0}]
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$watts * $::scale}]
   }
-  return $total
 }
 
 # ------------------------------------------------------------------
-# Analysis
+# Current of each pad
+# ------------------------------------------------------------------
+
+# Every grid node on the top layer inside a pad's feed squares is held
+# at the supply, so the current of a pad is all that leaves those nodes
+proc pad_currents {net_name layer em_file} {
+  set current {}
+  foreach key [lsort [array names ::squares $net_name,*]] {
+    dict set current [lindex [split $key ,] 1] 0.0
+  }
+
+  set channel [open $em_file r]
+  gets $channel header
+  while {[gets $channel line] >= 0} {
+    lassign [split $line ,] layer0 x0 y0 layer1 x1 y1 amps
+    if {$layer0 ne $layer && $layer1 ne $layer} continue
+    set fed0 [expr {$layer0 eq $layer ? [feeding_pad $net_name $x0 $y0] : ""}]
+    set fed1 [expr {$layer1 eq $layer ? [feeding_pad $net_name $x1 $y1] : ""}]
+    if {$fed0 eq $fed1} continue
+    foreach pad [list $fed0 $fed1] {
+      if {$pad ne ""} {
+        dict set current $pad [expr {[dict get $current $pad] + abs($amps)}]
+      }
+    }
+  }
+  close $channel
+  return $current
+}
+
+proc feeding_pad {net_name x y} {
+  foreach key [array names ::squares $net_name,*] {
+    foreach square $::squares($key) {
+      lassign $square center_x center_y side
+      if {abs($x - $center_x) <= $side / 2.0 && abs($y - $center_y) <= $side / 2.0} {
+        return [lindex [split $key ,] 1]
+      }
+    }
+  }
+  return ""
+}
+
+# ------------------------------------------------------------------
+# Powers at the drop's corner
 # ------------------------------------------------------------------
 
 file mkdir $out_dir
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
+set loads {}
+foreach {load table} $::env(IR_LOADS) {
+  if {![file exists $table]} {
+    puts [format "IR_LOAD  %-8s cannot be computed: no power table %s  FAIL" $load $table]
+    incr failures
+    continue
+  }
+  if {[catch {read_load $table} result]} {
+    puts [format "IR_LOAD  %-8s cannot be computed: %s  FAIL" $load $result]
+    incr failures
+    continue
+  }
+  dict set loads $load $result
+  puts [format "IR_LOAD  %-8s %7.2f mW at %s, pads left out" $load [expr {[lindex $result 0] * 1e3}] \
+    $::env(IR_CORNER)]
+}
+
+set larger ""
+dict for {load record} $loads {
+  if {$larger eq "" || [lindex $record 0] > [lindex [dict get $loads $larger] 0]} {
+    set larger $load
+  }
+}
+if {[dict size $loads] == [llength $::env(IR_LOADS)] / 2} {
+  set larger_watts [lindex [dict get $loads $larger] 0]
+  puts [format "IR_LOAD  larger: %s, so the drop is judged at %.2f x %.2f mW = %.2f mW" $larger $scale \
+    [expr {$larger_watts * 1e3}] [expr {$scale * $larger_watts * 1e3}]]
+} else {
+  set larger ""
+}
+
+# ------------------------------------------------------------------
+# Feeds
+# ------------------------------------------------------------------
+
 set rails {}
 foreach {net_name pad_master} $::env(IR_PADS) {
   set feeds [file join $out_dir feeds_$net_name.loc]
-  lassign [write_feeds $net_name $pad_master $feeds] joined pads
+  lassign [write_feeds $net_name $pad_master $feeds] joined pads layer
   if {$joined < $pads} {
     if {$feed eq "nearest"} {
       lappend estimates "[expr {$pads - $joined}] $net_name pads are fed at the nearest grid point"
@@ -193,26 +282,26 @@ foreach {net_name pad_master} $::env(IR_PADS) {
     }
   }
   if {$joined > 0 || $feed eq "nearest"} {
-    lappend rails $net_name $feeds
+    lappend rails $net_name $layer $feeds
   }
 }
 
-foreach {load table} $::env(IR_LOADS) {
-  if {![file exists $table]} {
-    foreach {net_name pad_master} $::env(IR_PADS) {
-      puts [format "IR_DROP %-8s %-3s  cannot run: no power table %s  FAIL" $load $net_name $table]
-      incr failures
-    }
-    continue
-  }
-  if {[catch {load_power $table} load_watts]} {
-    puts [format "IR_DROP %-8s cannot run: %s  FAIL" $load $load_watts]
-    incr failures
-    continue
-  }
-  foreach {net_name feeds} $rails {
+# ------------------------------------------------------------------
+# Analysis
+# ------------------------------------------------------------------
+
+# Every load is solved and judged. The larger one is the specification's
+# case, and its pad currents are given.
+dict for {load record} $loads {
+  lassign $record load_watts power
+  apply_load $power
+  foreach {net_name layer feeds} $rails {
+    set em_file [file join $out_dir current_${load}_$net_name.csv]
     set analysis [list analyze_power_grid -net $net_name -vsrc $feeds \
       -voltage_file [file join $out_dir voltage_${load}_$net_name.csv]]
+    if {$load eq $larger} {
+      lappend analysis -enable_em -em_outfile $em_file
+    }
     if {[catch {tee -variable report -quiet $analysis} error]} {
       puts [format "IR_DROP %-8s %-3s  cannot run: %s  FAIL" $load $net_name $error]
       incr failures
@@ -228,8 +317,25 @@ foreach {load table} $::env(IR_LOADS) {
     if {$verdict eq "FAIL"} {
       incr failures
     }
-    puts [format "IR_DROP %-8s %-3s  %.2f x %6.1f mW  drop %5.1f mV  %5.2f %%  limit %.2f %%  %s" \
+    puts [format "IR_DROP %-8s %-3s  %.2f x %6.2f mW  drop %5.2f mV  %5.2f %%  limit %.2f %%  %s" \
       $load $net_name $scale [expr {$load_watts * 1e3}] [expr {$drop * 1e3}] $percent $limit $verdict]
+    if {$load ne $larger} continue
+
+    # The pads together must carry the whole load current
+    set current [pad_currents $net_name $layer $em_file]
+    set load_amps [expr {$scale * $load_watts / $::supply}]
+    set pad_amps 0.0
+    dict for {pad amps} $current {
+      set pad_amps [expr {$pad_amps + $amps}]
+      puts [format "IR_PAD  %-8s %-3s  %-26s %6.2f mA" $load $net_name [string map {\\ {}} $pad] [expr {$amps * 1e3}]]
+    }
+    set error_pct [expr {100.0 * abs($pad_amps - $load_amps) / $load_amps}]
+    puts [format "IR_PAD  %-8s %-3s  all pads %.2f mA, load %.2f mA, %.1f %% apart" $load $net_name \
+      [expr {$pad_amps * 1e3}] [expr {$load_amps * 1e3}] $error_pct]
+    if {$error_pct > 2.0} {
+      puts [format "IR_PAD  %-8s %-3s  pad currents do not add up to the load  FAIL" $load $net_name]
+      incr failures
+    }
   }
 }
 

@@ -1,5 +1,5 @@
 # ====================================================================
-# ir_drop_power.tcl  Instance power of the BIST load
+# ir_drop_power.tcl  Instance power of one supply load
 # ====================================================================
 
 foreach lef $::env(LAYOUT_LEFS) {
@@ -31,13 +31,11 @@ set_propagated_clock [all_clocks]
 # Activity
 # ------------------------------------------------------------------
 
-# A window of the own March C- run on this netlist where it exists, and
-# the timer's default activity, which overstates a held core, where not
-if {[info exists ::env(POWER_VCD)] && [file exists $::env(POWER_VCD)]} {
-  read_vcd -scope $::env(POWER_VCD_SCOPE) $::env(POWER_VCD)
-  set activity "activity of the BIST run $::env(POWER_VCD)"
-} else {
-  set activity "default activity"
+set load $::env(POWER_LOAD)
+set activity $::env(POWER_ACTIVITY)
+if {![file readable $activity]} {
+  puts "ERROR: no activity for the $load load: $activity"
+  exit 1
 }
 
 # ------------------------------------------------------------------
@@ -48,33 +46,88 @@ if {[info exists ::env(POWER_VCD)] && [file exists $::env(POWER_VCD)]} {
 # port, five reads and five writes for each word. The timer takes the
 # enables of a macro's energy table as independent, so the writes and
 # the reads are costed in two passes and averaged.
-set macros [get_cells -filter "ref_name=~RM_IHPSG13_*"]
-if {[llength $macros] != 11} {
-  puts "ERROR: [llength $macros] SRAM macros in the layout, 11 expected"
-  exit 1
-}
+proc bist_power {} {
+  read_vcd -scope $::env(POWER_VCD_SCOPE) $::activity
 
-proc macro_pins {names} {
+  set macros [get_cells -filter "ref_name=~RM_IHPSG13_*"]
+  if {[llength $macros] != 11} {
+    puts "ERROR: [llength $macros] SRAM macros in the layout, 11 expected"
+    exit 1
+  }
   set pins {}
-  foreach name $names {
-    lappend pins {*}[get_pins -of_objects $::macros -filter "name==$name"]
+  foreach name {A_BIST_EN A_BIST_MEN A_MEN A_WEN A_REN A_BIST_WEN A_BIST_REN} {
+    dict set pins $name [get_pins -of_objects $macros -filter "name==$name"]
   }
-  return $pins
+
+  set_power_activity -pins [concat [dict get $pins A_BIST_EN] [dict get $pins A_BIST_MEN]] -activity 0 -duty 1
+  set_power_activity -pins [concat [dict get $pins A_MEN] [dict get $pins A_WEN] [dict get $pins A_REN]] \
+    -activity 0 -duty 0
+
+  set power {}
+  foreach {pass write_duty read_duty} {write 1 0 read 0 1} {
+    set_power_activity -pins [dict get $pins A_BIST_WEN] -activity 0 -duty $write_duty
+    set_power_activity -pins [dict get $pins A_BIST_REN] -activity 0 -duty $read_duty
+    foreach inst [sta::network_leaf_instances] {
+      set name [string map {\\ {}} [get_full_name $inst]]
+      dict lappend power $name [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]
+    }
+  }
+  dict for {name watts} $power {
+    dict set power $name [expr {([lindex $watts 0] + [lindex $watts 1]) / 2.0}]
+  }
+  return $power
 }
 
-set_power_activity -pins [macro_pins {A_BIST_EN A_BIST_MEN}] -activity 0 -duty 1
-set_power_activity -pins [macro_pins {A_MEN A_WEN A_REN}] -activity 0 -duty 0
+# ------------------------------------------------------------------
+# Dense-garble workload
+# ------------------------------------------------------------------
 
-set passes {write {1 0} read {0 1}}
-foreach {pass duties} $passes {
-  lassign $duties write_duty read_duty
-  set_power_activity -pins [macro_pins A_BIST_WEN] -activity 0 -duty $write_duty
-  set_power_activity -pins [macro_pins A_BIST_REN] -activity 0 -duty $read_duty
-  foreach inst [sta::network_leaf_instances] {
-    set name [string map {\\ {}} [get_full_name $inst]]
-    dict set power $name $pass [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]
-    dict set cell $name [get_property $inst ref_name]
+# The testbench's workload run, as the sign-off's simulation recorded
+# it: transitions per second and the fraction of time high for every
+# pin and port, named with dots for the hierarchy and the pin
+proc workload_power {} {
+  set channel [open $::activity r]
+  set recorded {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$} $line -> key density duty]} {
+      dict set recorded [subst -nocommands -novariables $key] [list $density $duty]
+    }
   }
+  close $channel
+  if {[dict size $recorded] == 0} {
+    puts "ERROR: no pin activity in $::activity"
+    exit 1
+  }
+
+  # The command takes transitions per unit of time as set for commands
+  set per_unit [sta::time_ui_sta 1.0]
+  set annotated 0
+  foreach {objects option} [list [get_pins *] -pins [all_inputs] -input_ports] {
+    foreach object $objects {
+      set key [string map {\\ {} / .} [get_full_name $object]]
+      if {![dict exists $recorded $key]} continue
+      lassign [dict get $recorded $key] density duty
+      set_power_activity $option $object -density [expr {$density * $per_unit}] -duty $duty
+      incr annotated
+    }
+  }
+  puts "workload load  $annotated of [dict size $recorded] recorded activities annotated"
+  if {$annotated < 0.99 * [dict size $recorded]} {
+    puts "ERROR: the recorded activities do not match the layout's netlist"
+    exit 1
+  }
+
+  set power {}
+  foreach inst [sta::network_leaf_instances] {
+    dict set power [string map {\\ {}} [get_full_name $inst]] [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]
+  }
+  return $power
+}
+
+switch $load {
+  bist     { set power [bist_power] }
+  workload { set power [workload_power] }
+  default  { puts "ERROR: unknown load $load"; exit 1 }
 }
 
 # ------------------------------------------------------------------
@@ -83,19 +136,27 @@ foreach {pass duties} $passes {
 
 set table [open $::env(POWER_TABLE) w]
 puts $table "instance\tcell\ttotal_w"
-set total 0.0
-set macro_total 0.0
-dict for {name passes_power} $power {
-  set watts [expr {([dict get $passes_power write] + [dict get $passes_power read]) / 2.0}]
-  set total [expr {$total + $watts}]
-  if {[string match RM_IHPSG13_* [dict get $cell $name]]} {
-    set macro_total [expr {$macro_total + $watts}]
+set totals {all 0.0 macros 0.0 pads 0.0}
+foreach inst [sta::network_leaf_instances] {
+  set name [string map {\\ {}} [get_full_name $inst]]
+  set master [[sta::sta_to_db_inst $inst] getMaster]
+  set watts [dict get $power $name]
+  dict set totals all [expr {[dict get $totals all] + $watts}]
+  if {[$master isBlock]} {
+    dict set totals macros [expr {[dict get $totals macros] + $watts}]
+  } elseif {[$master isPad]} {
+    dict set totals pads [expr {[dict get $totals pads] + $watts}]
   }
-  puts $table "$name\t[dict get $cell $name]\t$watts"
+  puts $table "$name\t[$master getName]\t$watts"
 }
 close $table
 
-puts [format "BIST load  %7.1f mW  (macros %.1f mW, logic and pads %.1f mW)" \
-  [expr {$total * 1e3}] [expr {$macro_total * 1e3}] [expr {($total - $macro_total) * 1e3}]]
-puts "BIST load  parasitics: $parasitics"
-puts "BIST load  $activity"
+set milliwatts {}
+dict for {part watts} $totals {
+  dict set milliwatts $part [expr {$watts * 1e3}]
+}
+puts [format "LOAD_POWER %-8s %7.2f mW at %s  (macros %.2f, pads %.2f, other cells %.2f mW)" $load \
+  [dict get $milliwatts all] $::env(POWER_CORNER) [dict get $milliwatts macros] [dict get $milliwatts pads] \
+  [expr {[dict get $milliwatts all] - [dict get $milliwatts macros] - [dict get $milliwatts pads]}]]
+puts "LOAD_POWER $load  parasitics: $parasitics"
+puts "LOAD_POWER $load  activity: $activity"
