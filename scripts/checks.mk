@@ -237,11 +237,27 @@ board_pads_env = LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(LAYOUT_DEF) \
                  BOARD_SDC=$(CHECKS_ROOT)/constraints/func.sdc
 
 # ------------------------------------------------------------------
+# Slack margins by mode and corner
+# ------------------------------------------------------------------
+
+# A report, not a gate: it fails only where a session cannot read its
+# inputs or ends early. Run it with -j 2 at most.
+MARGIN_DIR     = $(CHECKS_BUILD)/timing_margin
+MARGIN_MODES   = func shift capture bist
+MARGIN_CORNERS = slow fast
+MARGIN_NS      = 0.05
+MARGIN_RUNS    = $(foreach m,$(MARGIN_MODES),$(foreach c,$(MARGIN_CORNERS),$(MARGIN_DIR)/$(m)_$(c).log))
+
+margin_mode   = $(firstword $(subst _, ,$(1)))
+margin_corner = $(lastword $(subst _, ,$(1)))
+
+# ------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------
 
 .PHONY: checks xstate xstate_netlist bist_netlist_sim ir_drop clock_tree bist_netlist \
-        board_pads signal_layers sdf xstate_netlist_timed bist_netlist_timed scan_shift_timed
+        board_pads signal_layers sdf xstate_netlist_timed bist_netlist_timed scan_shift_timed \
+        timing_margin $(MARGIN_RUNS)
 
 checks: xstate xstate_netlist bist_netlist_sim ir_drop clock_tree bist_netlist board_pads signal_layers \
         xstate_netlist_timed bist_netlist_timed scan_shift_timed
@@ -316,3 +332,23 @@ scan_shift_timed: $(LAYOUT_NETLIST) $(foreach corner,$(TIMED_CORNERS),$(SDF_DIR)
 	$(MAKE) --no-print-directory $(FINAL_CHAINS) $(FINAL_SCAN_PROBES) SCAN_LAYOUT=$(FLOW_RESULTS)/6_final.odb
 	$(call checks_timed,scan_shift,$(RTL_DIR)/pex_pkg.sv $(LAYOUT_NETLIST) $(FINAL_SCAN_PROBES) \
 	  $(CHECKS_DIR)/scan_shift.sv,scan_shift,+chains=$(FINAL_CHAINS),(chain|bypass|scan shift|ERROR|FATAL),scan shift: all,_shift,160)
+
+$(MARGIN_RUNS): $(MARGIN_DIR)/%.log:
+	mkdir -p $(MARGIN_DIR)
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(LAYOUT_DEF) MARGIN_NS=$(MARGIN_NS) \
+	  MODE=$(call margin_mode,$*) CORNER=$(call margin_corner,$*) \
+	  MARGIN_SDC=$(CHECKS_ROOT)/constraints/$(call margin_mode,$*).sdc \
+	  CORNER_LIBS="$(SIGNOFF_$(call margin_corner,$*)_LIBS)" \
+	  CORNER_SPEF="$(call signoff_file,parasitics/*$(CORNER_$(call margin_corner,$*)_NAME)*.spef)" \
+	  $(call CHECKS_OPENROAD,900) $(CHECKS_DIR)/timing_margin.tcl > $@ 2>&1 \
+	  && grep -q "^TIMING_MARGIN $(call margin_mode,$*) $(call margin_corner,$*) done" $@ \
+	  || { grep -E "ERROR|Error" $@ | head -5; echo "timing_margin: $* cannot be reported, see $@"; exit 1; }
+
+timing_margin: $(MARGIN_RUNS)
+	@echo "Worst slack (ns) by endpoint, and endpoints within $(MARGIN_NS) ns of zero"
+	@printf "%-8s %-5s %9s %9s %9s %9s %9s %6s %6s %6s\n" mode corner "flip-flop" macro port latch hold \
+	  "setup" "hold" "latch"
+	@grep -h "^TIMING_ROW" $(MARGIN_RUNS) | cut -c12-
+	@grep -h "^TIMING_PATH" $(MARGIN_RUNS) | cut -c13-
+	@grep -h "^TIMING_NEAR" $(MARGIN_RUNS) | cut -c13- | sort -k4 -g | head -40
+
