@@ -2,6 +2,13 @@
 # ir_drop_power.tcl  Instance power of one supply load
 # ====================================================================
 
+set load $::env(POWER_LOAD)
+set activity $::env(POWER_ACTIVITY)
+if {![file readable $activity]} {
+  puts "ERROR: no activity for the $load load: $activity"
+  exit 1
+}
+
 foreach lef $::env(LAYOUT_LEFS) {
   read_lef $lef
 }
@@ -30,13 +37,6 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------
 # Activity
 # ------------------------------------------------------------------
-
-set load $::env(POWER_LOAD)
-set activity $::env(POWER_ACTIVITY)
-if {![file readable $activity]} {
-  puts "ERROR: no activity for the $load load: $activity"
-  exit 1
-}
 
 # ------------------------------------------------------------------
 # March C- on every macro at once
