@@ -345,9 +345,9 @@ $(MARGIN_RUNS): $(MARGIN_DIR)/%.log:
 	  || { grep -E "ERROR|Error" $@ | head -5; echo "timing_margin: $* cannot be reported, see $@"; exit 1; }
 
 timing_margin: $(MARGIN_RUNS)
-	@echo "Worst slack (ns) by endpoint, and endpoints within $(MARGIN_NS) ns of zero"
-	@printf "%-8s %-5s %9s %9s %9s %9s %9s %6s %6s %6s\n" mode corner "flip-flop" macro port latch hold \
-	  "setup" "hold" "latch"
+	@echo "Worst slack in ns by endpoint kind, and endpoints within $(MARGIN_NS) ns of zero"
+	@printf "%-8s %-5s %9s %9s %9s %9s %9s %11s %11s %11s\n" mode corner "flip-flop" macro port latch hold \
+	  "near setup" "near hold" "near latch"
 	@grep -h "^TIMING_ROW" $(MARGIN_RUNS) | cut -c12-
 	@grep -h "^TIMING_PATH" $(MARGIN_RUNS) | cut -c13-
 	@grep -h "^TIMING_NEAR" $(MARGIN_RUNS) | cut -c13- | sort -k4 -g | head -40

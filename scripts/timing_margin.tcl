@@ -135,7 +135,7 @@ proc slack_of {summary group} {
 }
 
 puts "TIMING_MARGIN parasitics $::env(CORNER_SPEF), $unannotated nets unannotated"
-puts [format "TIMING_ROW %-8s %-5s %9s %9s %9s %9s %9s %6d %6d %6d" $mode $corner \
+puts [format "TIMING_ROW %-8s %-5s %9s %9s %9s %9s %9s %11d %11d %11d" $mode $corner \
   [slack_of $setup register] [slack_of $setup macro] [slack_of $setup port] [slack_of $setup latch] \
   [slack_of $hold hold] [dict get $setup near] [dict get $hold near] [dict get $setup near_latch]]
 
