@@ -106,14 +106,74 @@ IOVDD    3     3.3 V (3.0 to 3.6 V)      pad drivers and receivers
 IOVSS    3     0 V                       pad ground
 =======  ====  ========================  ====================================
 
+3.1 Core load
+-------------
+
 The static drop on the die must stay under 2% of VDD on each rail,
 counted from the core supply pads, at 1.25 times the larger of two loads:
-the dense-garble workload and BIST on all 11 macros at once. The drop in
-the package and on the board is outside that figure and adds to it, so
-the system's supply budget must leave room for both. BIST on all macros
-takes about 145 mW at the typical corner (90 mW in the macros), an
-estimate from the kit's SRAM energies and the simulated activity of a
-BIST run. The workload's power has not yet been measured.
+the dense-garble workload and BIST on all 11 macros at once. Both loads
+are costed at the typical corner (1.2 V, 25 C), the corner at which the
+drop is solved, on the routed netlist with the sign-off extraction. The
+workload takes the activity of the testbench's workload case, dense
+garble over eight sweeps, simulated for 1.44 ms at 115 MHz, in which 17
+replies arrive as a fifth overlapping reply and are dropped. BIST takes the activity of a March C- run on the routed netlist,
+in which every macro is accessed through its BIST port in every cycle.
+The pads' own power is left out, because they draw it from their own
+rings. The next table gives the two loads of this run.
+
+===================  ==========  ==========  ======================
+Load                 Core power  In macros   Current at 1.25 times
+===================  ==========  ==========  ======================
+Dense-garble         28.61 mW    8.45 mW     29.8 mA
+BIST, all macros     119.68 mW   90.16 mW    124.7 mA
+===================  ==========  ==========  ======================
+
+BIST is the larger load, at 4.2 times the workload, so the rails are
+judged at 149.6 mW. The workload with the pads' power included comes to
+28.71 mW, against 28.76 mW from the sign-off's own power check of the
+same run.
+
+3.2 Static drop
+---------------
+
+The drop is solved on the layout's supply grid with the resistances of
+the flow's technology views. Each rail is fed where its TopMetal2 wiring
+lies on a core supply pad, and every one of the 12 pads is joined. The
+next table gives the worst drop on each rail in this run.
+
+====  ================  ===============  =======
+Rail  BIST x 1.25       Workload x 1.25  Limit
+====  ================  ===============  =======
+VDD   7.27 mV (0.61%)   2.32 mV (0.19%)  24 mV
+VSS   8.88 mV (0.74%)   2.48 mV (0.21%)  24 mV
+====  ================  ===============  =======
+
+The drop in the package and on the board is outside these figures and
+adds to them, so the system's supply budget must leave room for both.
+
+3.3 Pad currents
+----------------
+
+The next table gives the current that each core supply pad carries at
+1.25 times the BIST load in this run, by side and slot as in section 4.
+The pads of each rail together carry the whole 124.7 mA.
+
+=========  =====  ====  ==========
+Pad        Side   Slot  Current
+=========  =====  ====  ==========
+VDD        West   0     10.6 mA
+VDD        West   15    25.0 mA
+VDD        North  16    29.8 mA
+VDD        East   0     23.0 mA
+VDD        East   23    17.2 mA
+VDD        South  2     19.1 mA
+VSS        West   1     20.8 mA
+VSS        West   17    27.4 mA
+VSS        North  17    15.4 mA
+VSS        East   1     26.2 mA
+VSS        East   24    24.2 mA
+VSS        South  3     10.6 mA
+=========  =====  ====  ==========
 
 4. Pad order
 ============
