@@ -116,10 +116,11 @@ are costed at the typical corner (1.2 V, 25 C), the corner at which the
 drop is solved, on the routed netlist with the sign-off extraction. The
 workload takes the activity of the testbench's workload case, dense
 garble over eight sweeps, simulated for 1.44 ms at 115 MHz, in which 17
-replies arrive as a fifth overlapping reply and are dropped. BIST takes the activity of a March C- run on the routed netlist,
-in which every macro is accessed through its BIST port in every cycle.
-The pads' own power is left out, because they draw it from their own
-rings. The next table gives the two loads of this run.
+replies arrive as a fifth overlapping reply and are dropped. BIST takes
+the activity of a March C- run on the routed netlist, in which every
+macro is accessed through its BIST port in every cycle. The pads' own
+power is left out, because they draw it from their own rings. The next
+table gives the two loads of this run.
 
 ===================  ==========  ==========  ======================
 Load                 Core power  In macros   Current at 1.25 times
@@ -130,8 +131,8 @@ BIST, all macros     119.68 mW   90.16 mW    124.7 mA
 
 BIST is the larger load, at 4.2 times the workload, so the rails are
 judged at 149.6 mW. The workload with the pads' power included comes to
-28.71 mW, against 28.76 mW from the sign-off's own power check of the
-same run.
+28.71 mW, against 28.76 mW from the sign-off's power check on the same
+simulation.
 
 3.2 Static drop
 ---------------
