@@ -349,7 +349,7 @@ $(HANDOFF)/$(DESIGN_TOP).pads: $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/script
 # layout, so that the shift simulation proves the hand-off chain file.
 SIGNOFF_CONFIG ?= signoff/wantage_pex.toml
 SIGNOFF_SUMMARY = $(FLOW_BUILD)/signoff_summary.txt
-SIGNOFF_CHECKS  = check_floorplan equiv scan_check scan_shift checks
+SIGNOFF_CHECKS  = check_floorplan equiv scan_check scan_shift checks timing_margin
 
 signoff:
 	@cd $(PROJECT_DIR); mkdir -p $(FLOW_BUILD); rm -f $(SIGNOFF_SUMMARY); \
