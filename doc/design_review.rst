@@ -216,17 +216,18 @@ reports them.
    * - K3
      - The builder's tree was accepted on one layout, while the two-level
        H-tree that it replaced moved its skew by 0.16 ns between two
-       placements.
+       placements (run r08).
      - note
      - The figures of the tree are recorded from each layout that was
        built with it.
      - Run records of the clock study and of the sign-off run.
    * - K4
      - The builder's tree met the clk_core skew target at the slow
-       corner by 0.004 ns. The registers behind the correlator's write
-       clock gates, two of them 500 um from their gate, ended 0.2 ns after
-       the rest, and a lockup latch at the east edge first. Between
-       placements the builder's result moved by 0.2 ns.
+       corner by 0.004 ns (run r10). The registers behind the
+       correlator's write clock gates, two of them 500 um from their
+       gate, ended 0.2 ns after the rest, and a lockup latch at the east
+       edge first. Between placements the builder's result moved by
+       0.2 ns (run r08).
      - serious
      - The builder times no data paths, and a balance step after it moves
        late branches up the tree and puts a buffer ahead of early ones,

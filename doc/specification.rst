@@ -646,10 +646,10 @@ macros fill 54% of it. The die adds a 60 um gap for the core ring and
 320 um of pad ring on each side (the 180 um I/O cell, the 70 um bond pad
 and the 70 um seal ring offset). The outline is fixed at RTL freeze,
 declared at commit 089797d, so a later growth of the netlist raises the
-utilisation instead. The frozen die is 2799.36 um square (7,836,417 um2)
+utilisation instead. The frozen die is 2799.36 um square (7,836,416 um2)
 and the core 2037.60 x 2037.42 um (4,151,447 um2). The next
 table derives the outline. These figures come from the first placed run
-(runs/ placement record), with eight compare lanes.
+(run r03), with eight compare lanes.
 
 ============================  ======================  ==========================================
 Item                          Value                   Derivation
@@ -753,11 +753,11 @@ Metal5 is the only signal layer over a macro and runs east to west, so
 every north to south wire crosses a macro row in a gap. The read and
 write buses of banks 0, 1, 6 and 7 and the hit table data cross the
 bank rows there, about 700 wires at each crossing. The first global
-route with a 160 um centre gap overflowed on 9,721 gcell edges at the
-crossings of the bank pairs while the side gaps stayed nearly empty, so
-the centre gap was widened to 300 um. Each macro keeps a halo of 10 um
-with no rows, and the cell density in the channels beside the macro rows
-is held low.
+route (run r02) with a 160 um centre gap overflowed on 9,721 gcell
+edges at the crossings of the bank pairs while the side gaps stayed
+nearly empty, so the centre gap was widened to 300 um. Each macro keeps
+a halo of 10 um with no rows, and the cell density in the channels
+beside the macro rows is held low.
 
 7.4 Power grid
 --------------
@@ -778,7 +778,8 @@ cell pins and rails.
 
 Each clock enters through its own pad and has a tree of its own, since
 the three clocks are asynchronous and their sinks lie in different parts
-of the die. The plan of each tree is given in the next table. The trunks
+of the die. The plan of each tree is given in the next table, with its
+sinks in the final layout of run r10, lockup latches included. The trunks
 are routed with twice the width and spacing, and neither the tree
 builder nor later repairs add buffers to them. Each clock gate
 is placed at the centre of the registers that it drives before the trees
@@ -799,7 +800,7 @@ are built.
        From the root the tree builder fans out a balanced tree to every
        sink, macro clock pins included, with at most eight sinks on a
        leaf buffer. A balance step then evens out its extremes.
-     - 6,548 registers, 22 macro clock pins
+     - 6,549 registers, 22 macro clock pins
    * - smp_clk
      - west, slot 16
      - A short branch feeds the DDR capture registers at the west pads.
@@ -816,14 +817,14 @@ The macro clock pins are sinks of the tree like any register. They may
 lead the register tree within the skew target, which adds to the SRAM
 read budget and to the hold of the macros' inputs (9.3). A trunk step of
 700 um gave the lowest insertion of the steps tried, from 400 to
-1,400 um. The plan's fixed H-tree below the root was replaced by the
-builder's tree, because the builder balances the tree below each tap of
-an H-tree on its own. With three levels, eight taps and a buffer beside
-each macro, it padded the macro branches to meet the registers and the
-insertion reached 3.59 ns at the slow corner on the sign-off extraction.
-With two levels and four taps the skew moved between 0.54 and 0.70 ns
-from one placement to the next. The change is entered in the design
-review table.
+1,400 um (run r04). The plan's fixed H-tree below the root was replaced
+by the builder's tree, because the builder balances the tree below each
+tap of an H-tree on its own. With three levels, eight taps and a buffer
+beside each macro, it padded the macro branches to meet the registers
+and the insertion reached 3.59 ns at the slow corner on the sign-off
+extraction (run r07). With two levels and four taps the skew moved
+between 0.54 and 0.70 ns from one placement to the next (run r08). The
+change is entered in the design review table.
 
 The builder balances the branches behind clock gates coarsely, and
 times them against the data paths unless told not to. Its own tree ended
@@ -865,9 +866,9 @@ scan lockup latch.
 --------------
 
 In shift mode the tester drives all three clock pins at 40 ns in phase,
-and the three trees are timed together. At the slow corner their
-insertion differs by up to 1.8 ns (smp_clk from 1.34 ns, clk_core up to
-3.09 ns). The lockup latch at each change of clock along a chain holds
+and the three trees are timed together. At the slow corner of run r10
+their insertion differs by up to 1.8 ns (smp_clk from 1.34 ns, clk_core
+up to 3.09 ns). The lockup latch at each change of clock along a chain holds
 its data for half a period, which absorbs that spread.
 
 9. Sizes and margins
@@ -900,11 +901,12 @@ within 106 samples of F2, and every code position of the reply within
 
 At 8 lanes the correlator issues one reply every two core cycles, so a
 drain of ``N`` replies issues over ``2N - 1`` cycles and a full table
-drains in about 9 us. The workload measures 1.931 core cycles per reply
-(ISSUE_CYCLES over CORRELATED). A sweeper pass takes 5 cycles for a row
-without reports and ``k + 7`` cycles for a row with ``k`` reports, so a
-pass takes at least 2,560 cycles (22.3 us). A full range sweep lasts
-3.2 ms, so a drain and its pass end long before the next trigger.
+drains in about 9 us. The workload of run r10 measures 1.931 core cycles
+per reply (ISSUE_CYCLES over CORRELATED). A sweeper pass takes 5 cycles
+for a row without reports and ``k + 7`` cycles for a row with ``k``
+reports, so a pass takes at least 2,560 cycles (22.3 us). A full range
+sweep lasts 3.2 ms, so a drain and its pass end long before the next
+trigger.
 
 The decoder takes 20 core cycles for a reply, plus one cycle for each
 pulse store write that meets one of its reads, about 24 in steady flow.
