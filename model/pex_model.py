@@ -243,15 +243,16 @@ class Hit:
 
 
 class Report:
-    __slots__ = ("word", "write", "load", "done", "lost", "phase")
+    __slots__ = ("word", "write", "load", "done", "lost", "phase", "free")
 
-    def __init__(self, word, write):
+    def __init__(self, word, write, free=False):
         self.word = word
         self.write = write
         self.load = None
         self.done = None
         self.lost = False
         self.phase = None
+        self.free = free
 
 
 # --------------------------------------------------------------------
@@ -504,7 +505,7 @@ class Run:
             t = min(later)
 
     def _write_report(self, word, time):
-        report = Report(word, time)
+        report = Report(word, time, self.overlap)
         if any(w[0] == "sample" and w[1] <= time < w[3] for w in self.windows):
             self.problems.append("report written while the report FIFO is in reset, sample %d"
                                  % int(time))
@@ -578,6 +579,8 @@ class Run:
                     az_ref = self.pending_pass
                     self.pending_pass = None
                     self._start_pass(finish, az_ref)
+                else:
+                    self.overlap = False
 
     def _settings_at(self, time):
         current = self.settings_changes[0][1]
@@ -722,6 +725,7 @@ class Run:
         self.segment_start = 0
         self.sweep = None
         self.pending_pass = None
+        self.overlap = False
         self.port_free = 0.0
         self.port_min = 0.0
         self.epoch = 0
@@ -771,6 +775,11 @@ class Run:
                 handed, az_ref, cutoff, epoch = payload
                 if epoch != self.epoch:
                     continue
+
+                # A pass still running when replies issue: reports may then
+                # come in another order than the model's
+                if handed and self.sweep is not None:
+                    self.overlap = True
                 issued = 0
                 for index, hit in enumerate(handed):
                     issue = time + index * profile.issue_interval
@@ -834,6 +843,7 @@ class Run:
         self.table = []
         self.sweep = None
         self.pending_pass = None
+        self.overlap = False
         self.counter_clears.append(start)
         self.invalidation_end = restart + INVALIDATION_SAMPLES
 
@@ -842,6 +852,9 @@ class Run:
     def received(self):
         return [(r.phase, r.word) for r in self.reports
                 if not r.lost and r.done != float("inf")]
+
+    def free_phases(self):
+        return {r.phase for r in self.reports if r.free and not r.lost}
 
 
 # --------------------------------------------------------------------
@@ -868,15 +881,16 @@ class Expectation:
                 self.problems.append("RING_CHECK of 0x%02X at sample %d expects 0x%04X, model 0x%04X"
                                      % (address, origin, expected, value))
 
-        counts = [Counter(run.received()) for run in self.runs]
-        keys = sorted(set().union(*counts), key=lambda k: (k[0], k[1]))
+        self.free_phases = set()
+        for run in self.runs:
+            self.free_phases |= run.free_phases()
+        received = [run.received() for run in self.runs]
+        phases = sorted({phase for sequence in received for phase, _ in sequence})
         self.reports = []
-        for key in keys:
-            low = min(c[key] for c in counts)
-            high = max(c[key] for c in counts)
-            self.reports += [(key[0], key[1], False)] * low
-            self.reports += [(key[0], key[1], True)] * (high - low)
-        self.reports.sort(key=lambda r: (r[0], r[2], self._order(r)))
+        for phase in phases:
+            sequences = [[word for p, word in sequence if p == phase] for sequence in received]
+            self.reports += [(phase, word, optional)
+                             for word, optional in self._phase_reports(phase, sequences)]
 
         blocks = set()
         for run in self.runs:
@@ -900,12 +914,68 @@ class Expectation:
                     lines.append((FLAG_AT_MOST, max(column)))
             self.counters[block] = lines
 
-    def _order(self, record):
-        first = self.runs[0]
-        for position, report in enumerate(first.reports):
-            if report.word == record[1]:
-                return position
-        return len(first.reports)
+    def _phase_reports(self, phase, sequences):
+        """Reports of one phase as (word, optional), in port order where that is fixed.
+
+        A report that every profile delivers is mandatory, one that only some deliver
+        optional. In a phase whose order is fixed, the profiles must agree on the order
+        of the mandatory ones, and each optional one keeps its place among them.
+        """
+        counts = [Counter(sequence) for sequence in sequences]
+        low = Counter()
+        for word in set().union(*counts):
+            low[word] = min(c[word] for c in counts)
+        if phase in self.free_phases:
+            merged = []
+            left = Counter(low)
+            for word in sequences[0]:
+                if left[word] > 0:
+                    merged.append((word, False))
+                    left[word] -= 1
+            extra = Counter()
+            for c in counts:
+                extra |= c
+            extra -= low
+            for word in sequences[0] + [w for s in sequences[1:] for w in s]:
+                if extra[word] > 0:
+                    merged.append((word, True))
+                    extra[word] -= 1
+            return merged
+
+        merged = [(word, False) for word in sequences[0]]
+        for sequence in sequences[1:]:
+            merged = self._merge(merged, sequence)
+        if Counter(word for word, optional in merged if not optional) != +low:
+            self.problems.append("the order of the reports of phase %d depends on timing" % phase)
+        return merged
+
+    @staticmethod
+    def _merge(merged, sequence):
+        """Longest common subsequence of two report sequences; the rest is optional."""
+        rows = len(merged)
+        columns = len(sequence)
+        table = [[0] * (columns + 1) for _ in range(rows + 1)]
+        for i in range(rows - 1, -1, -1):
+            for j in range(columns - 1, -1, -1):
+                if merged[i][0] == sequence[j] and not merged[i][1]:
+                    table[i][j] = table[i + 1][j + 1] + 1
+                else:
+                    table[i][j] = max(table[i + 1][j], table[i][j + 1])
+        result = []
+        i = j = 0
+        while i < rows or j < columns:
+            if (i < rows and j < columns and merged[i][0] == sequence[j] and not merged[i][1]
+                    and table[i][j] == table[i + 1][j + 1] + 1):
+                result.append((sequence[j], False))
+                i += 1
+                j += 1
+            elif i < rows and (j == columns or table[i + 1][j] >= table[i][j + 1]):
+                result.append((merged[i][0], True))
+                i += 1
+            else:
+                result.append((sequence[j], True))
+                j += 1
+        return result
 
 
 # --------------------------------------------------------------------
@@ -934,7 +1004,7 @@ def read_case(folder):
     reports = []
     for word in read_hex(folder + "/reports.hex"):
         flags = word >> 64
-        reports.append((flags >> 4, word & ((1 << 64) - 1), bool(flags & 1)))
+        reports.append((flags >> 4, word & ((1 << 64) - 1), bool(flags & 1), bool(flags & 2)))
     counter_words = read_hex(folder + "/counters.hex")
     counters = {}
     for block in range(len(counter_words) // 9):
@@ -945,6 +1015,6 @@ def read_case(folder):
 def report_lines(expectation):
     lines = []
     for phase, word, optional in expectation.reports:
-        flags = (phase << 4) | (1 if optional else 0)
+        flags = (phase << 4) | (2 if phase in expectation.free_phases else 0) | (1 if optional else 0)
         lines.append("%02X%016X" % (flags, word))
     return lines

@@ -1347,7 +1347,8 @@ def case_files(case, expectation):
     samples_text += ["%011X" % word for word in case.samples]
     events_text = [HEADER, "// {sample[31:0], op[7:0], arg[7:0], data[15:0]}"]
     events_text += ["%08X%02X%02X%04X" % e for e in sorted(case.events, key=lambda e: e[0])]
-    reports_text = [HEADER, "// {flags[7:0], report[63:0]}, flags[7:4] phase, flags[0] optional"]
+    reports_text = [HEADER, "// {flags[7:0], report[63:0]} in port order, flags[7:4] phase,",
+                    "// flags[1] order of the phase free, flags[0] optional"]
     reports_text += ["// " + note for note in case.notes]
     reports_text += report_lines(expectation)
     counters_text = [HEADER, "// {flags[7:0], value[31:0]}, 9 per block in register order",
@@ -1473,10 +1474,10 @@ def check(folder_root, names):
             status = 1
             continue
         errors = list(expectation.problems)
-        expected = sorted((p, w, o) for p, w, o in expectation.reports)
-        if sorted(reports) != expected:
-            errors.append("reports differ from the model (%d in file, %d from the model)"
-                          % (len(reports), len(expected)))
+        expected = [(p, w, o, p in expectation.free_phases) for p, w, o in expectation.reports]
+        if reports != expected:
+            errors.append("reports or their order differ from the model (%d in file, %d from "
+                          "the model)" % (len(reports), len(expected)))
         model_counters = {b: list(v) for b, v in expectation.counters.items()}
         if counters != model_counters:
             errors.append("counter blocks differ from the model")

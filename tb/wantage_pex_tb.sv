@@ -822,6 +822,67 @@ module wantage_pex_tb;
       fail($sformatf("%0d expected report(s) missing", missing));
     if (extra != 0)
       fail($sformatf("%0d unexpected or repeated report(s)", extra));
+    compare_order();
+  endtask
+
+  // Port order in every phase that the case files do not mark free. An
+  // optional report may be left out, but never moves.
+  task automatic compare_order();
+    bit free [16];
+    int next [16];
+    int phase;
+    int e;
+    bit placed;
+    bit broken [16];
+    int checked;
+    int free_count;
+    for (int p = 0; p < 16; p++) begin
+      free[p] = 1'b0;
+      next[p] = 0;
+      broken[p] = 1'b0;
+    end
+    for (int i = 0; i < report_count; i++)
+      if (report_mem[i][65])
+        free[report_mem[i][71:68]] = 1'b1;
+
+    checked = 0;
+    for (int g = 0; g < got_report.size(); g++) begin
+      phase = got_phase[g];
+      if (phase > 15 || free[phase] || broken[phase])
+        continue;
+
+      // Next expected report of this phase, skipping optional ones
+      if (next[phase] == 0)
+        while (next[phase] < report_count && report_mem[next[phase]][71:68] != 4'(phase))
+          next[phase]++;
+      placed = 1'b0;
+      e = next[phase];
+      while (e < report_count && report_mem[e][71:68] == 4'(phase)) begin
+        if (report_mem[e][63:0] == got_report[g]) begin
+          placed = 1'b1;
+          break;
+        end
+        if (!report_mem[e][64])
+          break;
+        e++;
+      end
+      if (placed) begin
+        next[phase] = e + 1;
+        checked++;
+      end else begin
+        broken[phase] = 1'b1;
+        if (e < report_count && report_mem[e][71:68] == 4'(phase))
+          fail($sformatf("report %0d of phase %0d out of order: %s, expected %s", g, phase,
+                         describe(got_report[g]), describe(report_mem[e][63:0])));
+        else
+          fail($sformatf("report %0d of phase %0d out of order: %s after the last expected one",
+                         g, phase, describe(got_report[g])));
+      end
+    end
+    free_count = 0;
+    for (int p = 0; p < 16; p++)
+      free_count += int'(free[p]);
+    $display("report order: %0d report(s) in order, order free in %0d phase(s)", checked, free_count);
   endtask
 
   // ==================================================================
