@@ -113,6 +113,7 @@ FLAG_EQUAL = 0x00
 FLAG_UNCHECKED = 0x01
 FLAG_NONZERO = 0x02
 FLAG_AT_MOST = 0x03
+FLAG_CUT_DRAIN = 0x04
 
 
 def signed(value, bits):
@@ -284,6 +285,7 @@ class Run:
         self.counter_log = []
         self.counter_clears = [-1.0]
         self.counter_holds = {}
+        self.drain_log = []
         self.ring_results = []
         self.trace = []
         self.hits = []
@@ -790,6 +792,7 @@ class Run:
                     issued += 1
                 if issued:
                     self.count(time + issued * profile.issue_interval, ISSUE_CYCLES, 2 * issued - 1)
+                self.drain_log.append((time, len(handed), issued))
                 if issued < len(handed):
                     self.count(cutoff, UNDRAINED, len(handed) - issued)
                     self.trace.append(("undrained", time, len(handed) - issued))
@@ -901,11 +904,12 @@ class Expectation:
             if any(v is None for v in values):
                 self.problems.append("counter block %d missing in a profile" % block)
                 continue
+            drains = {self._drains_before(run, block) for run in self.runs}
             lines = []
             for index in range(9):
                 column = [v[index] for v in values]
                 if index == ISSUE_CYCLES:
-                    lines.append((FLAG_UNCHECKED, column[0]))
+                    lines.append(self._issue_line(drains, column))
                 elif min(column) == max(column):
                     lines.append((FLAG_EQUAL, column[0]))
                 elif index < DECODED and min(column) > 0:
@@ -913,6 +917,46 @@ class Expectation:
                 else:
                     lines.append((FLAG_AT_MOST, max(column)))
             self.counters[block] = lines
+
+    @staticmethod
+    def _drains_before(run, block):
+        """Drains up to a hold: cut ones since the last counter clear, and replies
+        handed over, complete and cut drains since the hold before, or None for
+        those when the counters were cleared in between.
+        """
+        times = sorted(time for time, _ in run.holds)
+        now = next(time for time, number in run.holds if number == block)
+        before = max([t for t in times if t < now], default=-1.0)
+        clear = max(c for c in run.counter_clears if c <= now)
+        cuts_since_clear = sum(1 for time, count, issued in run.drain_log
+                               if clear < time <= now and issued < count)
+        if clear > before:
+            return cuts_since_clear, None
+        handed = complete = cut = 0
+        for time, count, issued in run.drain_log:
+            if before < time <= now and count:
+                handed += count
+                if issued < count:
+                    cut += 1
+                else:
+                    complete += 1
+        return cuts_since_clear, (handed, complete, cut)
+
+    @staticmethod
+    def _issue_line(drains, column):
+        """ISSUE_CYCLES is 2N - 1 per drain of N replies, so it is exact while no
+        drain has been cut. With exactly one cut drain since the block before, the
+        testbench checks it against CORRELATED and UNDRAINED, and sees whether the
+        last issue fell in the cycle before the swap.
+        """
+        if all(cuts == 0 for cuts, _ in drains) and min(column) == max(column):
+            return (FLAG_EQUAL, column[0])
+        intervals = {interval for _, interval in drains}
+        if len(intervals) == 1 and None not in intervals:
+            handed, complete, cut = next(iter(intervals))
+            if cut == 1:
+                return (FLAG_CUT_DRAIN, (complete << 16) | handed)
+        return (FLAG_UNCHECKED, column[0])
 
     def _phase_reports(self, phase, sequences):
         """Reports of one phase as (word, optional), in port order where that is fixed.

@@ -11,7 +11,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from pex_model import (  # noqa: E402
-    CODE_SAMPLES, COUNTER_NAMES, FLAG_EQUAL, FLAG_UNCHECKED, HEADER, POSITION_BIT,
+    CODE_SAMPLES, COUNTER_NAMES, FLAG_CUT_DRAIN, FLAG_EQUAL, FLAG_UNCHECKED, HEADER, POSITION_BIT,
     SLOW, RESET_VALUES, RST_N_LOST, SETTING_MASKS, CAPABILITY, Expectation,
     calibration_angle, make_sample, read_case, range_of,
     report_lines, signed,
@@ -815,8 +815,10 @@ def expect_bins(replies, bins):
 
 
 def case_pipeline():
-    case = Case("pipeline", 4004, "back-to-back replies, neighbour bins, displaced plots, 31 hits")
+    case = Case("pipeline", 4004, "back-to-back replies, neighbour bins, displaced plots, 31 hits, "
+                "drains cut by a swap")
     case.strict = False
+    case.loose_counters = {"UNDRAINED", "CORRELATED"}
     setup(case, az_win=16, az_close=120, rng_tol=40, min_hits=1, code_tol=0)
     first_az = 2000
     sweeps = [[] for _ in range(9)]
@@ -973,8 +975,53 @@ def case_pipeline():
         case.sweep(sweep_length(sweeps[sweep]), az, sweeps[sweep], mode_c=0)
         az += 1
     closing_trigger(case, az + 59)
+    case.idle(700)
+    swap_phase(case, az + 120)
     case.finish()
     return case
+
+
+def swap_phase(case, az, cuts=(2, 3, 2, 3, 2, 3)):
+    """Phase 1: drains cut by a swap, with the new table holding other replies.
+
+    Each trial drains a table of replies P to the end, then a table of replies Q
+    that a trigger a few samples later cuts. The table handed over at the cut
+    still holds P, whose plots have closed, so a Q reply that read it would
+    report a P plot twice. Q lies ahead of the beam and never closes. The cut
+    lengths move the swap against the issue cycles, and the counter blocks show
+    in which trials the last issue fell in the cycle before the swap.
+    """
+    case.write(REG_MIN_HITS, 1)
+    case.check(REG_MIN_HITS)
+    case.snapshot()
+    case.settle(400)
+    case.phase(1)
+    case.counters(1)
+    case.idle(1400)
+
+    ahead = az + 1024
+    layout = [(100 + 460 * group + 12 * member, angle, amp)
+              for group in range(3)
+              for member, (angle, amp) in enumerate([(-60, 450), (-20, 560), (20, 670), (60, 780)])]
+    block = 2
+    for trial, cut in enumerate(cuts):
+        replies_p = [Reply(n, amp, angle, 0, clean=False, label="P%d.%d" % (trial, index))
+                     for index, (n, angle, amp) in enumerate(layout)]
+        replies_q = [Reply(n + 200, amp, angle, 0, clean=False, label="Q%d.%d" % (trial, index))
+                     for index, (n, angle, amp) in enumerate(layout)]
+        start = case.sweep(sweep_length(replies_p), az, replies_p)
+        if trial:
+            case.counters(block, at=start + 600)
+            block += 1
+        case.sweep(sweep_length(replies_q), ahead, replies_q)
+        case.sweep(cut, ahead)
+        az += 60
+    start = case.sweep(700, az)
+    case.counters(block, at=start + 600)
+    case.idle(1400)
+    case.notes.append("phase 1: %d drains of 12 replies cut %s samples after their swap, "
+                      "the table handed over at the cut holding replies already reported"
+                      % (len(cuts), "/".join(str(c) for c in cuts)))
 
 
 def sweep_length(replies):
@@ -1352,7 +1399,8 @@ def case_files(case, expectation):
     reports_text += ["// " + note for note in case.notes]
     reports_text += report_lines(expectation)
     counters_text = [HEADER, "// {flags[7:0], value[31:0]}, 9 per block in register order",
-                     "// ISSUE_CYCLES is not checked, its value is 2N-1 per drain of N replies"]
+                     "// ISSUE_CYCLES is 2N-1 per drain of N replies. Flags 04 mark one cut drain",
+                     "// since the block before, value {complete drains[15:0], replies handed[15:0]}"]
     counters_text += ["// " + note for note in case.notes]
     for block in sorted(expectation.counters):
         counters_text.append("// block %d" % block)
@@ -1411,7 +1459,8 @@ def build(name, builder):
     problems += spacing_problems(case)
     for block, lines in sorted(expectation.counters.items()):
         for name, (flag, value) in zip(COUNTER_NAMES, lines):
-            if flag not in (FLAG_EQUAL, FLAG_UNCHECKED) and name not in case.loose_counters:
+            if (flag not in (FLAG_EQUAL, FLAG_UNCHECKED, FLAG_CUT_DRAIN)
+                    and name not in case.loose_counters):
                 problems.append("counter %s of block %d depends on timing" % (name, block))
     optional = sum(1 for r in expectation.reports if r[2])
     if optional and not case.allow_optional:
@@ -1429,7 +1478,8 @@ def summary(case, expectation):
     for block in sorted(expectation.counters):
         fields = []
         for name, (flag, value) in zip(COUNTER_NAMES, expectation.counters[block]):
-            mark = {FLAG_EQUAL: "", FLAG_UNCHECKED: "?", 0x02: ">0:", 0x03: "<="}[flag]
+            mark = {FLAG_EQUAL: "", FLAG_UNCHECKED: "?", 0x02: ">0:", 0x03: "<=",
+                    FLAG_CUT_DRAIN: "cut:"}[flag]
             fields.append("%s=%s%d" % (name, mark, value))
         lines.append("    block %d: %s" % (block, " ".join(fields)))
     return "\n".join(lines)

@@ -45,6 +45,7 @@ module wantage_pex_tb;
   localparam logic [7:0] FLAG_PRINT    = 8'h01;
   localparam logic [7:0] FLAG_NONZERO  = 8'h02;
   localparam logic [7:0] FLAG_AT_MOST  = 8'h03;
+  localparam logic [7:0] FLAG_CUT      = 8'h04;
 
   // ==================================================================
   // Pins
@@ -558,6 +559,36 @@ module wantage_pex_tb;
     end
   endtask
 
+  // Counters of the block read before, for the cut drain check
+  logic [31:0] counter_before [COUNTERS] = '{default: '0};
+  int          cut_blocks  = 0;
+  int          swap_issues = 0;
+
+  // ISSUE_CYCLES since the block before is 2N - 1 for each complete drain of N
+  // replies, and 2N - 1 for the cut one when its last issue fell in the cycle
+  // before the swap, else 2N. The replies handed over are issued or undrained.
+  function automatic bit check_cut_drain(input int block, input logic [31:0] expected);
+    int handed;
+    int complete;
+    int correlated;
+    int undrained;
+    int cycles;
+    int slack;
+    handed = int'(expected[15:0]);
+    complete = int'(expected[31:16]);
+    correlated = int'(counter_value[CNT_CORRELATED] - counter_before[CNT_CORRELATED]);
+    undrained = int'(counter_value[CNT_UNDRAINED] - counter_before[CNT_UNDRAINED]);
+    cycles = int'(counter_value[CNT_ISSUE_CYCLES] - counter_before[CNT_ISSUE_CYCLES]);
+    slack = cycles - 2 * correlated + complete + 1;
+    cut_blocks++;
+    if (slack == 0)
+      swap_issues++;
+    $display("%0.3f ns  block %0d cut drain: %0d issued, %0d undrained, %0d issue cycles, last issue %0s",
+             $realtime, block, correlated, undrained, cycles,
+             (slack == 0) ? "in the cycle before the swap" : "earlier");
+    return correlated + undrained == handed && undrained > 0 && (slack == 0 || slack == 1);
+  endfunction
+
   task automatic compare_counters(input int block);
     logic [7:0]  flags;
     logic [31:0] expected;
@@ -570,6 +601,7 @@ module wantage_pex_tb;
         FLAG_PRINT:   good = 1'b1;
         FLAG_NONZERO: good = counter_value[k] != 0;
         FLAG_AT_MOST: good = counter_value[k] <= expected;
+        FLAG_CUT:     good = k == CNT_ISSUE_CYCLES && check_cut_drain(block, expected);
         default: begin
           good = 1'b0;
           fail($sformatf("counter block %0d line %0d has unknown flags %02h", block, k, flags));
@@ -581,6 +613,7 @@ module wantage_pex_tb;
         fail($sformatf("counter %s is %0d, block %0d expects %0d with flags %02h",
                        counter_name[k], counter_value[k], block, expected, flags));
     end
+    counter_before = counter_value;
   endtask
 
   // One queued operation
@@ -1195,6 +1228,14 @@ module wantage_pex_tb;
       last_word_time = $realtime;
     wait_quiet();
     compare_reports();
+
+    // A run with cut drains must have issued a reply in the cycle before a swap
+    if (cut_blocks > 0) begin
+      $display("swap cover: %0d of %0d cut drain(s) issued their last reply in the cycle before the swap",
+               swap_issues, cut_blocks);
+      if (swap_issues == 0)
+        fail("no reply was issued in the cycle before a hit table swap");
+    end
   endtask
 
   // Sample 0 is captured at the fourth rising edge after the power-on reset
