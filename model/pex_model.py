@@ -22,6 +22,7 @@ COUNT_MAX = 31
 N_MAX = 65535
 ROWS = 512
 FIFO_DEPTH = 16
+SAMPLE_FIFO_DEPTH = 16
 ROOM_NEEDED = 8
 CORE_SAMPLES = 8.696 / 50.0
 INVALIDATION_SAMPLES = 512 * CORE_SAMPLES
@@ -106,6 +107,7 @@ OP_RST_PULSE = 0x04
 OP_COUNTERS = 0x05
 OP_PHASE = 0x06
 OP_SCAN_RST = 0x07
+OP_CLOCK_STOP = 0x08
 OP_END = 0xFF
 
 # Counter flags
@@ -286,6 +288,7 @@ class Run:
         self.counter_clears = [-1.0]
         self.counter_holds = {}
         self.drain_log = []
+        self.stop_drops = []
         self.ring_results = []
         self.trace = []
         self.hits = []
@@ -321,6 +324,24 @@ class Run:
                 ring_actions.append((float(sample), 0, OP_RST_PULSE, arg, periods, sample))
                 control = 0
                 queue_end = float(sample + periods) + 2 + profile.ring_op
+            elif op == OP_CLOCK_STOP:
+                # smp_clk waits before sample s while the core empties the FIFO.
+                # With clk_core stopped, data rising edges write samples s-1 to
+                # s+data-2, of which the FIFO keeps 16, and sample s+data-1 is
+                # never written. The counters are read before the rst_n pulses
+                # that end the stop, all while smp_clk waits at sample s+data.
+                if queue_end > sample:
+                    self.problems.append("ring frame in flight at the clock stop, sample %d" % sample)
+                if data < SAMPLE_FIFO_DEPTH:
+                    self.problems.append("clock stop at sample %d fills no FIFO" % sample)
+                end = sample + data
+                self.stop_drops.append((float(sample - 1 + SAMPLE_FIFO_DEPTH), float(end)))
+                self.count(float(sample - 1 + SAMPLE_FIFO_DEPTH), FIFO_OVERFLOW,
+                           data - SAMPLE_FIFO_DEPTH)
+                ring_actions.append((float(end) - 0.5, 1, OP_COUNTERS, arg, 0, sample))
+                ring_actions.append((float(end), 0, OP_RST_PULSE, 0, 0, sample))
+                control = 0
+                queue_end = float(end) + 2 + profile.ring_op
         ring_actions.sort(key=lambda a: (a[0], a[1]))
 
         registers = dict(RESET_VALUES)
@@ -379,7 +400,8 @@ class Run:
     # Pulse front end
 
     def _front_end(self):
-        lost = sorted([(0.0, float(FIRST_SAMPLE))] + [(w[1], w[3]) for w in self.windows])
+        lost = sorted([(0.0, float(FIRST_SAMPLE))] + [(w[1], w[3]) for w in self.windows]
+                      + self.stop_drops)
         restarts = sorted(w[3] for w in self.windows)
         seen = []
         first_of_segment = []

@@ -16,7 +16,7 @@ from pex_model import (  # noqa: E402
     calibration_angle, make_sample, read_case, range_of,
     report_lines, signed,
     OP_RING_WRITE, OP_RING_CHECK, OP_RPT_READY, OP_RST_PULSE, OP_COUNTERS,
-    OP_PHASE, OP_SCAN_RST, OP_END,
+    OP_PHASE, OP_SCAN_RST, OP_CLOCK_STOP, OP_END,
     REG_CAPABILITY, REG_CONTROL, REG_SNAPSHOT, REG_DET_THRESH, REG_RSLS_MARGIN,
     REG_AMP_TOL, REG_ANG_TOL, REG_RNG_TOL, REG_AZ_WIN, REG_AZ_CLOSE, REG_CODE_TOL,
     REG_MIN_HITS, REG_CAL0,
@@ -345,6 +345,16 @@ class Case:
             raise ValueError("ring frame in flight at the rst_n pulse")
         self.event(OP_SCAN_RST, 0, 0, at)
         self.queue_end = float(at) + 2 + SLOW.ring_op
+        self.registers = dict(RESET_VALUES)
+        self.core = dict(RESET_VALUES)
+
+    def clock_stop(self, block, writes=17, at=None):
+        """Sample FIFO filled behind a stopped clk_core, then rst_n twice with it stopped."""
+        at = self.now() if at is None else at
+        if self.queue_end > at:
+            raise ValueError("ring frame in flight at the clock stop")
+        self.event(OP_CLOCK_STOP, block, writes, at)
+        self.queue_end = float(at + writes) + 2 + SLOW.ring_op
         self.registers = dict(RESET_VALUES)
         self.core = dict(RESET_VALUES)
 
@@ -1271,8 +1281,28 @@ def case_resets():
     case.counters(2)
     case.idle(200)
     scan_reset_phase(case, az + 200)
-    case.finish(3)
+    case.idle(650)
+    case.counters(3)
+    case.idle(1400)
+    clock_stop_phase(case, az + 300)
+    case.finish(5)
     return case
+
+
+def clock_stop_phase(case, az):
+    """Phase 5: the sample FIFO filled behind a stopped clk_core, then rst_n with it stopped.
+
+    17 samples are written while clk_core is stopped, so one is dropped and
+    counted in FIFO_OVERFLOW (block 4). After two rst_n pulses with clk_core
+    stopped, a plot on the reset settings shows that the chip runs on.
+    """
+    case.phase(5)
+    case.clock_stop(4)
+    case.idle(450)
+    case.sweep(1400, az, [Reply(300, 600, 0, mode_a("4321"), label="Z1")])
+    closing_trigger(case, az + 60)
+    case.notes.append("phase 5: 17 samples written with clk_core stopped, one dropped, then "
+                      "rst_n twice with clk_core stopped and a plot on the reset settings")
 
 
 def scan_reset_phase(case, az):
@@ -1430,15 +1460,15 @@ def spacing_problems(case):
                     queue_end += SLOW.release_read
                     done += SLOW.core_restart
                 control = data & 3
-        elif op in (OP_RST_PULSE, OP_SCAN_RST):
-            periods = data if op == OP_RST_PULSE else 0
+        elif op in (OP_RST_PULSE, OP_SCAN_RST, OP_CLOCK_STOP):
+            periods = data if op in (OP_RST_PULSE, OP_CLOCK_STOP) else 0
             done = sample + periods + RST_N_LOST
             queue_end = float(sample + periods) + 2 + SLOW.ring_op
             control = 0
         else:
             done = sample
         critical = (op == OP_RING_WRITE and arg in (REG_SNAPSHOT, REG_CONTROL)
-                    or op in (OP_RST_PULSE, OP_SCAN_RST))
+                    or op in (OP_RST_PULSE, OP_SCAN_RST, OP_CLOCK_STOP))
         if not critical:
             continue
         later = [t for t in case.triggers if t >= sample]

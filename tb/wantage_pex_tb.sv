@@ -38,6 +38,7 @@ module wantage_pex_tb;
   localparam logic [7:0] OP_COUNTERS   = 8'h05;
   localparam logic [7:0] OP_PHASE      = 8'h06;
   localparam logic [7:0] OP_SCAN_RST   = 8'h07;
+  localparam logic [7:0] OP_CLOCK_STOP = 8'h08;
   localparam logic [7:0] OP_END        = 8'hFF;
 
   // Counter flags
@@ -163,10 +164,20 @@ module wantage_pex_tb;
   int  ring_edge      = 0;
   real ring_edge_time = 0.0;
 
+  // Either clock can be held low before its next rising edge
+  bit  core_hold    = 1'b0;
+  bit  core_stopped = 1'b0;
+  bit  smp_hold     = 1'b0;
+
   // The core period comes from the sign-off plusarg
   initial begin : core_clock
     #1.9;
     forever begin
+      if (core_hold) begin
+        core_stopped = 1'b1;
+        wait (!core_hold);
+        core_stopped = 1'b0;
+      end
       clk_core = 1'b1;
       /* verilator lint_off ZERODLY */
       #(core_period / 2.0);
@@ -181,6 +192,7 @@ module wantage_pex_tb;
     forever begin
       smp_clk = 1'b0;
       #(SMP_PERIOD / 2.0);
+      wait (!smp_hold);
       smp_clk = 1'b1;
       #(SMP_PERIOD / 2.0);
     end
@@ -952,6 +964,12 @@ module wantage_pex_tb;
         current_phase = int'(arg);
       OP_SCAN_RST:
         short_request = 1'b1;
+      OP_CLOCK_STOP: begin
+        smp_hold = 1'b1;
+        fork
+          clock_stop(int'(arg), int'(data));
+        join_none
+      end
       OP_END:
         end_seen = 1'b1;
       default:
@@ -1338,6 +1356,81 @@ module wantage_pex_tb;
     short_armed = 1'b0;
   endtask
 
+  // ------------------------------------------------------------------
+  // Stopped clocks
+  // ------------------------------------------------------------------
+
+  int clock_stops = 0;
+
+  task automatic stop_core_clock();
+    core_hold = 1'b1;
+    wait (core_stopped);
+  endtask
+
+  task automatic start_core_clock();
+    core_hold = 1'b0;
+    wait (!core_stopped);
+  endtask
+
+  // rst_n while clk_core is stopped. The core cannot leave reset to ask for
+  // its fresh snapshot, so no copy is pending and SNAPSHOT[0] reads 0.
+  task automatic stopped_core_reset();
+    logic [15:0] snapshot;
+    logic [15:0] status;
+    bit          aborted;
+    stop_core_clock();
+    rst_n = 1'b0;
+    #(2.0 * RING_PERIOD);
+    rst_n = 1'b1;
+    ring_acquire();
+    ring_read(REG_SNAPSHOT, snapshot, aborted);
+    if (!aborted)
+      ring_read(REG_STATUS_REQ, status, aborted);
+    ring_release();
+    if (aborted)
+      fail("SNAPSHOT read with clk_core stopped cut by rst_n");
+    else if (snapshot[0] !== 1'b0 || status[0] !== 1'b0)
+      fail($sformatf("SNAPSHOT reads %04h and STATUS_REQ %04h after rst_n with clk_core stopped, expected 0",
+                     snapshot, status));
+    start_core_clock();
+    #3000;
+  endtask
+
+  // Entered with smp_clk held before a rising edge. Once the core has read
+  // every sample, clk_core stops and smp_clk gives the given number of
+  // rising edges, each writing one sample, so the FIFO fills with 16 and
+  // drops the rest. The counters show the drops once clk_core runs again.
+  // Two rst_n pulses with clk_core stopped then clear the chip, one on
+  // each side of a snapshot copy, before smp_clk runs on.
+  task automatic clock_stop(input int block, input int writes);
+    bit aborted;
+    $display("%0.3f ns  smp_clk held at sample %0d, clk_core stopped for %0d sample writes",
+             $realtime, sample_index, writes);
+    #500;
+    stop_core_clock();
+    smp_hold = 1'b0;
+    repeat (writes) @(posedge smp_clk);
+    smp_hold = 1'b1;
+
+    // clk_core starts a quarter period after the last write, so that its
+    // synchronisers never sample a pointer or toggle as it changes
+    #(SMP_PERIOD / 4.0);
+    start_core_clock();
+    #1000;
+    ring_acquire();
+    read_counters(aborted);
+    ring_release();
+    if (aborted)
+      fail("counter read after the stopped clk_core cut by rst_n");
+    else
+      compare_counters(block);
+    stopped_core_reset();
+    stopped_core_reset();
+    $display("%0.3f ns  smp_clk runs on", $realtime);
+    clock_stops++;
+    smp_hold = 1'b0;
+  endtask
+
   task automatic run_resets();
     first_access = 1'b1;
     fork
@@ -1362,6 +1455,8 @@ module wantage_pex_tb;
       fail("rst_n was not pulsed under SCAN");
     if (short_count == 0)
       fail("no short rst_n pulse was sent under SCAN");
+    if (clock_stops == 0)
+      fail("clk_core was never stopped");
   endtask
 
   task automatic run_bist();
