@@ -105,7 +105,7 @@ $(eval $(call content_stamp,global_route,$(addprefix $(FLOW_DIR)/,fastroute.tcl 
   grt_report.tcl)))
 $(eval $(call content_stamp,detail_route,$(addprefix $(FLOW_DIR)/,drt_repair.tcl mode_scenes.tcl drt_report.tcl \
   timing_report.tcl pad_parasitics.tcl stage_report.tcl)))
-$(eval $(call content_stamp,finish,$(FLOW_DIR)/clock_report.tcl))
+$(eval $(call content_stamp,finish,$(addprefix $(FLOW_DIR)/,clock_report.tcl gds_seal.py gds_fill.py fill_db.tcl)))
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(STAMPS)/netlist.sum
 	mkdir -p $(FLOW_RESULTS)
@@ -160,16 +160,8 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/detail_rout
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The final stage writes 6_final.odb, .def, .v and .spef
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/finish.sum
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(TIMING_REPORT) RUN_LOG_NAME_STEM=6_final_timing TIMING_STAGE=6_final TIMING_SDC=6_final \
-	  | grep "FLW-0560"
-	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/clock_report.tcl RUN_LOG_NAME_STEM=6_final_clocks \
-	  CLOCK_REPORT_STAGE=6_final | grep -E "^(clk_core|smp_clk|ring_clk) "
-
 # ------------------------------------------------------------------
-# GDS
+# Final stage and GDS
 # ------------------------------------------------------------------
 
 # The kit's generators draw the seal ring and the top metal fill. The
@@ -180,26 +172,48 @@ DIE_SIZE     = $(word 6,$(shell grep '^export DIE_AREA' $(FLOW_DIR)/config.mk))
 KIT_KLAYOUT  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_KIT  = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 
-# Active, poly and Metal1 to Metal5 fill come from gds_fill.py, in
-# tiles, in about three minutes. The kit's generator took 13 minutes
-# for the lower metals and left Metal2 to Metal5 under 25% in the
-# windows over the logic, and its active and poly fill had not ended
-# after hours on this die.
-$(eval $(call content_stamp,gds,$(addprefix $(FLOW_DIR)/,gds_seal.py gds_fill.py)))
-
 $(SEAL_GDS): $(FLOW_DIR)/config.mk
 	mkdir -p $(GDS_DIR)
 	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd output=$@ > $(GDS_DIR)/sealring.log 2>&1
 
+# Metal fill is drawn on a GDS of the routed layout and goes into the
+# database as fill shapes before the final report writes 6_final.odb,
+# .def, .v and .spef, so that the final DEF, the flow's extraction and
+# the GDS written from that DEF all hold it. The first report only
+# writes the DEF for that GDS. Metal1 to Metal5 fill comes from
+# gds_fill.py in tiles, TopMetal1 and TopMetal2 fill from the kit. The
+# kit's generator took 13 minutes for the lower metals and left Metal2
+# to Metal5 under 25% in the windows over the logic.
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(SEAL_GDS) $(STAMPS)/finish.sum
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
+	klayout -zz -r $(FLOW_DIR)/gds_seal.py -rd in_gds=$(FLOW_RESULTS)/6_1_merged.gds \
+	  -rd seal_gds=$(SEAL_GDS) -rd top_name=$(DESIGN_TOP) -rd out_gds=$(GDS_DIR)/routed.gds
+	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(GDS_DIR)/top_metal_fill.gds \
+	  -rd no_activ -rd no_metal $(GDS_DIR)/routed.gds > $(GDS_DIR)/top_metal_fill.log 2>&1 \
+	  || { tail -20 $(GDS_DIR)/top_metal_fill.log; exit 1; }
+	$(KLAYOUT_KIT) -r $(FLOW_DIR)/gds_fill.py -rd layers=metal -rd in_gds=$(GDS_DIR)/top_metal_fill.gds \
+	  -rd out_boxes=$(GDS_DIR)/metal_fill.txt -rd top_name=$(DESIGN_TOP) -rd threads=$(FLOW_THREADS) \
+	  > $(GDS_DIR)/metal_fill.log 2>&1 || { tail -20 $(GDS_DIR)/metal_fill.log; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/fill_db.tcl RUN_LOG_NAME_STEM=6_1_fill_db \
+	  FILL_SHAPES=$(GDS_DIR)/metal_fill.txt | grep "FILL-DB"
+	$(ORFS) do-6_report
+	$(TIMING_REPORT) RUN_LOG_NAME_STEM=6_final_timing TIMING_STAGE=6_final TIMING_SDC=6_final \
+	  | grep "FLW-0560"
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/clock_report.tcl RUN_LOG_NAME_STEM=6_final_clocks \
+	  CLOCK_REPORT_STAGE=6_final | grep -E "^(clk_core|smp_clk|ring_clk) "
+
+# The GDS is written from the final DEF, fill included. Active and poly
+# fill come from gds_fill.py, in tiles, because the kit's generator had
+# not ended after hours on this die.
+$(eval $(call content_stamp,gds,$(addprefix $(FLOW_DIR)/,gds_seal.py gds_fill.py)))
+
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(SEAL_GDS) $(STAMPS)/gds.sum
 	$(ORFS) do-gds
 	klayout -zz -r $(FLOW_DIR)/gds_seal.py -rd in_gds=$(FLOW_RESULTS)/6_1_merged.gds \
 	  -rd seal_gds=$(SEAL_GDS) -rd top_name=$(DESIGN_TOP) -rd out_gds=$(GDS_DIR)/sealed.gds
-	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(GDS_DIR)/top_metal_fill.gds \
-	  -rd no_activ -rd no_metal $(GDS_DIR)/sealed.gds > $(GDS_DIR)/top_metal_fill.log 2>&1 \
-	  || { tail -20 $(GDS_DIR)/top_metal_fill.log; exit 1; }
-	$(KLAYOUT_KIT) -r $(FLOW_DIR)/gds_fill.py -rd in_gds=$(GDS_DIR)/top_metal_fill.gds \
+	$(KLAYOUT_KIT) -r $(FLOW_DIR)/gds_fill.py -rd layers=front -rd in_gds=$(GDS_DIR)/sealed.gds \
 	  -rd out_gds=$(GDS_DIR)/filled.gds -rd top_name=$(DESIGN_TOP) -rd threads=$(FLOW_THREADS) \
 	  > $(GDS_DIR)/fill.log 2>&1 || { tail -20 $(GDS_DIR)/fill.log; exit 1; }
 	cp $(GDS_DIR)/filled.gds $@

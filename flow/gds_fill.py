@@ -33,10 +33,11 @@ def layer(number, datatype):
 # Kit fill cells
 # ------------------------------------------------------------------
 
-# The kit's top metal fill comes as cells of its own. Their shapes are
-# drawn flat into the top cell and the cells go, since sign-off takes
-# extra shapes in the top cell alone.
-fill_cells = [cell.cell_index() for cell in layout.each_cell() if cell.name.endswith("_FILL_CELL")]
+# The kit's top metal fill and the fill read from DEF come as cells of
+# their own. Their shapes are drawn flat into the top cell and the cells
+# go, since sign-off takes extra shapes in the top cell alone.
+fill_cells = [cell.cell_index() for cell in layout.each_cell()
+              if cell.name.endswith("_FILL_CELL") or cell.name.endswith("_DEF_FILL")]
 for index in layout.layer_indexes():
     shapes = top.begin_shapes_rec(index)
     shapes.unselect_all_cells()
@@ -240,8 +241,14 @@ def fill_stripe(task):
     return [(number, 22, str(corner)) for corner in shapes]
 
 
+# The metal fill is drawn on the routed layout and goes into the
+# database before the final DEF, and the active and poly fill on the
+# GDS written from that DEF
+if layers not in ("metal", "front"):
+    raise RuntimeError("layers must be metal or front, not %s" % layers)
+kinds = ["FrontEnd"] if layers == "front" else list(METALS)
 edges = list(range(die.left, die.right, um(STRIPE))) + [die.right]
-tasks = [(kind, edges[at], edges[at + 1]) for kind in ["FrontEnd", *METALS] for at in range(len(edges) - 1)]
+tasks = [(kind, edges[at], edges[at + 1]) for kind in kinds for at in range(len(edges) - 1)]
 
 # Stripes are dealt out to forked workers, which hand back their fill
 # in files. A multiprocessing pool hung for good when a layout class
@@ -308,5 +315,18 @@ for number, datatype in added:
         if any(value % grid for value in (corner.left, corner.bottom, corner.right, corner.top)):
             raise RuntimeError("fill %d/%d off the 5 nm grid at %s" % (number, datatype, shape.dbbox()))
 
-layout.write(out_gds)
+# Metal fill as boxes in um, with the kit's top metal fill
+if layers == "front":
+    layout.write(out_gds)
+else:
+    names = {number: name for name, number in METALS.items()} | {126: "TopMetal1", 134: "TopMetal2"}
+    with open(out_boxes, "w") as output:
+        for number, name in names.items():
+            region = db.Region(top.shapes(layer(number, 22)))
+            region.merged_semantics = False
+            for polygon in region.decompose_trapezoids_to_region().each():
+                if not polygon.is_box():
+                    raise RuntimeError("fill %d/22 not rectangular at %s" % (number, polygon))
+                corner = polygon.bbox().to_dtype(dbu)
+                output.write("%s %.3f %.3f %.3f %.3f\n" % (name, corner.left, corner.bottom, corner.right, corner.top))
 print("fill done in %.0f s" % (time.time() - started))
