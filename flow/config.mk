@@ -169,5 +169,7 @@ export DRT_HOLD_MARGIN = 0.05
 # Plain fill cells only, because the kit's decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
-# Metal and active fill go into the GDS alone, as does the seal ring
+# The flow's density fill stays off. Metal fill goes into the database
+# from the tiles drawn on the routed GDS, and active and poly fill and
+# the seal ring go into the GDS alone.
 export USE_FILL = 0
