@@ -140,6 +140,12 @@ export POST_CTS_TCL           = $(DESIGN_DIR)/cts_repair.tcl
 # sign-off where the flow saw it met
 export HOLD_SLACK_MARGIN = 0.1
 
+# Setup margin for the repairs at placement and after the tree. The
+# sign-off extraction leaves out the metal fill, which took up to 0.28 ns
+# from a path within 2 ns of zero at slow when extracted as grounded
+# metal (run r13).
+export SETUP_SLACK_MARGIN = 0.3
+
 # ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------

@@ -133,3 +133,22 @@ A record of each run lies beside this file.
      - 
      - 
      - entry refused: bond pad is no macro or pad pin
+   * - r12
+     - 3706db3 and be0f9ea (second placement)
+     - clock balance step, two routed layouts
+     - 0.000 (sign-off)
+     - 0.00
+     - +0.106 and +0.096 (sign-off)
+     -
+     -
+     - clk_core skew 0.374 and 0.341 at slow
+   * - r13
+     - 1014756
+     - metal fill in the database, extracted as grounded metal
+     - 1.060 flip-flops (with fill)
+     -
+     - +0.109 (fast, with fill)
+     -
+     - 0 markers, main rules and density
+     - wire capacitance +7.7% at typical
+
