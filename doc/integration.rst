@@ -23,8 +23,8 @@ sign-off.
 
 The hand-off holds the views in the next table, all of the one flat level
 ``wantage_pex`` and all written by ``make handoff`` from the final layout
-of r10 (commit 7240547). The column on the right gives what each view was
-compared with.
+of release 1.0 in its release run, r16. The column on the right gives
+what each view was compared with.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +37,8 @@ compared with.
    * - GDS
      - ``wantage_pex.gds``, the die with pads, bond pads, seal ring and
        fill, macros merged
-     - the flow's GDS step of r10
-     - byte for byte the GDS that the sign-off of r10 ran DRC and LVS on
+     - the flow's GDS step
+     - byte for byte the GDS that the sign-off ran DRC and LVS on
    * - LEF
      - ``wantage_pex.lef``, the die outline (2799.36 um square), 63
        signal and 4 supply pins on the bond pads, and the blockages
@@ -54,15 +54,16 @@ compared with.
    * - Netlist
      - ``wantage_pex.v``, Verilog of the routed design with the scan
        chains stitched
-     - the flow's final stage of r10
+     - the flow's final stage
      - written from the same database as the DEF that the sign-off read
    * - SPEF
      - ``spef/wantage_pex_slow_1p08V_125C.spef``, ``_typ_1p20V_25C`` and
        ``_fast_1p32V_m40C``, parasitics of every routed net at each corner
-     - the sign-off's own extraction, run on its own
-       (``signoff run --only parasitics``)
-     - equal, but for the date line, to the SPEF of the whole sign-off
-       run of r10
+     - the sign-off's own extraction: in ``make signoff`` the files of
+       the whole sign-off run, and in ``make handoff`` alone a run of
+       that check on its own (``signoff run --only parasitics``)
+     - the two equal each other but for the date line; neither holds
+       the metal fill's coupling (run r13)
    * - SDC
      - ``sdc/``, the constraints of each mode: ``func.sdc``,
        ``shift.sdc``, ``capture.sdc`` and ``bist.sdc``, with the
@@ -70,16 +71,19 @@ compared with.
      - the committed constraints
      - the files that the sign-off times every mode with
    * - Pad order
-     - ``wantage_pex.pads``, one pad a line: side, slot and port or
-       supply (section 4)
-     - the floorplan's own file, from which the pad ring is placed
-     - not compared with the layout itself
-   * - Scan chain order
-     - ``chains/``, one list a chain, in shift order from ``smp_d[k]``
-       to ``rpt_data[k]``
-     - the scan check's tracer on the final layout
-     - the scan shift simulation of the routed netlist in r10, which
-       takes the chain lengths from these files
+     - ``wantage_pex.pads``, one pad a line: side, slot, pad cell, port
+       or supply net and the bond pad's centre (section 4)
+     - ``scripts/pad_order.tcl`` on the final DEF
+     - the pad tables of section 4, in the same target, which writes no
+       file where they differ
+   * - Scan chains
+     - ``wantage_pex.chains``, for each of the eight chains its scan-in
+       and scan-out ports, length and lockup latches, then its cells in
+       shift order with clock and edge (section 7.2)
+     - ``scripts/scan_order.tcl`` on the final DEF
+     - the layout's own chains by the scan check, and the scan shift
+       simulation of the routed netlist with and without the layout's
+       delays, which reads this file
 
 The SPEF of each corner scales the capacitance of one extraction, by 1.12
 at slow, 1.0 at typical and 0.88 at fast, as the sign-off does. The
