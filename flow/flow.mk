@@ -5,7 +5,7 @@
 FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR  := $(abspath $(FLOW_DIR)/..)
 FLOW_BUILD   ?= $(PROJECT_DIR)/build/flow
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 
 # ------------------------------------------------------------------
 # Design inputs

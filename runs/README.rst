@@ -151,4 +151,13 @@ A record of each run lies beside this file.
      -
      - 0 markers, main rules and density
      - wire capacitance +7.7% at typical
+   * - r14
+     - 7240547 (layout of r10)
+     - the kit's extra DRC rules
+     -
+     -
+     -
+     -
+     - 0 markers, extra rules (95 minutes)
+     -
 

@@ -2,8 +2,9 @@
 # wantage_pex.toml  Wantage-PEX sign-off configuration
 # ------------------------------------------------------------------
 
-include = "signoff/wantage_pex.limits.toml"
-design  = "design.json"
+include  = "signoff/wantage_pex.limits.toml"
+design   = "design.json"
+patience = 4
 
 [files]
 synth = "build/flow/synth/wantage_pex.v"
@@ -237,7 +238,7 @@ reason = "scan flip-flops are swapped in and stitched by placement, and compared
 # Decks
 # ------------------------------------------------------------------
 
-# The kit's extra rules run on one core and took over an hour on this
-# die; the main rules and density run in every sign-off, as at a release
+# The kit's extra rules took 95 minutes on this die (run r14), so every
+# tool's time-out is raised
 [decks]
-extra_rules = false
+extra_rules = true
