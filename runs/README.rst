@@ -44,7 +44,7 @@ A record of each run lies beside this file.
      -
      - 30,847 cells, 615,051 um2 core cells
    * - r02
-     - before 123e0cd
+     - working tree before 123e0cd
      - global route estimate, centre gap 160 and 300 um
      -
      -
@@ -62,7 +62,7 @@ A record of each run lies beside this file.
      -
      - 2,436,355 um2 (59%)
    * - r04
-     - before 1baf7a8
+     - working tree before 1baf7a8
      - clock trees, placement parasitics
      - 0.000
      - 0.00
@@ -71,7 +71,7 @@ A record of each run lies beside this file.
      -
      -
    * - r05
-     - before 1baf7a8
+     - working tree before 1baf7a8
      - global route after the trees
      -
      -

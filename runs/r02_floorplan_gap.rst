@@ -7,7 +7,7 @@ R02: centre gap width from the first global route
 =================================================
 
 The first floorplans placed the macro columns with a centre gap of 160 um
-and 240 um, and the placed design was routed globally to read the
+and 300 um, and the placed design was routed globally to read the
 congestion map. These runs were made on the working tree before the flow's
 first commit (123e0cd), which carries the result.
 
