@@ -779,7 +779,8 @@ cell pins and rails.
 Each clock enters through its own pad and has a tree of its own, since
 the three clocks are asynchronous and their sinks lie in different parts
 of the die. The plan of each tree is given in the next table, with its
-sinks in the final layout of run r10, lockup latches included. The trunks
+sinks in the final layout of release 1.0 (run r16), lockup latches
+included. The trunks
 are routed with twice the width and spacing, and neither the tree
 builder nor later repairs add buffers to them. Each clock gate
 is placed at the centre of the registers that it drives before the trees
@@ -830,7 +831,7 @@ The builder balances the branches behind clock gates coarsely, and
 times them against the data paths unless told not to. Its own tree ended
 the registers behind a clock gate, or a few of them far from their gate,
 up to 0.2 ns after every other sink, and the registers and lockup latches
-at the east edge first. It is therefore built without regard to the data
+at the east edge first (run r12). It is therefore built without regard to the data
 paths, and a balance step follows it before any timing repair. On the
 placement estimate, with the constraints' derates, the step moves the
 latest branch up to a net nearer the root (up to three levels, past
@@ -845,30 +846,31 @@ design review table too.
 
 The targets apply at every corner and to every sink, macro clock pins
 included. The next table gives the targets and the figures of the
-adopted tree on the sign-off extraction of the final layout (run r10),
+adopted tree on the sign-off extraction of the final layout (run r16),
 as the own clock check measures them without derates.
 
 ============================  ==============================  ================  ================
 Item                          Target                          Slow (ns)         Fast (ns)
 ============================  ==============================  ================  ================
-clk_core insertion            under 3.5 ns                    2.489 to 3.085    1.064 to 1.262
-clk_core skew                 under 0.6 ns                    0.596             0.198
-clk_core at the macros        within the skew                 2.576 to 2.706    1.088 to 1.134
-smp_clk insertion             sample bus hold, report budget  1.336 to 2.050    0.547 to 0.861
-ring_clk insertion            ring and test output budget     1.627 to 1.910    0.712 to 0.781
+clk_core insertion            under 3.5 ns                    2.536 to 2.932    1.109 to 1.241
+clk_core skew                 under 0.6 ns                    0.396             0.132
+clk_core at the macros        within the skew                 2.571 to 2.754    @MACFAST@
+smp_clk insertion             sample bus hold, report budget  1.328 to 2.017    @SMPFAST@
+ring_clk insertion            ring and test output budget     1.714 to 2.004    @RINGFAST@
 ============================  ==============================  ================  ================
 
-The skew at slow leaves 0.004 ns to the target. The latest sinks are the
-registers behind the correlator's write clock gates and the earliest a
-scan lockup latch.
+The skew at slow leaves 0.204 ns to the target and the insertion
+0.568 ns, more than the 10% margin that the tree aims at. Two earlier
+layouts with the balance step gave 0.374 and 0.341 ns of skew at slow
+(run r12), against 0.596 ns without it (run r10).
 
 8.3 Shift mode
 --------------
 
 In shift mode the tester drives all three clock pins at 40 ns in phase,
-and the three trees are timed together. At the slow corner of run r10
-their insertion differs by up to 1.8 ns (smp_clk from 1.34 ns, clk_core
-up to 3.09 ns). The lockup latch at each change of clock along a chain holds
+and the three trees are timed together. At the slow corner of run r16
+their insertion differs by up to 1.6 ns (smp_clk from 1.33 ns, clk_core
+up to 2.93 ns). The lockup latch at each change of clock along a chain holds
 its data for half a period, which absorbs that spread.
 
 9. Sizes and margins
@@ -939,9 +941,10 @@ the sweeper stops at a row boundary and the correlator goes on.
 9.3 Timing budgets
 ------------------
 
-The next table derives the main timing budgets and gives the figures of
-the first clock tree at the slow corner, on placement parasitics. These
-figures are estimates until the routed layout is extracted.
+The next table derives the main timing budgets and gives the worst
+slack of each in the final layout, on the sign-off extraction in mode
+func, at the slow corner unless the entry names the fast one (run r15,
+whose layout run r16 repeats byte for byte).
 
 .. list-table::
    :header-rows: 1
@@ -949,24 +952,24 @@ figures are estimates until the routed layout is extracted.
 
    * - Path
      - Budget
-     - First tree
+     - Final layout
    * - SRAM DOUT to capture register
      - 8.696 - 0.261 uncertainty - 6.99 derated access (6.66 x 1.05)
        = 1.44 ns for wire, setup and clock skew
-     - 0.96 ns slack (``u_bank[7]``)
+     - 0.94 ns (``u_hit[0]``)
    * - SRAM inputs, hold
      - up to 1.05 ns at slow, met with delay cells and a 0.1 ns margin,
        helped by a leading macro clock
-     - 0.10 ns slack at fast (``u_bank[5]``)
+     - 0.32 ns, and 0.10 ns at fast (``u_bank[3]``)
    * - Lane compare and merge
      - one cycle for the range, azimuth and code compare and the merged
        candidate with its reciprocal multiply
-     - met after repair. It was the worst path at placement (-0.39 ns).
+     - 1.19 ns. It was the worst path at placement (-0.740 ns, run r03).
    * - Lane select and forward
      - one cycle for the select of merged candidates, the 64-bit
        multiplexer, the row match and the lane input multiplexer, with
        0.261 ns uncertainty and 5% derate
-     - met
+     - 1.29 ns
    * - Reply to write-back
      - 8 cycles from the table read and 9 from its request, against 9
        specified
@@ -975,21 +978,21 @@ figures are estimates until the routed layout is extracted.
      - 2 ns minimum input delay plus the input pad must exceed the
        ``smp_clk`` insertion at the capture register plus its hold time
        and 0.05 ns
-     - 0.31 ns slack, 1.21 ns at fast
+     - 1.05 ns, 1.56 ns at fast
    * - Sample bus setup
      - 11 ns maximum input delay from the launching edge, 25 ns before
        the capture edge
-     - 11.19 ns slack
+     - 8.36 ns
    * - Report output
      - 12 - 1.50 uncertainty = 10.50 ns for the ``smp_clk`` insertion,
        clock to Q and the 16 mA pad into 10 pF (about 4.4 ns)
-     - 7.19 ns arrival, 3.31 ns slack
+     - 3.34 ns
    * - Ring and test outputs
      - 12 - 1.20 uncertainty = 10.80 ns, as the report output
-     - 7.56 ns arrival, 3.24 ns slack
+     - 3.66 ns
    * - ``rpt_ready``, ring and test inputs
      - 45% of the period, 22.5 ns and 18 ns
-     - 15.83 and 16.36 ns slack
+     - 15.43 and 15.76 ns
 
 9.4 Cells and area
 ------------------
@@ -1012,8 +1015,9 @@ All core cells             34,799        30,755
 Cell area (um2)            662,261       615,051
 =========================  ============  ============
 
-The sign-off limit is a ceiling of 64,000 cells. After placement, with
-the repair buffers, the scan chains and the tie cells, the cells and
-macros take 2,447,067 um2, 59% of the core. Scan stitching puts 8,480
-registers into eight chains of 1,060 with 18 lockup latches, and the 24
-registers of the test port stay out of the chains (run r10).
+The sign-off limit is a ceiling of 64,000 cells. In the final layout,
+with the repair buffers, the scan chains, the clock trees and the tie
+cells, the cells take 933,342 um2 and with the macros 2,514,086 um2,
+60.6% of the core (run r16). Scan stitching puts 8,480 registers into
+eight chains of 1,060 with 18 lockup latches, and the 24 registers of
+the test port stay out of the chains (run r16).

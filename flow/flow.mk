@@ -385,7 +385,8 @@ signoff:
 
 .PHONY: synth cells floorplan place cts global_route route final gds route_estimate \
         handoff handoff_gds handoff_lef handoff_lib handoff_netlist handoff_spef handoff_sdc \
-        handoff_chains handoff_pads handoff_timing signoff check_floorplan place_image clean_flow
+        handoff_chains handoff_pads handoff_timing signoff check_floorplan place_image route_image \
+        clean_flow
 
 synth: $(FLOW_NETLIST)
 
@@ -429,6 +430,12 @@ place_image: $(FLOW_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen $(ORFS_OPEN) run RUN_SCRIPT=$(FLOW_DIR)/picture.tcl \
 	  RUN_LOG_NAME_STEM=place_image PICTURE_DEF=$(FLOW_RESULTS)/3_place.def \
 	  PICTURE=$(FLOW_BUILD)/place.png
+
+route_image: $(FLOW_RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen $(ORFS_OPEN) run RUN_SCRIPT=$(FLOW_DIR)/picture.tcl \
+	  RUN_LOG_NAME_STEM=route_image PICTURE_DEF=$(FLOW_RESULTS)/6_final.def \
+	  PICTURE=$(FLOW_BUILD)/routed_full.png
+	convert $(FLOW_BUILD)/routed_full.png -resize 480x480 -colors 64 PNG8:$(FLOW_BUILD)/routed.png
 
 clean_flow:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/orfs $(STAMPS) $(GDS_DIR) $(HANDOFF) $(EQ_WORK)

@@ -1,5 +1,5 @@
 # ====================================================================
-# picture.tcl  Small picture of the placed layout
+# picture.tcl  Small picture of a placed or routed layout
 # ====================================================================
 
 read_lef $::env(TECH_LEF)
