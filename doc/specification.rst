@@ -854,9 +854,9 @@ Item                          Target                          Slow (ns)         
 ============================  ==============================  ================  ================
 clk_core insertion            under 3.5 ns                    2.536 to 2.932    1.109 to 1.241
 clk_core skew                 under 0.6 ns                    0.396             0.132
-clk_core at the macros        within the skew                 2.571 to 2.754    @MACFAST@
-smp_clk insertion             sample bus hold, report budget  1.328 to 2.017    @SMPFAST@
-ring_clk insertion            ring and test output budget     1.714 to 2.004    @RINGFAST@
+clk_core at the macros        within the skew                 2.571 to 2.754    1.109 to 1.169
+smp_clk insertion             sample bus hold, report budget  1.328 to 2.017    0.547 to 0.856
+ring_clk insertion            ring and test output budget     1.714 to 2.004    0.752 to 0.825
 ============================  ==============================  ================  ================
 
 The skew at slow leaves 0.204 ns to the target and the insertion
