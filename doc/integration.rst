@@ -124,18 +124,18 @@ replies arrive as a fifth overlapping reply and are dropped. BIST takes
 the activity of a March C- run on the routed netlist, in which every
 macro is accessed through its BIST port in every cycle. The pads' own
 power is left out, because they draw it from their own rings. The next
-table gives the two loads of this run.
+table gives the two loads of the release run, r16.
 
 ===================  ==========  ==========  ======================
 Load                 Core power  In macros   Current at 1.25 times
 ===================  ==========  ==========  ======================
-Dense-garble         28.61 mW    8.45 mW     29.8 mA
-BIST, all macros     119.68 mW   90.16 mW    124.7 mA
+Dense-garble         28.51 mW    8.45 mW     29.7 mA
+BIST, all macros     119.48 mW   90.16 mW    124.5 mA
 ===================  ==========  ==========  ======================
 
 BIST is the larger load, at 4.2 times the workload, so the rails are
-judged at 149.6 mW. The workload with the pads' power included comes to
-28.71 mW, against 28.76 mW from the sign-off's power check on the same
+judged at 149.35 mW. The workload with the pads' power included comes to
+28.61 mW, against 28.66 mW from the sign-off's power check on the same
 simulation.
 
 3.2 Static drop
@@ -144,13 +144,13 @@ simulation.
 The drop is solved on the layout's supply grid with the resistances of
 the flow's technology views. Each rail is fed where its TopMetal2 wiring
 lies on a core supply pad, and every one of the 12 pads is joined. The
-next table gives the worst drop on each rail in this run.
+next table gives the worst drop on each rail in run r16.
 
 ====  ================  ===============  =======
 Rail  BIST x 1.25       Workload x 1.25  Limit
 ====  ================  ===============  =======
-VDD   7.27 mV (0.61%)   2.32 mV (0.19%)  24 mV
-VSS   8.88 mV (0.74%)   2.48 mV (0.21%)  24 mV
+VDD   7.39 mV (0.62%)   2.28 mV (0.19%)  24 mV
+VSS   8.02 mV (0.67%)   2.42 mV (0.20%)  24 mV
 ====  ================  ===============  =======
 
 The drop in the package and on the board is outside these figures and
@@ -160,22 +160,22 @@ adds to them, so the system's supply budget must leave room for both.
 ----------------
 
 The next table gives the current that each core supply pad carries at
-1.25 times the BIST load in this run, by side and slot as in section 4.
-The pads of each rail together carry the whole 124.7 mA.
+1.25 times the BIST load in run r16, by side and slot as in section 4.
+The pads of each rail together carry the whole 124.5 mA.
 
 =========  =====  ====  ==========
 Pad        Side   Slot  Current
 =========  =====  ====  ==========
-VDD        West   0     10.6 mA
-VDD        West   15    25.0 mA
+VDD        West   0     10.5 mA
+VDD        West   15    24.9 mA
 VDD        North  16    29.8 mA
-VDD        East   0     23.0 mA
+VDD        East   0     22.9 mA
 VDD        East   23    17.2 mA
 VDD        South  2     19.1 mA
 VSS        West   1     20.8 mA
 VSS        West   17    27.4 mA
 VSS        North  17    15.4 mA
-VSS        East   1     26.2 mA
+VSS        East   1     26.1 mA
 VSS        East   24    24.2 mA
 VSS        South  3     10.6 mA
 =========  =====  ====  ==========
