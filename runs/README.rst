@@ -160,4 +160,13 @@ A record of each run lies beside this file.
      -
      - 0 markers, extra rules (95 minutes)
      -
+   * - r15
+     - 763658e (flow), 75d5fd7 (checks)
+     - final layout, recorded figures, own checks
+     - 0.000 (latch); flip-flops 0.917
+     - 0.00
+     - +0.099 (fast)
+     -
+     -
+     - 933,342 um2 cells, clk_core skew 0.396
 
