@@ -166,7 +166,7 @@ A record of each run lies beside this file.
      - 0.000 (latch); flip-flops 0.917
      - 0.00
      - +0.099 (fast)
-     -
-     -
+     - 3
+     - 0 (router)
      - 933,342 um2 cells, clk_core skew 0.396
 
