@@ -455,11 +455,11 @@ SCAN before ``rst_n`` rises, which keeps the scan enable low throughout.
 8. Sign-off state
 =================
 
-The design is not signed off. The last whole sign-off run (r10, commit
-7240547) reads OPEN once its figures are recorded, with two items open,
-both faults of the sign-off command that stand in the pending list with
-the project's own check beside them. The next table gives every item of
-sign-off and its state in that run.
+The design is not signed off. The release run of release 1.0 (r16,
+commit 75d5fd7) reads SIGNOFF OPEN, with two items open, both faults of
+the sign-off command that stand in the pending list with the project's
+own check beside them. The next table gives every item of sign-off and
+its state in that run.
 
 .. list-table::
    :header-rows: 1
@@ -468,16 +468,21 @@ sign-off and its state in that run.
    * - Item
      - State
    * - Testbench, coverage, mutants
-     - All nine runs pass on the RTL and on the routed netlist. Coverage
-       is 98.4% of lines and 97.4% of branches. Mutants: 26 of 30 and 19
-       of 20 in control logic are caught.
+     - All runs pass on the RTL and on the routed netlist, with reports
+       compared in port order wherever the interface specification fixes
+       it. Coverage is 99.0% of lines and 98.3% of branches. Mutants: 28
+       of 30 and 19 of 20 in control logic are caught.
    * - Equivalence and RTL comparison
      - The placed netlist is proved equal to the RTL with the scan enable
        low. The sign-off's comparison of the routed netlist rests on
-       random cycles for 228 of 28,529 points.
+       random cycles for 228 of 28,529 points, in arithmetic cones that
+       the equivalence check proves.
    * - Setup and hold, four modes
      - Met at slow, typical and fast on the sign-off extraction with 5%
-       derates: worst setup slack 0.000 ns, worst hold slack +0.102 ns.
+       derates: worst setup slack 0.000 ns, time borrowed by a lockup
+       latch, and 0.917 ns to flip-flops in func; worst hold slack
+       +0.099 ns. The extraction leaves out the metal fill, whose
+       coupling run r13 bounded and the repairs keep as margin.
    * - Slew, capacitance, fanout
      - Met everywhere but on the 21 output bond pads, whose slew into the
        10 pF board load (2.81 ns at slow) the command holds to the
@@ -488,20 +493,23 @@ sign-off and its state in that run.
        routing on TopMetal2. The own signal_layers check finds no signal
        wire above Metal5.
    * - Clock insertion and skew
-     - clk_core 2.489 to 3.085 ns and 0.596 ns skew at slow, 1.064 to
-       1.262 ns and 0.198 ns at fast, over all 6,571 sinks (own check).
+     - clk_core 2.536 to 2.932 ns and 0.396 ns skew at slow, 1.109 to
+       1.241 ns and 0.132 ns at fast, over all 6,571 sinks (own check).
    * - Static IR drop
-     - 0.61% on VDD and 0.74% on VSS at 1.25 times the 119.9 mW BIST load,
-       fed at all twelve core supply pads (own check).
+     - 0.62% on VDD and 0.67% on VSS at 1.25 times the 119.48 mW BIST
+       load, fed at all twelve core supply pads (own check, section 3).
    * - DRC, LVS, antennas
-     - The kit's main rules and density rules leave no marker, LVS and
-       antennas pass. The kit's extra rules were not run.
+     - The kit's main, density and extra rules leave no marker, LVS and
+       antennas pass.
    * - BIST on the routed netlist
      - March C- passes on all 11 macros in the sign-off's gate simulation
-       and in the own run (status 0x001, 50 us after the update).
+       and in the own runs, without delays and with the layout's delays
+       at slow and fast (status 0x001, 50.0 us after the update).
    * - Scan shift through every chain
-     - A pattern passes unchanged through all eight chains of the routed
-       netlist, and ``wso`` follows the bypass register meanwhile.
+     - A pattern passes through all eight chains of the routed netlist in
+       the order of the hand-off chain file, without delays and with the
+       layout's delays at slow and fast, and ``wso`` follows the bypass
+       register meanwhile.
 
 9. Port timing by mode
 ======================
