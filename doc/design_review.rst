@@ -225,7 +225,7 @@ reports them.
      - The builder's tree met the clk_core skew target at the slow
        corner by 0.004 ns (run r10). The registers behind the
        correlator's write clock gates, two of them 500 um from their
-       gate, ended 0.2 ns after the rest, and a lockup latch at the east
+       gate, ended 0.2 ns after the rest (run r12), and a lockup latch at the east
        edge first. Between placements the builder's result moved by
        0.2 ns (run r08).
      - serious
@@ -234,8 +234,10 @@ reports them.
        down to 0.30 ns on the placement estimate. The step only changes
        connections and adds buffers inside the tree, never past a clock
        gate, and keeps the fanout limit of eight.
-     - Own clock tree check at every corner, on each layout. Setup and
-       hold in every mode at both corners in sign-off.
+     - Own clock tree check at every corner, on each layout: 0.374 and
+       0.341 ns of skew at slow on two layouts (run r12), 0.396 ns on the
+       release layout (run r16). Setup and hold in every mode at both
+       corners in sign-off.
 
 2. Not adopted
 ==============
