@@ -903,7 +903,7 @@ within 106 samples of F2, and every code position of the reply within
 
 At 8 lanes the correlator issues one reply every two core cycles, so a
 drain of ``N`` replies issues over ``2N - 1`` cycles and a full table
-drains in about 9 us. The workload of run r10 measures 1.931 core cycles
+drains in about 9 us. The workload of run r16 measures 1.931 core cycles
 per reply (ISSUE_CYCLES over CORRELATED). A sweeper pass takes 5 cycles
 for a row without reports and ``k + 7`` cycles for a row with ``k``
 reports, so a pass takes at least 2,560 cycles (22.3 us). A full range
