@@ -475,7 +475,7 @@ its state in that run.
    * - Equivalence and RTL comparison
      - The placed netlist is proved equal to the RTL with the scan enable
        low. The sign-off's comparison of the routed netlist rests on
-       random cycles for 228 of 28,529 points, in arithmetic cones that
+       random cycles for 91 of 28,529 points, in arithmetic cones that
        the equivalence check proves.
    * - Setup and hold, four modes
      - Met at slow, typical and fast on the sign-off extraction with 5%
