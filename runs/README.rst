@@ -169,4 +169,13 @@ A record of each run lies beside this file.
      - 3
      - 0 (router)
      - 933,342 um2 cells, clk_core skew 0.396
+   * - r16
+     - 75d5fd7 (release 1.0)
+     - clean rebuild to GDS, whole sign-off with the extra rules, own checks
+     - met in every mode (0.917 to flip-flops)
+     - 0.00
+     - +0.099 (fast)
+     - 3
+     - 0 markers, main, density and extra rules
+     - 7.836 mm2 die, 4.151 mm2 core, 933,342 um2 cells
 
