@@ -62,6 +62,14 @@ GATE_SIM = poppy sim --threads 2 -DFUNCTIONAL -nospecify +notimingchecks -f $(1)
 GATE_SIM_TIMED = poppy sim --threads 2 -sdf $(6):$(5)=$(4) -tchk_xgen -tchk_report $(7) \
                  -f $(1) --top $(2) $(3)
 
+# As GATE_SIM_TIMED, but a failed timing check is only listed in the
+# report and moves no notifier, so no cell goes unknown. The scan
+# pattern runs judge the checks by their time from the report, because
+# checks on functional paths between the clocks fail while the chains
+# shift and must not corrupt them.
+GATE_SIM_TIMED_REPORTED = poppy sim --threads 2 -sdf $(6):$(5)=$(4) -tchk_report $(7) +no_notifier \
+                          -f $(1) --top $(2) $(3)
+
 # $(call GATE_SIM_ANNOTATED,log) passes when every entry of the SDF file
 # was applied
 GATE_SIM_ANNOTATED = ! grep -q "entries were not applied" $(1) && \
