@@ -1,0 +1,166 @@
+# ====================================================================
+# sim.mk  Scan pattern simulation on the routed netlist
+# ====================================================================
+
+DFT_SIM_SOURCE := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/sim
+DFT_SIM_OUT    ?= $(PROJECT_DIR)/build/dft/sim
+DFT_ATPG_OUT   ?= $(PROJECT_DIR)/build/dft/atpg
+DFT_PATTERNS   ?= $(DFT_ATPG_OUT)/$(DESIGN_TOP).patterns
+DFT_FAULTS     ?= $(DFT_ATPG_OUT)/$(DESIGN_TOP).faults
+DFT_CHAINS     ?= $(HANDOFF)/$(DESIGN_TOP).chains
+
+# Three runs of two threads each side by side
+DFT_SIM_JOBS    ?= 3
+DFT_SIM_TIMEOUT ?= 3600
+DFT_SIM_SEED    ?= 2026
+
+DFT_SIM_TB    = $(DFT_SIM_SOURCE)/fault_control.sv $(DFT_SIM_SOURCE)/capture_tb.sv
+DFT_SIM_ARGS  = +patterns=$(DFT_PATTERNS) +chains=$(DFT_CHAINS)
+
+# $(call dft_files,NETLIST,LIST) writes the file list of the bench
+dft_files = printf '%s\n' $(CHECKS_MODELS) $(DFT_SIM_SOURCE)/fault_control.sv $(1) \
+              $(DFT_SIM_SOURCE)/capture_tb.sv > $(2)
+
+# $(call dft_runs,FOLDER,COMMAND,RUNS) runs side by side
+dft_runs = python3 $(DFT_SIM_SOURCE)/run_parallel.py --jobs $(DFT_SIM_JOBS) --timeout $(DFT_SIM_TIMEOUT) \
+             --dir $(1) --command '$(2)' $(3)
+
+dft_pattern_count = $$(awk '$$1 == "patterns" { print $$2; exit }' $(1))
+
+# ------------------------------------------------------------------
+# Zero-delay runs of every pattern
+# ------------------------------------------------------------------
+
+# DFT_SIM_SAMPLE set to a count runs that many patterns drawn at random
+DFT_ZERO        = $(DFT_SIM_OUT)/zero
+DFT_SIM_CHUNKS ?= 3
+DFT_SIM_SAMPLE ?= 0
+
+# The control run takes a copy of the file with one expected bit of
+# pattern 1 flipped, and must fail at that bit alone
+DFT_CONTROL_PATTERN ?= 1
+DFT_CONTROL_CHAIN   ?= 0
+
+DFT_ZERO_SIM    = $(call GATE_SIM,$(DFT_ZERO)/files.f,capture_tb,$(DFT_SIM_ARGS))
+DFT_CONTROL_SIM = $(call GATE_SIM,$(DFT_ZERO)/files.f,capture_tb,+chains=$(DFT_CHAINS))
+
+.PHONY: capture_sim capture_sim_timed fault_inject capture_sim_chain_test
+
+capture_sim: $(LAYOUT_NETLIST) $(DFT_PATTERNS) $(DFT_CHAINS) $(DFT_SIM_TB)
+	$(if $(GATE_SIM),,$(error GATE_SIM, the netlist simulation command, is not set))
+	rm -rf $(DFT_ZERO)
+	mkdir -p $(DFT_ZERO)/control
+	$(call dft_files,$(LAYOUT_NETLIST),$(DFT_ZERO)/files.f)
+	count=$(call dft_pattern_count,$(DFT_PATTERNS)); \
+	  python3 $(DFT_SIM_SOURCE)/chunks.py --count "$$count" --chunks $(DFT_SIM_CHUNKS) \
+	    --sample $(DFT_SIM_SAMPLE) --seed $(DFT_SIM_SEED) --list $(DFT_ZERO)/patterns_run > $(DFT_ZERO)/runs
+	SECONDS=0; $(call dft_runs,$(DFT_ZERO),$(DFT_ZERO_SIM),$(DFT_ZERO)/runs); wall=$$SECONDS; \
+	  count=$(call dft_pattern_count,$(DFT_PATTERNS)); \
+	  select=$$(test $(DFT_SIM_SAMPLE) -gt 0 && echo "--select $$(cat $(DFT_ZERO)/patterns_run)"); \
+	  python3 $(DFT_SIM_SOURCE)/sim_summary.py patterns --dir $(DFT_ZERO) --runs $(DFT_ZERO)/runs \
+	    --count $$count $$select --wall $$wall > $(DFT_ZERO)/summary.txt; status=$$?; \
+	  grep -v "^chunk.* pass " $(DFT_ZERO)/summary.txt; exit $$status
+	python3 $(DFT_SIM_SOURCE)/pattern_flip.py $(DFT_PATTERNS) $(DFT_ZERO)/control/flipped.patterns \
+	  --pattern $(DFT_CONTROL_PATTERN) --chain $(DFT_CONTROL_CHAIN) > $(DFT_ZERO)/control/flipped.txt
+	echo "control +patterns=$(DFT_ZERO)/control/flipped.patterns +first=$(DFT_CONTROL_PATTERN) +count=1" \
+	  > $(DFT_ZERO)/control/runs
+	$(call dft_runs,$(DFT_ZERO)/control,$(DFT_CONTROL_SIM),$(DFT_ZERO)/control/runs) > /dev/null
+	read -r _ _ pattern _ chain _ position _ was _ now < $(DFT_ZERO)/control/flipped.txt; \
+	  grep -q "^CAPTURE_SIM FAIL .* mismatches 1$$" $(DFT_ZERO)/control/control.log \
+	  && grep -q "^FIRST_MISMATCH pattern $$pattern chain $$chain position $$position expected $$now seen $$was " \
+	       $(DFT_ZERO)/control/control.log \
+	  && echo "CAPTURE_SIM control: pattern $$pattern chain $$chain position $$position flipped to $$now, the run fails there alone" \
+	  || { echo "CAPTURE_SIM FAIL control: a flipped bit of pattern $$pattern was not caught alone, see $(DFT_ZERO)/control/control.log"; exit 1; }
+
+# ------------------------------------------------------------------
+# Timed runs at the slow and fast corners
+# ------------------------------------------------------------------
+
+# Patterns of every capture clock, those of smp_clk with a definite
+# capture at its fall. Every load and unload passes the lockup latches.
+# Checks from the load's last edge to the unload's first fail the run,
+# the others are counted.
+DFT_TIMED       = $(DFT_SIM_OUT)/timed
+DFT_TIMED_EACH ?= 11
+DFT_TIMED_SIM   = $(call GATE_SIM_TIMED_REPORTED,$(DFT_TIMED)/files.f,capture_tb,$(DFT_SIM_ARGS),\
+                    $(SDF_DIR)/{run}.sdf,capture_tb.dut,{delays},$(DFT_TIMED)/{run}.violations)
+
+capture_sim_timed: $(LAYOUT_NETLIST) $(DFT_PATTERNS) $(DFT_CHAINS) $(DFT_SIM_TB) \
+                   $(foreach corner,$(TIMED_CORNERS),$(SDF_DIR)/$(corner).sdf)
+	$(if $(GATE_SIM_TIMED_REPORTED),,$(error GATE_SIM_TIMED_REPORTED, the timed netlist simulation command, is not set))
+	rm -rf $(DFT_TIMED)
+	mkdir -p $(DFT_TIMED)
+	$(call dft_files,$(LAYOUT_NETLIST),$(DFT_TIMED)/files.f)
+	python3 $(DFT_SIM_SOURCE)/timed_pick.py --patterns $(DFT_PATTERNS) --chains $(DFT_CHAINS) \
+	  --each $(DFT_TIMED_EACH) --seed $(DFT_SIM_SEED) > $(DFT_TIMED)/patterns_run
+	chosen=$$(cat $(DFT_TIMED)/patterns_run); \
+	  printf '%s\n' $(foreach corner,$(TIMED_CORNERS),"$(corner) delays=$(TIMED_$(corner)_DELAYS) +select=$$chosen") \
+	  > $(DFT_TIMED)/runs
+	SECONDS=0; $(call dft_runs,$(DFT_TIMED),$(DFT_TIMED_SIM),$(DFT_TIMED)/runs); wall=$$SECONDS; annotated=""; \
+	  for corner in $(TIMED_CORNERS); do \
+	    { $(call GATE_SIM_VIOLATIONS,$(DFT_TIMED)/$$corner.violations,$(DFT_TIMED)/$$corner.log,0); } \
+	      > $(DFT_TIMED)/$$corner.checks; \
+	    if $(call GATE_SIM_ANNOTATED,$(DFT_TIMED)/$$corner.log); then annotated="$$annotated $$corner"; fi; \
+	  done; \
+	  python3 $(DFT_SIM_SOURCE)/sim_summary.py patterns --timed --title CAPTURE_SIM_TIMED --dir $(DFT_TIMED) \
+	    --runs $(DFT_TIMED)/runs --select $$(cat $(DFT_TIMED)/patterns_run) --annotated $$annotated \
+	    --wall $$wall | tee $(DFT_TIMED)/summary.txt; exit $${PIPESTATUS[0]}
+
+# ------------------------------------------------------------------
+# Fault injection
+# ------------------------------------------------------------------
+
+# Each fault runs alone in a copy of the netlist with a site on its
+# pin, in its recorded pattern, or in pattern 0 from power-up for a
+# chain test fault
+DFT_FAULT          = $(DFT_SIM_OUT)/faults
+DFT_FAULT_RANDOM  ?= 200
+DFT_FAULT_SHARE   ?= 30
+DFT_FAULT_UD      ?= 40
+DFT_FAULT_DC      ?= 40
+DFT_FAULT_NETLIST  = $(DFT_FAULT)/$(DESIGN_TOP)_sites.v
+DFT_FAULT_SIM      = $(call GATE_SIM,$(DFT_FAULT)/files.f,capture_tb,$(DFT_SIM_ARGS) +report_limit=20)
+
+fault_inject: $(LAYOUT_NETLIST) $(DFT_PATTERNS) $(DFT_FAULTS) $(DFT_CHAINS) $(DFT_SIM_TB)
+	$(if $(GATE_SIM),,$(error GATE_SIM, the netlist simulation command, is not set))
+	rm -rf $(DFT_FAULT)
+	mkdir -p $(DFT_FAULT)
+	python3 $(DFT_SIM_SOURCE)/fault_pick.py --faults $(DFT_FAULTS) --netlist $(LAYOUT_NETLIST) \
+	  --chains $(DFT_CHAINS) --liberty $(CORNER_typ_LIBS) --rtl $(RTL_FILES) --seed $(DFT_SIM_SEED) \
+	  --random $(DFT_FAULT_RANDOM) --share $(DFT_FAULT_SHARE) --undetectable $(DFT_FAULT_UD) \
+	  --chain-test $(DFT_FAULT_DC) --out $(DFT_FAULT)/chosen
+	python3 $(DFT_SIM_SOURCE)/fault_netlist.py --netlist $(LAYOUT_NETLIST) --runs $(DFT_FAULT)/chosen \
+	  --liberty $(CORNER_typ_LIBS) --out $(DFT_FAULT_NETLIST)
+	$(call dft_files,$(DFT_FAULT_NETLIST),$(DFT_FAULT)/files.f)
+	awk '!/^#/ { printf "fault_%s +first=%s +count=1 +fault_site=%s +fault_value=%s +fault_from=%s\n", \
+	  $$1, $$6, $$2, $$3, $$7 }' $(DFT_FAULT)/chosen > $(DFT_FAULT)/runs
+	SECONDS=0; $(call dft_runs,$(DFT_FAULT),$(DFT_FAULT_SIM),$(DFT_FAULT)/runs); wall=$$SECONDS; \
+	  python3 $(DFT_SIM_SOURCE)/sim_summary.py faults --dir $(DFT_FAULT) --runs $(DFT_FAULT)/chosen \
+	    --wall $$wall > $(DFT_FAULT)/summary.txt; status=$$?; \
+	  grep -v "^ok " $(DFT_FAULT)/summary.txt; exit $$status
+
+# ------------------------------------------------------------------
+# Chain test of the bench itself
+# ------------------------------------------------------------------
+
+# Patterns written from the chain file alone: a flush, a random load,
+# and a copy with one bit flipped that must fail
+DFT_CHAIN_TEST     = $(DFT_SIM_OUT)/chain_test
+DFT_CHAIN_TEST_SIM = $(call GATE_SIM,$(DFT_CHAIN_TEST)/files.f,capture_tb,+chains=$(DFT_CHAINS))
+
+capture_sim_chain_test: $(LAYOUT_NETLIST) $(DFT_CHAINS) $(DFT_SIM_TB)
+	$(if $(GATE_SIM),,$(error GATE_SIM, the netlist simulation command, is not set))
+	rm -rf $(DFT_CHAIN_TEST)
+	mkdir -p $(DFT_CHAIN_TEST)
+	$(call dft_files,$(LAYOUT_NETLIST),$(DFT_CHAIN_TEST)/files.f)
+	python3 $(DFT_SIM_SOURCE)/chain_patterns.py --chains $(DFT_CHAINS) --procedure $(PROJECT_DIR)/dft/scan_procedure.txt \
+	  --netlist $(LAYOUT_NETLIST) --top $(DESIGN_TOP) --seed $(DFT_SIM_SEED) --out $(DFT_CHAIN_TEST)/chain.patterns
+	python3 $(DFT_SIM_SOURCE)/pattern_flip.py $(DFT_CHAIN_TEST)/chain.patterns $(DFT_CHAIN_TEST)/flipped.patterns \
+	  --pattern 0 --chain 3 --position 517
+	printf '%s\n' "chain +patterns=$(DFT_CHAIN_TEST)/chain.patterns" \
+	  "flipped +patterns=$(DFT_CHAIN_TEST)/flipped.patterns" > $(DFT_CHAIN_TEST)/runs
+	$(call dft_runs,$(DFT_CHAIN_TEST),$(DFT_CHAIN_TEST_SIM),$(DFT_CHAIN_TEST)/runs)
+	grep -h "^CAPTURE_SIM\|^FIRST_MISMATCH" $(DFT_CHAIN_TEST)/chain.log $(DFT_CHAIN_TEST)/flipped.log
+	grep -q "^CAPTURE_SIM PASS" $(DFT_CHAIN_TEST)/chain.log
+	grep -q "^FIRST_MISMATCH pattern 0 chain 3 position 517 expected 1 seen 0 " $(DFT_CHAIN_TEST)/flipped.log
+	grep -q "^CAPTURE_SIM FAIL .* mismatches 1$$" $(DFT_CHAIN_TEST)/flipped.log
