@@ -82,8 +82,9 @@ capture_sim: $(LAYOUT_NETLIST) $(DFT_PATTERNS) $(DFT_CHAINS) $(DFT_SIM_TB)
 # the others are counted.
 DFT_TIMED       = $(DFT_SIM_OUT)/timed
 DFT_TIMED_EACH ?= 11
-DFT_TIMED_SIM   = $(call GATE_SIM_TIMED_REPORTED,$(DFT_TIMED)/files.f,capture_tb,$(DFT_SIM_ARGS),\
-                    $(SDF_DIR)/{run}.sdf,capture_tb.dut,{delays},$(DFT_TIMED)/{run}.violations)
+DFT_TIMED_SDF   = $(SDF_DIR)/{run}.sdf
+DFT_TIMED_LIST  = $(DFT_TIMED)/{run}.violations
+DFT_TIMED_SIM   = $(call GATE_SIM_TIMED_REPORTED,$(DFT_TIMED)/files.f,capture_tb,$(DFT_SIM_ARGS),$(DFT_TIMED_SDF),capture_tb.dut,{delays},$(DFT_TIMED_LIST))
 
 capture_sim_timed: $(LAYOUT_NETLIST) $(DFT_PATTERNS) $(DFT_CHAINS) $(DFT_SIM_TB) \
                    $(foreach corner,$(TIMED_CORNERS),$(SDF_DIR)/$(corner).sdf)

@@ -39,7 +39,7 @@ def main():
             clock_of[number] = words[2]
         elif words[0] == "unload" and number is not None:
             chain, bits = int(words[1]), words[2]
-            if any(c == chain and bits[p - 1] in "01" for c, p in falls):
+            if clock_of[number] == "smp_clk" and any(c == chain and bits[p - 1] in "01" for c, p in falls):
                 definite.add(number)
 
     # The smp_clk patterns must capture a definite value at the fall
