@@ -583,6 +583,7 @@ module capture_tb;
   realtime last_edge;
   realtime first_edge;
   int     window_pattern = -1;
+  bit     shifting;
   realtime window_from;
 
   function automatic void mismatch(string where, byte want, logic seen);
@@ -671,7 +672,7 @@ module capture_tb;
           foreach (pulse[i])
             pin_in[pulse[i]] = 1'b1;
           last_edge = $realtime;
-          if (window_pattern >= 0 && first_edge < 0) begin
+          if (window_pattern >= 0 && shifting && first_edge < 0) begin
             first_edge = $realtime;
             $display("WINDOW pattern %0d from %.3f to %.3f ns", window_pattern, window_from, first_edge);
             window_pattern = -1;
@@ -715,6 +716,19 @@ module capture_tb;
   // ------------------------------------------------------------------
 
   int fault_pattern = -1;
+  int compared_patterns = 0;
+  longint compared_before = 0;
+
+  // The unload of the pattern before ends with the load's shift
+  function automatic void close_unload();
+    if (expecting) begin
+      compared_patterns++;
+      $display("PATTERN %0d compared %0d mismatches %0d", expected_number, compared - compared_before,
+               pattern_mismatches);
+    end
+    compared_before = compared;
+    pattern_mismatches = 0;
+  endfunction
 
   // Load of the current pattern (or of zeros with unload_only) with the
   // unload of the one before, then its setup and capture cycles
@@ -748,6 +762,7 @@ module capture_tb;
 
         case (step.name)
           "release", "shift": begin
+            shifting = 1;
             shift_index = step.name == "release" ? 0 : c + 1;
             position = length - shift_index;
             foreach (free_inputs[i]) begin
@@ -766,6 +781,7 @@ module capture_tb;
                       step.strobe == "scan_out" ? STROBE_SCAN_OUT : STROBE_NONE, position, fault_step);
           end
           "setup": begin
+            shifting = 0;
             foreach (free_inputs[i]) begin
               pins.push_back(free_inputs[i]);
               values.push_back(input_bits.getc(i) == "1");
@@ -774,6 +790,7 @@ module capture_tb;
                       step.strobe == "outputs" ? STROBE_OUTPUTS : STROBE_NONE, 0, FAULT_KEEP);
           end
           "capture": begin
+            shifting = 0;
             foreach (fall_pins[i])
               if (fall_bits != "") begin
                 pins.push_back(fall_pins[i]);
@@ -783,6 +800,9 @@ module capture_tb;
           end
         endcase
       end
+
+      if (step.name == "shift")
+        close_unload();
 
       // The window of the checks runs from the load's last edge to the
       // unload's first
@@ -801,13 +821,11 @@ module capture_tb;
   int    first = 0;
   int    count = -1;
   int    last;
-  int    compared_patterns = 0;
   string chains;
   string selection;
   bit    selected [int];
   string fault_start;
   string verdict;
-  longint compared_before;
 
   initial begin
     name_pins();
@@ -873,24 +891,12 @@ module capture_tb;
         $fatal(1, "%s: pattern %0d where %0d is due", path, number, n);
       if (n < first || (selected.size() > 0 && !selected.exists(n)))
         continue;
-      pattern_mismatches = 0;
-      compared_before = compared;
       run_pattern(0);
-      if (expecting) begin
-        compared_patterns++;
-        $display("PATTERN %0d compared %0d mismatches %0d", expected_number, compared - compared_before,
-                 pattern_mismatches);
-      end
       expected = unload;
       expected_number = number;
       expecting = 1;
     end
-    pattern_mismatches = 0;
-    compared_before = compared;
     run_pattern(1);
-    compared_patterns++;
-    $display("PATTERN %0d compared %0d mismatches %0d", expected_number, compared - compared_before,
-             pattern_mismatches);
     if (window_pattern >= 0)
       $fatal(1, "the window of pattern %0d has no end", window_pattern);
     $fclose(file);
