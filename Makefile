@@ -45,7 +45,7 @@ early: place
 # Continuous integration
 # ------------------------------------------------------------------
 
-# The function checks, the flow through placement, the equivalence of
-# its netlist, early sign-off of all four modes, the floorplan check and
-# the scan chain check
-ci: check_cases bench place equiv early check_floorplan scan_check
+# The function checks, the pattern generator's known answer, the flow
+# through placement, the equivalence of its netlist, early sign-off of
+# all four modes, the floorplan check and the scan chain check
+ci: check_cases bench atpg_check place equiv early check_floorplan scan_check

@@ -363,7 +363,8 @@ $(HANDOFF)/$(DESIGN_TOP).pads: $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/script
 # layout, so that the shift simulation proves the hand-off chain file.
 SIGNOFF_CONFIG ?= signoff/wantage_pex.toml
 SIGNOFF_SUMMARY = $(FLOW_BUILD)/signoff_summary.txt
-SIGNOFF_CHECKS  = check_floorplan equiv scan_check scan_shift checks timing_margin
+SIGNOFF_CHECKS  = check_floorplan equiv scan_check scan_shift checks timing_margin tester_timing \
+                  atpg_check capture_sim capture_sim_timed fault_inject
 
 signoff:
 	@cd $(PROJECT_DIR); mkdir -p $(FLOW_BUILD); rm -f $(SIGNOFF_SUMMARY); \
@@ -417,7 +418,7 @@ handoff_chains: $(HANDOFF)/$(DESIGN_TOP).chains
 handoff_pads: $(HANDOFF)/$(DESIGN_TOP).pads
 
 handoff: handoff_gds handoff_lef handoff_lib handoff_netlist handoff_spef handoff_sdc \
-         handoff_chains handoff_pads handoff_timing
+         handoff_chains handoff_pads handoff_timing handoff_patterns
 
 route_estimate: $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/route_estimate.tcl RUN_LOG_NAME_STEM=route_estimate

@@ -107,6 +107,10 @@ module capture_tb;
   int           scan_enable_pin = -1;
   int           hold_pins [$];
   logic         hold_values [$];
+  string        load_value_names [$];
+  byte          load_value_bits [$];
+  int           load_value_chain [$];
+  int           load_value_position [$];
   int           fall_pins_of [string][$];
   setup_cycle_t setup_cycles [$];
   step_t    steps [$];
@@ -295,6 +299,15 @@ module capture_tb;
           hold_pins.push_back(input_pin(text, words[1]));
           hold_values.push_back(bit_value(text, words[2].getc(0)));
         end
+        "load_value": begin
+          if (words.size() != 3 || words[2].len() != 1)
+            fail_line(text, "load_value takes a register and its value");
+          load_value_names.push_back(words[1]);
+          load_value_bits.push_back(words[2].getc(0));
+          load_value_chain.push_back(-1);
+          load_value_position.push_back(0);
+          void'(bit_value(text, words[2].getc(0)));
+        end
         "fall_inputs": begin
           int pins [$];
           if (words.size() < 3)
@@ -462,6 +475,16 @@ module capture_tb;
       $fatal(1, "cannot read the chain file %s", chains);
     while ($fgets(text, handle) > 0) begin
       split(text, words);
+      if (words.size() == 6 && words[0] == "register")
+        foreach (load_value_names[i])
+          if (words[5] == load_value_names[i]
+              || (words[5].len() > load_value_names[i].len()
+                  && words[5].substr(0, load_value_names[i].len()) == {load_value_names[i], "$"})) begin
+            if (load_value_chain[i] >= 0)
+              $fatal(1, "%s: load_value register %s matches two registers", chains, load_value_names[i]);
+            load_value_chain[i] = words[1].atoi();
+            load_value_position[i] = words[2].atoi();
+          end
       if (words.size() == 0 || words[0] != "chain")
         continue;
       if (words.size() != 6)
@@ -475,6 +498,9 @@ module capture_tb;
       seen++;
     end
     $fclose(handle);
+    foreach (load_value_names[i])
+      if (load_value_chain[i] < 0)
+        $fatal(1, "%s: load_value register %s is no register of the chains", chains, load_value_names[i]);
     if (seen != chain_count)
       $fatal(1, "%s gives %0d chains, the pattern file %0d", chains, seen, chain_count);
   endtask
@@ -563,6 +589,12 @@ module capture_tb;
                  || (clock_name == "none" && (input_bits != "" || output_bits != ""))
                  || ((fall_bits != "") != (fall_pins_of.exists(clock_name)))))
       $fatal(1, "%s: pattern %0d is incomplete or has records its clock does not take", path, number);
+    if (keep && clock_name != "none")
+      foreach (load_value_names[i])
+        if (load[load_value_chain[i]].getc(load_value_position[i] - 1) != load_value_bits[i])
+          $fatal(1, "%s: pattern %0d loads %s with %s, the procedure's load_value is %s", path, number,
+                 load_value_names[i], string'(load[load_value_chain[i]].getc(load_value_position[i] - 1)),
+                 string'(load_value_bits[i]));
     return 1;
   endfunction
 
