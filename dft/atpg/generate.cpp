@@ -1,0 +1,146 @@
+// ====================================================================
+// generate.cpp  Random patterns with fault dropping
+// ====================================================================
+
+#include "generate.h"
+
+#include <algorithm>
+#include <thread>
+
+namespace atpg {
+
+Generator::Generator(const Model& model, const Steady& s, FaultList& f, const GeneratorOptions& o)
+    : m(model), steady(s), faults(f), options(o), random(o.seed) {
+  for (int t = 0; t < options.threads; t++) sims.emplace_back(new FaultSim(m, steady));
+  sites.resize(faults.faults.size());
+  siteBuilt.assign(faults.faults.size(), 0);
+  Pattern flush;
+  flush.clock = -1;
+  flush.load = flushLoad(m);
+  flush.unload.assign(flush.load.begin(), flush.load.end());
+  patterns.push_back(flush);
+  detections.push_back(0);
+}
+
+Generator::~Generator() = default;
+
+const Site& Generator::site(int fault) {
+  if (!siteBuilt[fault]) {
+    const Fault& f = faults.faults[fault];
+    sites[fault] = makeSite(m, f.cell, f.pin, f.value);
+    siteBuilt[fault] = 1;
+  }
+  return sites[fault];
+}
+
+std::vector<int> Generator::openCaptureFaults() const {
+  std::vector<int> list;
+  for (int r : faults.reps) {
+    const Fault& f = faults.faults[r];
+    if (f.cls == F_OPEN && !f.shift) list.push_back(r);
+  }
+  return list;
+}
+
+Pattern Generator::randomPattern(int clock) {
+  Pattern p;
+  p.clock = clock;
+  p.load.resize(m.chainCount * m.chainLength);
+  for (size_t i = 0; i < p.load.size(); i += 64) {
+    uint64_t r = random.next();
+    for (size_t b = 0; b < 64 && i + b < p.load.size(); b++) p.load[i + b] = (r >> b) & 1;
+  }
+  uint64_t r = random.next();
+  p.inputs.resize(m.freeInputs.size());
+  for (size_t i = 0; i < p.inputs.size(); i++) p.inputs[i] = (r >> (i % 64)) & 1;
+  if (clock == m.fallClock) {
+    r = random.next();
+    p.fall.resize(m.fallInputs.size());
+    for (size_t i = 0; i < p.fall.size(); i++) p.fall[i] = (r >> (i % 64)) & 1;
+  }
+  return p;
+}
+
+int Generator::simulate(size_t first, std::vector<int>& active) {
+  PatternLanes lanes;
+  GoodFrames g;
+  patternLanes(m, patterns, first, lanes);
+  goodCapture(m, steady, lanes, g);
+  for (int f : active) site(f);
+  std::vector<Detection> found(active.size());
+  auto work = [&](int t) {
+    for (size_t i = t; i < active.size(); i += options.threads)
+      found[i] = sims[t]->simulate(g, sites[active[i]], lanes.valid);
+  };
+  std::vector<std::thread> pool;
+  for (int t = 0; t < options.threads; t++) pool.emplace_back(work, t);
+  for (auto& th : pool) th.join();
+
+  int detected = 0;
+  std::vector<int> still;
+  for (size_t i = 0; i < active.size(); i++) {
+    const Detection& d = found[i];
+    if (!d.lanes) {
+      still.push_back(active[i]);
+      continue;
+    }
+    Fault& f = faults.faults[active[i]];
+    int lane = __builtin_ctzll(d.lanes);
+    f.cls = F_DT;
+    f.pattern = (int)(first + lane);
+    f.good = d.good;
+    if (d.outputPort >= 0) {
+      f.outputPort = d.outputPort;
+    } else {
+      f.chain = m.flops[d.flop].chain;
+      f.position = m.flops[d.flop].position;
+    }
+    detections[first + lane]++;
+    detected++;
+  }
+  active.swap(still);
+  return detected;
+}
+
+void Generator::randomPhase() {
+  double start = elapsed();
+  std::vector<int> active = openCaptureFaults();
+  size_t total = active.size();
+  int stop = std::max(1, (int)(options.stopFraction * total));
+  log("ATPG random start faults %zu stop below %d detections a group", total, stop);
+  int clockTurn = 0;
+  for (int group = 0; group < options.maxGroups && !active.empty(); group++) {
+    size_t first = patterns.size();
+    for (int lane = 0; lane < 64; lane++) {
+      patterns.push_back(randomPattern(clockTurn));
+      detections.push_back(0);
+      clockTurn = (clockTurn + 1) % (int)m.clockPorts.size();
+    }
+    int found = simulate(first, active);
+    figures.randomGroups++;
+    figures.randomDetected += found;
+    log("ATPG random group %d detected %d open %zu elapsed %.1f s", group + 1, found, active.size(), elapsed());
+    if (group + 1 >= options.minGroups && found < stop) break;
+  }
+  compact();
+  figures.randomPatterns = (int)patterns.size() - 1;
+  figures.randomSeconds = elapsed() - start;
+}
+
+void Generator::compact() {
+  std::vector<int> renumber(patterns.size(), -1);
+  std::vector<Pattern> kept;
+  std::vector<int> keptDetections;
+  for (size_t i = 0; i < patterns.size(); i++) {
+    if (i > 0 && detections[i] == 0) continue;
+    renumber[i] = (int)kept.size();
+    kept.push_back(std::move(patterns[i]));
+    keptDetections.push_back(detections[i]);
+  }
+  for (Fault& f : faults.faults)
+    if (f.cls == F_DT && f.pattern >= 0) f.pattern = renumber[f.pattern];
+  patterns.swap(kept);
+  detections.swap(keptDetections);
+}
+
+}  // namespace atpg

@@ -1,0 +1,163 @@
+// ====================================================================
+// output.cpp  Pattern file and fault file
+// ====================================================================
+
+#include <fstream>
+#include <sstream>
+
+#include "patterns.h"
+
+namespace atpg {
+
+namespace {
+
+std::string bits(const std::vector<uint8_t>& values, size_t first, size_t count) {
+  std::string s(count, '0');
+  for (size_t i = 0; i < count; i++) s[i] = "01X"[values[first + i]];
+  return s;
+}
+
+}  // namespace
+
+void writePatterns(const std::string& path, const Model& m, const Procedure& p, const RunInfo& info,
+                   const std::vector<Pattern>& patterns) {
+  std::ofstream out(path);
+  if (!out) fail("cannot write " + path);
+  out << "# ====================================================================\n"
+      << "# " << m.top << ".patterns  Stuck-at scan patterns of " << m.top << "\n"
+      << "# ====================================================================\n"
+      << "# Generator  " << info.program << " (" << info.sources << ")\n"
+      << "# Netlist    " << info.netlist << "\n"
+      << "# Chains     " << info.chains << "\n"
+      << "# Procedure  " << info.procedure << "\n"
+      << "# Seed       " << info.seed << ", " << info.threads << " threads\n"
+      << "#\n"
+      << "# The procedure's records follow as written, then the chains and the\n"
+      << "# vector order of the inputs, the outputs and the fall vector. Each\n"
+      << "# pattern names its capture clock, or none for the chain test, and\n"
+      << "# gives per chain the load, char i being the value of register i after\n"
+      << "# the load, so the scan input takes the last char first. A capture\n"
+      << "# pattern adds the free inputs of its setup cycle, the fall vector\n"
+      << "# (smp_clk only) and the outputs strobed in the setup cycle. The unload\n"
+      << "# gives register i after the capture, or after the load for the chain\n"
+      << "# test, and is strobed while the next pattern loads. X is not compared.\n"
+      << "\n";
+  for (const std::string& record : p.records) out << record << "\n";
+  out << "\nchains " << m.chainCount << " " << m.chainLength << "\n";
+  for (int k = 0; k < m.chainCount; k++)
+    out << "chain " << k << " " << m.ports[m.chainScanIn[k]].name << " " << m.ports[m.chainScanOut[k]].name << "\n";
+  out << "inputs";
+  for (int i : m.freeInputs) out << " " << m.ports[i].name;
+  out << "\noutputs";
+  for (int i : m.outputs) out << " " << m.ports[i].name;
+  out << "\nfall";
+  for (int i : m.fallInputs) out << " " << m.ports[i].name;
+  out << "\n\npatterns " << patterns.size() << "\n";
+  size_t length = m.chainLength;
+  for (size_t n = 0; n < patterns.size(); n++) {
+    const Pattern& pat = patterns[n];
+    out << "pattern " << n << " " << (pat.clock < 0 ? std::string("none") : m.clockNames[pat.clock]) << "\n";
+    for (int k = 0; k < m.chainCount; k++) out << "load " << k << " " << bits(pat.load, k * length, length) << "\n";
+    if (pat.clock >= 0) {
+      out << "input " << bits(pat.inputs, 0, pat.inputs.size()) << "\n";
+      if (pat.clock == m.fallClock) out << "fall " << bits(pat.fall, 0, pat.fall.size()) << "\n";
+      out << "output " << bits(pat.outputs, 0, pat.outputs.size()) << "\n";
+    }
+    for (int k = 0; k < m.chainCount; k++)
+      out << "unload " << k << " " << bits(pat.unload, k * length, length) << "\n";
+  }
+  out << "end\n";
+  if (!out) fail("write error on " + path);
+}
+
+void readPatterns(const std::string& path, const Model& m, std::vector<Pattern>& patterns) {
+  std::ifstream in(path);
+  if (!in) fail("missing pattern file " + path);
+  patterns.clear();
+  std::string line;
+  int number = 0;
+  size_t declared = 0;
+  bool ended = false;
+  size_t length = m.chainLength;
+  auto parseBits = [&](const std::string& text, size_t count, bool allowX, std::vector<uint8_t>& to, size_t at) {
+    if (text.size() != count) fail(strf("%s:%d: string of %zu chars, expected %zu", path.c_str(), number, text.size(), count));
+    for (size_t i = 0; i < count; i++) {
+      char c = text[i];
+      if (c == '0' || c == '1') to[at + i] = c - '0';
+      else if (c == 'X' && allowX) to[at + i] = 2;
+      else fail(strf("%s:%d: bad char %c", path.c_str(), number, c));
+    }
+  };
+  while (std::getline(in, line)) {
+    number++;
+    size_t hash = line.find('#');
+    if (hash != std::string::npos) line = line.substr(0, hash);
+    std::vector<std::string> w = splitWords(line);
+    if (w.empty()) continue;
+    if (ended) fail(strf("%s:%d: text after end", path.c_str(), number));
+    const std::string& kind = w[0];
+    if (kind == "patterns") {
+      declared = std::stoul(w.at(1));
+    } else if (kind == "pattern") {
+      if (w.size() != 3 || std::stoul(w[1]) != patterns.size()) fail(strf("%s:%d: pattern out of order", path.c_str(), number));
+      Pattern p;
+      p.clock = -1;
+      if (w[2] != "none") {
+        for (size_t k = 0; k < m.clockNames.size(); k++)
+          if (m.clockNames[k] == w[2]) p.clock = (int)k;
+        if (p.clock < 0) fail(strf("%s:%d: unknown clock %s", path.c_str(), number, w[2].c_str()));
+      }
+      p.load.assign(m.chainCount * length, 0);
+      p.unload.assign(m.chainCount * length, 2);
+      patterns.push_back(p);
+    } else if (kind == "load" || kind == "unload") {
+      if (patterns.empty() || w.size() != 3) fail(strf("%s:%d: %s outside a pattern", path.c_str(), number, kind.c_str()));
+      int k = std::stoi(w[1]);
+      if (k < 0 || k >= m.chainCount) fail(strf("%s:%d: bad chain", path.c_str(), number));
+      Pattern& p = patterns.back();
+      parseBits(w[2], length, kind == "unload", kind == "load" ? p.load : p.unload, k * length);
+    } else if (kind == "input") {
+      Pattern& p = patterns.back();
+      p.inputs.assign(m.freeInputs.size(), 0);
+      parseBits(w.at(1), m.freeInputs.size(), false, p.inputs, 0);
+    } else if (kind == "fall" && !patterns.empty()) {
+      Pattern& p = patterns.back();
+      p.fall.assign(m.fallInputs.size(), 0);
+      parseBits(w.at(1), m.fallInputs.size(), false, p.fall, 0);
+    } else if (kind == "output") {
+      Pattern& p = patterns.back();
+      p.outputs.assign(m.outputs.size(), 2);
+      parseBits(w.at(1), m.outputs.size(), true, p.outputs, 0);
+    } else if (kind == "end") {
+      ended = true;
+    }
+  }
+  if (!ended) fail(path + ": no end line");
+  if (declared != patterns.size()) fail(strf("%s: %zu patterns, the header says %zu", path.c_str(), patterns.size(), declared));
+  for (const Pattern& p : patterns)
+    if (p.clock >= 0 && (p.inputs.empty() || p.outputs.empty() || (p.clock == m.fallClock && p.fall.empty())))
+      fail(path + ": a capture pattern lacks its input, fall or output line");
+}
+
+void writeFaults(const std::string& path, const Model& m, const FaultList& faults) {
+  std::ofstream out(path);
+  if (!out) fail("cannot write " + path);
+  for (size_t i = 0; i < faults.faults.size(); i++) {
+    const Fault& f = faults.faults[i];
+    const Fault& r = faults.faults[f.rep];
+    out << faultName(m, f) << " sa" << f.value << " " << className(r.cls) << " ";
+    if (f.rep == (int)i) out << "-";
+    else out << faultName(m, r) << ":sa" << r.value;
+    if (r.cls == F_DT || r.cls == F_DC) {
+      out << " " << r.pattern << " ";
+      if (r.outputPort >= 0) out << "output:" << m.ports[r.outputPort].name;
+      else out << "chain:" << r.chain << ":" << r.position;
+      out << " " << r.good << "\n";
+    } else {
+      out << " - - -\n";
+    }
+  }
+  if (!out) fail("write error on " + path);
+}
+
+}  // namespace atpg

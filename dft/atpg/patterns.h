@@ -1,0 +1,57 @@
+// ====================================================================
+// patterns.h  Patterns, chain test and output files
+// ====================================================================
+
+#pragma once
+
+#include "faults.h"
+
+namespace atpg {
+
+struct Pattern {
+  int clock = -1;  // -1 for the chain test
+  std::vector<uint8_t> load;    // per chain * length + position - 1
+  std::vector<uint8_t> inputs;  // per free input
+  std::vector<uint8_t> fall;    // per fall input
+  // expected, 0 1 2
+  std::vector<uint8_t> outputs, unload;
+};
+
+struct RunInfo {
+  std::string program, sources, netlist, chains, procedure, liberty;
+  uint64_t seed = 1;
+  int threads = 1;
+  double seconds = 0;
+};
+
+// lanes of up to 64 patterns, from index first
+void patternLanes(const Model& m, const std::vector<Pattern>& patterns, size_t first, PatternLanes& lanes);
+
+// expected strings from the capture frames
+void expectPatterns(const Model& m, const Steady& steady, std::vector<Pattern>& patterns, int threads);
+
+// chain test: simulate the shift-changing faults from power-up
+struct ChainTestResult {
+  int detected = 0;
+};
+ChainTestResult chainTest(const Model& m, const Procedure& p, const std::vector<Pattern>& patterns,
+                          FaultList& faults, int threads);
+
+// full tester sequence from power-up over the first patterns, compared
+// with the expected strings; returns the number of compared bits
+long sequenceCheck(const Model& m, const Procedure& p, const std::vector<Pattern>& patterns, int count,
+                   long& mismatches);
+
+void writePatterns(const std::string& path, const Model& m, const Procedure& p, const RunInfo& info,
+                   const std::vector<Pattern>& patterns);
+void readPatterns(const std::string& path, const Model& m, std::vector<Pattern>& patterns);
+
+// capture-only event simulation of every pattern from its load
+long recheckPatterns(const Model& m, const Procedure& p, const Steady& steady, const std::vector<Pattern>& patterns,
+                     int threads, long& mismatches);
+
+void writeFaults(const std::string& path, const Model& m, const FaultList& faults);
+
+std::vector<uint8_t> flushLoad(const Model& m);
+
+}  // namespace atpg

@@ -1,0 +1,237 @@
+// ====================================================================
+// report.cpp  Coverage figures and the coverage report
+// ====================================================================
+
+#include "report.h"
+
+#include <fstream>
+
+namespace atpg {
+
+Coverage coverage(const Model& m, const Procedure& p, const FaultList& faults, const std::vector<Pattern>& patterns) {
+  Coverage c;
+  for (size_t i = 0; i < faults.faults.size(); i++) {
+    const Fault& f = faults.faults[i];
+    FaultClass cls = faults.faults[f.rep].cls;
+    c.counts[cls]++;
+    c.faults++;
+    if (f.rep == (int)i) {
+      c.collapsedCounts[cls]++;
+      c.collapsed++;
+    }
+  }
+  auto ratio = [](long a, long b) { return b ? 100.0 * a / b : 0.0; };
+  long found = c.counts[F_DT] + c.counts[F_DC];
+  long foundCollapsed = c.collapsedCounts[F_DT] + c.collapsedCounts[F_DC];
+  long ud = c.counts[F_UD_UNUSED] + c.counts[F_UD_TIED] + c.counts[F_UD_REDUNDANT];
+  long udCollapsed = c.collapsedCounts[F_UD_UNUSED] + c.collapsedCounts[F_UD_TIED] + c.collapsedCounts[F_UD_REDUNDANT];
+  c.fault = ratio(found, c.faults);
+  c.test = ratio(found, c.faults - ud);
+  c.faultCollapsed = ratio(foundCollapsed, c.collapsed);
+  c.testCollapsed = ratio(foundCollapsed, c.collapsed - udCollapsed);
+
+  c.patternsByClock.assign(m.clockPorts.size(), 0);
+  long length = m.chainLength;
+  c.cycles = (long)p.setup.size();
+  for (const Pattern& pat : patterns) {
+    c.cycles += 1 + length;
+    if (pat.clock < 0) {
+      c.chainTests++;
+    } else {
+      c.patternsByClock[pat.clock]++;
+      c.cycles += 2;
+    }
+  }
+  c.cycles += length;
+  double period = p.waveforms.at(p.sequence[1].waveform).period;
+  c.testerMs = c.cycles * period * 1e-6;
+  return c;
+}
+
+// --------------------------------------------------------------------
+// Report
+// --------------------------------------------------------------------
+
+namespace {
+
+std::string number(long value) {
+  std::string digits = std::to_string(value < 0 ? -value : value);
+  std::string out;
+  int count = 0;
+  for (int i = (int)digits.size() - 1; i >= 0; i--) {
+    out.insert(out.begin(), digits[i]);
+    if (++count % 3 == 0 && i > 0) out.insert(out.begin(), ',');
+  }
+  return value < 0 ? "-" + out : out;
+}
+
+// simple table with column widths from the contents
+std::string table(const std::vector<std::vector<std::string>>& rows) {
+  std::vector<size_t> width;
+  for (const auto& row : rows)
+    for (size_t i = 0; i < row.size(); i++) {
+      if (width.size() <= i) width.push_back(0);
+      width[i] = std::max(width[i], row[i].size());
+    }
+  auto rule = [&]() {
+    std::string s;
+    for (size_t i = 0; i < width.size(); i++) s += (i ? "  " : "") + std::string(width[i], '=');
+    return s + "\n";
+  };
+  std::string out = rule();
+  for (size_t r = 0; r < rows.size(); r++) {
+    std::string line;
+    for (size_t i = 0; i < rows[r].size(); i++) {
+      std::string cell = rows[r][i];
+      if (i + 1 < rows[r].size()) cell.resize(width[i], ' ');
+      line += (i ? "  " : "") + cell;
+    }
+    while (!line.empty() && line.back() == ' ') line.pop_back();
+    out += line + "\n";
+    if (r == 0) out += rule();
+  }
+  return out + rule();
+}
+
+const char* classMeaning(FaultClass c) {
+  switch (c) {
+    case F_DT: return "detected by a capture pattern";
+    case F_DC: return "detected by the chain test";
+    case F_UD_UNUSED: return "no path to an observation point";
+    case F_UD_TIED: return "held at the stuck value by a tie cell";
+    case F_UD_REDUNDANT: return "untestable with every port and the WIR free";
+    case F_AU_RESET: return "testable only with rst_n low in capture";
+    case F_AU_SCAN_MODE: return "testable only with scan_mode free";
+    case F_AU_BIST: return "testable only with the BIST state free";
+    case F_AU_SHIFT_WR: return "testable only with shift_wr high in capture";
+    case F_AU_TEST_PORT: return "testable only with other test port pins or registers free";
+    case F_AU_OTHER: return "testable only with several constants free together";
+    case F_ND_SRAM: return "controlled or observed only through a macro";
+    case F_ND_SHIFT: return "changes shifting, not seen by the chain test";
+    case F_ND_ABORTED: return "solver effort limit reached";
+    case F_ND_OTHER: return "not detected and not classified";
+    default: return "";
+  }
+}
+
+}  // namespace
+
+void writeReport(const std::string& path, const ReportInput& in) {
+  const Model& m = *in.model;
+  const Coverage& c = *in.coverage;
+  const RunInfo& info = *in.info;
+  std::ofstream out(path);
+  if (!out) fail("cannot write " + path);
+  std::string title = m.top + " stuck-at test coverage";
+  out << ".. ====================================================================\n"
+      << ".. coverage.rst  Stuck-at test coverage of " << m.top << "\n"
+      << ".. ====================================================================\n\n"
+      << ".. Generated by " << info.program << " (" << info.sources << "), not edited by hand.\n\n"
+      << std::string(title.size(), '=') << "\n" << title << "\n" << std::string(title.size(), '=') << "\n\n";
+
+  int scan = 0, latches = 0, gates = 0, ties = 0;
+  for (const Flop& f : m.flops) scan += f.scan;
+  for (const Cell& cell : m.cells) {
+    Kind k = m.types[cell.type].kind;
+    latches += k == K_LATCH;
+    gates += k == K_CG;
+    ties += k == K_TIE;
+  }
+  out << "1. Design\n=========\n\n"
+      << "The patterns test the netlist " << info.netlist << " with its " << number(m.cells.size())
+      << " cells, of which " << number(scan) << " are scan flops in " << m.chainCount << " chains of "
+      << number(m.chainLength) << ", " << number(m.flops.size() - scan) << " are flops outside the chains, "
+      << latches << " are lockup latches, " << gates << " are clock gates, " << number(ties) << " are tie cells and "
+      << m.macros.size() << " are SRAM macros. The chains are those of " << info.chains
+      << ", checked against the scan data connections and clocks of the netlist. The procedure is "
+      << info.procedure << ".\n\n"
+      << "Stuck-at-0 and stuck-at-1 faults sit on every pin of every standard cell, on the core side of the pad "
+      << "cells and on the macros' pins. Equivalent faults (a gate input at its controlling value and the output, "
+      << "a net with one load and that load) are collapsed into one representative. Faults that change shifting, "
+      << "found by a shift-mode analysis, are credited only by the chain test (pattern 0), simulated from power-up "
+      << "with the fault present. Every other fault is simulated on the capture cycle of each pattern, with the "
+      << "loaded state, the setup cycle and the capture clock's rise and fall modeled as events.\n\n";
+
+  out << "2. Fault classes\n================\n\n"
+      << "The faults of the design fall into the classes of the next table.\n\n";
+  std::vector<std::vector<std::string>> rows = {{"Class", "Meaning", "Faults", "Collapsed"}};
+  for (int k = 1; k < F_CLASSES; k++) {
+    FaultClass cls = (FaultClass)k;
+    rows.push_back({className(cls), classMeaning(cls), number(c.counts[k]), number(c.collapsedCounts[k])});
+  }
+  rows.push_back({"All", "", number(c.faults), number(c.collapsed)});
+  out << table(rows) << "\n";
+  if (!in.deterministic)
+    out << "The run used random patterns only, so every capture fault that they did not detect is ND-OTHER, "
+        << "and the UD-REDUNDANT, AU and ND-ABORTED classes are left empty.\n\n";
+  out << "ND-SRAM counts both sides of the macros: faults that reach only macro inputs, faults whose value "
+      << "comes only from macro outputs (always X in the model), and faults that need a macro output to be "
+      << "activated or propagated. The AU classes name the first constant of the order RESET, SCAN_MODE, BIST, "
+      << "SHIFT_WR, TEST_PORT that, freed alone, makes the fault testable.\n\n";
+
+  out << "3. Coverage\n===========\n\n"
+      << "Fault coverage is (DT + DC) over all faults, test coverage is (DT + DC) over all faults but UD, as "
+      << "the next table gives.\n\n";
+  rows = {{"Figure", "Faults", "Collapsed"},
+          {"Fault coverage", strf("%.2f%%", c.fault), strf("%.2f%%", c.faultCollapsed)},
+          {"Test coverage", strf("%.2f%%", c.test), strf("%.2f%%", c.testCollapsed)}};
+  out << table(rows) << "\n";
+
+  out << "4. Patterns and tester time\n===========================\n\n"
+      << "The pattern file holds the chain test and one capture clock per pattern, as the next table gives.\n\n";
+  rows = {{"Capture clock", "Patterns"}};
+  rows.push_back({"none (chain test)", number(c.chainTests)});
+  long total = c.chainTests;
+  for (size_t k = 0; k < m.clockNames.size(); k++) {
+    rows.push_back({m.clockNames[k], number(c.patternsByClock[k])});
+    total += c.patternsByClock[k];
+  }
+  rows.push_back({"All", number(total)});
+  out << table(rows) << "\n";
+  const Waveform& shift = in.procedure->waveforms.at(in.procedure->sequence[1].waveform);
+  out << "A capture pattern takes " << m.chainLength + 3 << " tester cycles (release, " << m.chainLength
+      << " shifts, setup, capture) and the chain test " << m.chainLength + 1 << ". With the "
+      << in.procedure->setup.size() << " setup cycles and the final unload of " << m.chainLength
+      << " cycles the test takes " << number(c.cycles) << " cycles of " << shift.period << " ns, which is "
+      << strf("%.2f", c.testerMs) << " ms.\n\n";
+
+  out << "5. Test points\n==============\n\n";
+  if (in.testPoints.empty()) {
+    out << "No test point was evaluated in this run.\n\n";
+  } else {
+    out << "Each structure that loses faults is listed with the test point that would recover them. The gain is "
+        << "the number of faults, among those not detected, that the solver finds testable with the test point "
+        << "added to the capture model.\n\n";
+    rows = {{"Structure", "Test point", "Candidates", "Gain", "Gain (collapsed)"}};
+    for (const TestPointRow& r : in.testPoints)
+      rows.push_back({r.structure, r.testPoint, number(r.candidates), r.computed ? number(r.uncollapsed) : "-",
+                      r.computed ? number(r.collapsed) : "-"});
+    out << table(rows) << "\n";
+  }
+
+  const PhaseFigures& fig = *in.figures;
+  out << "6. Run\n======\n\n"
+      << "The run's figures are given in the next table.\n\n";
+  rows = {{"Item", "Value"},
+          {"Seed", std::to_string(info.seed)},
+          {"Threads", std::to_string(info.threads)},
+          {"Random pattern groups of 64", number(fig.randomGroups)},
+          {"Random patterns kept", number(fig.randomPatterns)},
+          {"Faults detected by random patterns", number(fig.randomDetected)},
+          {"Faults targeted by the solver", number(fig.targeted)},
+          {"Deterministic patterns", number(fig.deterministicPatterns)},
+          {"Faults that change shifting", number(in.shiftFaults)},
+          {"Expected bits rechecked by event simulation", number(in.compared)},
+          {strf("Bits checked over the full sequence of patterns 0 to %d", in.sequencePatterns - 1),
+           number(in.sequenceCompared)},
+          {"Run time", strf("%.0f s", info.seconds)}};
+  out << table(rows) << "\n";
+
+  out << "7. Limits\n=========\n\n"
+      << "Only stuck-at faults are covered. Transition faults and at-speed capture are not done, as every capture "
+      << "is a single pulse of one clock in a 40 ns tester cycle. The model is zero-delay and three-valued, with "
+      << "SRAM outputs and every uninitialised value X.\n";
+  if (!out) fail("write error on " + path);
+}
+
+}  // namespace atpg

@@ -1,0 +1,928 @@
+// ====================================================================
+// tester.cpp  Tester sequences: chain test and pattern checks
+// ====================================================================
+
+#include <algorithm>
+#include <atomic>
+#include <numeric>
+#include <set>
+#include <thread>
+
+#include "patterns.h"
+
+namespace atpg {
+
+std::vector<uint8_t> flushLoad(const Model& m) {
+  std::vector<uint8_t> load(m.chainCount * m.chainLength);
+  for (int k = 0; k < m.chainCount; k++)
+    for (int i = 0; i < m.chainLength; i++) load[k * m.chainLength + i] = (i / 2) % 2;
+  return load;
+}
+
+void patternLanes(const Model& m, const std::vector<Pattern>& patterns, size_t first, PatternLanes& lanes) {
+  lanes.load.assign(m.flops.size(), V());
+  lanes.inputs.assign(m.freeInputs.size(), V());
+  lanes.fall.assign(m.fallInputs.size(), V());
+  lanes.clock.assign(m.clockPorts.size(), 0);
+  lanes.valid = 0;
+  std::vector<int> fallFree(m.fallInputs.size(), -1);
+  for (size_t i = 0; i < m.fallInputs.size(); i++)
+    for (size_t j = 0; j < m.freeInputs.size(); j++)
+      if (m.freeInputs[j] == m.fallInputs[i]) fallFree[i] = (int)j;
+  for (int lane = 0; lane < 64 && first + lane < patterns.size(); lane++) {
+    const Pattern& p = patterns[first + lane];
+    uint64_t bit = 1ull << lane;
+    lanes.valid |= bit;
+    if (p.clock >= 0) lanes.clock[p.clock] |= bit;
+    for (int k = 0; k < m.chainCount; k++)
+      for (int i = 0; i < m.chainLength; i++) {
+        int f = m.chainFlops[k][i];
+        vsetlane(lanes.load[f], lane, p.load[k * m.chainLength + i]);
+      }
+    for (size_t i = 0; i < m.freeInputs.size(); i++) vsetlane(lanes.inputs[i], lane, p.inputs.empty() ? 0 : p.inputs[i]);
+    for (size_t i = 0; i < m.fallInputs.size(); i++) {
+      int value = p.fall.empty() ? (p.inputs.empty() ? 0 : p.inputs[fallFree[i]]) : p.fall[i];
+      vsetlane(lanes.fall[i], lane, value);
+    }
+  }
+}
+
+void expectPatterns(const Model& m, const Steady& steady, std::vector<Pattern>& patterns, int threads) {
+  std::vector<size_t> groups;
+  for (size_t first = 0; first < patterns.size(); first += 64) groups.push_back(first);
+  auto work = [&](int t) {
+    GoodFrames g;
+    PatternLanes lanes;
+    for (size_t gi = t; gi < groups.size(); gi += threads) {
+      size_t first = groups[gi];
+      patternLanes(m, patterns, first, lanes);
+      goodCapture(m, steady, lanes, g);
+      for (int lane = 0; lane < 64 && first + lane < patterns.size(); lane++) {
+        Pattern& p = patterns[first + lane];
+        if (p.clock < 0) continue;
+        p.outputs.resize(m.outputs.size());
+        for (size_t o = 0; o < m.outputs.size(); o++) p.outputs[o] = vlane(g.a[m.ports[m.outputs[o]].net], lane);
+        p.unload.resize(m.chainCount * m.chainLength);
+        for (int k = 0; k < m.chainCount; k++)
+          for (int i = 0; i < m.chainLength; i++)
+            p.unload[k * m.chainLength + i] = vlane(g.s2[m.chainFlops[k][i]], lane);
+      }
+    }
+  };
+  std::vector<std::thread> pool;
+  for (int t = 0; t < threads; t++) pool.emplace_back(work, t);
+  for (auto& th : pool) th.join();
+}
+
+// --------------------------------------------------------------------
+// Tester cycles of the procedure
+// --------------------------------------------------------------------
+
+namespace {
+
+struct Tester {
+  const Model& m;
+  const Procedure& p;
+  SeqSim& sim;
+  const Waveform &release, &shift, &setup, &capture;
+  std::vector<uint64_t> none, all;
+
+  Tester(const Model& model, const Procedure& procedure, SeqSim& s)
+      : m(model), p(procedure), sim(s), release(p.waveforms.at(p.sequence[0].waveform)),
+        shift(p.waveforms.at(p.sequence[1].waveform)), setup(p.waveforms.at(p.sequence[2].waveform)),
+        capture(p.waveforms.at(p.sequence[3].waveform)), none(m.clockPorts.size(), 0),
+        all(m.clockPorts.size(), ALL) {}
+
+  std::vector<std::pair<int, V>> inputs(int scanEnable, const std::vector<V>* free, const std::vector<V>* scanIn) {
+    std::vector<std::pair<int, V>> list = Environment(m, p).inputsAt({}, scanEnable);
+    for (size_t i = 0; i < m.freeInputs.size(); i++) list.push_back({m.freeInputs[i], free ? (*free)[i] : V{0, ALL}});
+    if (scanIn)
+      for (int k = 0; k < m.chainCount; k++)
+        for (auto& entry : list)
+          if (entry.first == m.chainScanIn[k]) entry.second = (*scanIn)[k];
+    return list;
+  }
+  void releaseCycle(const std::vector<V>& scanIn, const std::function<void()>* strobe) {
+    runCycle(m, release, none, inputs(1, nullptr, &scanIn), sim, strobe);
+  }
+  void shiftCycle(const std::vector<V>& scanIn, const std::function<void()>* strobe) {
+    runCycle(m, shift, all, inputs(1, nullptr, &scanIn), sim, strobe);
+  }
+  void setupCycle(const std::vector<V>& free, const std::function<void()>* strobe) {
+    runCycle(m, setup, none, inputs(0, &free, nullptr), sim, strobe);
+  }
+  void captureCycle(const std::vector<uint64_t>& clocks, const std::vector<V>& free) {
+    runCycle(m, capture, clocks, inputs(0, &free, nullptr), sim, nullptr);
+  }
+};
+
+// scan-in values of shift cycle j (0 = release) for a load
+std::vector<V> scanInAt(const Model& m, const std::vector<uint8_t>* load, int j) {
+  std::vector<V> v(m.chainCount, V{0, ALL});
+  if (!load || j >= m.chainLength) return v;
+  for (int k = 0; k < m.chainCount; k++) v[k] = vconst((*load)[k * m.chainLength + m.chainLength - 1 - j]);
+  return v;
+}
+
+}  // namespace
+
+// --------------------------------------------------------------------
+// Chain test
+// --------------------------------------------------------------------
+
+namespace {
+
+// good machine after every event, two bits a value
+struct GoodTrace {
+  size_t netWords = 0, flopWords = 0, nodeWords = 0;
+  std::vector<uint64_t> netBits, flopBits, nodeBits;
+  int snapshots = 0;
+
+  static unsigned code(V v) {
+    if (v.o == ALL && v.z == 0) return 1;
+    if (v.z == ALL && v.o == 0) return 0;
+    if (v.o == 0 && v.z == 0) return 2;
+    fail("good machine values differ between lanes");
+  }
+  static V decode(uint64_t c) { return c == 1 ? V{ALL, 0} : c == 0 ? V{0, ALL} : V{0, 0}; }
+  static void pack(const std::vector<V>& values, std::vector<uint64_t>& bits) {
+    size_t base = bits.size();
+    bits.resize(base + (values.size() + 31) / 32, 0);
+    for (size_t i = 0; i < values.size(); i++) bits[base + i / 32] |= (uint64_t)code(values[i]) << (2 * (i % 32));
+  }
+  void record(const SeqSim& sim) {
+    netWords = (sim.value.size() + 31) / 32;
+    flopWords = (sim.flopState.size() + 31) / 32;
+    nodeWords = (sim.nodeState.size() + 31) / 32;
+    pack(sim.value, netBits);
+    pack(sim.flopState, flopBits);
+    pack(sim.nodeState, nodeBits);
+    snapshots++;
+  }
+  V net(int s, int n) const {
+    if (s < 0) return V();
+    return decode((netBits[s * netWords + n / 32] >> (2 * (n % 32))) & 3);
+  }
+  bool netChanged(int s, int n) const {
+    if (s <= 0) return true;
+    uint64_t a = netBits[s * netWords + n / 32], b = netBits[(s - 1) * netWords + n / 32];
+    return ((a ^ b) >> (2 * (n % 32))) & 3;
+  }
+  V flop(int s, int f) const {
+    if (s < 0) return V();
+    return decode((flopBits[s * flopWords + f / 32] >> (2 * (f % 32))) & 3);
+  }
+  V node(int s, int n) const {
+    if (s < 0) return V();
+    return decode((nodeBits[s * nodeWords + n / 32] >> (2 * (n % 32))) & 3);
+  }
+};
+
+// faulty machines as differences from the good trace, one fault a lane;
+// a cell is evaluated only where a difference meets a change
+class DiffSim {
+ public:
+  std::vector<char> active;  // nodes evaluated for this group
+
+  DiffSim(const Model& model, const GoodTrace& trace) : m(model), g(trace) {
+    size_t nets = m.nets.size(), nodes = m.nodes.size(), flops = m.flops.size();
+    fval.resize(nets);
+    oldVal.resize(nets);
+    div.assign(nets, 0);
+    oldDiv.assign(nets, 0);
+    divPos.assign(nets, -1);
+    stamp.assign(nets, 0);
+    netForced.assign(nets, 0);
+    netForce.resize(nets);
+    fnode.resize(nodes);
+    ndiv.assign(nodes, 0);
+    ndivPos.assign(nodes, -1);
+    evaluated.assign(nodes, 0);
+    queued.assign(nodes, 0);
+    nodeForced.assign(nodes, 0);
+    active.assign(nodes, 1);
+    fstate.resize(flops);
+    fdiv.assign(flops, 0);
+    flopForced.assign(flops, 0);
+    flopMark.assign(flops, 0);
+    divInputs.assign(flops, 0);
+    frontierPos.assign(flops, -1);
+    readers.resize(nets);
+    activeReaders.resize(nets);
+    flopReaders.resize(nets);
+    for (size_t i = 0; i < nodes; i++)
+      for (int k = 0; k < m.nodes[i].inCount; k++) readers[m.nodeIn[m.nodes[i].inStart + k]].push_back((int)i);
+    for (size_t f = 0; f < flops; f++) {
+      std::vector<int> used = m.flops[f].nextIn;
+      used.push_back(m.flops[f].clk);
+      used.insert(used.end(), m.flops[f].clearIn.begin(), m.flops[f].clearIn.end());
+      std::sort(used.begin(), used.end());
+      used.erase(std::unique(used.begin(), used.end()), used.end());
+      for (int n : used) flopReaders[n].push_back((int)f);
+    }
+    dataOnly.assign(flops, -1);
+    sceNet.assign(flops, -1);
+    for (size_t f = 0; f < flops; f++) {
+      const Flop& flop = m.flops[f];
+      const CellType& t = m.typeOf(flop.cell);
+      if (t.sce < 0) continue;
+      int d = -1;
+      for (size_t k = 0; k < flop.nextIn.size(); k++) {
+        if (t.nextPins[k] == t.d) d = flop.nextIn[k];
+        if (t.nextPins[k] == t.sce) sceNet[f] = flop.nextIn[k];
+      }
+      bool shared = d == flop.clk;
+      for (size_t k = 0; k < flop.nextIn.size(); k++)
+        if (t.nextPins[k] != t.d && flop.nextIn[k] == d) shared = true;
+      for (int c : flop.clearIn) shared = shared || c == d;
+      if (!shared) dataOnly[f] = d;
+    }
+    bucket.resize(m.levels + 2);
+  }
+
+  void start(const std::vector<Site>& sites) {
+    while (!divList.empty()) setDiverged(divList.back(), false);
+    for (int n : ndivList) ndiv[n] = 0, ndivPos[n] = -1;
+    ndivList.clear();
+    for (int f : frontier) fdiv[f] = 0, divInputs[f] = 0, frontierPos[f] = -1;
+    frontier.clear();
+    for (int n : forcedNets) netForced[n] = 0, netForce[n] = Force();
+    forcedNets.clear();
+    for (int n : siteNodes) nodeForced[n] = 0;
+    for (int f : siteFlops) flopForced[f] = 0;
+    siteNodes.clear();
+    siteFlops.clear();
+    pinForce.clear();
+    for (size_t n = 0; n < m.nets.size(); n++) {
+      activeReaders[n].clear();
+      for (int r : readers[n])
+        if (active[r]) activeReaders[n].push_back(r);
+    }
+    for (size_t lane = 0; lane < sites.size(); lane++) {
+      const Site& s = sites[lane];
+      uint64_t bit = 1ull << lane;
+      if (!s.input && s.net >= 0) {
+        if (!netForced[s.net]) forcedNets.push_back(s.net);
+        netForced[s.net] = 1;
+        netForce[s.net].mask |= bit;
+        if (s.value) netForce[s.net].one |= bit;
+      } else if (s.input && !s.macroInput) {
+        Force& f = pinForce[m.pinId(s.cell, s.pin)];
+        f.mask |= bit;
+        if (s.value) f.one |= bit;
+        if (s.node >= 0 && !nodeForced[s.node]) nodeForced[s.node] = 1, siteNodes.push_back(s.node);
+        if (s.flop >= 0 && !flopForced[s.flop]) flopForced[s.flop] = 1, siteFlops.push_back(s.flop);
+      }
+    }
+  }
+
+  // one recorded event: snapshot e
+  void event(int e) {
+    current = e;
+    eventStamp++;
+    iterationStamp++;
+    iteration = 0;
+    touched.clear();
+
+    for (int n : forcedNets)
+      if (m.nets[n].node >= 0) schedule(m.nets[n].node);
+    for (int n : siteNodes) schedule(n);
+    for (int n : divList) {
+      int d = m.nets[n].node;
+      if (d >= 0 && inputsChanged(d)) schedule(d);
+      for (int r : activeReaders[n])
+        if (inputsChanged(r)) schedule(r);
+    }
+    for (int k : ndivList)
+      if (inputsChanged(k)) schedule(k);
+    for (size_t i = 0; i < forcedNets.size(); i++)
+      if (m.nets[forcedNets[i]].node < 0) refreshSource(forcedNets[i]);
+    settle();
+
+    std::vector<int> candidates;
+    int mark = eventStamp * 32;
+    auto add = [&](int f) {
+      if (flopMark[f] == mark) return;
+      flopMark[f] = mark;
+      candidates.push_back(f);
+    };
+    auto clocked = [&](int f) {
+      const Flop& flop = m.flops[f];
+      if (changed(flop.clk)) return true;
+      for (int c : flop.clearIn)
+        if (changed(c)) return true;
+      return false;
+    };
+    for (int f : frontier)
+      if (clocked(f) && relevant(f)) add(f);
+    for (int f : siteFlops)
+      if (clocked(f)) add(f);
+    for (;;) {
+      std::vector<std::pair<int, V>> updates;
+      for (int f : candidates) updates.push_back({f, nextState(f)});
+      iteration++;
+      iterationStamp++;
+      touched.clear();
+      for (const auto& [f, state] : updates) setState(f, state);
+      settle();
+      candidates.clear();
+      mark++;
+      for (int n : touched)
+        for (int f : flopReaders[n]) {
+          const Flop& flop = m.flops[f];
+          bool clocking = flop.clk == n;
+          for (int c : flop.clearIn) clocking = clocking || c == n;
+          if (clocking) add(f);
+        }
+      if (candidates.empty()) break;
+      if (iteration > 16) fail("chain test: clock edges of a faulty machine do not settle");
+    }
+  }
+
+  V post(int n) const { return div[n] ? fval[n] : g.net(current, n); }
+  size_t diverged() const { return divList.size(); }
+
+  // lanes already detected follow the good machine from now on
+  void retire(uint64_t lanes) {
+    for (size_t i = 0; i < divList.size();) {
+      int n = divList[i];
+      V good = g.net(current, n);
+      fval[n] = vsel(lanes, good, fval[n]);
+      if (fval[n] == good) setDiverged(n, false);
+      else i++;
+    }
+    for (size_t i = 0; i < ndivList.size();) {
+      int k = ndivList[i];
+      V good = g.node(current, k);
+      fnode[k] = vsel(lanes, good, fnode[k]);
+      if (fnode[k] == good) {
+        ndiv[k] = 0;
+        int last = ndivList.back();
+        ndivList[i] = last;
+        ndivPos[last] = (int)i;
+        ndivList.pop_back();
+        ndivPos[k] = -1;
+      } else {
+        i++;
+      }
+    }
+    for (size_t i = 0; i < frontier.size(); i++) {
+      int f = frontier[i];
+      if (!fdiv[f]) continue;
+      V good = g.flop(current, f);
+      fstate[f] = vsel(lanes, good, fstate[f]);
+      if (fstate[f] == good) fdiv[f] = 0;
+    }
+    for (size_t i = 0; i < frontier.size();)
+      if (!fdiv[frontier[i]] && divInputs[frontier[i]] == 0) leaveFrontier(frontier[i]);
+      else i++;
+    for (int n : forcedNets) netForce[n].mask &= ~lanes, netForce[n].one &= ~lanes;
+    for (auto& [pin, force] : pinForce) force.mask &= ~lanes, force.one &= ~lanes;
+  }
+
+ private:
+  const Model& m;
+  const GoodTrace& g;
+  std::vector<V> fval, oldVal, fnode, fstate;
+  std::vector<char> div, oldDiv, ndiv, fdiv, netForced, nodeForced, flopForced;
+  std::vector<int> divPos, ndivPos, divList, ndivList, stamp, evaluated, queued, flopMark;
+  std::vector<int> divInputs, frontierPos, frontier;  // flops next to a difference
+  std::vector<int> dataOnly, sceNet;  // per flop: data net read by no other pin, scan enable net
+  std::vector<Force> netForce;
+  std::unordered_map<int, Force> pinForce;
+  std::vector<int> forcedNets, siteNodes, siteFlops, touched;
+  std::vector<std::vector<int>> readers, activeReaders, flopReaders, bucket;
+  int current = 0, eventStamp = 0, iterationStamp = 0, iteration = 0, lowLevel = 0;
+
+  // good or faulty value changed in this event; a difference that stays
+  // while the good value moves changes the outcome too
+  bool changed(int n) const { return stamp[n] == iterationStamp || g.netChanged(current, n); }
+  bool inputsChanged(int node) const {
+    const Node& nd = m.nodes[node];
+    for (int k = 0; k < nd.inCount; k++)
+      if (g.netChanged(current, m.nodeIn[nd.inStart + k])) return true;
+    return false;
+  }
+  // a scan flop's data input matters only while its enable is not high
+  bool relevant(int f) const {
+    if (fdiv[f] || divInputs[f] > 1 || dataOnly[f] < 0 || !div[dataOnly[f]]) return true;
+    int enable = sceNet[f];
+    return !(post(enable).o == ALL && pre(enable).o == ALL);
+  }
+  void enterFrontier(int f) {
+    if (frontierPos[f] >= 0) return;
+    frontierPos[f] = (int)frontier.size();
+    frontier.push_back(f);
+  }
+  void leaveFrontier(int f) {
+    int at = frontierPos[f], last = frontier.back();
+    frontier[at] = last;
+    frontierPos[last] = at;
+    frontier.pop_back();
+    frontierPos[f] = -1;
+  }
+  void setDiverged(int n, bool on) {
+    if (on == (bool)div[n]) return;
+    div[n] = on;
+    if (on) {
+      divPos[n] = (int)divList.size();
+      divList.push_back(n);
+    } else {
+      int at = divPos[n], last = divList.back();
+      divList[at] = last;
+      divPos[last] = at;
+      divList.pop_back();
+      divPos[n] = -1;
+    }
+    for (int f : flopReaders[n]) {
+      divInputs[f] += on ? 1 : -1;
+      if (divInputs[f] > 0 || fdiv[f]) enterFrontier(f);
+      else if (frontierPos[f] >= 0) leaveFrontier(f);
+    }
+  }
+  V pre(int n) const {
+    int base = iteration == 0 ? current - 1 : current;
+    if (stamp[n] == iterationStamp) return oldDiv[n] ? oldVal[n] : g.net(base, n);
+    return div[n] ? fval[n] : g.net(base, n);
+  }
+  V pinForced(int cell, int pin, V v) const {
+    auto it = pinForce.find(m.pinId(cell, pin));
+    return it == pinForce.end() ? v : it->second.apply(v);
+  }
+  void schedule(int node) {
+    if (!active[node] || queued[node] == eventStamp * 32 + iteration + 1) return;
+    queued[node] = eventStamp * 32 + iteration + 1;
+    int level = m.nodes[node].level;
+    bucket[level].push_back(node);
+    lowLevel = std::min(lowLevel, level);
+  }
+  void setNet(int n, V v) {
+    if (netForced[n]) v = netForce[n].apply(v);
+    V now = post(n);
+    if (v == now) return;
+    if (stamp[n] != iterationStamp) {
+      stamp[n] = iterationStamp;
+      oldDiv[n] = div[n];
+      oldVal[n] = fval[n];
+    }
+    touched.push_back(n);
+    V good = g.net(current, n);
+    if (v != good) fval[n] = v;
+    setDiverged(n, v != good);
+    for (int r : activeReaders[n]) schedule(r);
+  }
+  void refreshSource(int n) {
+    const Net& net = m.nets[n];
+    V v = g.net(current, n);
+    if (net.flop >= 0) {
+      int f = net.flop;
+      V s = fdiv[f] ? fstate[f] : g.flop(current, f);
+      v = m.flops[f].q == n ? s : vnot(s);
+    } else if (net.macroOut) {
+      v = V();
+    }
+    setNet(n, v);
+  }
+  void settle() {
+    V in[16];
+    for (int level = lowLevel; level < (int)bucket.size(); level++) {
+      auto& list = bucket[level];
+      for (size_t i = 0; i < list.size(); i++) {
+        int k = list[i];
+        const Node& node = m.nodes[k];
+        for (int j = 0; j < node.inCount; j++) {
+          in[j] = post(m.nodeIn[node.inStart + j]);
+          if (nodeForced[k]) in[j] = pinForced(node.cell, m.nodeInPin[node.inStart + j], in[j]);
+        }
+        V previous = ndiv[k] ? fnode[k] : g.node(evaluated[k] == eventStamp ? current : current - 1, k);
+        NodeResult r = evalNode(m, node, in, previous);
+        evaluated[k] = eventStamp;
+        if (node.kind == K_LATCH || node.kind == K_CG) {
+          bool differs = r.state != g.node(current, k);
+          if (differs) fnode[k] = r.state;
+          if (differs && !ndiv[k]) {
+            ndiv[k] = 1;
+            ndivPos[k] = (int)ndivList.size();
+            ndivList.push_back(k);
+          } else if (!differs && ndiv[k]) {
+            ndiv[k] = 0;
+            int at = ndivPos[k], last = ndivList.back();
+            ndivList[at] = last;
+            ndivPos[last] = at;
+            ndivList.pop_back();
+            ndivPos[k] = -1;
+          }
+        }
+        setNet(node.out, r.out);
+      }
+      list.clear();
+    }
+    lowLevel = (int)bucket.size();
+  }
+  V nextState(int f) {
+    const Flop& flop = m.flops[f];
+    const CellType& t = m.typeOf(flop.cell);
+    bool forced = flopForced[f];
+    auto read = [&](int pin, int net, bool before) {
+      V v = before ? pre(net) : post(net);
+      return forced ? pinForced(flop.cell, pin, v) : v;
+    };
+    V next[8], clear[8];
+    for (size_t k = 0; k < flop.nextIn.size(); k++) next[k] = read(t.nextPins[k], flop.nextIn[k], true);
+    for (size_t k = 0; k < flop.clearIn.size(); k++) clear[k] = read(t.clearPins[k], flop.clearIn[k], false);
+    V state = fdiv[f] ? fstate[f] : g.flop(iteration == 0 ? current - 1 : current, f);
+    return flopUpdate(t, read(t.clock, flop.clk, true), read(t.clock, flop.clk, false), t.next.eval(next), state,
+                      t.hasClear ? t.clear.eval(clear) : V());
+  }
+  void setState(int f, V state) {
+    bool differs = state != g.flop(current, f);
+    if (differs) fstate[f] = state;
+    fdiv[f] = differs;
+    if (differs) enterFrontier(f);
+    else if (divInputs[f] == 0 && frontierPos[f] >= 0) leaveFrontier(f);
+    const Flop& flop = m.flops[f];
+    if (flop.q >= 0) setNet(flop.q, state);
+    if (flop.qn >= 0) setNet(flop.qn, vnot(state));
+  }
+};
+
+}  // namespace
+
+ChainTestResult chainTest(const Model& m, const Procedure& p, const std::vector<Pattern>& patterns,
+                          FaultList& faults, int threads) {
+  ChainTestResult result;
+  const Pattern& flush = patterns[0];
+  const std::vector<uint8_t>* next = patterns.size() > 1 ? &patterns[1].load : nullptr;
+  int length = m.chainLength;
+
+  // good machine: setup, chain test, and its unload while the next pattern loads
+  GoodTrace trace;
+  std::vector<int> strobeAt(length, -1);
+  {
+    SeqSim sim(m);
+    Tester tester(m, p, sim);
+    sim.afterEvent = [&]() { trace.record(sim); };
+    runSetup(m, p, sim);
+    tester.releaseCycle(scanInAt(m, &flush.load, 0), nullptr);
+    for (int j = 1; j <= length; j++) tester.shiftCycle(scanInAt(m, &flush.load, j), nullptr);
+    int s = 0;
+    std::function<void()> strobe = [&]() {
+      strobeAt[s] = trace.snapshots - 1;
+      for (int k = 0; k < m.chainCount; k++) {
+        int expected = flush.load[k * length + length - 1 - s];
+        V got = sim.port(m.chainScanOut[k]);
+        if (vlane(got, 0) != expected)
+          fail(strf("chain test: chain %d position %d unloads %d, loaded %d", k, length - s, vlane(got, 0), expected));
+      }
+    };
+    tester.releaseCycle(scanInAt(m, next, 0), &strobe);
+    for (s = 1; s < length; s++) tester.shiftCycle(scanInAt(m, next, s), &strobe);
+  }
+  log("ATPG chain test good machine %d events, trace %.0f MB (%.1f s)", trace.snapshots,
+      (trace.netBits.size() + trace.flopBits.size() + trace.nodeBits.size()) * 8 / 1e6, elapsed());
+
+  // faults sorted by the first chain position they reach, so a group stays local
+  std::vector<int> reach(m.nets.size(), INT32_MAX);
+  std::vector<int> order(m.nets.size());
+  std::iota(order.begin(), order.end(), 0);
+  std::stable_sort(order.begin(), order.end(), [&](int a, int b) { return m.nets[a].level > m.nets[b].level; });
+  auto pinReach = [&](int cell, int pin) {
+    const Cell& c = m.cells[cell];
+    (void)pin;
+    if (c.flop >= 0) {
+      const Flop& f = m.flops[c.flop];
+      return f.scan ? f.chain * length + f.position : INT32_MAX;
+    }
+    if (c.node >= 0) return reach[m.nodes[c.node].out];
+    return INT32_MAX;
+  };
+  for (int n : order)
+    for (auto [c, pin] : m.nets[n].sinks) reach[n] = std::min(reach[n], pinReach(c, pin));
+  std::vector<int> list;
+  for (int r : faults.reps)
+    if (faults.faults[r].cls == F_OPEN && faults.faults[r].shift) list.push_back(r);
+  std::vector<int> key(faults.faults.size(), INT32_MAX);
+  for (int r : list) {
+    const Fault& f = faults.faults[r];
+    int net = m.cells[f.cell].net[f.pin];
+    key[r] = m.typeOf(f.cell).pins[f.pin].direction == LibPin::OUT ? (net >= 0 ? reach[net] : INT32_MAX)
+                                                                   : pinReach(f.cell, f.pin);
+  }
+  std::stable_sort(list.begin(), list.end(), [&](int a, int b) { return key[a] < key[b]; });
+
+  // nets that shifting depends on: scan data, clocks, enables, resets and
+  // the registers outside the chains, not the scan flops' data inputs
+  std::vector<char> base(m.nets.size(), 0);
+  auto closure = [&](std::vector<char>& mark, std::vector<int> stack) {
+    while (!stack.empty()) {
+      int n = stack.back();
+      stack.pop_back();
+      if (mark[n]) continue;
+      mark[n] = 1;
+      const Net& net = m.nets[n];
+      if (net.node >= 0) {
+        const Node& node = m.nodes[net.node];
+        for (int k = 0; k < node.inCount; k++) stack.push_back(m.nodeIn[node.inStart + k]);
+      } else if (net.flop >= 0) {
+        const Flop& flop = m.flops[net.flop];
+        const CellType& t = m.typeOf(flop.cell);
+        stack.push_back(flop.clk);
+        for (int c : flop.clearIn) stack.push_back(c);
+        for (size_t k = 0; k < flop.nextIn.size(); k++)
+          if (!flop.scan || t.nextPins[k] != t.d) stack.push_back(flop.nextIn[k]);
+      }
+    }
+  };
+  std::vector<int> roots;
+  for (int port : m.chainScanOut) roots.push_back(m.ports[port].net);
+  for (const Flop& flop : m.flops)
+    if (flop.scan && flop.q >= 0) roots.push_back(flop.q);
+  closure(base, roots);
+
+  // sites that reach a scan enable also need the data inputs of those flops
+  std::vector<char> toEnable(m.nets.size(), 0), flopToEnable(m.flops.size(), 0);
+  auto pinToEnable = [&](int cell, int pin) -> bool {
+    const CellType& t = m.typeOf(cell);
+    const Cell& c = m.cells[cell];
+    if (t.kind == K_FF) return (m.flops[c.flop].scan && pin == t.sce) || flopToEnable[c.flop];
+    if (c.node >= 0) return toEnable[m.nodes[c.node].out];
+    return false;
+  };
+  for (int round = 0; round < 64; round++) {
+    for (int n : order) {
+      bool to = false;
+      for (auto [c, pin] : m.nets[n].sinks) to = to || pinToEnable(c, pin);
+      toEnable[n] = to;
+    }
+    bool changed = false;
+    for (size_t f = 0; f < m.flops.size(); f++) {
+      const Flop& flop = m.flops[f];
+      bool to = (flop.q >= 0 && toEnable[flop.q]) || (flop.qn >= 0 && toEnable[flop.qn]);
+      if (to != (bool)flopToEnable[f]) flopToEnable[f] = to, changed = true;
+    }
+    if (!changed) break;
+  }
+  std::vector<std::vector<int>> netReaders(m.nets.size());
+  for (size_t i = 0; i < m.nodes.size(); i++)
+    for (int k = 0; k < m.nodes[i].inCount; k++) netReaders[m.nodeIn[m.nodes[i].inStart + k]].push_back((int)i);
+  std::vector<std::vector<int>> netFlops(m.nets.size());
+  for (size_t f = 0; f < m.flops.size(); f++) {
+    const Flop& flop = m.flops[f];
+    for (int n : flop.nextIn) netFlops[n].push_back((int)f);
+    netFlops[flop.clk].push_back((int)f);
+    for (int n : flop.clearIn) netFlops[n].push_back((int)f);
+  }
+  // scan flops whose enable the site can change, -1 past the limit
+  const size_t limit = 256;
+  auto enabledFlops = [&](const Site& site, std::vector<int>& found) {
+    std::vector<int> stack;
+    std::vector<char> seen;
+    std::set<int> visited, flopsSeen;
+    if (site.input) {
+      if (site.flop >= 0) {
+        const CellType& t = m.typeOf(site.cell);
+        if (m.flops[site.flop].scan && site.pin == t.sce) found.push_back(site.flop);
+        if (flopToEnable[site.flop])
+          for (int q : {m.flops[site.flop].q, m.flops[site.flop].qn})
+            if (q >= 0) stack.push_back(q);
+      } else if (site.node >= 0) {
+        stack.push_back(m.nodes[site.node].out);
+      }
+    } else if (site.net >= 0) {
+      stack.push_back(site.net);
+    }
+    while (!stack.empty()) {
+      int n = stack.back();
+      stack.pop_back();
+      if (!toEnable[n] || !visited.insert(n).second) continue;
+      for (int r : netReaders[n]) stack.push_back(m.nodes[r].out);
+      for (int f : netFlops[n]) {
+        const Flop& flop = m.flops[f];
+        const CellType& t = m.typeOf(flop.cell);
+        for (size_t k = 0; k < flop.nextIn.size(); k++)
+          if (flop.scan && flop.nextIn[k] == n && t.nextPins[k] == t.sce && flopsSeen.insert(f).second)
+            found.push_back(f);
+        if (flopToEnable[f] && flopsSeen.insert(-1 - f).second)
+          for (int q : {flop.q, flop.qn})
+            if (q >= 0) stack.push_back(q);
+      }
+      if (found.size() > limit) return false;
+    }
+    return true;
+  };
+
+  struct Hit {
+    int strobe = -1, chain = -1, good = -1;
+  };
+  std::vector<Hit> hits(list.size());
+  size_t groups = (list.size() + 63) / 64;
+  std::vector<int> strobeOf(trace.snapshots, -1);
+  for (int s = 0; s < length; s++) strobeOf[strobeAt[s]] = s;
+  std::atomic<size_t> done{0};
+  std::atomic<int> wideGroups{0};
+  std::atomic<long> divergedSum{0}, eventCount{0};
+  auto work = [&](int t) {
+    DiffSim sim(m, trace);
+    for (size_t gi = t; gi < groups; gi += threads) {
+      size_t first = gi * 64;
+      size_t count = std::min<size_t>(64, list.size() - first);
+      std::vector<Site> sites;
+      for (size_t i = 0; i < count; i++) {
+        const Fault& f = faults.faults[list[first + i]];
+        sites.push_back(makeSite(m, f.cell, f.pin, f.value));
+      }
+      std::vector<int> enabled;
+      bool wide = false;
+      for (const Site& site : sites) wide = wide || !enabledFlops(site, enabled);
+      std::vector<char> nets = base;
+      if (!wide) {
+        std::vector<int> stack;
+        for (int f : enabled) stack.insert(stack.end(), m.flops[f].nextIn.begin(), m.flops[f].nextIn.end());
+        std::vector<char> extra(m.nets.size(), 0);
+        closure(extra, stack);
+        for (size_t n = 0; n < nets.size(); n++) nets[n] = nets[n] || extra[n];
+      }
+      for (size_t n = 0; n < m.nodes.size(); n++) sim.active[n] = wide || nets[m.nodes[n].out];
+      if (wide) wideGroups++;
+      sim.start(sites);
+      uint64_t open = count == 64 ? ALL : (1ull << count) - 1;
+      for (int e = 0; e < trace.snapshots && open; e++) {
+        sim.event(e);
+        divergedSum += sim.diverged();
+        eventCount++;
+        int s = strobeOf[e];
+        if (s < 0) continue;
+        for (int k = 0; k < m.chainCount; k++) {
+          int out = m.ports[m.chainScanOut[k]].net;
+          uint64_t seen = vdetect(trace.net(e, out), sim.post(out)) & open;
+          for (uint64_t bits = seen; bits; bits &= bits - 1) {
+            int lane = __builtin_ctzll(bits);
+            hits[first + lane] = {s, k, vlane(trace.net(e, out), 0)};
+          }
+          open &= ~seen;
+          if (seen) sim.retire(seen);
+        }
+      }
+      size_t finished = ++done;
+      if (finished % std::max<size_t>(1, groups / 20) == 0 || finished == groups)
+        log("ATPG chain test groups %zu of %zu, %.0f nets diverged on average, elapsed %.1f s", finished, groups,
+            (double)divergedSum / std::max<long>(1, eventCount), elapsed());
+    }
+  };
+  std::vector<std::thread> pool;
+  for (int t = 0; t < threads; t++) pool.emplace_back(work, t);
+  for (auto& th : pool) th.join();
+
+  int baseNodes = 0;
+  for (const Node& node : m.nodes) baseNodes += base[node.out];
+  log("ATPG chain test groups %zu, %d on the whole design, others on %d nodes and their enabled data cones", groups,
+      wideGroups.load(), baseNodes);
+  for (size_t i = 0; i < list.size(); i++) {
+    Fault& f = faults.faults[list[i]];
+    if (hits[i].strobe >= 0) {
+      f.cls = F_DC;
+      f.pattern = 0;
+      f.chain = hits[i].chain;
+      f.position = length - hits[i].strobe;
+      f.good = hits[i].good;
+      result.detected++;
+    } else {
+      f.cls = F_ND_SHIFT;
+      f.how = "changes shifting, not seen by the chain test";
+    }
+  }
+  return result;
+}
+
+// --------------------------------------------------------------------
+// Pattern checks
+// --------------------------------------------------------------------
+
+long sequenceCheck(const Model& m, const Procedure& p, const std::vector<Pattern>& patterns, int count,
+                   long& mismatches) {
+  SeqSim sim(m);
+  Tester tester(m, p, sim);
+  runSetup(m, p, sim);
+  long compared = 0;
+  int length = m.chainLength;
+  count = std::min<int>(count, (int)patterns.size());
+  auto compare = [&](int expected, V got, const std::string& where) {
+    if (expected == 2) return;
+    compared++;
+    if (vlane(got, 0) != expected) {
+      if (mismatches < 10) log("ATPG check mismatch %s expected %d simulated %d", where.c_str(), expected, vlane(got, 0));
+      mismatches++;
+    }
+  };
+  std::vector<int> fallFree(m.fallInputs.size(), -1);
+  for (size_t i = 0; i < m.fallInputs.size(); i++)
+    for (size_t j = 0; j < m.freeInputs.size(); j++)
+      if (m.freeInputs[j] == m.fallInputs[i]) fallFree[i] = (int)j;
+  for (int n = 0; n <= count; n++) {
+    const Pattern* current = n < count ? &patterns[n] : nullptr;
+    const Pattern* previous = n > 0 ? &patterns[n - 1] : nullptr;
+    const std::vector<uint8_t>* load = current ? &current->load : nullptr;
+    int s = 0;
+    std::function<void()> strobe = [&]() {
+      if (!previous) return;
+      for (int k = 0; k < m.chainCount; k++)
+        compare(previous->unload[k * length + length - 1 - s], sim.port(m.chainScanOut[k]),
+                strf("pattern %d unload chain %d position %d", n - 1, k, length - s));
+    };
+    tester.releaseCycle(scanInAt(m, load, 0), &strobe);
+    for (s = 1; s <= length; s++) {
+      if (!current && s == length) break;
+      tester.shiftCycle(scanInAt(m, load, s), s < length ? &strobe : nullptr);
+    }
+    if (!current || current->clock < 0) continue;
+    std::vector<V> free(m.freeInputs.size());
+    for (size_t i = 0; i < free.size(); i++) free[i] = vconst(current->inputs[i]);
+    std::function<void()> outputs = [&]() {
+      for (size_t o = 0; o < m.outputs.size(); o++)
+        compare(current->outputs[o], sim.port(m.outputs[o]), strf("pattern %d output %s", n, m.ports[m.outputs[o]].name.c_str()));
+    };
+    tester.setupCycle(free, &outputs);
+    std::vector<uint64_t> clocks(m.clockPorts.size(), 0);
+    clocks[current->clock] = ALL;
+    std::vector<V> capture = free;
+    if (current->clock == m.fallClock)
+      for (size_t i = 0; i < m.fallInputs.size(); i++) capture[fallFree[i]] = vconst(current->fall[i]);
+    tester.captureCycle(clocks, capture);
+  }
+  return compared;
+}
+
+long recheckPatterns(const Model& m, const Procedure& p, const Steady& steady, const std::vector<Pattern>& patterns,
+                     int threads, long& mismatches) {
+  std::vector<long> compared(threads, 0), wrong(threads, 0);
+  std::vector<std::string> firstWrong(threads);
+  std::vector<int> fallFree(m.fallInputs.size(), -1);
+  for (size_t i = 0; i < m.fallInputs.size(); i++)
+    for (size_t j = 0; j < m.freeInputs.size(); j++)
+      if (m.freeInputs[j] == m.fallInputs[i]) fallFree[i] = (int)j;
+  size_t groups = (patterns.size() + 63) / 64;
+  auto work = [&](int t) {
+    SeqSim sim(m);
+    Tester tester(m, p, sim);
+    PatternLanes lanes;
+    for (size_t gi = t; gi < groups; gi += threads) {
+      size_t first = gi * 64;
+      patternLanes(m, patterns, first, lanes);
+      uint64_t capture = 0;
+      for (uint64_t c : lanes.clock) capture |= c;
+      if (!capture) continue;
+
+      // loaded state at the end of the last shift cycle
+      sim.reset();
+      std::vector<V> scanIn(m.chainCount, V{0, ALL});
+      auto shiftInputs = tester.inputs(1, nullptr, &scanIn);
+      for (int c : m.clockPorts) shiftInputs.push_back({c, V{0, ALL}});
+      sim.event(shiftInputs);
+      for (size_t f = 0; f < m.flops.size(); f++)
+        sim.setFlop((int)f, m.flops[f].scan ? lanes.load[f] : steady.flop[f]);
+
+      std::vector<V> captureInputs = lanes.inputs;
+      for (size_t i = 0; i < m.fallInputs.size(); i++) captureInputs[fallFree[i]] = lanes.fall[i];
+      auto check = [&](int lane, int expected, V got, const char* what, int index) {
+        if (expected == 2) return;
+        compared[t]++;
+        if (vlane(got, lane) != expected) {
+          if (wrong[t]++ == 0)
+            firstWrong[t] = strf("pattern %zu %s %d expected %d simulated %d", first + lane, what, index, expected,
+                                 vlane(got, lane));
+        }
+      };
+      std::function<void()> outputs = [&]() {
+        for (int lane = 0; lane < 64 && first + lane < patterns.size(); lane++) {
+          const Pattern& pat = patterns[first + lane];
+          if (pat.clock < 0) continue;
+          for (size_t o = 0; o < m.outputs.size(); o++) check(lane, pat.outputs[o], sim.port(m.outputs[o]), "output", (int)o);
+        }
+      };
+      tester.setupCycle(lanes.inputs, &outputs);
+      tester.captureCycle(lanes.clock, captureInputs);
+      tester.releaseCycle(scanIn, nullptr);
+      for (int lane = 0; lane < 64 && first + lane < patterns.size(); lane++) {
+        const Pattern& pat = patterns[first + lane];
+        if (pat.clock < 0) continue;
+        for (int k = 0; k < m.chainCount; k++)
+          for (int i = 0; i < m.chainLength; i++)
+            check(lane, pat.unload[k * m.chainLength + i], sim.flopState[m.chainFlops[k][i]], "unload bit",
+                  k * m.chainLength + i);
+      }
+    }
+  };
+  std::vector<std::thread> pool;
+  for (int t = 0; t < threads; t++) pool.emplace_back(work, t);
+  for (auto& th : pool) th.join();
+  long total = 0;
+  mismatches = 0;
+  for (int t = 0; t < threads; t++) {
+    total += compared[t];
+    mismatches += wrong[t];
+    if (wrong[t]) log("ATPG recheck mismatch %s", firstWrong[t].c_str());
+  }
+  return total;
+}
+
+}  // namespace atpg
