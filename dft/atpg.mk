@@ -62,10 +62,21 @@ $(ATPG_BUILD)/$(DESIGN_TOP).patterns: $(ATPG_BIN) $(ATPG_NETLIST) $(ATPG_CHAINS)
 	  --threads $(ATPG_THREADS) --seed $(ATPG_SEED))
 
 # ------------------------------------------------------------------
+# Known answer
+# ------------------------------------------------------------------
+
+ATPG_CASE = $(ATPG_DIR)/tests
+
+atpg_check: $(ATPG_BIN)
+	$(call atpg_run,$(ATPG_BUILD)/check,--netlist $(ATPG_CASE)/case.v --chains $(ATPG_CASE)/case.chains \
+	  --procedure $(ATPG_CASE)/case_procedure.txt $(ATPG_LIBERTY) --threads 2 --seed 1 --reset-port rstn \
+	  --expect $(ATPG_CASE)/case_expected.txt)
+
+# ------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------
 
-.PHONY: atpg_build patterns
+.PHONY: atpg_build atpg_check patterns
 
 atpg_build: $(ATPG_BIN)
 

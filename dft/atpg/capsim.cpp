@@ -115,6 +115,179 @@ void goodCapture(const Model& m, const Steady& steady, const PatternLanes& lanes
 }
 
 // --------------------------------------------------------------------
+// Good machine in the cone of one fault
+// --------------------------------------------------------------------
+
+CaptureCone captureCone(const Model& m, const Site& site) {
+  CaptureCone cone;
+  cone.isNet.assign(m.nets.size(), 0);
+  std::vector<char> forward(m.nets.size(), 0), flopNeeded(m.flops.size(), 0);
+  std::vector<int> stack, need;
+  if (!site.input && site.net >= 0) stack.push_back(site.net);
+  if (site.node >= 0) stack.push_back(m.nodes[site.node].out);
+  while (!stack.empty()) {
+    int n = stack.back();
+    stack.pop_back();
+    if (forward[n]) continue;
+    forward[n] = 1;
+    need.push_back(n);
+    for (auto [c, p] : m.nets[n].sinks) {
+      (void)p;
+      const Cell& cell = m.cells[c];
+      if (cell.node >= 0) {
+        const Node& node = m.nodes[cell.node];
+        for (int k = 0; k < node.inCount; k++) need.push_back(m.nodeIn[node.inStart + k]);
+        stack.push_back(node.out);
+      }
+      if (cell.flop >= 0) flopNeeded[cell.flop] = 1;
+    }
+  }
+  if (site.node >= 0) {
+    const Node& node = m.nodes[site.node];
+    for (int k = 0; k < node.inCount; k++) need.push_back(m.nodeIn[node.inStart + k]);
+  }
+  if (site.flop >= 0) flopNeeded[site.flop] = 1;
+  for (size_t f = 0; f < m.flops.size(); f++) {
+    const Flop& flop = m.flops[f];
+    bool feedsFall = (flop.q >= 0 && m.fallNet[flop.q]) || (flop.qn >= 0 && m.fallNet[flop.qn]);
+    if (feedsFall || m.fallFlop[f]) flopNeeded[f] = 1;
+    if (!flopNeeded[f]) continue;
+    cone.flops.push_back((int)f);
+    need.push_back(flop.clk);
+    need.insert(need.end(), flop.nextIn.begin(), flop.nextIn.end());
+    need.insert(need.end(), flop.clearIn.begin(), flop.clearIn.end());
+  }
+  while (!need.empty()) {
+    int n = need.back();
+    need.pop_back();
+    if (cone.isNet[n]) continue;
+    cone.isNet[n] = 1;
+    int node = m.nets[n].node;
+    if (node < 0) continue;
+    for (int k = 0; k < m.nodes[node].inCount; k++) need.push_back(m.nodeIn[m.nodes[node].inStart + k]);
+  }
+  for (size_t i = 0; i < m.nodes.size(); i++) {
+    if (!cone.isNet[m.nodes[i].out]) continue;
+    cone.nodes.push_back((int)i);
+    if (m.clockFanout[m.nodes[i].out]) cone.clockNodes.push_back((int)i);
+  }
+  return cone;
+}
+
+void coneCapture(const Model& m, const Steady& steady, const PatternLanes& lanes, const CaptureCone& cone,
+                 GoodFrames& g) {
+  size_t nets = m.nets.size();
+  if (g.a.size() != nets) {
+    g.a.assign(nets, V());
+    g.b.assign(nets, V());
+    g.b2.assign(nets, V());
+    g.c.assign(nets, V());
+    g.nodeA.assign(m.nodes.size(), V());
+    g.nodeB.assign(m.nodes.size(), V());
+    g.nodeB2.assign(m.nodes.size(), V());
+    g.s0.assign(m.flops.size(), V());
+    g.s1.assign(m.flops.size(), V());
+    g.s2.assign(m.flops.size(), V());
+  }
+  for (size_t i = 0; i < m.ports.size(); i++) {
+    const Port& port = m.ports[i];
+    if (port.direction != 0) continue;
+    V v;
+    switch (port.role) {
+      case Port::CLOCK: v = V{0, ALL}; break;
+      case Port::SCAN_ENABLE: v = V{0, ALL}; break;
+      case Port::HELD: v = vconst(port.held); break;
+      default: {
+        int index = -1;
+        for (size_t j = 0; j < m.freeInputs.size(); j++)
+          if (m.freeInputs[j] == (int)i) index = (int)j;
+        v = lanes.inputs[index];
+        break;
+      }
+    }
+    g.a[port.net] = v;
+    g.b[port.net] = v;
+  }
+  for (size_t k = 0; k < m.clockPorts.size(); k++)
+    g.b[m.ports[m.clockPorts[k]].net] = V{lanes.clock[k], ~lanes.clock[k]};
+  for (size_t f = 0; f < m.flops.size(); f++) {
+    const Flop& flop = m.flops[f];
+    g.s0[f] = flop.scan ? lanes.load[f] : steady.flop[f];
+    g.s1[f] = g.s2[f] = g.s0[f];
+    for (int q : {flop.q, flop.qn})
+      if (q >= 0) g.a[q] = g.b[q] = q == flop.q ? g.s0[f] : vnot(g.s0[f]);
+  }
+  V in[16];
+  for (int n : cone.nodes) {
+    const Node& node = m.nodes[n];
+    for (int k = 0; k < node.inCount; k++) in[k] = g.a[m.nodeIn[node.inStart + k]];
+    NodeResult r = evalNode(m, node, in, steady.node[n]);
+    g.a[node.out] = g.b[node.out] = r.out;
+    g.nodeA[n] = g.nodeB[n] = r.state;
+  }
+  for (int n : cone.clockNodes) {
+    const Node& node = m.nodes[n];
+    for (int k = 0; k < node.inCount; k++) in[k] = g.b[m.nodeIn[node.inStart + k]];
+    NodeResult r = evalNode(m, node, in, g.nodeA[n]);
+    g.b[node.out] = r.out;
+    g.nodeB[n] = r.state;
+  }
+  for (int f : cone.flops) {
+    const Flop& flop = m.flops[f];
+    const CellType& t = m.typeOf(flop.cell);
+    V next[8], clear[8];
+    for (size_t k = 0; k < flop.nextIn.size(); k++) next[k] = g.a[flop.nextIn[k]];
+    for (size_t k = 0; k < flop.clearIn.size(); k++) clear[k] = g.b[flop.clearIn[k]];
+    g.s1[f] = flopUpdate(t, g.a[flop.clk], g.b[flop.clk], t.next.eval(next), g.s0[f],
+                         t.hasClear ? t.clear.eval(clear) : V());
+    g.s2[f] = g.s1[f];
+  }
+
+  // fall frames over their own small cone
+  for (size_t i = 0; i < m.fallInputs.size(); i++) {
+    int net = m.ports[m.fallInputs[i]].net;
+    g.b2[net] = g.c[net] = lanes.fall[i];
+  }
+  for (size_t i = 0; i < m.ports.size(); i++) {
+    const Port& port = m.ports[i];
+    if (port.direction != 0) continue;
+    bool fall = false;
+    for (int p : m.fallInputs) fall = fall || p == (int)i;
+    if (fall) continue;
+    g.b2[port.net] = g.b[port.net];
+    g.c[port.net] = port.role == Port::CLOCK ? V{0, ALL} : g.b[port.net];
+  }
+  for (size_t f = 0; f < m.flops.size(); f++) {
+    const Flop& flop = m.flops[f];
+    for (int q : {flop.q, flop.qn})
+      if (q >= 0 && m.fallNet[q]) g.b2[q] = g.c[q] = q == flop.q ? g.s1[f] : vnot(g.s1[f]);
+  }
+  for (int n : m.fallNodes) {
+    const Node& node = m.nodes[n];
+    for (int k = 0; k < node.inCount; k++) in[k] = g.b2[m.nodeIn[node.inStart + k]];
+    NodeResult r = evalNode(m, node, in, g.nodeB[n]);
+    g.b2[node.out] = g.c[node.out] = r.out;
+    g.nodeB2[n] = r.state;
+  }
+  for (int n : m.fallNodes) {
+    if (!m.clockFanout[m.nodes[n].out]) continue;
+    const Node& node = m.nodes[n];
+    for (int k = 0; k < node.inCount; k++) in[k] = g.c[m.nodeIn[node.inStart + k]];
+    g.c[node.out] = evalNode(m, node, in, g.nodeB2[n]).out;
+  }
+  for (size_t f = 0; f < m.flops.size(); f++) {
+    if (!m.fallFlop[f]) continue;
+    const Flop& flop = m.flops[f];
+    const CellType& t = m.typeOf(flop.cell);
+    V next[8], clear[8];
+    for (size_t k = 0; k < flop.nextIn.size(); k++) next[k] = g.b2[flop.nextIn[k]];
+    for (size_t k = 0; k < flop.clearIn.size(); k++) clear[k] = g.c[flop.clearIn[k]];
+    g.s2[f] = flopUpdate(t, g.b2[flop.clk], g.c[flop.clk], t.next.eval(next), g.s1[f],
+                         t.hasClear ? t.clear.eval(clear) : V());
+  }
+}
+
+// --------------------------------------------------------------------
 // Faulty machine, one fault against 64 patterns
 // --------------------------------------------------------------------
 

@@ -127,6 +127,16 @@ void Generator::randomPhase() {
   figures.randomSeconds = elapsed() - start;
 }
 
+size_t Generator::addPatterns(std::vector<Pattern>& list) {
+  size_t first = patterns.size();
+  for (Pattern& p : list) {
+    patterns.push_back(std::move(p));
+    detections.push_back(0);
+  }
+  list.clear();
+  return first;
+}
+
 void Generator::compact() {
   std::vector<int> renumber(patterns.size(), -1);
   std::vector<Pattern> kept;
@@ -141,6 +151,47 @@ void Generator::compact() {
     if (f.cls == F_DT && f.pattern >= 0) f.pattern = renumber[f.pattern];
   patterns.swap(kept);
   detections.swap(keptDetections);
+}
+
+void Generator::reverseCompact() {
+  double start = elapsed();
+  std::vector<int> detected;
+  for (int r : faults.reps)
+    if (faults.faults[r].cls == F_DT) detected.push_back(r);
+  auto reopen = [&]() {
+    for (int r : detected) {
+      Fault& f = faults.faults[r];
+      f.cls = F_OPEN;
+      f.pattern = f.outputPort = f.chain = f.position = f.good = -1;
+    }
+  };
+
+  // last pattern first
+  reopen();
+  Pattern chainTest = std::move(patterns[0]);
+  std::vector<Pattern> backward;
+  for (size_t i = patterns.size(); i-- > 1;) backward.push_back(std::move(patterns[i]));
+  patterns.swap(backward);
+  detections.assign(patterns.size(), 0);
+  std::vector<int> active = detected;
+  for (size_t first = 0; first < patterns.size() && !active.empty(); first += 64) simulate(first, active);
+  if (!active.empty()) fail(strf("%zu faults are no longer detected by the pattern set", active.size()));
+  std::vector<Pattern> kept;
+  kept.push_back(std::move(chainTest));
+  for (size_t i = patterns.size(); i-- > 0;)
+    if (detections[i]) kept.push_back(std::move(patterns[i]));
+  figures.compactedAway = (int)(patterns.size() + 1 - kept.size());
+  patterns.swap(kept);
+
+  // in order, for the first detection of each fault
+  reopen();
+  detections.assign(patterns.size(), 0);
+  active = detected;
+  for (size_t first = 1; first < patterns.size() && !active.empty(); first += 64) simulate(first, active);
+  if (!active.empty()) fail(strf("%zu faults are not detected again after compaction", active.size()));
+  compact();
+  log("ATPG compaction dropped %d patterns, %zu left (%.1f s)", figures.compactedAway, patterns.size(),
+      elapsed() - start);
 }
 
 }  // namespace atpg

@@ -15,7 +15,7 @@ struct GeneratorOptions {
   int threads = 1;
   int minGroups = 4, maxGroups = 400;
   double stopFraction = 0.0005;  // of the capture faults, per group
-  long effort = 20000;           // solver conflicts per fault and check
+  long effort = 4000;            // solver conflicts per fault and check
   bool deterministic = true;
   bool testPoints = true;
 };
@@ -23,6 +23,7 @@ struct GeneratorOptions {
 struct PhaseFigures {
   int randomGroups = 0, randomPatterns = 0, randomDetected = 0;
   int targeted = 0, generated = 0, deterministicPatterns = 0, deterministicDetected = 0, notConfirmed = 0;
+  int compactedAway = 0;
   double randomSeconds = 0, deterministicSeconds = 0, classifySeconds = 0;
 };
 
@@ -36,8 +37,13 @@ class Generator {
   void randomPhase();
   // simulate patterns from index first and credit their detections
   int simulate(size_t first, std::vector<int>& active);
+  // append patterns, returning the index of the first
+  size_t addPatterns(std::vector<Pattern>& list);
   // drop capture patterns that detect nothing and renumber
   void compact();
+  // simulate the capture patterns last first and drop those that detect
+  // nothing new, then credit every fault again in order
+  void reverseCompact();
   std::vector<int> openCaptureFaults() const;
 
  private:

@@ -3,12 +3,15 @@
 // ====================================================================
 
 #include <sys/stat.h>
+#include <unistd.h>
 
 #include <cstring>
 #include <fstream>
 #include <sstream>
+#include <thread>
 
 #include "report.h"
+#include "solve.h"
 
 using namespace atpg;
 
@@ -16,7 +19,7 @@ namespace {
 
 struct Options {
   ModelOptions model;
-  std::string out = ".", name, expect;
+  std::string out = ".", name, expect, resetPort = "rst_n";
   GeneratorOptions generator;
   int sequencePatterns = 3;
 };
@@ -25,7 +28,8 @@ struct Options {
   fprintf(stderr,
           "usage: %s --netlist FILE --chains FILE --procedure FILE --liberty FILE... [--macro-liberty FILE...]\n"
           "          [--port-order FILE] [--out DIR] [--name NAME] [--threads N] [--seed N] [--random-only]\n"
-          "          [--max-groups N] [--effort CONFLICTS] [--no-test-points] [--expect FILE]\n",
+          "          [--max-groups N] [--effort CONFLICTS] [--no-test-points] [--reset-port NAME]\n"
+          "          [--expect FILE]\n",
           program);
   exit(2);
 }
@@ -53,6 +57,7 @@ Options parse(int argc, char** argv) {
     else if (a == "--max-groups") o.generator.maxGroups = std::stoi(value());
     else if (a == "--effort") o.generator.effort = std::stol(value());
     else if (a == "--expect") o.expect = value();
+    else if (a == "--reset-port") o.resetPort = value();
     else usage(argv[0]);
   }
   if (o.model.netlist.empty() || o.model.chains.empty() || o.model.procedure.empty() || o.model.liberty.empty())
@@ -81,6 +86,14 @@ void consistency(const Model& m, const FaultList& faults, const std::vector<Patt
     }
     if (expected != f.good) fail("fault " + name + " good value differs from the pattern's expected value");
   }
+}
+
+// a path under the working directory is shown relative to it
+std::string shown(const std::string& path) {
+  char buffer[4096];
+  if (!getcwd(buffer, sizeof buffer)) return path;
+  std::string root = std::string(buffer) + "/";
+  return path.compare(0, root.size(), root) == 0 ? path.substr(root.size()) : path;
 }
 
 void checkExpected(const std::string& path, const Coverage& c) {
@@ -132,9 +145,9 @@ int main(int argc, char** argv) {
     RunInfo info;
     info.program = "atpg";
     info.sources = "dft/atpg";
-    info.netlist = o.model.netlist;
-    info.chains = o.model.chains;
-    info.procedure = o.model.procedure;
+    info.netlist = shown(o.model.netlist);
+    info.chains = shown(o.model.chains);
+    info.procedure = shown(o.model.procedure);
     info.seed = o.generator.seed;
     info.threads = o.generator.threads;
     log("ATPG start threads %d seed %llu", info.threads, (unsigned long long)info.seed);
@@ -197,6 +210,13 @@ int main(int argc, char** argv) {
     log("ATPG random patterns %d detected %d (%.1f s)", generator.figures.randomPatterns,
         generator.figures.randomDetected, elapsed());
     std::vector<TestPointRow> testPoints;
+    if (o.generator.deterministic) {
+      Solver solver(m, procedure, steady, faults, generator, o.generator, o.resetPort);
+      solver.deterministicPhase();
+      solver.classify();
+      if (o.generator.testPoints) testPoints = solver.testPoints();
+    }
+    generator.reverseCompact();
     ChainTestResult chain = chainTest(m, procedure, generator.patterns, faults, o.generator.threads);
     log("ATPG chain test detected %d of %d (%.1f s)", chain.detected, changing, elapsed());
     for (int r : faults.reps)
@@ -217,15 +237,24 @@ int main(int argc, char** argv) {
     // the file as written, simulated again
     std::vector<Pattern> reread;
     readPatterns(patternPath, m, reread);
-    long mismatches = 0;
-    long compared = recheckPatterns(m, procedure, steady, reread, o.generator.threads, mismatches);
-    log("ATPG recheck patterns %zu bits %ld mismatches %ld (%.1f s)", reread.size(), compared, mismatches, elapsed());
-    if (mismatches) fail(strf("event simulation of the pattern file differs in %ld bits", mismatches));
-    long sequenceMismatches = 0;
+    // the full tester sequence runs on one thread beside the recheck
+    long mismatches = 0, sequenceMismatches = 0, sequenceCompared = 0;
     int sequencePatterns = std::min<int>(o.sequencePatterns, (int)reread.size());
-    long sequenceCompared = sequenceCheck(m, procedure, reread, sequencePatterns, sequenceMismatches);
+    std::string sequenceError;
+    std::thread sequence([&]() {
+      try {
+        sequenceCompared = sequenceCheck(m, procedure, reread, sequencePatterns, sequenceMismatches);
+      } catch (const std::exception& e) {
+        sequenceError = e.what();
+      }
+    });
+    long compared = recheckPatterns(m, procedure, steady, reread, std::max(1, o.generator.threads - 1), mismatches);
+    log("ATPG recheck patterns %zu bits %ld mismatches %ld (%.1f s)", reread.size(), compared, mismatches, elapsed());
+    sequence.join();
+    if (!sequenceError.empty()) fail(sequenceError);
     log("ATPG sequence check patterns 0-%d bits %ld mismatches %ld (%.1f s)", sequencePatterns - 1, sequenceCompared,
         sequenceMismatches, elapsed());
+    if (mismatches) fail(strf("event simulation of the pattern file differs in %ld bits", mismatches));
     if (sequenceMismatches) fail(strf("the full tester sequence differs in %ld bits", sequenceMismatches));
 
     Coverage c = coverage(m, procedure, faults, patterns);
@@ -244,7 +273,7 @@ int main(int argc, char** argv) {
     report.sequenceCompared = sequenceCompared;
     report.sequencePatterns = sequencePatterns;
     report.shiftFaults = changing;
-    report.deterministic = false;
+    report.deterministic = o.generator.deterministic;
     writeReport(o.out + "/coverage.rst", report);
 
     std::string classes;
@@ -255,7 +284,7 @@ int main(int argc, char** argv) {
     std::string byClock;
     for (size_t k = 0; k < m.clockNames.size(); k++) byClock += strf(" %s %d", m.clockNames[k].c_str(), c.patternsByClock[k]);
     log("ATPG patterns %zu chain_test %d%s", patterns.size(), c.chainTests, byClock.c_str());
-    log("ATPG coverage fault %.2f%% test %.2f%% collapsed fault %.2f%% test %.2f%% patterns %zu tester_ms %.2f",
+    log("ATPG coverage fault %.2f%% test %.2f%% collapsed fault %.2f%% test %.2f%% patterns %zu tester_ms %.3f",
         c.fault, c.test, c.faultCollapsed, c.testCollapsed, patterns.size(), c.testerMs);
     log("ATPG run %.1f s threads %d seed %llu", info.seconds, info.threads, (unsigned long long)info.seed);
     if (!o.expect.empty()) checkExpected(o.expect, c);

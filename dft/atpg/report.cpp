@@ -164,6 +164,17 @@ void writeReport(const std::string& path, const ReportInput& in) {
   if (!in.deterministic)
     out << "The run used random patterns only, so every capture fault that they did not detect is ND-OTHER, "
         << "and the UD-REDUNDANT, AU and ND-ABORTED classes are left empty.\n\n";
+  else
+    out << "After the random patterns, every capture fault left is given to the solver on the capture frames of "
+        << "the procedure, with the capture clock free. A test is relaxed to the bits it needs, merged with other "
+        << "tests, filled at random and fault simulated before any fault is credited. A fault the solver proves "
+        << "untestable is checked again with the ports and the WIR free (AU when testable, with the constant "
+        << "named that makes it testable alone), then with the macro outputs controlled and their inputs "
+        << "observed (ND-SRAM when testable, UD-REDUNDANT when not). A check that reaches the solver's conflict "
+        << "limit, or whose observation points exceed 512, leaves the fault ND-ABORTED.\n\n";
+  out << "ND-SHIFT holds faults that change shifting but that the three-valued chain test cannot see, mostly "
+      << "the clock pins and clock tree of registers without reset: a stuck clock leaves such a register X, so no "
+      << "strobe shows a definite difference. No test point of the capture model recovers them.\n\n";
   out << "ND-SRAM counts both sides of the macros: faults that reach only macro inputs, faults whose value "
       << "comes only from macro outputs (always X in the model), and faults that need a macro output to be "
       << "activated or propagated. The AU classes name the first constant of the order RESET, SCAN_MODE, BIST, "
@@ -193,7 +204,7 @@ void writeReport(const std::string& path, const ReportInput& in) {
       << " shifts, setup, capture) and the chain test " << m.chainLength + 1 << ". With the "
       << in.procedure->setup.size() << " setup cycles and the final unload of " << m.chainLength
       << " cycles the test takes " << number(c.cycles) << " cycles of " << shift.period << " ns, which is "
-      << strf("%.2f", c.testerMs) << " ms.\n\n";
+      << strf("%.3f", c.testerMs) << " ms.\n\n";
 
   out << "5. Test points\n==============\n\n";
   if (in.testPoints.empty()) {
@@ -220,6 +231,7 @@ void writeReport(const std::string& path, const ReportInput& in) {
           {"Faults detected by random patterns", number(fig.randomDetected)},
           {"Faults targeted by the solver", number(fig.targeted)},
           {"Deterministic patterns", number(fig.deterministicPatterns)},
+          {"Patterns dropped by reverse-order compaction", number(fig.compactedAway)},
           {"Faults that change shifting", number(in.shiftFaults)},
           {"Expected bits rechecked by event simulation", number(in.compared)},
           {strf("Bits checked over the full sequence of patterns 0 to %d", in.sequencePatterns - 1),

@@ -175,6 +175,15 @@ struct GoodFrames {
 
 void goodCapture(const Model& m, const Steady& steady, const PatternLanes& lanes, GoodFrames& g);
 
+// the part of the good frames that the simulation of one fault reads
+struct CaptureCone {
+  std::vector<int> nodes, clockNodes, flops;  // level order; flops updated at the rise
+  std::vector<char> isNet;
+};
+CaptureCone captureCone(const Model& m, const Site& site);
+void coneCapture(const Model& m, const Steady& steady, const PatternLanes& lanes, const CaptureCone& cone,
+                 GoodFrames& g);
+
 struct Detection {
   uint64_t lanes = 0;
   // first lane: observe point as output port or flop
