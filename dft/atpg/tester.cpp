@@ -283,6 +283,7 @@ class DiffSim {
     iterationStamp++;
     iteration = 0;
     touched.clear();
+    dropped.clear();
 
     for (int n : forcedNets)
       if (m.nets[n].node >= 0) schedule(m.nets[n].node);
@@ -316,6 +317,8 @@ class DiffSim {
     for (int f : frontier)
       if (clocked(f) && relevant(f)) add(f);
     for (int f : siteFlops)
+      if (clocked(f)) add(f);
+    for (int f : dropped)
       if (clocked(f)) add(f);
     for (;;) {
       std::vector<std::pair<int, V>> updates;
@@ -391,6 +394,10 @@ class DiffSim {
   std::vector<Force> netForce;
   std::unordered_map<int, Force> pinForce;
   std::vector<int> forcedNets, siteNodes, siteFlops, touched;
+  // Flops whose last differing input meets the good value in the event
+  // that clocks them (a stuck clock at the good clock's edge) leave the
+  // frontier during the first settle, yet must take that edge.
+  std::vector<int> dropped;
   std::vector<std::vector<int>> readers, activeReaders, flopReaders, bucket;
   int current = 0, eventStamp = 0, iterationStamp = 0, iteration = 0, lowLevel = 0;
 
@@ -436,8 +443,12 @@ class DiffSim {
     }
     for (int f : flopReaders[n]) {
       divInputs[f] += on ? 1 : -1;
-      if (divInputs[f] > 0 || fdiv[f]) enterFrontier(f);
-      else if (frontierPos[f] >= 0) leaveFrontier(f);
+      if (divInputs[f] > 0 || fdiv[f]) {
+        enterFrontier(f);
+      } else if (frontierPos[f] >= 0) {
+        leaveFrontier(f);
+        if (iteration == 0) dropped.push_back(f);
+      }
     }
   }
   V pre(int n) const {
