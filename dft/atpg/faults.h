@@ -37,6 +37,7 @@ struct Fault {
   int rep = -1;
   bool shift = false;     // changes shifting: chain test only
   bool sramInput = false; // observed only through macro inputs
+  bool held = false;      // chain test: a held unknown value, X at the strobe
   FaultClass cls = F_OPEN;
   int pattern = -1, outputPort = -1, chain = -1, position = -1, good = -1;
   std::string how;  // sub-cause for the report

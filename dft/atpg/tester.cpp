@@ -7,6 +7,7 @@
 #include <numeric>
 #include <set>
 #include <thread>
+#include <unordered_set>
 
 #include "patterns.h"
 
@@ -241,6 +242,7 @@ class DiffSim {
   }
 
   void start(const std::vector<Site>& sites) {
+    presets.clear();
     while (!divList.empty()) setDiverged(divList.back(), false);
     for (int n : ndivList) ndiv[n] = 0, ndivPos[n] = -1;
     ndivList.clear();
@@ -274,6 +276,11 @@ class DiffSim {
         if (s.flop >= 0 && !flopForced[s.flop]) flopForced[s.flop] = 1, siteFlops.push_back(s.flop);
       }
     }
+  }
+
+  // power-up state of a flop or a latch node in some lanes, call after start
+  void preset(int flop, int node, uint64_t lanes, uint64_t ones) {
+    presets.push_back({flop, node, Force{lanes, ones & lanes}});
   }
 
   // one recorded event: snapshot e
@@ -340,6 +347,23 @@ class DiffSim {
       if (candidates.empty()) break;
       if (iteration > 16) fail("chain test: clock edges of a faulty machine do not settle");
     }
+
+    // Power-up states go in after the first event, which settles the
+    // netlist from all X, so that no flop update of that event can clear them.
+    if (e == 0 && !presets.empty()) {
+      iteration++;
+      iterationStamp++;
+      touched.clear();
+      for (const Preset& p : presets) {
+        if (p.flop >= 0) {
+          setState(p.flop, p.force.apply(fdiv[p.flop] ? fstate[p.flop] : g.flop(current, p.flop)));
+        } else {
+          setNodeState(p.node, p.force.apply(ndiv[p.node] ? fnode[p.node] : g.node(current, p.node)));
+          schedule(p.node);
+        }
+      }
+      settle();
+    }
   }
 
   V post(int n) const { return div[n] ? fval[n] : g.net(current, n); }
@@ -399,6 +423,11 @@ class DiffSim {
   // frontier during the first settle, yet must take that edge.
   std::vector<int> dropped;
   std::vector<std::vector<int>> readers, activeReaders, flopReaders, bucket;
+  struct Preset {
+    int flop, node;
+    Force force;
+  };
+  std::vector<Preset> presets;
   int current = 0, eventStamp = 0, iterationStamp = 0, iteration = 0, lowLevel = 0;
 
   // good or faulty value changed in this event; a difference that stays
@@ -508,27 +537,28 @@ class DiffSim {
         V previous = ndiv[k] ? fnode[k] : g.node(evaluated[k] == eventStamp ? current : current - 1, k);
         NodeResult r = evalNode(m, node, in, previous);
         evaluated[k] = eventStamp;
-        if (node.kind == K_LATCH || node.kind == K_CG) {
-          bool differs = r.state != g.node(current, k);
-          if (differs) fnode[k] = r.state;
-          if (differs && !ndiv[k]) {
-            ndiv[k] = 1;
-            ndivPos[k] = (int)ndivList.size();
-            ndivList.push_back(k);
-          } else if (!differs && ndiv[k]) {
-            ndiv[k] = 0;
-            int at = ndivPos[k], last = ndivList.back();
-            ndivList[at] = last;
-            ndivPos[last] = at;
-            ndivList.pop_back();
-            ndivPos[k] = -1;
-          }
-        }
+        if (node.kind == K_LATCH || node.kind == K_CG) setNodeState(k, r.state);
         setNet(node.out, r.out);
       }
       list.clear();
     }
     lowLevel = (int)bucket.size();
+  }
+  void setNodeState(int k, V state) {
+    bool differs = state != g.node(current, k);
+    if (differs) fnode[k] = state;
+    if (differs && !ndiv[k]) {
+      ndiv[k] = 1;
+      ndivPos[k] = (int)ndivList.size();
+      ndivList.push_back(k);
+    } else if (!differs && ndiv[k]) {
+      ndiv[k] = 0;
+      int at = ndivPos[k], last = ndivList.back();
+      ndivList[at] = last;
+      ndivPos[last] = at;
+      ndivList.pop_back();
+      ndivPos[k] = -1;
+    }
   }
   V nextState(int f) {
     const Flop& flop = m.flops[f];
@@ -555,6 +585,118 @@ class DiffSim {
     if (flop.q >= 0) setNet(flop.q, state);
     if (flop.qn >= 0) setNet(flop.qn, vnot(state));
   }
+};
+
+// registers and lockup latches of the chains that a fault can keep from
+// loading: those whose clock, scan enable, clear or latch enable it reaches
+// through combinational cells and clock gates
+class HeldSearch {
+ public:
+  struct Element {
+    int flop = -1, node = -1;
+    int slot = -1;  // 2 * position, or 2 * position + 1 for a lockup after it
+  };
+
+  explicit HeldSearch(const Model& model) : m(model) {
+    readers.resize(m.nets.size());
+    controlled.resize(m.nets.size());
+    for (size_t i = 0; i < m.nodes.size(); i++)
+      for (int k = 0; k < m.nodes[i].inCount; k++) readers[m.nodeIn[m.nodes[i].inStart + k]].push_back({(int)i, k});
+    for (size_t f = 0; f < m.flops.size(); f++) {
+      const Flop& flop = m.flops[f];
+      if (!flop.scan) continue;
+      const CellType& t = m.typeOf(flop.cell);
+      controlled[flop.clk].push_back((int)f);
+      for (size_t k = 0; k < flop.nextIn.size(); k++)
+        if (t.nextPins[k] == t.sce) controlled[flop.nextIn[k]].push_back((int)f);
+      for (int n : flop.clearIn) controlled[n].push_back((int)f);
+    }
+
+    // lockup latches: the latch that feeds a register's scan data through buffers
+    lockup.assign(m.nodes.size(), {-1, -1});
+    for (int k = 0; k < m.chainCount; k++)
+      for (int pos = 2; pos <= m.chainLength; pos++) {
+        const Flop& flop = m.flops[m.chainFlops[k][pos - 1]];
+        int net = m.cells[flop.cell].net[m.typeOf(flop.cell).scd];
+        while (m.nets[net].node >= 0) {
+          int at = m.nets[net].node;
+          const Node& node = m.nodes[at];
+          if (node.kind == K_LATCH) {
+            lockup[at] = {k, 2 * (pos - 1) + 1};
+            break;
+          }
+          if (node.kind != K_COMB || node.inCount != 1) break;
+          net = m.nodeIn[node.inStart];
+        }
+      }
+  }
+
+  // last element of each chain that the site reaches, empty past the
+  // limit; gates gets the clock gates whose clock input it reaches
+  std::vector<Element> lastPerChain(const Site& site, std::vector<int>& gates) const {
+    std::vector<Element> last(m.chainCount);
+    gates.clear();
+    auto addFlop = [&](int f) {
+      const Flop& flop = m.flops[f];
+      if (flop.scan && 2 * flop.position > last[flop.chain].slot) last[flop.chain] = {f, -1, 2 * flop.position};
+    };
+    auto addLatch = [&](int node, int slot) {
+      const Node& n = m.nodes[node];
+      const CellType& t = m.typeOf(n.cell);
+      bool control = slot == 0 || slot > (int)t.dataPins.size();
+      auto [chain, at] = lockup[node];
+      if (control && chain >= 0 && at > last[chain].slot) last[chain] = {-1, node, at};
+    };
+
+    std::vector<int> stack;
+    if (!site.input) {
+      if (site.net >= 0) stack.push_back(site.net);
+    } else if (site.flop >= 0) {
+      const CellType& t = m.typeOf(site.cell);
+      bool control = site.pin == t.clock || site.pin == t.sce;
+      for (int c : t.clearPins) control = control || site.pin == c;
+      if (control) addFlop(site.flop);
+    } else if (site.node >= 0) {
+      Kind kind = m.nodes[site.node].kind;
+      if (kind == K_LATCH) addLatch(site.node, site.slot);
+      else stack.push_back(m.nodes[site.node].out);
+      if (kind == K_CG && site.slot == 0) gates.push_back(site.node);
+    }
+
+    std::unordered_set<int> seen;
+    while (!stack.empty()) {
+      int n = stack.back();
+      stack.pop_back();
+      if (!seen.insert(n).second) continue;
+      if (seen.size() > limit) return {};
+      for (int f : controlled[n]) addFlop(f);
+      for (auto [node, slot] : readers[n]) {
+        if (m.nodes[node].kind == K_LATCH) addLatch(node, slot);
+        else stack.push_back(m.nodes[node].out);
+        if (m.nodes[node].kind == K_CG && slot == 0) gates.push_back(node);
+      }
+    }
+    return last;
+  }
+
+  // clock gate that drives the element's clock or enable through buffers and inverters, or -1
+  int gateOf(const Element& element) const {
+    int net = element.flop >= 0 ? m.flops[element.flop].clk : m.nodeIn[m.nodes[element.node].inStart];
+    while (m.nets[net].node >= 0) {
+      const Node& node = m.nodes[m.nets[net].node];
+      if (node.kind == K_CG) return m.nets[net].node;
+      if (node.kind != K_COMB || node.inCount != 1) return -1;
+      net = m.nodeIn[node.inStart];
+    }
+    return -1;
+  }
+
+ private:
+  static constexpr size_t limit = 1 << 16;
+  const Model& m;
+  std::vector<std::vector<std::pair<int, int>>> readers;  // node, input slot
+  std::vector<std::vector<int>> controlled;               // scan flops
+  std::vector<std::pair<int, int>> lockup;                // per node: chain, slot
 };
 
 }  // namespace
@@ -722,10 +864,30 @@ ChainTestResult chainTest(const Model& m, const Procedure& p, const std::vector<
     return true;
   };
 
+  // nodes a group needs: the shifting cone, widened by the data cones of
+  // the flops whose scan enable one of its sites can change
+  auto activate = [&](DiffSim& sim, const std::vector<Site>& sites) {
+    std::vector<int> enabled;
+    bool wide = false;
+    for (const Site& site : sites) wide = wide || !enabledFlops(site, enabled);
+    std::vector<char> nets = base;
+    if (!wide) {
+      std::vector<int> stack;
+      for (int f : enabled) stack.insert(stack.end(), m.flops[f].nextIn.begin(), m.flops[f].nextIn.end());
+      std::vector<char> extra(m.nets.size(), 0);
+      closure(extra, stack);
+      for (size_t n = 0; n < nets.size(); n++) nets[n] = nets[n] || extra[n];
+    }
+    for (size_t n = 0; n < m.nodes.size(); n++) sim.active[n] = wide || nets[m.nodes[n].out];
+    return wide;
+  };
+
   struct Hit {
     int strobe = -1, chain = -1, good = -1;
   };
   std::vector<Hit> hits(list.size());
+  if (m.chainCount > 64) fail("chain test: more than 64 chains");
+  std::vector<uint64_t> unknownFirst(list.size(), 0);  // chains whose first unload strobe is X
   size_t groups = (list.size() + 63) / 64;
   std::vector<int> strobeOf(trace.snapshots, -1);
   for (int s = 0; s < length; s++) strobeOf[strobeAt[s]] = s;
@@ -742,19 +904,7 @@ ChainTestResult chainTest(const Model& m, const Procedure& p, const std::vector<
         const Fault& f = faults.faults[list[first + i]];
         sites.push_back(makeSite(m, f.cell, f.pin, f.value));
       }
-      std::vector<int> enabled;
-      bool wide = false;
-      for (const Site& site : sites) wide = wide || !enabledFlops(site, enabled);
-      std::vector<char> nets = base;
-      if (!wide) {
-        std::vector<int> stack;
-        for (int f : enabled) stack.insert(stack.end(), m.flops[f].nextIn.begin(), m.flops[f].nextIn.end());
-        std::vector<char> extra(m.nets.size(), 0);
-        closure(extra, stack);
-        for (size_t n = 0; n < nets.size(); n++) nets[n] = nets[n] || extra[n];
-      }
-      for (size_t n = 0; n < m.nodes.size(); n++) sim.active[n] = wide || nets[m.nodes[n].out];
-      if (wide) wideGroups++;
+      if (activate(sim, sites)) wideGroups++;
       sim.start(sites);
       uint64_t open = count == 64 ? ALL : (1ull << count) - 1;
       for (int e = 0; e < trace.snapshots && open; e++) {
@@ -765,7 +915,11 @@ ChainTestResult chainTest(const Model& m, const Procedure& p, const std::vector<
         if (s < 0) continue;
         for (int k = 0; k < m.chainCount; k++) {
           int out = m.ports[m.chainScanOut[k]].net;
-          uint64_t seen = vdetect(trace.net(e, out), sim.post(out)) & open;
+          V faulty = sim.post(out);
+          if (s == 0)
+            for (uint64_t bits = ~(faulty.o | faulty.z) & open; bits; bits &= bits - 1)
+              unknownFirst[first + __builtin_ctzll(bits)] |= 1ull << k;
+          uint64_t seen = vdetect(trace.net(e, out), faulty) & open;
           for (uint64_t bits = seen; bits; bits &= bits - 1) {
             int lane = __builtin_ctzll(bits);
             hits[first + lane] = {s, k, vlane(trace.net(e, out), 0)};
@@ -788,6 +942,138 @@ ChainTestResult chainTest(const Model& m, const Procedure& p, const std::vector<
   for (const Node& node : m.nodes) baseNodes += base[node.out];
   log("ATPG chain test groups %zu, %d on the whole design, others on %d nodes and their enabled data cones", groups,
       wideGroups.load(), baseNodes);
+
+  // --------------------------------------------------------------------
+  // Held unknown values
+  // --------------------------------------------------------------------
+
+  // A fault that keeps a chain element from ever loading leaves it at its
+  // power-up value c, which every later register shifts on, so the whole
+  // unload of that chain reads c. Each undetected fault with X at a first
+  // unload strobe is simulated again with the last such element of that
+  // chain set to 0 and to 1 at power-up and everything else X. It is
+  // credited when both lanes differ from the expected value at one of the
+  // strobes up to the first where the expected values have held a 0 and a
+  // 1, because then the flush fails whatever c is. A clock gate whose clock
+  // input the fault reaches may never open its latch, and its output then
+  // holds an unknown level that the three-valued flop model takes as a
+  // possible edge, so where such a gate drives that element's clock its
+  // latch is set to 0 and to 1 as well, in four lanes.
+  struct Trial {
+    int index, chain, gate;
+    HeldSearch::Element element;
+    int lanes() const { return gate >= 0 ? 4 : 2; }
+  };
+  HeldSearch search(m);
+  std::vector<Trial> trials;
+  std::vector<char> controlsChain(list.size(), 0);
+  for (size_t i = 0; i < list.size(); i++) {
+    if (hits[i].strobe >= 0 || !unknownFirst[i]) continue;
+    const Fault& f = faults.faults[list[i]];
+    std::vector<int> gates;
+    std::vector<HeldSearch::Element> last = search.lastPerChain(makeSite(m, f.cell, f.pin, f.value), gates);
+    for (int k = 0; k < (int)last.size(); k++) {
+      if (last[k].slot < 0) continue;
+      controlsChain[i] = 1;
+      if (!((unknownFirst[i] >> k) & 1)) continue;
+      int gate = search.gateOf(last[k]);
+      if (std::find(gates.begin(), gates.end(), gate) == gates.end()) gate = -1;
+      trials.push_back({(int)i, k, gate, last[k]});
+      break;
+    }
+  }
+
+  // groups of whole trials; in a trial lane bit 0 is c, bit 1 the gate latch
+  std::vector<size_t> heldStart = {0};
+  for (size_t i = 0, used = 0; i < trials.size(); i++) {
+    if (used + trials[i].lanes() > 64) heldStart.push_back(i), used = 0;
+    used += trials[i].lanes();
+  }
+  heldStart.push_back(trials.size());
+  size_t heldGroups = trials.empty() ? 0 : heldStart.size() - 1;
+  std::vector<uint8_t> failed(trials.size(), 0);
+  std::atomic<size_t> heldDone{0};
+  auto heldWork = [&](int t) {
+    DiffSim sim(m, trace);
+    for (size_t gi = t; gi < heldGroups; gi += threads) {
+      std::vector<Site> sites;
+      std::vector<int> laneTrial, laneBits;
+      for (size_t i = heldStart[gi]; i < heldStart[gi + 1]; i++) {
+        const Fault& f = faults.faults[list[trials[i].index]];
+        Site site = makeSite(m, f.cell, f.pin, f.value);
+        for (int l = 0; l < trials[i].lanes(); l++) {
+          sites.push_back(site);
+          laneTrial.push_back((int)i);
+          laneBits.push_back(l);
+        }
+      }
+      activate(sim, sites);
+      sim.start(sites);
+      for (size_t i = heldStart[gi]; i < heldStart[gi + 1]; i++) {
+        uint64_t lanes = 0, ones = 0, gateOnes = 0;
+        for (size_t lane = 0; lane < sites.size(); lane++) {
+          if (laneTrial[lane] != (int)i) continue;
+          lanes |= 1ull << lane;
+          if (laneBits[lane] & 1) ones |= 1ull << lane;
+          if (laneBits[lane] & 2) gateOnes |= 1ull << lane;
+        }
+        sim.preset(trials[i].element.flop, trials[i].element.node, lanes, ones);
+        if (trials[i].gate >= 0) sim.preset(-1, trials[i].gate, lanes, gateOnes);
+      }
+      uint64_t open = sites.size() == 64 ? ALL : (1ull << sites.size()) - 1;
+      uint64_t seen0 = 0, seen1 = 0;
+      for (int e = 0; e < trace.snapshots && open; e++) {
+        sim.event(e);
+        int s = strobeOf[e];
+        if (s < 0) continue;
+        uint64_t closed = 0;
+        for (uint64_t bits = open; bits; bits &= bits - 1) {
+          int lane = __builtin_ctzll(bits);
+          int k = trials[laneTrial[lane]].chain;
+          uint64_t bit = 1ull << lane;
+          int expected = flush.load[k * length + length - 1 - s];
+          int got = vlane(sim.post(m.ports[m.chainScanOut[k]].net), lane);
+          if (got != 2 && got != expected) {
+            closed |= bit;
+            continue;
+          }
+          if (expected) seen1 |= bit;
+          else seen0 |= bit;
+          if (seen0 & seen1 & bit) {
+            closed |= bit;
+            failed[laneTrial[lane]] = 1;
+          }
+        }
+        open &= ~closed;
+        if (closed) sim.retire(closed);
+      }
+      if (open) fail("chain test: a held value check did not reach the end of its window");
+      size_t finished = ++heldDone;
+      if (finished % std::max<size_t>(1, heldGroups / 10) == 0 || finished == heldGroups)
+        log("ATPG chain test held values groups %zu of %zu, elapsed %.1f s", finished, heldGroups, elapsed());
+    }
+  };
+  pool.clear();
+  for (int t = 0; t < threads; t++) pool.emplace_back(heldWork, t);
+  for (auto& th : pool) th.join();
+
+  // classes
+  std::vector<int> heldChain(list.size(), -1);
+  int heldClock = 0, heldOther = 0, heldLastTwo = 0, notHeld = 0;
+  for (size_t i = 0; i < trials.size(); i++) {
+    if (failed[i]) {
+      notHeld++;
+      continue;
+    }
+    const Trial& trial = trials[i];
+    heldChain[trial.index] = trial.chain;
+    const Fault& f = faults.faults[list[trial.index]];
+    int net = m.cells[f.cell].net[f.pin];
+    if (net >= 0 && m.clockFanout[net]) heldClock++;
+    else heldOther++;
+    if (trial.element.slot >= 2 * (length - 1)) heldLastTwo++;
+  }
+  int clockLeft = 0;
   for (size_t i = 0; i < list.size(); i++) {
     Fault& f = faults.faults[list[i]];
     if (hits[i].strobe >= 0) {
@@ -797,11 +1083,28 @@ ChainTestResult chainTest(const Model& m, const Procedure& p, const std::vector<
       f.position = length - hits[i].strobe;
       f.good = hits[i].good;
       result.detected++;
+    } else if (heldChain[i] >= 0) {
+      f.cls = F_DC;
+      f.pattern = 0;
+      f.chain = heldChain[i];
+      f.position = length;
+      f.good = flush.load[f.chain * length + length - 1];
+      f.held = true;
+      f.how = "held unknown at the scan output";
+      result.detected++;
     } else {
       f.cls = F_ND_SHIFT;
-      f.how = "changes shifting, not seen by the chain test";
+      if (!unknownFirst[i]) f.how = "changes shifting, not seen by the chain test";
+      else if (!controlsChain[i]) f.how = "X at the scan output, no chain register held";
+      else f.how = "X at the scan output, not one held value";
+      int net = m.cells[f.cell].net[f.pin];
+      if (net >= 0 && m.clockFanout[net]) clockLeft++;
     }
   }
+  log("ATPG chain test held unknown: %zu trials, %d detected (%d on clock paths, %d other, %d held in the last "
+      "two positions), %d not held (%.1f s)",
+      trials.size(), heldClock + heldOther, heldClock, heldOther, heldLastTwo, notHeld, elapsed());
+  log("ATPG chain test on clock paths not detected %d", clockLeft);
   return result;
 }
 
