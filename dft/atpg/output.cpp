@@ -142,6 +142,21 @@ void readPatterns(const std::string& path, const Model& m, std::vector<Pattern>&
 void writeFaults(const std::string& path, const Model& m, const FaultList& faults) {
   std::ofstream out(path);
   if (!out) fail("cannot write " + path);
+  out << "# ====================================================================\n"
+      << "# " << m.top << ".faults  Stuck-at fault list of " << m.top << "\n"
+      << "# ====================================================================\n"
+      << "# Generator  atpg (dft/atpg)\n"
+      << "#\n"
+      << "# One line a fault of the full list: pin, stuck value, class, its\n"
+      << "# representative as pin:sa0 or pin:sa1 (- for a representative), then\n"
+      << "# for DT and DC the pattern, the observe point (chain:<k>:<position> or\n"
+      << "# output:<name>) and the good value there, else - - -. A good value\n"
+      << "# 0:held or 1:held marks a chain test detection of a held unknown. The\n"
+      << "# faulty machine shows X at that strobe, the first of the unload, as\n"
+      << "# the chain reads a register or lockup latch that the fault keeps from\n"
+      << "# loading, and the flush fails at that strobe or one of the next two\n"
+      << "# for either power-up value of it. A simulation counts the X at that\n"
+      << "# strobe as the failure.\n";
   for (size_t i = 0; i < faults.faults.size(); i++) {
     const Fault& f = faults.faults[i];
     const Fault& r = faults.faults[f.rep];
@@ -152,7 +167,7 @@ void writeFaults(const std::string& path, const Model& m, const FaultList& fault
       out << " " << r.pattern << " ";
       if (r.outputPort >= 0) out << "output:" << m.ports[r.outputPort].name;
       else out << "chain:" << r.chain << ":" << r.position;
-      out << " " << r.good << "\n";
+      out << " " << r.good << (r.held ? ":held" : "") << "\n";
     } else {
       out << " - - -\n";
     }
