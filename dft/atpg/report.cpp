@@ -180,6 +180,38 @@ void writeReport(const std::string& path, const ReportInput& in) {
       << "activated or propagated. The AU classes name the first constant of the order RESET, SCAN_MODE, BIST, "
       << "SHIFT_WR, TEST_PORT that, freed alone, makes the fault testable.\n\n";
 
+  // chain test outcomes
+  long chainRows[5][2] = {{0}};
+  for (size_t i = 0; i < in.faults->faults.size(); i++) {
+    const Fault& f = in.faults->faults[i];
+    const Fault& r = in.faults->faults[f.rep];
+    int row = -1;
+    if (r.cls == F_DC) row = r.held ? 1 : 0;
+    else if (r.cls == F_ND_SHIFT && r.how == "X at the scan output, not one held value") row = 3;
+    else if (r.cls == F_ND_SHIFT && r.how == "X at the scan output, no chain register held") row = 4;
+    else if (r.cls == F_ND_SHIFT) row = 2;
+    if (row < 0) continue;
+    chainRows[row][0]++;
+    if (f.rep == (int)i) chainRows[row][1]++;
+  }
+  const char* chainCauses[5] = {"DC, a definite value differs at a strobe",
+                                "DC, detected by the chain test as a held unknown",
+                                "ND-SHIFT, no difference and no X at the first unload strobe",
+                                "ND-SHIFT, X at the first unload strobe, not one held value",
+                                "ND-SHIFT, X at the first unload strobe, no chain register held"};
+  out << "The faults that change shifting are credited by the chain test only, with the outcomes of the next "
+      << "table. A held unknown is a chain register or lockup latch that the fault keeps from loading, so that "
+      << "the chain reads its power-up value and the faulty machine shows X at the scan output. Such a fault is "
+      << "simulated again with the last of these elements in the chain set to 0 and to 1 at power-up (and the "
+      << "latch of the clock gate that drives it, where the fault reaches that gate's clock), every other "
+      << "unknown left X. It is credited when every one of these cases differs definitely from the flush at one "
+      << "of the first unload strobes, before the expected values have held both a 0 and a 1. Its fault file "
+      << "record gives the first unload strobe, where the faulty machine shows X, with the good value marked "
+      << ":held.\n\n";
+  rows = {{"Chain test outcome", "Faults", "Collapsed"}};
+  for (int k = 0; k < 5; k++) rows.push_back({chainCauses[k], number(chainRows[k][0]), number(chainRows[k][1])});
+  out << table(rows) << "\n";
+
   out << "3. Coverage\n===========\n\n"
       << "Fault coverage is (DT + DC) over all faults, test coverage is (DT + DC) over all faults but UD, as "
       << "the next table gives.\n\n";
