@@ -82,9 +82,16 @@ capture_sim: $(LAYOUT_NETLIST) $(DFT_PATTERNS) $(DFT_CHAINS) $(DFT_SIM_TB)
 # the others are counted.
 DFT_TIMED       = $(DFT_SIM_OUT)/timed
 DFT_TIMED_EACH ?= 11
+
+# The control run moves the idle waveform's input time to 37 ns, so the
+# scan enable falls at the flops within their setup limit of the
+# capture edge, and must fail on checks in the window
+DFT_TIMED_CONTROL_INPUT   ?= 37.0
+DFT_TIMED_CONTROL_PATTERN ?= 1
 DFT_TIMED_SDF   = $(SDF_DIR)/{run}.sdf
 DFT_TIMED_LIST  = $(DFT_TIMED)/{run}.violations
 DFT_TIMED_SIM   = $(call GATE_SIM_TIMED_REPORTED,$(DFT_TIMED)/files.f,capture_tb,$(DFT_SIM_ARGS),$(DFT_TIMED_SDF),capture_tb.dut,{delays},$(DFT_TIMED_LIST))
+DFT_TIMED_CONTROL_SIM = $(call GATE_SIM_TIMED_REPORTED,$(DFT_TIMED)/files.f,capture_tb,+chains=$(DFT_CHAINS),$(DFT_TIMED_SDF),capture_tb.dut,{delays},$(DFT_TIMED)/control/{run}.violations)
 
 capture_sim_timed: $(LAYOUT_NETLIST) $(DFT_PATTERNS) $(DFT_CHAINS) $(DFT_SIM_TB) \
                    $(foreach corner,$(TIMED_CORNERS),$(SDF_DIR)/$(corner).sdf)
@@ -106,6 +113,22 @@ capture_sim_timed: $(LAYOUT_NETLIST) $(DFT_PATTERNS) $(DFT_CHAINS) $(DFT_SIM_TB)
 	  python3 $(DFT_SIM_SOURCE)/sim_summary.py patterns --timed --title CAPTURE_SIM_TIMED --dir $(DFT_TIMED) \
 	    --runs $(DFT_TIMED)/runs --select $$(cat $(DFT_TIMED)/patterns_run) --annotated $$annotated \
 	    --wall $$wall | tee $(DFT_TIMED)/summary.txt; exit $${PIPESTATUS[0]}
+	mkdir -p $(DFT_TIMED)/control
+	awk '$$1 == "waveform" && $$2 == "idle" { $$6 = "$(DFT_TIMED_CONTROL_INPUT)" } 1' $(DFT_PATTERNS) \
+	  > $(DFT_TIMED)/control/late_enable.patterns
+	echo "$(firstword $(TIMED_CORNERS)) delays=$(TIMED_$(firstword $(TIMED_CORNERS))_DELAYS) \
+	  +patterns=$(DFT_TIMED)/control/late_enable.patterns +select=$(DFT_TIMED_CONTROL_PATTERN)" > $(DFT_TIMED)/control/runs
+	$(call dft_runs,$(DFT_TIMED)/control,$(DFT_TIMED_CONTROL_SIM),$(DFT_TIMED)/control/runs) > /dev/null
+	corner=$(firstword $(TIMED_CORNERS)); \
+	  { $(call GATE_SIM_VIOLATIONS,$(DFT_TIMED)/control/$$corner.violations,$(DFT_TIMED)/control/$$corner.log,0); } \
+	    > $(DFT_TIMED)/control/$$corner.checks; \
+	  python3 $(DFT_SIM_SOURCE)/sim_summary.py patterns --timed --title CAPTURE_SIM_TIMED --dir $(DFT_TIMED)/control \
+	    --runs $(DFT_TIMED)/control/runs --select $(DFT_TIMED_CONTROL_PATTERN) --annotated $$corner \
+	    > $(DFT_TIMED)/control/summary.txt; \
+	  failed=$$(sed -n 's/.* \([0-9]*\) checks failed in them.*/\1/p' $(DFT_TIMED)/control/summary.txt); \
+	  test "$${failed:-0}" -gt 0 \
+	  && echo "CAPTURE_SIM_TIMED control: input time $(DFT_TIMED_CONTROL_INPUT) ns in idle cycles, $$failed checks failed in the window of pattern $(DFT_TIMED_CONTROL_PATTERN) at $$corner, the run fails" \
+	  || { echo "CAPTURE_SIM_TIMED FAIL control: no check failed in the window, see $(DFT_TIMED)/control"; exit 1; }
 
 # ------------------------------------------------------------------
 # Fault injection

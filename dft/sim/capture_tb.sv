@@ -612,6 +612,8 @@ module capture_tb;
   int     report_limit = 100;
   bit     first_reported;
   realtime first_time;
+  bit     definite_reported;
+  realtime definite_time;
   realtime last_edge;
   realtime first_edge;
   int     window_pattern = -1;
@@ -628,6 +630,16 @@ module capture_tb;
     end
     if ($realtime == first_time)
       $display("FIRST_MISMATCH pattern %0d %s expected %s seen %b at %.3f ns",
+               expected_number, where, want, seen, $realtime);
+
+    // A fault is detected where the seen value is the definite
+    // complement, so that strobe is given as well
+    if (!$isunknown(seen) && !definite_reported) begin
+      definite_reported = 1;
+      definite_time = $realtime;
+    end
+    if (!$isunknown(seen) && $realtime == definite_time)
+      $display("FIRST_DEFINITE pattern %0d %s expected %s seen %b at %.3f ns",
                expected_number, where, want, seen, $realtime);
     if (mismatches <= report_limit)
       $display("MISMATCH pattern %0d %s expected %s seen %b at %.3f ns",

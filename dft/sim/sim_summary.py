@@ -11,7 +11,7 @@ RESULT = re.compile(r"^CAPTURE_SIM (PASS|FAIL) patterns (\d+)-(\d+)(?: \(\d+ cho
                     r"masked (\d+) mismatches (\d+)")
 PATTERN = re.compile(r"^PATTERN (\d+) compared (\d+) mismatches (\d+)")
 WINDOW = re.compile(r"^WINDOW pattern (\d+) from ([\d.]+) to ([\d.]+) ns")
-FIRST = re.compile(r"^FIRST_MISMATCH pattern (\d+) (chain (\d+) position (\d+)|output (\S+)) "
+FIRST = re.compile(r"^FIRST_DEFINITE pattern (\d+) (chain (\d+) position (\d+)|output (\S+)) "
                    r"expected (\S) seen (\S) at ([\d.]+) ns")
 CHECK = re.compile(r"^([\d.]+) ns  (\S+)  (\S+)  short by (-?\d+) ps")
 
@@ -140,6 +140,7 @@ def faults(args):
         lines = log_of(args.dir, name)
         results = [RESULT.match(line) for line in lines if RESULT.match(line)]
         firsts = [FIRST.match(line) for line in lines if FIRST.match(line)]
+        unknown_first = any(re.match(r"FIRST_MISMATCH .* seen [xz] ", line) for line in lines)
         group = "UD" if kind.startswith("UD") else kind
         tally.setdefault(group, {"runs": 0, "as recorded": 0, "tied": 0, "other": 0})
         tally[group]["runs"] += 1
@@ -168,8 +169,11 @@ def faults(args):
                 outcome = (f"first mismatch at pattern {first[0]} {first[1]} expected {first[2]} seen {first[3]}"
                            f" ({len(seen_points)} at that strobe)")
         good_outcome = outcome.startswith("as recorded") or outcome == "passes, as it must"
-        key = ("as recorded" if outcome == "as recorded" or outcome == "passes, as it must"
+        key = ("as recorded" if outcome in ("as recorded", "passes, as it must")
                else "tied" if good_outcome else "other")
+        if unknown_first and group != "UD":
+            outcome += ", after unknown values at earlier strobes"
+            tally[group]["unknown first"] = tally[group].get("unknown first", 0) + 1
         tally[group][key] += 1
         if not good_outcome:
             failed = True
@@ -177,7 +181,8 @@ def faults(args):
         print(f"{'ok  ' if good_outcome else 'FAIL'} {kind:13s} {area:12s} {fault} sa{stuck}  {record}: {outcome}")
     for group, counts in sorted(tally.items()):
         print(f"FAULT_INJECT {group}: {counts['runs']} runs, {counts['as recorded']} as expected, "
-              f"{counts['tied']} at the recorded bit with others at the same strobe, {counts['other']} otherwise")
+              f"{counts['tied']} at the recorded bit with others at the same strobe, {counts['other']} otherwise"
+              + (f", {counts['unknown first']} with unknown values first" if counts.get("unknown first") else ""))
     runs = sum(counts["runs"] for counts in tally.values())
     print(f"FAULT_INJECT {'FAIL' if failed or runs == 0 else 'PASS'} {runs} faults, "
           + ", ".join(f"{group} {counts['runs']}" for group, counts in sorted(tally.items()))
