@@ -172,9 +172,10 @@ void writeReport(const std::string& path, const ReportInput& in) {
         << "named that makes it testable alone), then with the macro outputs controlled and their inputs "
         << "observed (ND-SRAM when testable, UD-REDUNDANT when not). A check that reaches the solver's conflict "
         << "limit, or whose observation points exceed 512, leaves the fault ND-ABORTED.\n\n";
-  out << "ND-SHIFT holds faults that change shifting but that the three-valued chain test cannot see, mostly "
-      << "the clock pins and clock tree of registers without reset: a stuck clock leaves such a register X, so no "
-      << "strobe shows a definite difference. No test point of the capture model recovers them.\n\n";
+  out << "ND-SHIFT holds faults that change shifting but that the chain test cannot be shown to detect, mostly "
+      << "scan enables stuck at 0: the register then loads its data input while shifting, which is unknown "
+      << "where it comes from a macro or from registers without reset, so its strobes show X and no one held "
+      << "value. No test point of the capture model recovers them.\n\n";
   out << "ND-SRAM counts both sides of the macros: faults that reach only macro inputs, faults whose value "
       << "comes only from macro outputs (always X in the model), and faults that need a macro output to be "
       << "activated or propagated. The AU classes name the first constant of the order RESET, SCAN_MODE, BIST, "
