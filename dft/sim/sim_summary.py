@@ -102,7 +102,7 @@ def patterns(args):
                 why.append("no capture window")
             inside_total += len(inside)
             outside_total += outside
-            note = f", {len(windows)} windows, {len(inside)} checks failed in them, {outside} while shifting"
+            note = f", {len(windows)} windows, {len(inside)} checks failed in them, {outside} outside them"
         if why:
             verdict = "FAIL"
             failed = True
@@ -118,7 +118,7 @@ def patterns(args):
     if not seen or compared == 0:
         failed = True
     label = f"patterns {min(wanted)}-{max(wanted)}" if args.select is None else f"{len(wanted)} patterns"
-    extra = f", {inside_total} window check failures, {outside_total} checks while shifting" if args.timed else ""
+    extra = f", {inside_total} window check failures, {outside_total} checks outside the windows" if args.timed else ""
     print(f"{args.title} {'FAIL' if failed else 'PASS'} {label} compared {compared} bits masked {masked}"
           f"{extra}, {len(runs_of(args.runs))} runs, simulator {spent:.0f} s, wall {args.wall} s")
     return failed
