@@ -13,6 +13,8 @@ PATTERN = re.compile(r"^PATTERN (\d+) compared (\d+) mismatches (\d+)")
 WINDOW = re.compile(r"^WINDOW pattern (\d+) from ([\d.]+) to ([\d.]+) ns")
 FIRST = re.compile(r"^FIRST_DEFINITE pattern (\d+) (chain (\d+) position (\d+)|output (\S+)) "
                    r"expected (\S) seen (\S) at ([\d.]+) ns")
+FIRST_ANY = re.compile(r"^FIRST_MISMATCH pattern (\d+) (chain (\d+) position (\d+)|output (\S+)) "
+                       r"expected (\S) seen (\S) at ([\d.]+) ns")
 CHECK = re.compile(r"^([\d.]+) ns  (\S+)  (\S+)  short by (-?\d+) ps")
 
 
@@ -154,6 +156,23 @@ def faults(args):
         elif group == "UD":
             outcome = "passes, as it must" if results[0].group(1) == "PASS" and not firsts \
                 else f"fails at pattern {seen_points[0][0]} {seen_points[0][1]}" if seen_points else "fails"
+        elif good.endswith(":held"):
+            # A held unknown shows X in four states: the first mismatch of
+            # the run must be at the recorded strobe, unknown or opposite
+            anys = [FIRST_ANY.match(line) for line in lines if FIRST_ANY.match(line)]
+            value = good.split(":")[0]
+            held = [m for m in anys if int(m.group(1)) == int(want_pattern) and m.group(3) is not None
+                    and f"chain:{m.group(3)}:{m.group(4)}" == point and m.group(6) == value
+                    and m.group(7) in ("x", "z", {"0": "1", "1": "0"}[value])]
+            if anys and held and anys[0] == held[0]:
+                outcome = "as recorded, a held unknown" if len(anys) == 1 else \
+                    f"as recorded, a held unknown, with {len(anys) - 1} more at the same strobe"
+            elif anys:
+                outcome = (f"first mismatch at pattern {anys[0].group(1)} {anys[0].group(2)} expected "
+                           f"{anys[0].group(6)} seen {anys[0].group(7)}, recorded as a held unknown at {point}")
+            else:
+                outcome = "not detected"
+            unknown_first = False
         elif not seen_points:
             outcome = "not detected"
         else:
