@@ -13,8 +13,9 @@ The plan was reviewed before design work against the requirements alone,
 and a second set of cases was later worked through the plan. Each finding
 below was shown by a concrete case (R1 to R14 from the first review, S1 to
 S6 from the second, K1 to K3 from the review of the change to the clock
-tree below the root, and K4 from that of the balance step after the tree
-builder, both in 8.1 of the specification). The next table
+tree below the root, K4 from that of the balance step after the tree
+builder, both in 8.1 of the specification, and T1 to T5 from the review
+of the plan for scan capture and patterns after release 1.0). The next table
 gives every finding with its severity, the fix that the design carries and
 the test or run that covers it. Test names are runs of the testbench
 (``test=NAME``), and sign-off items are named as the sign-off command
@@ -238,6 +239,69 @@ reports them.
        0.341 ns of skew at slow on two layouts (run r12), 0.396 ns on the
        release layout (run r16). Setup and hold in every mode at both
        corners in sign-off.
+   * - T1
+     - ``fall_word`` takes ``smp_d`` at the falling edge of ``smp_clk``,
+       and the release 1.0 procedure changed ``smp_d[7:0]``, also scan
+       inputs, at that same edge, so the captured value was left to
+       event order or clock delay.
+     - serious
+     - The procedure fixes every input's time: inputs change at 10 ns of
+       a 40 ns cycle, clocks rise at 0 ns and fall at 20 ns (25 ns in a
+       capture), and a ``smp_clk`` capture takes a second ``smp_d`` value
+       at 12.5 ns. The timing is in the procedure file, the pattern file
+       and the tester capture constraints.
+     - ``make tester_timing``: the fall value's setup to the falling
+       edge has 8.217 ns at slow and its hold after the rising edge
+       11.670 ns. The capture simulation with delays at slow and fast
+       passes 11 patterns of ``smp_clk``, each with a definite capture
+       into ``fall_word`` (run r17).
+   * - T2
+     - The SDF of the timed shift run leaves out the setup and hold
+       checks on the flip-flops' ``D`` and the clock gates' ``GATE``,
+       the checks that matter at a capture edge.
+     - serious
+     - The capture simulation reads the full SDF and fails on any timing
+       check that fails between the last load edge and the first unload
+       edge; checks while shifting are reported without setting a cell
+       unknown and counted apart.
+     - ``make capture_sim_timed`` at slow and fast: 34 patterns, no
+       check failed in any capture window (run r17).
+   * - T3
+     - Faults blocked by the procedure's constants (``rst_n`` high,
+       ``scan_mode``, ``shift_wr`` low) would leave the test coverage's
+       denominator, and a proof under the same constants calls them
+       redundant.
+     - serious
+     - A fault is undetectable only if it is untestable with every port
+       and the instruction register free. Faults blocked by a constant
+       of the procedure stay in the denominator as ATPG-untestable,
+       listed by cause.
+     - The coverage report's classes, 11,087 undetectable and 4,765
+       ATPG-untestable faults, the latter in the denominator (run r17).
+   * - T4
+     - Forcing a whole net breaks the scan path through it, so every
+       forced fault fails whether its detection is real or not, and 20
+       samples cannot bound an over-credit of a few percent.
+     - serious
+     - Faults are injected at the cell pin in a copy of the netlist, from
+       the last load edge to the first unload edge of their recorded
+       pattern, and each must fail at the recorded pattern and bit;
+       undetectable faults injected the same way must pass.
+     - ``make fault_inject``: 320 capture faults each fail at their
+       recorded pattern and bit and 40 undetectable faults pass; one of
+       40 chain test faults fails a strobe early and stands in
+       ``signoff/pending`` (run r17).
+   * - T5
+     - ``shift_wr`` is a constant in both scan modes, so the scan enable
+       tree into the 8,480 flip-flops and the clock gates' ``SCE`` is
+       timed in no mode.
+     - serious
+     - The tester capture constraints time ``shift_wr`` from both of its
+       edges at the procedure's tester times against the last load
+       edges, every capture edge and the first unload edge.
+     - ``make tester_timing`` at slow and fast: 8,562 SCE pins timed
+       from both edges of ``shift_wr``, worst setup slack 22.597 ns and
+       worst hold slack 25.833 ns (run r17).
 
 2. Not adopted
 ==============

@@ -23,7 +23,8 @@ sign-off.
 
 The hand-off holds the views in the next table, all of the one flat level
 ``wantage_pex`` and all written by ``make handoff`` from the final layout
-of release 1.0 in its release run, r16. The column on the right gives
+of release 1.0, in its release run r16 and, for the scan patterns of
+release 1.1, in run r17 on the same layout. The column on the right gives
 what each view was compared with.
 
 .. list-table::
@@ -84,6 +85,16 @@ what each view was compared with.
      - the layout's own chains by the scan check, and the scan shift
        simulation of the routed netlist with and without the layout's
        delays, which reads this file
+   * - Scan patterns
+     - ``wantage_pex.patterns``, the procedure and tester timing, the
+       loads, the expected unloads and outputs with their masks, and
+       ``wantage_pex_coverage.rst``, the faults by class, the coverage
+       and the test points (section 7.4)
+     - the project's pattern generator (``dft/atpg``) on the final
+       netlist, the chain file and the procedure, run r17
+     - the load, capture and unload simulation of the routed netlist
+       (section 7.4): every pattern without delays, 34 with the layout's
+       delays at slow and fast, and 400 faults injected at cell pins
 
 The SPEF of each corner scales the capacitance of one extraction, by 1.12
 at slow, 1.0 at typical and 0.88 at fast, as the sign-off does. The
@@ -359,8 +370,8 @@ the controls set 10 ns after the rising edge) and checks the captured
 shift simulation leaves out the capture cycle and changes the controls at
 the falling edge of its one tester clock.
 
-7.2 Scan
---------
+7.2 Scan chains
+---------------
 
 The design has eight scan chains of 1,060 registers each, with 18 lockup
 latches at the changes of clock or edge (run r16). Chain ``k`` enters on
@@ -379,30 +390,208 @@ reads the file, shifts random bits through the routed netlist and reads
 every listed cell in both clock phases over 32 cycles, so a wrong order,
 edge or latch place fails it.
 
-A scan test is made as follows.
+The scan shift simulation enters SCAN as the test setup of section 7.3
+does and then shifts with its own tester clock, changing the scan inputs
+at the falling edge, which is safe while ``shift_wr`` is high because
+every register then takes its scan input. A tester uses the timing of
+section 7.3 throughout.
 
-1. Hold ``rst_n`` low, release ``wrstn`` and load SCAN (010).
-2. Raise ``rst_n`` and hold it high. Under SCAN, ``rst_n`` drives every
-   register reset directly, so a low level clears the chains.
-3. Shift with ``shift_wr`` high and ``select_wir`` low, and all three
-   clock pins (``smp_clk``, ``clk_core``, ``ring_clk``) driven in phase
-   at 25 MHz. Drive ``smp_d[k]`` and read ``rpt_data[k]`` at the falling
-   edge. A bit driven at falling edge ``c`` appears on ``rpt_data[k]`` at
-   falling edge ``c + 1060``. ``wso`` follows ``wsi`` one rising edge
-   later.
-4. Capture with ``shift_wr`` low and the clocks at their functional
-   periods, then shift again.
-5. Leave scan as section 7.4 gives.
+7.3 Scan procedure
+------------------
 
-In shift mode the scan pins keep the test port's budgets: inputs have 45%
-of the 40 ns period and outputs are valid 12 ns after the clock. Steps 1
-to 3 are what the scan shift simulation drives on the routed netlist. No
-simulation of the project captures into the chains and shifts the result
-out. The testbench covers the functional side of step 4 only, in its
-testport run, where the control ring works with SCAN loaded and
-``shift_wr`` low, and the bypass register captures 0.
+A scan test is a test setup followed by patterns. Each pattern loads the
+chains, pulses one capture clock and unloads the chains while the next
+pattern loads. Pulsing one clock a pattern fixes the result: registers
+of the other two clocks hold their loaded values, so every path between
+domains is launched by a register that does not change and no capture
+depends on the order of edges. The procedure is held in
+``dft/scan_procedure.txt``, which the pattern generator copies into the
+pattern file and the capture simulation reads from there.
 
-7.3 Memory BIST
+Every tester cycle is 40 ns. The next table gives the three waveforms,
+with times from the start of the cycle.
+
+========  ==========  ==========  ===============  ==========
+Cycle     Clock rise  Clock fall  Inputs change    Strobe
+========  ==========  ==========  ===============  ==========
+shift     0 ns        20 ns       10 ns            35 ns
+capture   0 ns        25 ns       12.5 ns (smp_d)  none
+idle      none        none        10 ns            35 ns
+========  ==========  ==========  ===============  ==========
+
+The test setup is made as follows.
+
+1. Hold ``rst_n`` and ``wrstn`` low for one cycle with no clock pulse,
+   then release ``wrstn``.
+2. Load SCAN (010) through the test port as section 7.1 gives, pulsing
+   ``ring_clk`` alone.
+3. In the cycle after the update, set ``select_wir`` low, ``shift_wr``
+   high and ``rst_n`` high. Under SCAN ``rst_n`` drives every register
+   reset directly, so the low level of step 1 has cleared the chains.
+
+A pattern then runs the next cycles.
+
+==========  ======  =================  ========  ==========================
+Cycle       Count   Pulsed clocks      shift_wr  Strobe
+==========  ======  =================  ========  ==========================
+release     1       none               1         scan outputs (unload)
+shift       1,060   all three          1         scan outputs in the first
+                                                 1,059 (unload)
+setup       1       none               0         all outputs
+capture     1       the capture clock  0         none
+==========  ======  =================  ========  ==========================
+
+The release cycle puts the load's bit for the last register of each
+chain on ``smp_d[k]``, and each shift cycle but the last puts the next
+one. The unload of the previous pattern is strobed on ``rpt_data[k]`` in
+the release cycle and the first 1,059 shift cycles, the last register
+first. The setup cycle lowers ``shift_wr``, applies the pattern's values
+to the 32 free inputs and strobes the outputs. The capture cycle pulses
+one of ``clk_core``, ``smp_clk`` and ``ring_clk``. For ``smp_clk`` the
+rising-edge registers capture at 0 ns, then ``smp_d`` takes the
+pattern's second value at 12.5 ns, half way between the edges, and the
+``fall_word`` registers capture at 25 ns. The first pattern, the chain
+test, has no setup and capture cycles.
+
+The next timing diagram shows one capture of ``smp_clk``, from the last
+shift cycle of the load to the first shift cycle of the unload. Each
+character stands for 2.5 ns and ``|`` marks the start of a cycle. In the
+shift cycles all three clocks pulse, and in the capture cycle only the
+capture clock. ``X`` marks a change of the inputs and ``^`` a strobe.
+
+.. code-block:: text
+
+   cycle       shift L         setup           capture         release         shift 1
+               |               |               |               |               |
+   clock       --------\_______________________/---------\_____________________/-------\_______
+   shift_wr    --------------------\_______________________________/---------------------------
+   smp_d       ====X===============X================X==============X===============X===========
+   other in    ====================X===============================X===========================
+   strobe                                    ^                               ^               ^
+
+During a capture the controls are as follows.
+
+==========================  ===============================================
+Item                        State during capture
+==========================  ===============================================
+``rst_n``                   high from the end of the setup, so no register
+                            reset acts
+``wrstn``, ``select_wir``,  ``wrstn`` high, the other three low, so the test
+``capture_wr``,             port holds SCAN and its registers keep their
+``update_wr``               values at a ``ring_clk`` capture
+``shift_wr``                low from the setup cycle to the release cycle,
+                            so every scan flop takes ``D`` and every clock
+                            gate follows its enable
+Clock gates                 the latch of each gate takes its enable while
+                            the clock is low, so a gated register captures
+                            where its enable was true in the setup cycle
+Lockup latches              open while their clock is low; they pass the
+                            captured value of the register before them to
+                            the next one for the first unload edge
+SRAM macros                 the macros take ``clk_core`` and see what the
+                            loaded registers drive, so a ``clk_core``
+                            capture can read or write one (``A_MEN``,
+                            ``A_WEN``, ``A_BIST_EN`` from the load); every
+                            macro output is X in the expected responses,
+                            so no compared bit depends on it, and their
+                            contents are undefined after a scan test
+==========================  ===============================================
+
+7.4 Scan patterns
+-----------------
+
+``make patterns`` runs the project's own pattern generator
+(``dft/atpg``) on the final netlist with the cell functions read from
+the kit's Liberty, the hand-off chain file and the procedure of section
+7.3. ``make handoff`` puts its pattern file (``wantage_pex.patterns``)
+and coverage report (``wantage_pex_coverage.rst``) in the hand-off.
+
+The pattern file is plain text with one record a line. Its header names
+the generator, the netlist, the chain file and the procedure, copies
+the procedure's records (waveforms, clock and held pins, test setup and
+the cycles of a pattern), and gives the chains' scan ports and length
+and the order of the free inputs, the outputs and the fall vector. Each
+pattern then gives its capture clock (``none`` for the chain test), a
+``load`` record per chain whose character ``i`` is the value of
+register ``i`` after the load, the free inputs of the setup cycle, the
+fall vector of a ``smp_clk`` capture, the outputs expected at the setup
+strobe and an ``unload`` record per chain whose character ``i`` is the
+value of register ``i`` after the capture. An ``X`` is not compared.
+
+Faults are stuck-at 0 and 1 on every pin of the standard cells, on the
+core side of the pad cells and on the macros' pins. A fault is
+undetectable (UD) only where it is untestable with every port and the
+instruction register free. A fault that only a constant of the
+procedure blocks is ATPG-untestable (AU), stays in the test coverage's
+denominator and is listed by that constant. The classes of run r17 are
+given in the next table.
+
+==========================================  =======  =========
+Class                                       Faults   Collapsed
+==========================================  =======  =========
+Detected by a capture pattern (DT)          224,677  142,034
+Detected by the chain test (DC)             82,182   70,916
+Undetectable: unused, tied, redundant (UD)  11,087   8,751
+ATPG-untestable: ``rst_n`` held high        4,661    3,719
+ATPG-untestable: other constants            104      46
+Not detected: SRAM shadow                   22,736   7,352
+Not detected: changes shifting (ND-SHIFT)   4,160    3,625
+Not detected: solver limit                  27       23
+All                                         349,634  236,466
+==========================================  =======  =========
+
+Test coverage is 90.64% (93.52% of the collapsed faults) and fault
+coverage 87.77%, in 1,787 patterns: the chain test, 1,209 of
+``clk_core``, 225 of ``smp_clk`` and 352 of ``ring_clk``. The test takes
+1,900,647 tester cycles, 76.0 ms. The coverage report gives the test
+points that would recover the faults lost, with their gains: an
+observation register on the macros' inputs (19,280 faults), a bypass of
+their outputs in scan (3,400, or 22,680 with both), a pattern that
+pulses ``rst_n`` (4,661) and a control point on ``scan_mode`` (4,677).
+Transition faults and at-speed capture are not covered.
+
+The patterns are checked on the routed netlist (``make capture_sim``,
+``capture_sim_timed`` and ``fault_inject``), as the next table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Run
+     - Patterns or faults
+     - Result (run r17)
+   * - Without delays (``make capture_sim``)
+     - all 1,787 patterns, 14,378,818 bits compared and 812,448 masked
+     - every bit as expected; a copy of the file with one expected bit
+       flipped fails at that bit alone
+   * - With delays at slow and fast (``make capture_sim_timed``)
+     - the chain test and 11 patterns of each capture clock, those of
+       ``smp_clk`` with a definite capture into ``fall_word``, with the
+       full SDF of the sign-off extraction, every entry applied
+     - every bit as expected at both corners, and no timing check fails
+       between a pattern's last load edge and its first unload edge;
+       the 159,994 (slow) and 79,739 (fast) checks that fail while the
+       three clocks shift in phase are reported without setting a cell
+       unknown
+   * - Fault injection (``make fault_inject``)
+     - 320 faults counted as detected by capture patterns (200 at random,
+       30 each in the cones of ``fall_word``, clock gate enables, paths
+       between clocks and cells beside lockup latches), 40 chain test
+       faults and 40 undetectable faults, each at its cell pin in a copy
+       of the netlist
+     - every capture fault fails at its recorded pattern and bit, and
+       every undetectable fault passes; 39 of the 40 chain test faults
+       fail as recorded, and one fails a strobe earlier than recorded
+       (``signoff/pending``)
+
+A capture fault acts from the last load edge to the first unload edge of
+its recorded pattern, so that the chains load and unload unharmed, and a
+chain test fault acts from power-up. A chain test fault that stops the
+clock of a register without reset is credited as a held unknown: the
+simulation shows X from the recorded strobe on, and a tester sees the
+register's power-up value, which the flush fails whatever it is.
+
+7.5 Memory BIST
 ---------------
 
 BIST runs March C- on all 11 macros at once on ``clk_core`` at 115 MHz
@@ -420,7 +609,7 @@ is made as follows.
    must show done low, since the register captures zeros from the update
    until the previous result has been cleared.
 4. A pass reads 0x001. A run under BIST_FAULT (110) must read 0xFFF.
-5. Leave BIST as section 7.4 gives.
+5. Leave BIST as section 7.6 gives.
 
 The status bits are given in the interface specification, section 5.
 The testbench drives this sequence in its bist run, for BIST and then
@@ -430,7 +619,7 @@ on the RTL and on the routed netlist (r16). The BIST netlist simulation
 drives the same sequence for BIST alone and reads 0x001 50.0 us after the
 load (r16).
 
-7.4 Leaving test mode
+7.6 Leaving test mode
 ---------------------
 
 Scan and BIST are left in one of two ways, as the next table gives.
@@ -455,11 +644,12 @@ SCAN before ``rst_n`` rises, which keeps the scan enable low throughout.
 8. Sign-off state
 =================
 
-The design is not signed off. The release run of release 1.0 (r16,
-commit 75d5fd7) reads SIGNOFF OPEN, with two items open, both faults of
-the sign-off command that stand in the pending list with the project's
-own check beside them. The next table gives every item of sign-off and
-its state in that run.
+The design is not signed off. Release 1.1 changes no input of the
+sign-off, so its state is that of release 1.0. The release run of
+release 1.0 (r16, commit 75d5fd7) reads SIGNOFF OPEN, with two items
+open, both faults of the sign-off command that stand in the pending list
+with the project's own check beside them. The next table gives every
+item of sign-off and its state in that run.
 
 .. list-table::
    :header-rows: 1
@@ -623,7 +813,7 @@ Bounded by a maximum delay, with no window: ``az[11:0]``, ``mode_c``, ``ring_in`
 9.4 Scan capture
 ----------------
 
-In scan capture the clocks run at their functional periods and ``rst_n`` is held high, as the next tables give.
+In the capture mode of the sign-off the clocks run at their functional periods and ``rst_n`` is held high, as the next tables give. A tester captures by the procedure of section 7.3 instead, one clock pulse in a 40 ns cycle, whose own timing with the tester's delays passes at slow and fast with at least 7.27 ns of margin in every group (``make tester_timing``, run r17).
 
 ================  =============  ==========  =========
 Input             Clock edge     Setup (ns)  Hold (ns)

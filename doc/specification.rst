@@ -590,6 +590,10 @@ capture  scan instruction, shift_wr = 0   functional periods, asynchronous
 bist     BIST instruction                 functional periods, asynchronous
 =======  ===============================  ==================================
 
+A tester captures with one clock pulsed in a 40 ns cycle, as the
+integration notes' scan procedure gives. The capture mode times the same
+paths at the functional periods, which bounds them more tightly.
+
 6. Test
 =======
 
