@@ -93,9 +93,13 @@ Test coverage is 90.64% (93.52% collapsed) and fault coverage 87.77%
 ``smp_clk``, 352 of ``ring_clk`` and the chain test, 76.026 ms of tester
 time. A first run before the chain test credited held unknowns and
 before the solver read 74.63% fault coverage with random patterns only.
-``make atpg_check`` failed once on the known answer's old counts (8 of 27
-differ) after the held unknown credit came in, before the counts were
-worked out again by hand.
+A second run at commit bdad309, whose only change is a sentence of the
+coverage report, wrote a pattern file and a fault file equal byte for
+byte to the first (8 threads, seed 1, 2,375 s on the loaded machine), so
+a run repeats exactly. Its coverage report is the one that describes ND-
+SHIFT as it stands. ``make atpg_check`` failed once on the known
+answer's old counts (8 of 27 differ) after the held unknown credit came
+in, before the counts were worked out again by hand.
 
 3. Simulations of the routed netlist
 ====================================
