@@ -96,8 +96,8 @@ before the solver read 74.63% fault coverage with random patterns only.
 A second run at commit bdad309, whose only change is a sentence of the
 coverage report, wrote a pattern file and a fault file equal byte for
 byte to the first (8 threads, seed 1, 2,375 s on the loaded machine), so
-a run repeats exactly. Its coverage report is the one that describes ND-
-SHIFT as it stands. ``make atpg_check`` failed once on the known
+a run repeats exactly. Its coverage report is the one that describes
+ND-SHIFT as it stands. ``make atpg_check`` failed once on the known
 answer's old counts (8 of 27 differ) after the held unknown credit came
 in, before the counts were worked out again by hand.
 
