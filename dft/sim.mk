@@ -156,7 +156,7 @@ fault_inject: $(LAYOUT_NETLIST) $(DFT_PATTERNS) $(DFT_FAULTS) $(DFT_CHAINS) $(DF
 	python3 $(DFT_SIM_SOURCE)/fault_netlist.py --netlist $(LAYOUT_NETLIST) --runs $(DFT_FAULT)/chosen \
 	  --liberty $(CORNER_typ_LIBS) --out $(DFT_FAULT_NETLIST)
 	$(call dft_files,$(DFT_FAULT_NETLIST),$(DFT_FAULT)/files.f)
-	awk '!/^#/ { printf "fault_%s +first=%s +count=1 +fault_site=%s +fault_value=%s +fault_from=%s\n", \
+	awk '!/^#/ { printf "fault_%s +select=%s +fault_site=%s +fault_value=%s +fault_from=%s\n", \
 	  $$1, $$6, $$2, $$3, $$7 }' $(DFT_FAULT)/chosen > $(DFT_FAULT)/runs
 	SECONDS=0; $(call dft_runs,$(DFT_FAULT),$(DFT_FAULT_SIM),$(DFT_FAULT)/runs); wall=$$SECONDS; \
 	  python3 $(DFT_SIM_SOURCE)/sim_summary.py faults --dir $(DFT_FAULT) --runs $(DFT_FAULT)/chosen \

@@ -618,6 +618,7 @@ module capture_tb;
   realtime first_edge;
   int     window_pattern = -1;
   bit     shifting;
+  bit     capturing;
   realtime window_from;
 
   function automatic void mismatch(string where, byte want, logic seen);
@@ -713,6 +714,7 @@ module capture_tb;
       case (next)
         0: if (strobe == STROBE_SCAN_OUT) strobe_scan_out(position); else strobe_outputs();
         1: begin
+          note_activation();
           foreach (pulse[i])
             pin_in[pulse[i]] = 1'b1;
           last_edge = $realtime;
@@ -723,6 +725,7 @@ module capture_tb;
           end
         end
         2: begin
+          note_activation();
           foreach (pulse[i])
             pin_in[pulse[i]] = 1'b0;
           last_edge = $realtime;
@@ -759,7 +762,18 @@ module capture_tb;
   // Pattern sequence
   // ------------------------------------------------------------------
 
-  int fault_pattern = -1;
+  bit fault_patterns [int];
+  bit activated [int];
+
+  // A capture edge that sees the site's fault-free value opposite to
+  // the stuck value activates the fault
+  function automatic void note_activation();
+    if (capturing && fault_control::active && !$isunknown(fault_control::site_good)
+        && fault_control::site_good !== fault_control::value && !activated.exists(number)) begin
+      activated[number] = 1;
+      $display("FAULT_ACTIVATED pattern %0d", number);
+    end
+  endfunction
   int compared_patterns = 0;
   longint compared_before = 0;
 
@@ -807,6 +821,7 @@ module capture_tb;
         case (step.name)
           "release", "shift": begin
             shifting = 1;
+            capturing = 0;
             shift_index = step.name == "release" ? 0 : c + 1;
             position = length - shift_index;
             foreach (free_inputs[i]) begin
@@ -817,9 +832,9 @@ module capture_tb;
               pins.push_back(scan_in[k]);
               values.push_back(unload_only || position < 1 ? 1'b0 : load[k].getc(position - 1) == "1");
             end
-            if (step.name == "release" && window_pattern >= 0 && fault_pattern == window_pattern)
+            if (step.name == "release" && window_pattern >= 0 && fault_patterns.exists(window_pattern))
               fault_step = FAULT_OFF;
-            if (step.name == "shift" && c == cycles - 1 && !unload_only && fault_pattern == number)
+            if (step.name == "shift" && c == cycles - 1 && !unload_only && fault_patterns.exists(number))
               fault_step = FAULT_ON;
             run_cycle(step.wave, pulse, pins, values,
                       step.strobe == "scan_out" ? STROBE_SCAN_OUT : STROBE_NONE, position, fault_step);
@@ -835,6 +850,7 @@ module capture_tb;
           end
           "capture": begin
             shifting = 0;
+            capturing = 1;
             foreach (fall_pins[i])
               if (fall_bits != "") begin
                 pins.push_back(fall_pins[i]);
@@ -918,12 +934,18 @@ module capture_tb;
       if (fault_start == "powerup") begin
         fault_control::active = 1'b1;
       end else begin
-        fault_pattern = fault_start.atoi();
-        if (fault_pattern < first || fault_pattern > last)
-          $fatal(1, "fault pattern %0d is not run", fault_pattern);
+        int start = 0;
+        for (int i = 0; i <= fault_start.len(); i++)
+          if (i == fault_start.len() || fault_start[i] == ",") begin
+            fault_patterns[fault_start.substr(start, i - 1).atoi()] = 1;
+            start = i + 1;
+          end
+        foreach (fault_patterns[n])
+          if (n < first || n > last || (selected.size() > 0 && !selected.exists(n)))
+            $fatal(1, "fault pattern %0d is not run", n);
       end
       $display("fault site %0d stuck at %0d from %s", fault_control::site, value[0],
-               fault_start == "powerup" ? "power-up" : $sformatf("pattern %0d's capture", fault_pattern));
+               fault_start == "powerup" ? "power-up" : $sformatf("the capture of patterns %s", fault_start));
     end
 
     run_setup();
@@ -945,6 +967,8 @@ module capture_tb;
       $fatal(1, "the window of pattern %0d has no end", window_pattern);
     $fclose(file);
 
+    if (fault_patterns.size() > 0)
+      $display("FAULT_ACTIVATED in %0d of %0d patterns", activated.size(), fault_patterns.size());
     verdict = mismatches == 0 && compared > 0 ? "PASS" : "FAIL";
     $display("CAPTURE_SIM %s patterns %0d-%0d%s compared %0d bits masked %0d mismatches %0d",
              verdict, first, last, selected.size() > 0 ? $sformatf(" (%0d chosen)", selected.size()) : "",

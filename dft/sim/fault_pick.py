@@ -49,6 +49,7 @@ def main():
     parser.add_argument("--share", type=int, default=30, help="detected faults drawn from each area")
     parser.add_argument("--undetectable", type=int, default=40)
     parser.add_argument("--chain-test", type=int, default=40)
+    parser.add_argument("--tries", type=int, default=8, help="patterns an undetectable fault runs in")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -193,8 +194,9 @@ def main():
     for area in sorted(areas):
         counts[area] = take([f for f in detected if f["name"] in areas[area]], args.share, area)
 
-    # An undetectable fault runs in a pattern that detects a fault of
-    # the same cell, or failing that of a cell on one of its nets
+    # An undetectable fault runs in the patterns that detect faults of
+    # the same cell, or of cells on its nets, so that it is activated in
+    # some of them
     detected_at = defaultdict(list)
     for fault in detected:
         detected_at[fault["instance"]].append(fault)
@@ -212,16 +214,22 @@ def main():
                 continue
             fault = undetectable[name].pop()
             near = sorted(detected_at.get(fault["instance"], []),
-                          key=lambda f: (f["pin"] != fault["pin"], f["name"], f["stuck"]))
-            if not near:
-                for net, _ in pins_of[fault["instance"]].values():
-                    others = ([driver[net]] if net in driver else []) + loads.get(net, [])
-                    for other, _ in others:
-                        near += detected_at.get(other, [])
-                near.sort(key=lambda f: (f["name"], f["stuck"]))
-            if not near:
+                          key=lambda f: (f["pin"] == fault["pin"], f["name"], f["stuck"]))
+            neighbours = []
+            for net, _ in pins_of[fault["instance"]].values():
+                others = ([driver[net]] if net in driver else []) + loads.get(net, [])
+                for other, _ in others:
+                    if other != fault["instance"]:
+                        neighbours += detected_at.get(other, [])
+            near += sorted(neighbours, key=lambda f: (f["name"], f["stuck"]))
+            patterns = []
+            for other in near:
+                if other["pattern"] not in patterns and len(patterns) < args.tries:
+                    patterns.append(other["pattern"])
+            if not patterns:
                 continue
-            chosen.append(dict(fault, category="undetectable", run=near[0]["pattern"],
+            patterns.sort(key=int)
+            chosen.append(dict(fault, category="undetectable", run=",".join(patterns),
                                near=near[0]["name"] + "/sa" + near[0]["stuck"]))
             counts["undetectable"] += 1
 

@@ -156,6 +156,11 @@ def faults(args):
         elif group == "UD":
             outcome = "passes, as it must" if results[0].group(1) == "PASS" and not firsts \
                 else f"fails at pattern {seen_points[0][0]} {seen_points[0][1]}" if seen_points else "fails"
+            active = [line for line in lines if line.startswith("FAULT_ACTIVATED pattern")]
+            tally[group]["activated"] = tally[group].get("activated", 0) + (1 if active else 0)
+            tally[group].setdefault("classes", {}).setdefault(kind, [0, 0])
+            tally[group]["classes"][kind][0] += 1
+            tally[group]["classes"][kind][1] += 1 if active else 0
         elif good.endswith(":held"):
             # A held unknown shows X in four states: the first mismatch of
             # the run must be at the recorded strobe, unknown or opposite
@@ -196,12 +201,17 @@ def faults(args):
         tally[group][key] += 1
         if not good_outcome:
             failed = True
-        record = f"pattern {want_pattern} {point} good {good}" if group != "UD" else f"run in pattern {pattern} ({near})"
+        record = (f"pattern {want_pattern} {point} good {good}" if group != "UD"
+                  else f"run in patterns {pattern} (first beside {near}), activated in "
+                       f"{len([line for line in lines if line.startswith('FAULT_ACTIVATED pattern')])}")
         print(f"{'ok  ' if good_outcome else 'FAIL'} {kind:13s} {area:12s} {fault} sa{stuck}  {record}: {outcome}")
     for group, counts in sorted(tally.items()):
         print(f"FAULT_INJECT {group}: {counts['runs']} runs, {counts['as recorded']} as expected, "
               f"{counts['tied']} at the recorded bit with others at the same strobe, {counts['other']} otherwise"
               + (f", {counts['unknown first']} with unknown values first" if counts.get("unknown first") else ""))
+        if "classes" in counts:
+            print(f"FAULT_INJECT {group}: activated at a capture edge in at least one pattern: "
+                  + ", ".join(f"{kind} {active} of {runs}" for kind, (runs, active) in sorted(counts["classes"].items())))
     runs = sum(counts["runs"] for counts in tally.values())
     print(f"FAULT_INJECT {'FAIL' if failed or runs == 0 else 'PASS'} {runs} faults, "
           + ", ".join(f"{group} {counts['runs']}" for group, counts in sorted(tally.items()))
