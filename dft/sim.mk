@@ -149,7 +149,7 @@ fault_inject: $(LAYOUT_NETLIST) $(DFT_PATTERNS) $(DFT_FAULTS) $(DFT_CHAINS) $(DF
 	$(if $(GATE_SIM),,$(error GATE_SIM, the netlist simulation command, is not set))
 	rm -rf $(DFT_FAULT)
 	mkdir -p $(DFT_FAULT)
-	python3 $(DFT_SIM_SOURCE)/fault_pick.py --faults $(DFT_FAULTS) --netlist $(LAYOUT_NETLIST) \
+	python3 $(DFT_SIM_SOURCE)/fault_pick.py --faults $(DFT_FAULTS) --patterns $(DFT_PATTERNS) --netlist $(LAYOUT_NETLIST) \
 	  --chains $(DFT_CHAINS) --liberty $(CORNER_typ_LIBS) --rtl $(RTL_FILES) --seed $(DFT_SIM_SEED) \
 	  --random $(DFT_FAULT_RANDOM) --share $(DFT_FAULT_SHARE) --undetectable $(DFT_FAULT_UD) \
 	  --chain-test $(DFT_FAULT_DC) --out $(DFT_FAULT)/chosen

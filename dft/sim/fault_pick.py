@@ -40,6 +40,7 @@ def sync_instances(rtl_files):
 def main():
     parser = argparse.ArgumentParser(description="Faults chosen for injection")
     parser.add_argument("--faults", required=True)
+    parser.add_argument("--patterns", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
@@ -239,6 +240,16 @@ def main():
     # Sites and runs
     # ------------------------------------------------------------------
 
+    # A chain test fault acts while pattern 0 is unloaded, and the tester
+    # then shifts in the next pattern's load, so that load runs too
+    count = 0
+    for line in open(args.patterns):
+        words = line.split()
+        if words[:1] == ["patterns"]:
+            count = int(words[1])
+            break
+    following = "0,1" if count > 1 else "0"
+
     site_of = {}
     with open(args.out, "w") as out:
         out.write("# Generator  dft/sim/fault_pick.py\n")
@@ -251,7 +262,7 @@ def main():
         for run, fault in enumerate(chosen):
             site = site_of.setdefault(fault["name"], len(site_of))
             if fault["class"] == "DC":
-                pattern, start = "0", "powerup"
+                pattern, start = following, "powerup"
             elif fault["category"] == "undetectable":
                 pattern = start = fault["run"]
             else:
