@@ -288,9 +288,8 @@ reports them.
        pattern, and each must fail at the recorded pattern and bit;
        undetectable faults injected the same way must pass.
      - ``make fault_inject``: 320 capture faults each fail at their
-       recorded pattern and bit and 40 undetectable faults pass; one of
-       40 chain test faults fails a strobe early and stands in
-       ``signoff/pending`` (run r17).
+       recorded pattern and bit, 40 chain test faults at their recorded
+       strobe, and 40 undetectable faults pass (run r17).
    * - T5
      - ``shift_wr`` is a constant in both scan modes, so the scan enable
        tree into the 8,480 flip-flops and the clock gates' ``SCE`` is

@@ -579,14 +579,15 @@ The patterns are checked on the routed netlist (``make capture_sim``,
        between clocks and cells beside lockup latches), 40 chain test
        faults and 40 undetectable faults, each at its cell pin in a copy
        of the netlist
-     - every capture fault fails at its recorded pattern and bit, and
-       every undetectable fault passes; 39 of the 40 chain test faults
-       fail as recorded, and one fails a strobe earlier than recorded
-       (``signoff/pending``)
+     - every capture fault fails at its recorded pattern and bit, every
+       chain test fault at its recorded strobe (six of them as held
+       unknowns), and every undetectable fault passes
 
 A capture fault acts from the last load edge to the first unload edge of
 its recorded pattern, so that the chains load and unload unharmed, and a
-chain test fault acts from power-up. A chain test fault that stops the
+chain test fault acts from power-up, with the next pattern's load
+shifted in while the chain test unloads, as on the tester. A chain test
+fault that stops the
 clock of a register without reset is credited as a held unknown: the
 simulation shows X from the recorded strobe on, and a tester sees the
 register's power-up value, which the flush fails whatever it is.

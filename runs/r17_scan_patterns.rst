@@ -138,10 +138,10 @@ setup. They are reported without setting a cell unknown, so the chains
 shift unharmed, and the scan-out compare passes.
 
 ``make fault_inject`` drew 400 faults with seed 2026 and injected each at
-its cell pin in a copy of the netlist, in 1,266 s of wall time on three
-runs side by side. A capture fault acted from the last load edge to the
-first unload edge of its recorded pattern, a chain test fault from
-power-up:
+its cell pin in a copy of the netlist. A capture fault acted from the
+last load edge to the first unload edge of its recorded pattern, a chain
+test fault from power-up. The first run (bench of commit bdad309, 1,266 s
+of wall time on three runs side by side) gave:
 
 .. code-block:: text
 
@@ -150,17 +150,31 @@ power-up:
    FAULT_INJECT UD: 40 runs, 40 as expected, 0 at the recorded bit with others at the same strobe, 0 otherwise
    FAIL DC  chain_test  scan_enable_1_508/A sa0  pattern 0 chain:7:147 good 1: first mismatch at pattern 0 chain:7:148 expected 1 seen 0
 
+The six chain test faults recorded as held unknowns show X first at their
+recorded strobe, as do other chains at the same strobe; the verdict
+script first did not read the held mark and was changed to judge a held
+record by its first mismatch. The one fault that failed a strobe early,
+a scan enable buffer stuck at 0, makes its registers load their data
+inputs while the chain test unloads. The bench had run pattern 0 alone
+and shifted zeros in behind it, while the generator, as a tester does,
+shifts in the load of pattern 1. The bench now runs a chain test fault
+through pattern 1's load as well, and undetectable faults in up to eight
+patterns that detect faults of their cell or its neighbours (commit
+eebf511). The second run, six runs side by side in 683 s of wall time,
+passed:
+
+.. code-block:: text
+
+   FAULT_INJECT DC: 40 runs, 34 as expected, 6 at the recorded bit with others at the same strobe, 0 otherwise
+   FAULT_INJECT DT: 320 runs, 320 as expected, 0 at the recorded bit with others at the same strobe, 0 otherwise
+   FAULT_INJECT UD: 40 runs, 40 as expected, 0 at the recorded bit with others at the same strobe, 0 otherwise
+   FAULT_INJECT UD: activated at a capture edge in at least one pattern: UD-REDUNDANT 10 of 16, UD-TIED 0 of 20, UD-UNUSED 4 of 4
+   FAULT_INJECT PASS 400 faults, DC 40, DT 320, UD 40, simulator 4081 s, wall 683 s
+
 The 320 capture faults were 200 drawn at random and 30 each from the
 cones of ``fall_word``, the clock gate enables, the paths between clocks
-and the cells beside lockup latches. The six chain test faults recorded
-as held unknowns show X first at their recorded strobe, as do other
-chains at the same strobe. The first run of the verdicts did not read
-the held mark and failed them; the verdict script now judges a held
-record by its first mismatch. One chain test fault, a scan enable buffer
-input stuck at 0, fails one strobe before its record, where the
-generator's three-valued chain test found no definite difference. The
-fault is detected, but its record is late, so the run fails and the item
-stands in ``signoff/pending``.
+and the cells beside lockup latches. The zero-delay and timed runs above
+used the bench of commit bdad309.
 
 4. Not done
 ===========
