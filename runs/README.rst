@@ -179,7 +179,7 @@ A record of each run lies beside this file.
      - 0 markers, main, density and extra rules
      - 7.836 mm2 die, 4.151 mm2 core, 933,342 um2 cells
    * - r17
-     - b04eed4 (layout), 3086d33 and bdad309 (patterns), 420eb0f (release 1.1)
+     - b04eed4 (layout), 3086d33 and bdad309 (patterns), 421e46d (release 1.1)
      - layout of release 1.0 rebuilt, partial sign-off, tester timing,
        stuck-at patterns, capture simulations
      - 0.000 (latch), as r16
