@@ -12,7 +12,7 @@ namespace atpg {
 const char* className(FaultClass c) {
   static const char* names[F_CLASSES] = {"OPEN",         "DT",         "DC",          "UD-UNUSED",
                                          "UD-TIED",      "UD-REDUNDANT", "AU-RESET",  "AU-SCAN_MODE",
-                                         "AU-BIST",      "AU-SHIFT_WR", "AU-TEST_PORT", "AU-OTHER",
+                                         "AU-BIST",      "AU-SHIFT_WR", "AU-TEST_PORT", "AU-LOAD_VALUE", "AU-OTHER",
                                          "ND-SRAM",      "ND-SHIFT",   "ND-ABORTED",  "ND-OTHER"};
   return names[c];
 }

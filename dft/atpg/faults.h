@@ -20,6 +20,7 @@ enum FaultClass : uint8_t {
   F_AU_BIST,
   F_AU_SHIFT_WR,
   F_AU_TEST_PORT,
+  F_AU_LOAD_VALUE,
   F_AU_OTHER,
   F_ND_SRAM,
   F_ND_SHIFT,

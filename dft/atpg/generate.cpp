@@ -58,6 +58,7 @@ Pattern Generator::randomPattern(int clock) {
     p.fall.resize(m.fallInputs.size());
     for (size_t i = 0; i < p.fall.size(); i++) p.fall[i] = (r >> (i % 64)) & 1;
   }
+  applyLoadValues(m, p);
   return p;
 }
 

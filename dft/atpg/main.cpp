@@ -209,6 +209,9 @@ int main(int argc, char** argv) {
     generator.randomPhase();
     log("ATPG random patterns %d detected %d (%.1f s)", generator.figures.randomPatterns,
         generator.figures.randomDetected, elapsed());
+    long randomSelects = checkMacrosIdle(m, steady, generator.patterns, 1, o.generator.threads);
+    log("ATPG load_value registers %zu; random patterns: macro select values checked at 0: %ld",
+        m.loadValueFlops.size(), randomSelects);
     std::vector<TestPointRow> testPoints;
     if (o.generator.deterministic) {
       Solver solver(m, procedure, steady, faults, generator, o.generator, o.resetPort);
@@ -229,6 +232,8 @@ int main(int argc, char** argv) {
     std::vector<Pattern>& patterns = generator.patterns;
     expectPatterns(m, steady, patterns, o.generator.threads);
     consistency(m, faults, patterns);
+    long macroSelects = checkMacrosIdle(m, steady, patterns, 1, o.generator.threads);
+    log("ATPG capture patterns %zu: macro select values checked at 0: %ld", patterns.size() - 1, macroSelects);
     std::string patternPath = o.out + "/" + name + ".patterns";
     writePatterns(patternPath, m, procedure, info, patterns);
     writeFaults(o.out + "/" + name + ".faults", m, faults);
@@ -273,6 +278,7 @@ int main(int argc, char** argv) {
     report.sequenceCompared = sequenceCompared;
     report.sequencePatterns = sequencePatterns;
     report.shiftFaults = changing;
+    report.macroSelects = macroSelects;
     report.deterministic = o.generator.deterministic;
     writeReport(o.out + "/coverage.rst", report);
 

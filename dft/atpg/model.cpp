@@ -593,6 +593,24 @@ void buildModel(Model& m, const ModelOptions& options, const Procedure& procedur
       m.chainFlops[k][r.position - 1] = flop;
     }
   }
+  // registers with a fixed load: the chain register whose instance is the
+  // name, or the name followed by the '$' suffix that synthesis adds
+  m.loadFixed.assign(m.flops.size(), -1);
+  for (const auto& [name, value] : procedure.loadValues) {
+    int found = -1;
+    for (const auto& chain : chains.chains)
+      for (const ChainRegister& r : chain.registers) {
+        const std::string& inst = r.instance;
+        bool match = inst == name || (inst.size() > name.size() && inst.compare(0, name.size(), name) == 0 &&
+                                      inst[name.size()] == '$');
+        if (!match) continue;
+        if (found >= 0) fail("load_value register " + name + " matches two chain registers");
+        found = m.cells[m.cellIndex.at(inst)].flop;
+      }
+    if (found < 0) fail("load_value register " + name + " is no register of the chains");
+    m.loadFixed[found] = (int8_t)value;
+    m.loadValueFlops.push_back(found);
+  }
   for (Flop& f : m.flops) {
     if (m.typeOf(f.cell).sce >= 0 && !f.scan) fail("scan flop " + m.cells[f.cell].name + " is in no chain");
     if (f.scan) continue;

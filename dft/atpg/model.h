@@ -116,6 +116,8 @@ struct Model {
   std::vector<std::vector<int>> chainFlops;  // flop per position - 1
   std::vector<int> chainScanIn, chainScanOut;  // port index
   std::vector<int> lockups;  // latch cells
+  std::vector<int8_t> loadFixed;    // per flop: the procedure's load value, -1 when free
+  std::vector<int> loadValueFlops;  // flops of the load_value records, in their order
 
   // structure for the capture frames
   std::vector<char> clockFanout;  // net reached by a clock pin

@@ -41,6 +41,9 @@ void writePatterns(const std::string& path, const Model& m, const Procedure& p, 
       << "# (smp_clk only) and the outputs strobed in the setup cycle. The unload\n"
       << "# gives register i after the capture, or after the load for the chain\n"
       << "# test, and is strobed while the next pattern loads. X is not compared.\n"
+      << "# A load_value record names a chain register (its instance, up to the\n"
+      << "# '$' suffix of synthesis) that every capture pattern loads with the\n"
+      << "# value given; the chain test's load is the flush and is exempt.\n"
       << "\n";
   for (const std::string& record : p.records) out << record << "\n";
   out << "\nchains " << m.chainCount << " " << m.chainLength << "\n";

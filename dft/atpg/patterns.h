@@ -54,4 +54,15 @@ void writeFaults(const std::string& path, const Model& m, const FaultList& fault
 
 std::vector<uint8_t> flushLoad(const Model& m);
 
+// set the registers of the procedure's load_value records in a capture
+// pattern's load
+void applyLoadValues(const Model& m, Pattern& p);
+
+// every macro's select pins (A_MEN, A_BIST_MEN, A_BIST_EN) must be a
+// definite 0 in the setup cycle and through the capture cycle of every
+// capture pattern from index first; fails the run otherwise and returns
+// the number of pin values checked
+long checkMacrosIdle(const Model& m, const Steady& steady, const std::vector<Pattern>& patterns, size_t first,
+                     int threads);
+
 }  // namespace atpg

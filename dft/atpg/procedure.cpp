@@ -103,6 +103,11 @@ Procedure readProcedure(const std::string& path) {
       s.scanEnable = w[5] == "1";
       s.strobe = w[6];
       p.sequence.push_back(s);
+    } else if (kind == "load_value") {
+      if (w.size() != 3 || (w[2] != "0" && w[2] != "1")) fail(where + ": load_value needs a register and 0 or 1");
+      for (const auto& [name, value] : p.loadValues)
+        if (name == w[1]) fail(where + ": second load_value of " + w[1]);
+      p.loadValues.push_back({w[1], w[2] == "1"});
     } else {
       fail(where + ": unknown record " + kind);
     }

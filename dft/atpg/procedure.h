@@ -35,6 +35,8 @@ struct Procedure {
   std::vector<std::string> fallInputs;
   std::vector<SetupCycle> setup;
   std::vector<SequenceCycle> sequence;
+  // registers that every capture pattern loads with a fixed value
+  std::vector<std::pair<std::string, int>> loadValues;
 };
 
 Procedure readProcedure(const std::string& path);

@@ -105,6 +105,7 @@ const char* classMeaning(FaultClass c) {
     case F_AU_BIST: return "testable only with the BIST state free";
     case F_AU_SHIFT_WR: return "testable only with shift_wr high in capture";
     case F_AU_TEST_PORT: return "testable only with other test port pins or registers free";
+    case F_AU_LOAD_VALUE: return "testable only with a macro select register free of its load_value";
     case F_AU_OTHER: return "testable only with several constants free together";
     case F_ND_SRAM: return "controlled or observed only through a macro";
     case F_ND_SHIFT: return "changes shifting, not seen by the chain test";
@@ -151,6 +152,18 @@ void writeReport(const std::string& path, const ReportInput& in) {
       << "found by a shift-mode analysis, are credited only by the chain test (pattern 0), simulated from power-up "
       << "with the fault present. Every other fault is simulated on the capture cycle of each pattern, with the "
       << "loaded state, the setup cycle and the capture clock's rise and fall modeled as events.\n\n";
+  if (m.loadValueFlops.empty()) {
+    out << "The procedure has no load_value records, so no register of the chains has a fixed load.\n\n";
+  } else {
+    out << "Every capture pattern loads the " << m.loadValueFlops.size() << " registers of the procedure's "
+        << "load_value records with their given values, in random fill and in the solver alike, so that no macro "
+        << "is selected at a capture edge. In the good-machine capture of every written capture pattern, each "
+        << "macro's A_MEN, A_BIST_MEN and A_BIST_EN pins are a definite 0 in the setup cycle and at the capture "
+        << "clock's rise: " << number(in.macroSelects) << " pin values were checked, and the run fails on any "
+        << "other value. After the capture edge these registers take their next state; the next macro clock "
+        << "edge is then a shift edge of the unload. The chain test (pattern 0) is exempt, as the macros may be "
+        << "selected while shifting: their outputs are X in the model and reach no scan cell in shift mode.\n\n";
+  }
 
   out << "2. Fault classes\n================\n\n"
       << "The faults of the design fall into the classes of the next table.\n\n";
@@ -179,7 +192,7 @@ void writeReport(const std::string& path, const ReportInput& in) {
   out << "ND-SRAM counts both sides of the macros: faults that reach only macro inputs, faults whose value "
       << "comes only from macro outputs (always X in the model), and faults that need a macro output to be "
       << "activated or propagated. The AU classes name the first constant of the order RESET, SCAN_MODE, BIST, "
-      << "SHIFT_WR, TEST_PORT that, freed alone, makes the fault testable.\n\n";
+      << "SHIFT_WR, TEST_PORT, LOAD_VALUE that, freed alone, makes the fault testable.\n\n";
 
   // chain test outcomes
   long chainRows[5][2] = {{0}};

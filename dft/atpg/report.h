@@ -39,6 +39,7 @@ struct ReportInput {
   long compared = 0, sequenceCompared = 0;
   int sequencePatterns = 0;
   int shiftFaults = 0;
+  long macroSelects = 0;  // macro select values checked at 0
   bool deterministic = false;
 };
 

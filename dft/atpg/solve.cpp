@@ -360,7 +360,10 @@ class Engine {
   }
 
   TV state0(int fl) {
-    if (m.flops[fl].scan) return freeVar('l', fl);
+    if (m.flops[fl].scan) {
+      if (m.loadFixed[fl] >= 0 && !(variant & R_LOAD_VALUE)) return tvConst(m.loadFixed[fl]);
+      return freeVar('l', fl);
+    }
     if (variant & relaxOfFlop[fl]) return tvBinary(var('s', fl));
     return tvOf(steady.flop[fl]);
   }
@@ -647,6 +650,7 @@ static bool relax(const Model& m, const Steady& steady, FaultSim& sim, const Sit
       else if (bits[b].kind == 1) lanes.inputs[bits[b].index] = v;
       else lanes.fall[bits[b].index] = v;
     }
+    for (int fl : m.loadValueFlops) lanes.load[fl] = vconst(m.loadFixed[fl]);
     if (cube.clock != m.fallClock)
       for (size_t i = 0; i < m.fallInputs.size(); i++) lanes.fall[i] = lanes.inputs[fallFree[i]];
     coneCapture(m, steady, lanes, cone, g);
@@ -764,6 +768,7 @@ void Solver::deterministicPhase() {
         pattern.fall.resize(m.fallInputs.size());
         for (size_t i = 0; i < p.fall.size(); i++) pattern.fall[i] = p.fall[i] >= 0 ? p.fall[i] : fill.next() & 1;
       }
+      applyLoadValues(m, pattern);
       made.push_back(pattern);
     }
     size_t madeCount = made.size();
@@ -826,7 +831,8 @@ void Solver::classify() {
                                                    {R_SCAN_MODE, F_AU_SCAN_MODE},
                                                    {R_BIST, F_AU_BIST},
                                                    {R_SCAN_ENABLE, F_AU_SHIFT_WR},
-                                                   {R_TEST_PORT, F_AU_TEST_PORT}};
+                                                   {R_TEST_PORT, F_AU_TEST_PORT},
+                                                   {R_LOAD_VALUE, F_AU_LOAD_VALUE}};
   for (const auto& [relaxBit, cls] : order) {
     parallel(adjustable, relaxBit, outcomes, nullptr);
     for (size_t i = 0; i < adjustable.size(); i++)
@@ -898,7 +904,9 @@ std::vector<TestPointRow> Solver::testPoints() {
       {"scan_mode net", "control point on scan_mode, low in capture", R_SCAN_MODE, false},
       {"BIST state (bist_run, bist_fault, bist_start)", "control points on the BIST mode nets", R_BIST, false},
       {"Scan enable held low in capture", "capture with shift_wr high for some patterns", R_SCAN_ENABLE, false},
-      {"Test port pins and registers", "control points on the test port registers", R_TEST_PORT, false}};
+      {"Test port pins and registers", "control points on the test port registers", R_TEST_PORT, false},
+      {"Macro selects held off in capture (load_value)", "none: these faults need a macro access at the capture edge",
+       R_LOAD_VALUE, false}};
   for (const Point& p : points) {
     TestPointRow row;
     row.structure = p.structure;

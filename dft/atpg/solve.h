@@ -17,7 +17,8 @@ enum Relax : unsigned {
   R_TEST_PORT = 16,
   R_SRAM_OUT = 32,  // macro outputs controlled, as by a bypass register
   R_SRAM_IN = 64,   // macro input pins observed, as by an observation register
-  R_PORTS = R_RESET | R_SCAN_ENABLE | R_SCAN_MODE | R_BIST | R_TEST_PORT
+  R_LOAD_VALUE = 128,  // registers of the procedure's load_value records free
+  R_PORTS = R_RESET | R_SCAN_ENABLE | R_SCAN_MODE | R_BIST | R_TEST_PORT | R_LOAD_VALUE
 };
 
 // a test: capture clock and the inputs it needs

@@ -75,6 +75,74 @@ void expectPatterns(const Model& m, const Steady& steady, std::vector<Pattern>& 
   for (auto& th : pool) th.join();
 }
 
+void applyLoadValues(const Model& m, Pattern& p) {
+  if (p.clock < 0) return;
+  for (int f : m.loadValueFlops) {
+    const Flop& flop = m.flops[f];
+    p.load[flop.chain * m.chainLength + flop.position - 1] = (uint8_t)m.loadFixed[f];
+  }
+}
+
+long checkMacrosIdle(const Model& m, const Steady& steady, const std::vector<Pattern>& patterns, size_t first,
+                     int threads) {
+  // the select pins of every macro; a macro without them fails, so that
+  // the check cannot pass by finding nothing
+  static const char* const selects[] = {"A_MEN", "A_BIST_MEN", "A_BIST_EN"};
+  std::vector<std::pair<int, int>> pins;  // net, macro cell
+  for (int cell : m.macros) {
+    const CellType& t = m.typeOf(cell);
+    for (const char* name : selects) {
+      auto it = t.pinIndex.find(name);
+      if (it == t.pinIndex.end() || m.cells[cell].net[it->second] < 0)
+        fail(strf("macro %s has no connected pin %s", m.cells[cell].name.c_str(), name));
+      pins.push_back({m.cells[cell].net[it->second], cell});
+    }
+  }
+  if (pins.empty()) return 0;
+  std::vector<size_t> groups;
+  for (size_t at = first; at < patterns.size(); at += 64) groups.push_back(at);
+  std::vector<long> checked(threads, 0), bad(threads, 0);
+  std::vector<std::string> example(threads);
+  auto work = [&](int t) {
+    GoodFrames g;
+    PatternLanes lanes;
+    for (size_t gi = t; gi < groups.size(); gi += threads) {
+      size_t at = groups[gi];
+      patternLanes(m, patterns, at, lanes);
+      goodCapture(m, steady, lanes, g);
+      uint64_t capture = 0;
+      for (int lane = 0; lane < 64 && at + lane < patterns.size(); lane++)
+        if (patterns[at + lane].clock >= 0) capture |= 1ull << lane;
+      // the setup cycle (a) and the capture clocks' rise (b): the values that
+      // every macro clock edge up to and including the capture edge sees
+      for (const auto& [net, cell] : pins)
+        for (const V* v : {&g.a[net], &g.b[net]}) {
+          uint64_t wrong = capture & ~v->z;
+          checked[t] += __builtin_popcountll(capture);
+          if (!wrong) continue;
+          bad[t] += __builtin_popcountll(wrong);
+          if (example[t].empty())
+            example[t] = strf("pattern %zu: %s is %s", at + __builtin_ctzll(wrong), m.nets[net].name.c_str(),
+                              vlane(*v, __builtin_ctzll(wrong)) == 1 ? "1" : "X");
+        }
+    }
+  };
+  std::vector<std::thread> pool;
+  for (int t = 0; t < threads; t++) pool.emplace_back(work, t);
+  for (auto& th : pool) th.join();
+  long total = 0, wrong = 0;
+  std::string firstExample;
+  for (int t = 0; t < threads; t++) {
+    total += checked[t];
+    wrong += bad[t];
+    if (firstExample.empty()) firstExample = example[t];
+  }
+  if (wrong)
+    fail(strf("%ld of %ld macro select values are not 0 in the setup cycle or at the capture edge (%s)", wrong,
+              total, firstExample.c_str()));
+  return total;
+}
+
 // --------------------------------------------------------------------
 // Tester cycles of the procedure
 // --------------------------------------------------------------------
