@@ -14,8 +14,9 @@ and a second set of cases was later worked through the plan. Each finding
 below was shown by a concrete case (R1 to R14 from the first review, S1 to
 S6 from the second, K1 to K3 from the review of the change to the clock
 tree below the root, K4 from that of the balance step after the tree
-builder, both in 8.1 of the specification, and T1 to T5 from the review
-of the plan for scan capture and patterns after release 1.0). The next table
+builder, both in 8.1 of the specification, T1 to T5 from the review
+of the plan for scan capture and patterns after release 1.0, and T6 from
+the capture procedure of release 1.1). The next table
 gives every finding with its severity, the fix that the design carries and
 the test or run that covers it. Test names are runs of the testbench
 (``test=NAME``), and sign-off items are named as the sign-off command
@@ -252,9 +253,9 @@ reports them.
        and the tester capture constraints.
      - ``make tester_timing``: the fall value's setup to the falling
        edge has 8.217 ns at slow and its hold after the rising edge
-       11.670 ns. The capture simulation with delays at slow and fast
-       passes 11 patterns of ``smp_clk``, each with a definite capture
-       into ``fall_word`` (run r17).
+       11.670 ns (run r17). The capture simulation with delays at slow
+       and fast passes 11 patterns of ``smp_clk``, each with a definite
+       capture into ``fall_word`` (runs r17 and r18).
    * - T2
      - The SDF of the timed shift run leaves out the setup and hold
        checks on the flip-flops' ``D`` and the clock gates' ``GATE``,
@@ -265,7 +266,7 @@ reports them.
        edge; checks while shifting are reported without setting a cell
        unknown and counted apart.
      - ``make capture_sim_timed`` at slow and fast: 34 patterns, no
-       check failed in any capture window (run r17).
+       check failed in any capture window (runs r17 and r18).
    * - T3
      - Faults blocked by the procedure's constants (``rst_n`` high,
        ``scan_mode``, ``shift_wr`` low) would leave the test coverage's
@@ -277,7 +278,8 @@ reports them.
        of the procedure stay in the denominator as ATPG-untestable,
        listed by cause.
      - The coverage report's classes, 11,087 undetectable and 4,765
-       ATPG-untestable faults, the latter in the denominator (run r17).
+       ATPG-untestable faults, the latter in the denominator (runs r17
+       and r18).
    * - T4
      - Forcing a whole net breaks the scan path through it, so every
        forced fault fails whether its detection is real or not, and 20
@@ -289,7 +291,7 @@ reports them.
        undetectable faults injected the same way must pass.
      - ``make fault_inject``: 320 capture faults each fail at their
        recorded pattern and bit, 40 chain test faults at their recorded
-       strobe, and 40 undetectable faults pass (run r17).
+       strobe, and 40 undetectable faults pass (runs r17 and r18).
    * - T5
      - ``shift_wr`` is a constant in both scan modes, so the scan enable
        tree into the 8,480 flip-flops and the clock gates' ``SCE`` is
@@ -301,6 +303,22 @@ reports them.
      - ``make tester_timing`` at slow and fast: 8,562 SCE pins timed
        from both edges of ``shift_wr``, worst setup slack 22.597 ns and
        worst hold slack 25.833 ns (run r17).
+   * - T6
+     - The macros take ``clk_core``, and their select pins (``A_MEN``,
+       ``A_BIST_EN``, ``A_BIST_MEN``) come from scan registers, so a
+       ``clk_core`` capture of release 1.1 read or wrote whichever macro
+       a random load selected: 38,586 of 92,532 select values were not
+       0 in its random patterns.
+     - minor
+     - Every capture pattern loads the macros' select registers with
+       fixed values (``func_hold`` 1, ``bist_en`` and ``bist_men`` 0),
+       the procedure's ``load_value`` records; the pattern generator
+       checks the select pins of every macro in every capture pattern
+       and fails on any value but 0, and the capture simulation's bench
+       stops on a load that breaks a record.
+     - ``make patterns``: 118,998 select pin values of 1,803 capture
+       patterns, all 0; the check fails on the procedure without the
+       records, and the bench on a flipped load (run r18).
 
 2. Not adopted
 ==============

@@ -24,7 +24,7 @@ sign-off.
 The hand-off holds the views in the next table, all of the one flat level
 ``wantage_pex`` and all written by ``make handoff`` from the final layout
 of release 1.0, in its release run r16 and, for the scan patterns of
-release 1.1, in run r17 on the same layout. The column on the right gives
+release 1.2, in run r18 on the same layout. The column on the right gives
 what each view was compared with.
 
 .. list-table::
@@ -91,7 +91,7 @@ what each view was compared with.
        ``wantage_pex_coverage.rst``, the faults by class, the coverage
        and the test points (section 7.4)
      - the project's pattern generator (``dft/atpg``) on the final
-       netlist, the chain file and the procedure, run r17
+       netlist, the chain file and the procedure, run r18
      - the load, capture and unload simulation of the routed netlist
        (section 7.4): every pattern without delays, 34 with the layout's
        delays at slow and fast, and 400 faults injected at cell pins
@@ -488,14 +488,24 @@ Clock gates                 the latch of each gate takes its enable while
 Lockup latches              open while their clock is low; they pass the
                             captured value of the register before them to
                             the next one for the first unload edge
-SRAM macros                 the macros take ``clk_core`` and see what the
-                            loaded registers drive, so a ``clk_core``
-                            capture can read or write one (``A_MEN``,
-                            ``A_WEN``, ``A_BIST_EN`` from the load); every
-                            macro output is X in the expected responses,
-                            so no compared bit depends on it, and their
-                            contents are undefined after a scan test
+SRAM macros                 deselected: every capture pattern loads
+                            ``func_hold`` 1 and ``bist_en`` and
+                            ``bist_men`` 0 for all 11 macros (the
+                            procedure's ``load_value`` records), so
+                            ``A_MEN``, ``A_BIST_MEN`` and ``A_BIST_EN``
+                            are 0 from the setup cycle through the
+                            capture edge and no capture reads or writes
+                            a macro; after the capture edge and while
+                            shifting the macros see what the chains
+                            hold, so their contents are undefined after
+                            a scan test, and every macro output is X in
+                            the expected responses
 ==========================  ===============================================
+
+The pattern generator checks the macro pins in every capture pattern
+and fails on any value other than 0 (section 7.4), and the capture
+simulation's bench stops on a pattern that loads one of these registers
+with another value.
 
 7.4 Scan patterns
 -----------------
@@ -508,8 +518,8 @@ and coverage report (``wantage_pex_coverage.rst``) in the hand-off.
 
 The pattern file is plain text with one record a line. Its header names
 the generator, the netlist, the chain file and the procedure, copies
-the procedure's records (waveforms, clock and held pins, test setup and
-the cycles of a pattern), and gives the chains' scan ports and length
+the procedure's records (waveforms, clock and held pins, the registers
+with a fixed load, test setup and the cycles of a pattern), and gives the chains' scan ports and length
 and the order of the free inputs, the outputs and the fall vector. Each
 pattern then gives its capture clock (``none`` for the chain test), a
 ``load`` record per chain whose character ``i`` is the value of
@@ -523,31 +533,35 @@ core side of the pad cells and on the macros' pins. A fault is
 undetectable (UD) only where it is untestable with every port and the
 instruction register free. A fault that only a constant of the
 procedure blocks is ATPG-untestable (AU), stays in the test coverage's
-denominator and is listed by that constant. The classes of run r17 are
+denominator and is listed by that constant. The classes of run r18 are
 given in the next table.
 
 ==========================================  =======  =========
 Class                                       Faults   Collapsed
 ==========================================  =======  =========
 Detected by a capture pattern (DT)          224,677  142,034
-Detected by the chain test (DC)             82,182   70,916
+Detected by the chain test (DC)             82,181   70,912
 Undetectable: unused, tied, redundant (UD)  11,087   8,751
 ATPG-untestable: ``rst_n`` held high        4,661    3,719
 ATPG-untestable: other constants            104      46
 Not detected: SRAM shadow                   22,736   7,352
-Not detected: changes shifting (ND-SHIFT)   4,160    3,625
+Not detected: changes shifting (ND-SHIFT)   4,161    3,629
 Not detected: solver limit                  27       23
 All                                         349,634  236,466
 ==========================================  =======  =========
 
-Test coverage is 90.64% (93.52% of the collapsed faults) and fault
-coverage 87.77%, in 1,787 patterns: the chain test, 1,209 of
-``clk_core``, 225 of ``smp_clk`` and 352 of ``ring_clk``. The test takes
-1,900,647 tester cycles, 76.0 ms. The coverage report gives the test
+Test coverage is 90.64% (93.51% of the collapsed faults) and fault
+coverage 87.77%, in 1,804 patterns: the chain test, 1,226 of
+``clk_core``, 226 of ``smp_clk`` and 351 of ``ring_clk``. The test takes
+1,918,718 tester cycles, 76.7 ms. The coverage report gives the test
 points that would recover the faults lost, with their gains: an
-observation register on the macros' inputs (19,280 faults), a bypass of
-their outputs in scan (3,400, or 22,680 with both), a pattern that
+observation register on the macros' inputs (19,087 faults), a bypass of
+their outputs in scan (3,400, or 22,487 with both), a pattern that
 pulses ``rst_n`` (4,661) and a control point on ``scan_mode`` (4,677).
+Holding the macros deselected blocks no fault outside the macros' shadow
+(0 ATPG-untestable by the load values). In every one of the 1,803
+capture patterns the generator checked all 33 macro select pins to be 0
+in the setup cycle and at the capture edge (118,998 pin values).
 Transition faults and at-speed capture are not covered.
 
 The patterns are checked on the routed netlist (``make capture_sim``,
@@ -559,18 +573,19 @@ The patterns are checked on the routed netlist (``make capture_sim``,
 
    * - Run
      - Patterns or faults
-     - Result (run r17)
+     - Result (run r18)
    * - Without delays (``make capture_sim``)
-     - all 1,787 patterns, 14,378,818 bits compared and 812,448 masked
+     - all 1,804 patterns, 14,511,911 bits compared and 823,872 masked
      - every bit as expected; a copy of the file with one expected bit
-       flipped fails at that bit alone
+       flipped fails at that bit alone, and a copy whose pattern 1
+       loads ``func_hold[0]`` with 0 stops the bench
    * - With delays at slow and fast (``make capture_sim_timed``)
      - the chain test and 11 patterns of each capture clock, those of
        ``smp_clk`` with a definite capture into ``fall_word``, with the
        full SDF of the sign-off extraction, every entry applied
      - every bit as expected at both corners, and no timing check fails
        between a pattern's last load edge and its first unload edge;
-       the 159,994 (slow) and 79,739 (fast) checks that fail while the
+       the 159,665 (slow) and 79,890 (fast) checks that fail while the
        three clocks shift in phase are reported without setting a cell
        unknown
    * - Fault injection (``make fault_inject``)
@@ -580,7 +595,7 @@ The patterns are checked on the routed netlist (``make capture_sim``,
        faults and 40 undetectable faults, each at its cell pin in a copy
        of the netlist
      - every capture fault fails at its recorded pattern and bit, every
-       chain test fault at its recorded strobe (six of them as held
+       chain test fault at its recorded strobe (seven of them as held
        unknowns), and every undetectable fault passes
 
 A capture fault acts from the last load edge to the first unload edge of
@@ -645,7 +660,7 @@ SCAN before ``rst_n`` rises, which keeps the scan enable low throughout.
 8. Sign-off state
 =================
 
-The design is not signed off. Release 1.1 changes no input of the
+The design is not signed off. Releases 1.1 and 1.2 change no input of the
 sign-off, so its state is that of release 1.0. The release run of
 release 1.0 (r16, commit 75d5fd7) reads SIGNOFF OPEN, with two items
 open, both faults of the sign-off command that stand in the pending list
