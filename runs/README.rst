@@ -189,7 +189,7 @@ A record of each run lies beside this file.
      -
      - test coverage 90.64%, 1,787 patterns
    * - r18
-     - 67bf721 and 6f4b5eb (patterns, simulations), RELEASE12 (release 1.2)
+     - 67bf721 and 6f4b5eb (patterns, simulations), 9268a32 (release 1.2)
      - macros held deselected at capture: patterns and capture
        simulations on the layout of r17
      - not timed (layout of r17)
