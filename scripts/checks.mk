@@ -351,4 +351,6 @@ timing_margin: $(MARGIN_RUNS)
 	@grep -h "^TIMING_ROW" $(MARGIN_RUNS) | cut -c12-
 	@grep -h "^TIMING_PATH" $(MARGIN_RUNS) | cut -c13-
 	@grep -h "^TIMING_NEAR" $(MARGIN_RUNS) | cut -c13- | sort -k4 -g | head -40
+	@echo "SRAM read capture (setup from DOUT) and input hold (DIN), functional mode"
+	@grep -h "^TIMING_SRAM" $(MARGIN_RUNS) | cut -c13-
 

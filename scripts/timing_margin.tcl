@@ -163,5 +163,32 @@ dict for {side summary} [list setup $setup hold $hold] {
   }
 }
 
+# ------------------------------------------------------------------
+# SRAM read capture and input hold
+# ------------------------------------------------------------------
+
+# Worst setup from each macro's DOUT to its capture registers, and worst
+# hold at each macro's data inputs, in functional mode
+proc worst_check {args} {
+  sta::redirect_string_begin
+  report_checks {*}$args -format end -digits 3
+  set text [sta::redirect_string_end]
+  if {![regexp -line {^(\S+)\s+\(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> pin slack]} {
+    puts "TIMING_MARGIN ERROR: no path for report_checks $args"
+    exit 1
+  }
+  return [list $slack $pin]
+}
+
+if {$mode eq "func"} {
+  foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13*" *] {
+    set din [get_pins -of_objects $macro -filter "name =~ A_DIN*"]
+    lassign [worst_check -from $macro -path_delay max] read_slack read_end
+    lassign [worst_check -to $din -path_delay min] hold_slack hold_end
+    puts [format "TIMING_SRAM %-8s %-5s %-26s read %8.3f  %-40s input hold %8.3f  %s" $mode $corner \
+      [get_full_name $macro] $read_slack $read_end $hold_slack $hold_end]
+  }
+}
+
 puts "TIMING_MARGIN $mode $corner done"
 exit 0
