@@ -12,6 +12,7 @@ SIGNOFF_OUT    = build/signoff
 include flow/flow.mk
 -include flow/scan.mk
 -include scripts/checks.mk
+-include scripts/test_points.mk
 -include $(sort $(wildcard dft/*.mk))
 
 # ------------------------------------------------------------------
