@@ -639,6 +639,96 @@ but not the test port, so the instruction stays and a new run starts when
 ``rst_n`` rises. An update that loads BIST or BIST_FAULT again restarts
 the run and clears the previous result.
 
+6.4 SRAM test points
+--------------------
+
+Each SRAM wrapper takes ``scan_mode`` from the test port, which is high
+only under the scan instruction. With ``scan_mode`` low, in functional
+mode and under BIST and BIST_FAULT, every macro pin and every read
+capture register behaves as in release 1.2. Under the scan instruction
+the wrapper holds its macro deselected, replaces the macro's read data
+by its write data, and compacts the macro's inputs into observation
+registers on ``clk_core``.
+
+The three selects are gated as follows, and every other macro pin is
+driven as before (``A_REN`` is ``~wen``):
+
+- ``A_MEN = men & ~func_hold & ~scan_mode``
+- ``A_BIST_EN = bist_en & ~scan_mode``
+- ``A_BIST_MEN = bist_men & ~scan_mode``
+
+No capture pattern can therefore write or read a macro, whatever the
+chains load into the select registers. Note that functional traffic run
+under the scan instruction does not reach the macros either.
+
+The read capture register ``q`` takes ``din`` in place of ``A_DOUT``
+while ``scan_mode`` is high (``q <= scan_mode ? din : dout``). The
+chains then control the value that the logic behind ``q`` reads, and
+the macro's output shadow is tested without the macro.
+
+The observation vector ``v`` of a wrapper holds its macro's inputs in
+the order of the next table, bit 0 first. N is the data width, 64 for
+``u_bank[0..7]`` and ``u_hit[0..1]`` and 32 for ``u_pulse``, and the
+vector has L = N + 30 bits (94 or 62).
+
+==============  ======================  ====================================
+Bits of v       Signal                  Note
+==============  ======================  ====================================
+N-1:0           ``A_DIN``               ``din``
+N+8:N           ``A_ADDR``
+N+9             ``A_WEN``
+N+10            ``A_REN``               complement of ``A_WEN``
+N+11            ``A_MEN``               gated value
+N+12            ``men``
+N+13            ``func_hold``
+N+14            ``A_BIST_EN``           gated value
+N+15            ``bist_en``
+N+16            ``A_BIST_MEN``          gated value
+N+17            ``bist_men``
+N+18            ``A_BIST_WEN``
+N+19            ``A_BIST_REN``
+N+28:N+20       ``A_BIST_ADDR``
+N+29            ``A_BIST_DIN[0]``       all N BIST data pins carry this bit
+==============  ======================  ====================================
+
+The vector is compacted into M trees, M = 12 for N = 64 and M = 8 for
+N = 32. On each rising edge of ``clk_core`` with ``scan_mode`` high,
+``obs[j]`` takes the XOR of every ``v[i]`` with i mod M = j. With
+``scan_mode`` low it holds its value. It has no reset and no functional
+reader, is read only through the scan chains, and is kept through
+synthesis by a ``keep`` attribute. The registers are listed in the next
+table.
+
+=========================  =======  =========
+Registers                  M        Count
+=========================  =======  =========
+``u_core.u_bank[k].obs``   12       8 x 12
+``u_core.u_hit[k].obs``    12       2 x 12
+``u_core.u_pulse.obs``     8        8
+All                                 128
+=========================  =======  =========
+
+No tree may take one signal twice, or a signal together with its
+complement, because XOR cancels them. ``A_WEN`` and ``A_REN`` therefore
+sit in neighbouring trees, and the repeated BIST data enters once. Some
+data bits are constant in the core (``din[63]`` of the banks,
+``din[7:0]`` of the hit tables and ``din[31:25]`` of the pulse store)
+and add nothing to their trees.
+
+The rule is checked on the synthesized netlist by ``make obs_trees``,
+which traces every tree input through XOR, XNOR, buffer and inverter
+cells to its driving net. It fails where a tree takes a net twice or
+with its complement, lacks a non-constant bit of the vector, or takes a
+net outside it. ``make obs_trees_control`` moves one input of
+``u_bank[0].obs[2]`` from ``din[2]`` to ``wen`` in a copy of the netlist
+and passes only if the check fails on it.
+
+``make rtl_equiv`` proves the RTL equal to the RTL of release 1.2 with
+``u_core.u_test_port.scan_mode`` held at 0 in both, the macros compared
+at their pins and the ``obs`` registers unpaired. Its control run leaves
+``scan_mode`` free and must fail on all 672 bits of the read capture
+registers ``q``.
+
 7. Floorplan
 ============
 
