@@ -43,11 +43,13 @@ set shift_clocks [get_clocks {clk_core_shift smp_clk_shift ring_clk_shift}]
 
 # One virtual clock rises at the start of each cycle in which the tester
 # moves a pin, so that each input delay counts from its own cycle and
-# each check meets the right edge. The strobe clock rises at 35 ns of the
-# setup cycle.
+# each check meets the right edge. The release cycle of a reset pattern
+# has a clock of its own, since that pattern pulses no capture clock.
+# The strobe clock rises at 35 ns of the setup cycle.
 create_clock -name setup_cycle   -period $window -waveform {40.0  60.0}
 create_clock -name capture_cycle -period $window -waveform {80.0 100.0}
 create_clock -name release_cycle -period $window -waveform {120.0 140.0}
+create_clock -name reset_pulse   -period $window -waveform {120.0 140.0}
 create_clock -name strobe        -period $window -waveform {75.0  95.0}
 set capture_clocks [get_clocks {clk_core smp_clk ring_clk}]
 
@@ -76,11 +78,8 @@ set_case_analysis 0 [get_pins {u_core.u_test_port.bist_run*/Q}]
 set_case_analysis 0 [get_pins {u_core.u_test_port.bist_fault*/Q}]
 
 # The tester holds these pins from the end of the test setup to the end
-# of the test. Under SCAN rst_n drives every register reset directly, so
-# a recovery check against it would stand for an edge that never comes.
-# With select_wir, capture_wr and update_wr low the test port keeps SCAN
-# while shift_wr moves.
-set_case_analysis 1 [get_ports rst_n]
+# of the test. With select_wir, capture_wr and update_wr low the test
+# port keeps SCAN while shift_wr and rst_n move.
 set_case_analysis 1 [get_ports wrstn]
 set_case_analysis 0 [get_ports select_wir]
 set_case_analysis 0 [get_ports capture_wr]
@@ -109,6 +108,22 @@ set_false_path -from $register_clocks -to $register_clocks
 # release cycle
 set_input_delay -clock setup_cycle   -fall 10.0            [get_ports shift_wr]
 set_input_delay -clock release_cycle -rise 10.0 -add_delay [get_ports shift_wr]
+
+# --------------------------------------------------------------------
+# Reset pulse (rst_n)
+# --------------------------------------------------------------------
+
+# A reset pattern pulls rst_n low at 5 ns of the release cycle and
+# releases it at 25 ns, with every clock idle from the last load edge to
+# the first unload edge. Under SCAN it drives the reset pin of every
+# register that has a reset, and the enables of some clock gates. Its
+# release is timed for recovery against the first unload edge and for
+# removal against the last load edge, the two edges around it.
+set_input_delay -clock reset_pulse -fall  5.0            [get_ports rst_n]
+set_input_delay -clock reset_pulse -rise 25.0 -add_delay [get_ports rst_n]
+
+# A reset pattern has no capture pulse
+set_false_path -from [get_clocks reset_pulse] -to $capture_clocks
 
 # --------------------------------------------------------------------
 # Free inputs

@@ -80,11 +80,35 @@ if {$flop_count != $::env(NETLIST_SCAN_FLOPS) || $gate_count != $::env(NETLIST_C
   lappend failures "SCE pins do not match the netlist's scan flops and clock gates"
 }
 
-set sce_kind {}
+set pin_kind {}
 foreach pin $sce_pins {
-  dict set sce_kind [get_full_name $pin] [expr {[string match sg13g2_slgcp* \
+  dict set pin_kind [get_full_name $pin] [expr {[string match sg13g2_slgcp* \
     [get_property [$pin instance] ref_name]] ? "gate" : "flop"}]
 }
+foreach pin [get_pins -of_objects $clock_gates -filter "name == GATE"] {
+  dict set pin_kind [get_full_name $pin] gate_enable
+}
+
+# ------------------------------------------------------------------
+# Reset loads
+# ------------------------------------------------------------------
+
+# A register reset that the constants leave free follows rst_n under
+# SCAN, and the release groups must time every one of them. The others
+# are tied high, or held by wrstn as the tester holds it.
+set reset_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*" *] -filter "name == RESET_B"]
+set held_count 0
+set live_count 0
+foreach pin $reset_pins {
+  if {[sta::pin_sim_logic_value $pin] eq "1"} {
+    incr held_count
+  } else {
+    dict set pin_kind [get_full_name $pin] reset
+    incr live_count
+  }
+}
+puts [format "TESTER_TIMING %-5s resets %d reset pins, %d held high, %d free" \
+  $corner [llength $reset_pins] $held_count $live_count]
 
 # ------------------------------------------------------------------
 # Check groups
@@ -92,27 +116,37 @@ foreach pin $sce_pins {
 
 # Each group is one tester event against one set of edges. The scan
 # enable groups start at one edge of shift_wr and must reach every SCE
-# pin. The input groups take every path launched in a tester cycle from
-# another pin, and the output groups every path to the strobe.
+# pin, and the reset release must reach every free register reset. The
+# input groups take every path launched in a tester cycle from another
+# pin, and the output groups every path to the strobe. Recovery and
+# removal are the setup and hold of a reset pin.
 #
-#     name               check  edges          paths from
+#     name               check     edges          paths from
 set groups {
-  scan_enable_fall   hold   last_load      {-fall_from shift_wr}
-  scan_enable_fall   setup  capture        {-fall_from shift_wr}
-  scan_enable_rise   hold   capture        {-rise_from shift_wr}
-  scan_enable_rise   setup  first_unload   {-rise_from shift_wr}
-  setup_inputs       hold   last_load      {-clock setup_cycle}
-  setup_inputs       setup  capture        {-clock setup_cycle}
-  sample_fall_value  hold   smp_clk_rise   {-clock capture_cycle}
-  sample_fall_value  setup  smp_clk_fall   {-clock capture_cycle}
-  release_inputs     hold   capture        {-clock release_cycle}
-  release_inputs     setup  first_unload   {-clock release_cycle}
-  output_strobe      hold   capture        {-strobe}
-  output_strobe      setup  last_load      {-strobe}
+  scan_enable_fall   hold      last_load      {-fall_from shift_wr}
+  scan_enable_fall   setup     capture        {-fall_from shift_wr}
+  scan_enable_rise   hold      capture        {-rise_from shift_wr}
+  scan_enable_rise   setup     first_unload   {-rise_from shift_wr}
+  setup_inputs       hold      last_load      {-clock setup_cycle}
+  setup_inputs       setup     capture        {-clock setup_cycle}
+  sample_fall_value  hold      smp_clk_rise   {-clock capture_cycle}
+  sample_fall_value  setup     smp_clk_fall   {-clock capture_cycle}
+  release_inputs     hold      capture        {-clock release_cycle}
+  release_inputs     setup     first_unload   {-clock release_cycle}
+  reset_assert       hold      last_load      {-fall_from rst_n}
+  reset_assert       setup     first_unload   {-fall_from rst_n}
+  reset_release      removal   last_load      {-rise_from rst_n}
+  reset_release      recovery  first_unload   {-rise_from rst_n}
+  output_strobe      hold      capture        {-strobe}
+  output_strobe      setup     last_load      {-strobe}
 }
 
-proc path_ends {side from} {
-  set query [list -path_delay [expr {$side eq "setup" ? "max" : "min"}] \
+proc path_side {check} {
+  return [expr {$check in {setup recovery} ? "max" : "min"}]
+}
+
+proc path_ends {check from} {
+  set query [list -path_delay [path_side $check] \
                -group_path_count 100000000 -endpoint_path_count 1]
   switch -- [lindex $from 0] {
     -fall_from -
@@ -141,8 +175,8 @@ foreach {name check edges from} $groups {
     set pin [get_full_name [$end pin]]
     if {[dict exists $ends $pin] && [lindex [dict get $ends $pin] 0] <= $slack} continue
     set kind other
-    if {[dict exists $sce_kind $pin]} {
-      set kind [dict get $sce_kind $pin]
+    if {[dict exists $pin_kind $pin]} {
+      set kind [dict get $pin_kind $pin]
       if {$kind eq "flop"} {
         set kind [expr {[[$end target_clk_edge] transition] in {^ rise} ? "rising_flop" : "falling_flop"}]
       }
@@ -153,7 +187,7 @@ foreach {name check edges from} $groups {
 
   set total [dict size $ends]
   if {$total == 0} {
-    puts [format "TESTER_TIMING %-5s %-17s %-5s %-12s no timed endpoint" $corner $name $check $edges]
+    puts [format "TESTER_TIMING %-5s %-17s %-8s %-12s no timed endpoint" $corner $name $check $edges]
     lappend failures "$name $check: no timed endpoint"
     continue
   }
@@ -175,16 +209,16 @@ foreach {name check edges from} $groups {
   }
 
   lassign $worst slack start kind arrival required end_pin end
-  puts [format "TESTER_TIMING %-5s %-17s %-5s %-12s %8.3f %5d endpoints  arrival %7.3f required %7.3f  %s -> %s" \
+  puts [format "TESTER_TIMING %-5s %-17s %-8s %-12s %8.3f %5d endpoints  arrival %7.3f required %7.3f  %s -> %s" \
     $corner $name $check $edges $slack $total $arrival $required $start $end]
-  if {[string match scan_enable_* $name]} {
+  if {[string match scan_enable_* $name] || [string match reset_* $name]} {
     set breakdown {}
-    foreach kind {rising_flop falling_flop gate other} {
+    foreach kind {rising_flop falling_flop gate reset gate_enable other} {
       if {[dict exists $kind_count $kind]} {
         lappend breakdown [format "%s %d at %.3f" $kind [dict get $kind_count $kind] [dict get $kind_worst $kind]]
       }
     }
-    puts [format "TESTER_TIMING %-5s %-17s %-5s %-12s by kind: %s" $corner $name $check $edges [join $breakdown ", "]]
+    puts [format "TESTER_TIMING %-5s %-17s %-8s %-12s by kind: %s" $corner $name $check $edges [join $breakdown ", "]]
   }
   lappend worst_paths $name $check $from $end_pin
 
@@ -200,10 +234,16 @@ foreach {name check edges from} $groups {
   if {[string match scan_enable_* $name] && $sce_timed != $sce_count} {
     lappend failures "$name $check: $sce_timed of $sce_count SCE pins timed"
   }
+  if {$name eq "reset_release"} {
+    set reset_timed [expr {[dict exists $kind_count reset] ? [dict get $kind_count reset] : 0}]
+    if {$reset_timed != $live_count || $live_count == 0} {
+      lappend failures "$name $check: $reset_timed of $live_count free reset pins timed"
+    }
+  }
   if {$name eq "output_strobe" && $total != [llength [all_outputs]]} {
     lappend failures "$name $check: $total of [llength [all_outputs]] outputs timed"
   }
-  if {$check eq "setup"} {
+  if {[path_side $check] eq "max"} {
     set worst_setup [expr {min($worst_setup, $slack)}]
   } else {
     set worst_hold [expr {min($worst_hold, $slack)}]
@@ -213,7 +253,7 @@ foreach {name check edges from} $groups {
 # Worst path of each group in full, for the log
 foreach {name check from end_pin} $worst_paths {
   puts "\n$name $check"
-  set query [list -path_delay [expr {$check eq "setup" ? "max" : "min"}] -format full_clock_expanded]
+  set query [list -path_delay [path_side $check] -format full_clock_expanded]
   switch -- [lindex $from 0] {
     -fall_from -
     -rise_from { lappend query [lindex $from 0] [get_ports [lindex $from 1]] }
@@ -228,7 +268,7 @@ foreach {name check from end_pin} $worst_paths {
 
 # Every pin that the tester moves in a capture must start a setup and a
 # hold check
-set tester_inputs [get_ports {shift_wr smp_d[*] az[*] trig mode_c rpt_ready ring_in ring_sync_in}]
+set tester_inputs [get_ports {shift_wr rst_n smp_d[*] az[*] trig mode_c rpt_ready ring_in ring_sync_in}]
 set untimed {}
 foreach port $tester_inputs {
   set name [get_full_name $port]
