@@ -17,8 +17,9 @@ set_case_analysis 0 [get_pins {u_core.u_test_port.bist_run*/Q}]
 set_case_analysis 0 [get_pins {u_core.u_test_port.bist_fault*/Q}]
 set_case_analysis 0 [get_ports shift_wr]
 
-# The tester holds rst_n high from the last shift edge through the
-# capture pulses to the first shift edge. Its bound to one core period
-# in functional use would otherwise apply to the direct paths into
-# every register reset and clock gate enable, which carry no edge here.
-set_case_analysis 1 [get_ports rst_n]
+# rst_n stays free, because a reset pattern pulses it in place of a
+# capture, with every clock idle. Its release keeps the functional bound
+# of one core period into the register resets and clock gate enables,
+# which lies inside the 15 ns that the tester leaves before the first
+# unload edge. Removal is measured from the last load edge, which only
+# the tester constraints hold.

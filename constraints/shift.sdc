@@ -30,8 +30,9 @@ set_case_analysis 0 [get_pins {u_core.u_test_port.bist_run*/Q}]
 set_case_analysis 0 [get_pins {u_core.u_test_port.bist_fault*/Q}]
 set_case_analysis 1 [get_ports shift_wr]
 
-# The tester holds rst_n high while it shifts, since under the scan
-# instruction it drives every register reset directly.
+# The tester holds rst_n high in every shift cycle of a pattern. A reset
+# pattern pulses it only in the idle cycle before the first unload edge,
+# and the tester constraints time its release against that edge.
 set_case_analysis 1 [get_ports rst_n]
 
 # --------------------------------------------------------------------
