@@ -207,8 +207,14 @@ reason = "the fail bits are held from the rise of done, and captured only when t
 [[crossing]]
 scheme = "static"
 from   = ["rst_n"]
-modes  = ["shift", "capture"]
-reason = "under the scan instruction rst_n drives every register reset directly, and the tester holds it high while it shifts and through the capture pulses"
+modes  = ["shift"]
+reason = "under the scan instruction rst_n drives every register reset directly, and the tester holds it high in every shift cycle of a pattern"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["capture"]
+reason = "under the scan instruction rst_n drives every register reset directly, past the synchronisers. A reset pattern pulses it with every clock idle, and the tester timing check times its release for recovery against the first unload edge and for removal against the last load edge"
 
 [[crossing]]
 scheme = "reset"
