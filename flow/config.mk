@@ -54,10 +54,14 @@ export CORE_AREA = 380.16 381.78 2417.76 2419.20
 export DIE_AREA  = 0 0 2799.36 2799.36
 
 export FOOTPRINT_TCL      = $(DESIGN_DIR)/pad_ring.tcl
+export PRE_FLOORPLAN_TCL  = $(DESIGN_DIR)/keep_unread.tcl
 export PAD_ORDER_FILE     = $(DESIGN_DIR)/wantage_pex.pads
 export MAKE_TRACKS        = $(DESIGN_DIR)/tracks.tcl
 export FASTROUTE_TCL      = $(DESIGN_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan_def.tcl
+
+# The SRAM observation registers are read only by the scan chains
+export KEEP_UNREAD = *.obs*
 
 # Synthesis buffers go before placement, which builds its own trees
 export REMOVE_ABC_BUFFERS = 1

@@ -92,7 +92,7 @@ ORFS_OPEN = $(ORFS) OPENROAD_EXE=$(shell command -v openroad)
 # netlist and constraints of the first one
 $(eval $(call content_stamp,netlist,$(FLOW_NETLIST) $(SDC_FILES) $(FLOW_DIR)/config.mk))
 $(eval $(call content_stamp,floorplan,$(addprefix $(FLOW_DIR)/,pad_ring.tcl wantage_pex.pads \
-  tracks.tcl fastroute.tcl floorplan_def.tcl)))
+  tracks.tcl fastroute.tcl floorplan_def.tcl keep_unread.tcl)))
 $(eval $(call content_stamp,macro_place,$(FLOW_DIR)/macro_place.tcl))
 $(eval $(call content_stamp,keepout,$(FLOW_DIR)/keepout.tcl))
 $(eval $(call content_stamp,pdn,$(addprefix $(FLOW_DIR)/,scan_swap.tcl pdn.tcl pad_straps.tcl)))

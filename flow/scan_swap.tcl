@@ -89,6 +89,7 @@ foreach inst [$block getInsts] {
   set status [$inst getPlacementStatus]
   set location [$inst getLocation]
   set orient [$inst getOrient]
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
 
   set twin [$db findMaster [dict get $scan_twin $master_name]]
