@@ -84,12 +84,16 @@ export MOUTH_DENSITY   = 40
 # Scan flops go in before the grid, because the swap fails on a
 # database that already holds the grid. The test port's registers stay
 # out of the chains, so that it still works while the chains shift.
+# Spare cells carry a prefix that the swap excludes too, so that no
+# spare flop can ever join a chain with its clock tied off.
+export SPARE_PREFIX = spare_
 export PRE_PDN_TCL  = $(DESIGN_DIR)/scan_swap.tcl
 export SCAN_EXCLUDE = *u_test_port.instruction* *u_test_port.scan_mode* \
                       *u_test_port.bist_run* *u_test_port.bist_fault* \
                       *u_test_port.bist_start* *u_test_port.bypass* \
                       *u_test_port.status* *u_test_port.result_stale* \
-                      *u_test_port.wso* *u_test_port.u_done_sync.*
+                      *u_test_port.wso* *u_test_port.u_done_sync.* \
+                      *$(SPARE_PREFIX)*
 export PDN_TCL      = $(DESIGN_DIR)/pdn.tcl
 export POST_PDN_TCL = $(DESIGN_DIR)/pad_straps.tcl
 
@@ -99,6 +103,15 @@ export POST_PDN_TCL = $(DESIGN_DIR)/pad_straps.tcl
 
 # Scan chains are stitched by location once the cells are placed
 export POST_GLOBAL_PLACE_TCL ?= $(wildcard $(DESIGN_DIR)/scan_stitch.tcl)
+
+# Spare cell clusters follow the stitch, so they stay off the chains.
+# Reach in um is the longest wire that a spare gate may drive in a
+# change, and the dense bands between macro rows take columns at most
+# the dense pitch in um apart.
+export SPARE_CELLS_TCL   = $(DESIGN_DIR)/spare_cells.tcl
+export SPARE_REACH       = 320
+export SPARE_DENSE_PITCH = 260
+export SPARE_MACRO_HALO  = $(MACRO_PLACE_HALO)
 
 export PLACE_DENSITY         = 0.50
 export DONT_BUFFER_PORTS     = 1

@@ -96,7 +96,7 @@ $(eval $(call content_stamp,floorplan,$(addprefix $(FLOW_DIR)/,pad_ring.tcl want
 $(eval $(call content_stamp,macro_place,$(FLOW_DIR)/macro_place.tcl))
 $(eval $(call content_stamp,keepout,$(FLOW_DIR)/keepout.tcl))
 $(eval $(call content_stamp,pdn,$(addprefix $(FLOW_DIR)/,scan_swap.tcl pdn.tcl pad_straps.tcl)))
-$(eval $(call content_stamp,global_place,$(wildcard $(FLOW_DIR)/scan_stitch.tcl)))
+$(eval $(call content_stamp,global_place,$(wildcard $(FLOW_DIR)/scan_stitch.tcl) $(FLOW_DIR)/spare_cells.tcl))
 $(eval $(call content_stamp,place_repair,$(FLOW_DIR)/place_repair.tcl))
 $(eval $(call content_stamp,detail_place,$(FLOW_DIR)/place_report.tcl))
 $(eval $(call content_stamp,cts,$(addprefix $(FLOW_DIR)/,clock_tree.tcl cts_repair.tcl mode_hold.tcl \

@@ -486,3 +486,9 @@ utl::info FLW 566 [format "%d chains of %d to %d registers, %d lockup latches,\
   %.0f um of scan links between registers." \
   $chain_count [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $latches \
   [expr {double($scan_length) / $dbu}]]
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+source_env_var_if_exists SPARE_CELLS_TCL

@@ -93,8 +93,9 @@ foreach inst $port_registers {
 check [expr {[llength $port_registers] > 0 && [llength $port_in_chains] == 0}] \
   "no test port register on a chain or a scan flop" $port_in_chains
 
-# Each SCAN_EXCLUDE pattern matches test port registers and nothing
-# else, and every register it matches stays a plain flip-flop
+# Each SCAN_EXCLUDE pattern matches test port registers or spare cells
+# and nothing else, and every register it matches stays a plain
+# flip-flop off the chains
 set bad_matches {}
 foreach pattern $::env(SCAN_EXCLUDE) {
   set matches 0
@@ -103,6 +104,10 @@ foreach pattern $::env(SCAN_EXCLUDE) {
       continue
     }
     incr matches
+    set spare [expr {[string first $::env(SPARE_PREFIX) [$inst getName]] == 0}]
+    if {$spare && ![string match sg13g2_sdf* [master_of $inst]] && ![info exists on_chain($inst)]} {
+      continue
+    }
     if {$inst ni $port_registers || ![string match sg13g2_df* [master_of $inst]]} {
       lappend bad_matches "$pattern: [plain_name $inst]"
     }
@@ -112,7 +117,7 @@ foreach pattern $::env(SCAN_EXCLUDE) {
   }
 }
 check [expr {[llength $bad_matches] == 0}] \
-  "[llength $::env(SCAN_EXCLUDE)] exclusion patterns match only plain test port registers" \
+  "[llength $::env(SCAN_EXCLUDE)] exclusion patterns match only plain test port registers and spare cells" \
   $bad_matches
 
 # ------------------------------------------------------------------
