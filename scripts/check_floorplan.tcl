@@ -397,26 +397,68 @@ check [expr {$high_wires == 0}] "signal wires only on Metal1 to Metal5 ($high_wi
 # Scan
 # ------------------------------------------------------------------
 
+# A plain flop is kept out when an exclusion pattern names it, and a
+# spare flop is kept out by its prefix, which the patterns hold too
 set plain_flops 0
 set scan_flops {}
+set kept_out 0
+set spare_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
+  set name [$inst getName]
   if {[string match sg13g2_sdf* $master]} {
     lappend scan_flops $inst
-  } elseif {[string match sg13g2_df* $master]} {
-    incr plain_flops
+    continue
   }
-}
-set kept_out 0
-foreach inst [$block getInsts] {
+  if {![string match sg13g2_df* $master]} {
+    continue
+  }
+  incr plain_flops
+  if {[string first $::env(SPARE_PREFIX) $name] == 0} {
+    incr spare_flops
+  }
   foreach pattern $::env(SCAN_EXCLUDE) {
-    if {[string match $pattern [$inst getName]]} {
+    if {[string match $pattern $name]} {
       incr kept_out
+      break
     }
   }
 }
 check [expr {[llength $scan_flops] > 0 && $plain_flops == $kept_out}] \
-  "[llength $scan_flops] scan flip-flops, $plain_flops plain ones, all of them kept out ($kept_out)"
+  "[llength $scan_flops] scan flip-flops, $plain_flops plain ones ($spare_flops spares),\
+ all of them kept out ($kept_out)"
+
+# Spare cells by cell, and a clock buffer beside the flops of every
+# cluster, because a spare flop can only be clocked through one
+set spares [dict create]
+set clusters [dict create]
+foreach inst $cells {
+  set name [$inst getName]
+  if {[string first $::env(SPARE_PREFIX) $name] != 0} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  dict incr spares $master
+  if {![regexp {^(.*_c\d+)_} $name -> cluster]} {
+    set cluster $name
+  }
+  if {[string match sg13g2_df* $master]} {
+    dict set clusters $cluster flop 1
+  } elseif {[string match sg13g2_buf_* $master]} {
+    dict set clusters $cluster buffer 1
+  }
+}
+set unclocked {}
+dict for {cluster kinds} $clusters {
+  if {[dict exists $kinds flop] && ![dict exists $kinds buffer]} {
+    lappend unclocked $cluster
+  }
+}
+set spare_total [tcl::mathop::+ 0 {*}[dict values $spares]]
+puts "note  $spare_total spare cells in [dict size $clusters] clusters:\
+ [join [lmap {master count} $spares {format "%d %s" $count $master}] {, }]"
+check [expr {$spare_flops > 0 && [llength $unclocked] == 0}] \
+  "every cluster with spare flip-flops holds a spare buffer [join $unclocked {, }]"
 
 # Every scan enable pin hangs on one tree of buffers and inverters, with
 # an even number of inverters on the way
