@@ -343,6 +343,13 @@ $(HANDOFF)/$(DESIGN_TOP).chains: $(FLOW_RESULTS)/6_final.odb \
 	$(ORFS_OPEN) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/scan_order.tcl RUN_LOG_NAME_STEM=handoff_chains \
 	  SCAN_DEF=$(FLOW_RESULTS)/6_final.def SCAN_CHAINS=$@
 
+# The spare list gives each spare cell where the final layout holds it
+$(HANDOFF)/$(DESIGN_TOP).spares: $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/scripts/spare_list.tcl
+	rm -f $@
+	mkdir -p $(HANDOFF)
+	$(ORFS_OPEN) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/spare_list.tcl RUN_LOG_NAME_STEM=handoff_spares \
+	  SPARE_DEF=$(FLOW_RESULTS)/6_final.def SPARE_LIST=$@
+
 $(HANDOFF)/$(DESIGN_TOP).pads: $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/scripts/pad_order.tcl \
     $(PROJECT_DIR)/scripts/pad_table_check.py $(PROJECT_DIR)/doc/integration.rst
 	rm -f $@
@@ -386,7 +393,8 @@ signoff:
 
 .PHONY: synth cells floorplan place cts global_route route final gds route_estimate \
         handoff handoff_gds handoff_lef handoff_lib handoff_netlist handoff_spef handoff_sdc \
-        handoff_chains handoff_pads handoff_timing signoff check_floorplan place_image route_image \
+        handoff_chains handoff_pads handoff_spares handoff_timing signoff check_floorplan place_image \
+        route_image \
         clean_flow
 
 synth: $(FLOW_NETLIST)
@@ -416,9 +424,10 @@ handoff_spef: $(HANDOFF_SPEFS)
 handoff_sdc: $(HANDOFF)/sdc
 handoff_chains: $(HANDOFF)/$(DESIGN_TOP).chains
 handoff_pads: $(HANDOFF)/$(DESIGN_TOP).pads
+handoff_spares: $(HANDOFF)/$(DESIGN_TOP).spares
 
 handoff: handoff_gds handoff_lef handoff_lib handoff_netlist handoff_spef handoff_sdc \
-         handoff_chains handoff_pads handoff_timing handoff_patterns
+         handoff_chains handoff_pads handoff_spares handoff_timing handoff_patterns
 
 route_estimate: $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/route_estimate.tcl RUN_LOG_NAME_STEM=route_estimate
