@@ -864,6 +864,110 @@ each macro to reach its Metal4 supply pins, and Metal1 rails run on every
 row. The router uses Metal2 to Metal5 for signals, and Metal1 holds the
 cell pins and rails.
 
+7.5 Spare cells
+---------------
+
+The core holds spare cells for a later metal-only change, in clusters
+on a grid over the cell bands. Each cluster contains the cells of the
+next table. Every input is tied low by the cluster's own tie cells, every
+output is open, and every spare cell, tie cell and tie net is
+dont_touch, so that no repair removes or resizes them.
+
+================  =====  ======================================================
+Cell              Count  Use
+================  =====  ======================================================
+sg13g2_nand2_1    1      NAND2
+sg13g2_nor2_1     1      NOR2
+sg13g2_inv_1      1      inverter
+sg13g2_a21oi_1    1      AOI21
+sg13g2_o21ai_1    1      OAI21
+sg13g2_mux2_1     1      MUX2
+sg13g2_xor2_1     1      XOR2
+sg13g2_buf_8      1      clock buffer for the cluster's flip-flops, or a buffer
+sg13g2_dfrbp_1    2      resettable flip-flops
+sg13g2_tielo      3      tie cells, each on at most eight inputs
+================  =====  ======================================================
+
+The 23 inputs of a cluster take three tie cells, because Liberty's
+fanout limit of 8 holds on tie nets too. The 29 clusters hold 290 spare
+cells and 87 tie cells, 377 cells in all, which is 1.1% of the 34,891
+cells of the synthesised netlist.
+
+Every ``clk_core`` leaf is built to the fanout limit of 8, so a spare
+flip-flop cannot join a leaf. A change clocks it through the buffer of
+its own cluster, whose input is tapped onto a clock net with a free
+load. That buffer is sg13g2_buf_8, the strongest cell that drives a
+leaf of the tree.
+
+The flip-flops have D, CLK and RESET_B tied low. They are held in reset
+with no clock edge, so their output is a known 0 from power-up, no
+simulation or pattern sees an unknown from them, and no timing check
+applies until a change connects them. A change then moves all three
+pins, D to its logic, CLK to the cluster's buffer and RESET_B to the
+reset of its domain.
+
+Spare cells are named ``spare_c``\ *NN*\ ``_``\ *role*, for example
+``spare_c07_nand2``, with clusters numbered from south to north and west
+to east. They are inserted after the scan chains are stitched and are
+legalised with the other cells by detailed placement. The prefix
+``spare_`` is also in the scan swap's exclusion list, so a spare
+flip-flop can never become a scan flop. No spare cell is a sink of a
+clock tree. The floorplan check counts the spare flip-flops as kept out
+by that prefix, and fails unless every cluster with flip-flops holds a
+spare buffer. The hand-off lists every spare cell with its cell,
+location and orientation (``wantage_pex.spares``).
+
+The grid pitch follows from the longest wire that a spare gate may
+drive in a change, its reach. That wire and the gate are allowed 10% of
+the 8.696 ns ``clk_core`` period at the slow corner (1.08 V, 125 C). The
+weakest gate of the mix is sg13g2_o21ai_1, whose rising output has a
+drive resistance of 10.6 kohm and an intrinsic delay of 0.153 ns at an
+input slew of 0.174 ns in the kit's slow Liberty. The wire takes the
+higher resistance and capacitance of Metal2 and Metal3 in the flow
+platform's parasitic estimates, 2.54 ohm/um and 0.183 fF/um, which lie
+above the technology LEF's Metal2 figures (0.103 ohm per square, or
+0.52 ohm/um at the minimum width of 0.20 um). The far end carries one
+input pin of 5 fF. The reach is derived in the next table.
+
+=====================  ============  =============================================
+Item                   Value         Derivation
+=====================  ============  =============================================
+Budget                 0.870 ns      10% of 8.696 ns
+Gate into the pin      0.206 ns      0.153 ns + 10.6 kohm x 5 fF
+Wire on the gate       1.94 ps/um    10.6 kohm x 0.183 fF/um
+Wire into the pin      0.013 ps/um   2.54 ohm/um x 5 fF
+Wire's own delay       0.232 fs/um2  2.54 ohm/um x 0.183 fF/um / 2
+Longest wire           327 um        0.206 ns + 1.953 ps/um x L + 0.232 fs/um2 x
+                                     L\ :sup:`2` = 0.870 ns
+Reach                  320 um        rounded down
+=====================  ============  =============================================
+
+A cell lies within reach when its Manhattan distance to the centre of
+a cluster is at most 320 um. A row of clusters at pitch *p* in a band of
+height *h* reaches every cell of the band within *p*/2 + *h*/2, and a
+band with two rows within *p*/2 + *h*/4. The grid of each band is given
+in the next table, with heights between the core edge and the macro
+halos.
+
+===============  ==========  ======  ======  =========  =========
+Band             Height      Rows    Pitch   Reach      Clusters
+===============  ==========  ======  ======  =========  =========
+Decoder band     280.1 um    1       254.7   267 um     8
+Correlator band  522.0 um    2       254.7   258 um     16
+South band       186.6 um    1       407.5   297 um     5
+===============  ==========  ======  ======  =========  =========
+
+The decoder and correlator bands hold the decoder, the lanes and the
+one-cycle select and forward path, where a change is most likely, so
+their columns stand at most 260 um apart. The south band takes the
+widest pitch that keeps its reach, at most 2 x (320 - 93.3) = 453 um.
+Two decoder clusters fall on the pulse store and are moved to its west
+and south edges, so the few cells in the strip between the pulse store
+and the hit row lie up to 350 um from a cluster. The channels beside and
+between the macro rows have no cluster, because their 20% density limit
+made the legaliser move clusters placed there out into the bands. They
+hold the bus repeaters, which lie up to 480 um from a cluster.
+
 8. Clocking
 ===========
 
