@@ -60,8 +60,8 @@ set ties_per_cluster [expr {($input_count + $tie_fanout - 1) / $tie_fanout}]
 # ------------------------------------------------------------------
 
 # Macros that share a lower and upper edge with another form a row, and
-# rows closer than twice the halo plus one cell row stand back to back.
-# A macro alone, such as the pulse store, is only a keep-out.
+# rows whose halos lie within one cell row of each other stand back to
+# back. A macro alone, such as the pulse store, is only a keep-out.
 set ::spare_keepouts {}
 set spans [dict create]
 foreach inst [$spare_block getInsts] {
@@ -282,7 +282,7 @@ foreach inst $spares {
 # ------------------------------------------------------------------
 
 # Distance from every other core cell to its nearest cluster centre,
-# apart for the bands and for the channels of the macro rows
+# for the bands and for the channels of the macro rows
 set farthest {band 0 channel 0}
 set beyond {band 0 channel 0}
 foreach inst [$spare_block getInsts] {
