@@ -13,6 +13,7 @@ include flow/flow.mk
 -include flow/scan.mk
 -include scripts/checks.mk
 -include scripts/test_points.mk
+-include scripts/decap/decap.mk
 -include $(sort $(wildcard dft/*.mk))
 
 # ------------------------------------------------------------------
