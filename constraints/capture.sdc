@@ -18,8 +18,10 @@ set_case_analysis 0 [get_pins {u_core.u_test_port.bist_fault*/Q}]
 set_case_analysis 0 [get_ports shift_wr]
 
 # rst_n stays free, because a reset pattern pulses it in place of a
-# capture, with every clock idle. Its release keeps the functional bound
-# of one core period into the register resets and clock gate enables,
-# which lies inside the 15 ns that the tester leaves before the first
-# unload edge. Removal is measured from the last load edge, which only
-# the tester constraints hold.
+# capture, with every clock idle. The tester releases it 15 ns before
+# the first unload edge (procedure reset_pulse), so its release into the
+# register resets and clock gate enables is bounded to 15 ns here in
+# place of the functional core period, which no reset pattern runs at.
+# The tester constraints time the same release against the unload edge
+# with the procedure's times, and removal from the last load edge.
+set_max_delay -ignore_clock_latency 15.0 -from [get_ports rst_n]
