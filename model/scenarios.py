@@ -1367,6 +1367,67 @@ def case_bist():
     return case
 
 
+# --------------------------------------------------------------------
+# Case: testpoints
+# --------------------------------------------------------------------
+
+# Bins of the three replies in each sweep that the bench runs under SCAN.
+# Together the sweeps write every bank (bin mod 8). The antenna crosses
+# azimuth 2048 in each sweep, which gives the hits stored under SCAN both
+# values of azimuth bit 13. It returns to the same start at every trigger,
+# and no plot closes before rst_n.
+SCAN_SWEEP_BINS = [(8, 41, 74), (11, 44, 77), (14, 47, 72), (9, 43, 75)]
+SCAN_AZ = 2040
+SCAN_AZ_RATE = 0.01
+
+
+def case_testpoints():
+    case = Case("testpoints", 9009, "traffic under SCAN, then rst_n and plots on the reset settings")
+
+    def middle(bin_number):
+        n = 0
+        while range_of(n) < 16 * bin_number + 8:
+            n += 1
+        return n
+
+    # phase 1: the bench loads SCAN at its start and leaves it while rst_n is low
+    case.check(REG_CAPABILITY)
+    case.idle(300)
+    case.phase(1)
+    case.idle(100)
+    for number, bins in enumerate(SCAN_SWEEP_BINS):
+        replies = [Reply(middle(b), 480 + 120 * k, 0, mode_a("1357") + number, label="H%d" % b)
+                   for k, b in enumerate(bins)]
+        case.sweep(max(r.start for r in replies) + 430, SCAN_AZ, replies, rate=SCAN_AZ_RATE)
+    start = case.sweep(1, SCAN_AZ)
+    case.idle(300)
+    case.reset_pulse(20, at=start + 260)
+    case.reject_after(start + 260)
+    case.check(REG_CAPABILITY, at=start + 320)
+    case.check(REG_DET_THRESH, at=start + 320)
+    case.notes.append("rst_n at sample %d ends the SCAN window, and the plots opened under it are lost"
+                      % (start + 260))
+
+    # phase 2: plots on the reset settings
+    case.phase(2, at=start + 300)
+    case.idle(400)
+    first_az = 1900
+    step = 12
+    plots = [(100, mode_a("2461"), 6000, 600), (530, mode_a("5702"), 17000, 520),
+             (960, mode_a("0314"), 29000, 680)]
+    az = first_az
+    for number in range(2):
+        mode_c = number % 2
+        replies = [Reply(n, amp, 0, gillham(altitude) if mode_c else code, label="T%d" % n)
+                   for n, code, altitude, amp in plots]
+        case.sweep(1400, az, replies, mode_c)
+        az += step
+    closing_trigger(case, az - step + 60)
+    case.notes.append("phase 2: three plots of one Mode A and one Mode C reply each after rst_n")
+    case.finish()
+    return case
+
+
 CASE_BUILDERS = [
     ("basic", case_basic),
     ("garble", case_garble),
@@ -1376,6 +1437,7 @@ CASE_BUILDERS = [
     ("backpressure", case_backpressure),
     ("resets", case_resets),
     ("bist", case_bist),
+    ("testpoints", case_testpoints),
 ]
 
 
