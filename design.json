@@ -84,7 +84,8 @@
       "+test=backpressure",
       "+test=resets",
       "+test=bist",
-      "+test=testport"
+      "+test=testport",
+      "+test=testpoints"
     ]
   },
   "spec": "doc/specification.rst",

@@ -149,7 +149,13 @@ module wantage_pex_tb;
       stop($sformatf("BENCH FAIL  %0d errors, run stopped", error_count));
   endtask
 
+  // Checks bound into the bench from another file close their counts on
+  // this event, one nanosecond before the verdict
+  event run_closing;
+
   task automatic finish_run();
+    -> run_closing;
+    #1.0;
     $display("run %s finished at %0.3f us with %0d error(s)", test_name, $realtime / 1000.0, error_count);
     if (error_count == 0)
       stop("BENCH PASS");
@@ -1484,6 +1490,75 @@ module wantage_pex_tb;
     run_traffic();
   endtask
 
+  // ------------------------------------------------------------------
+  // Traffic under SCAN
+  // ------------------------------------------------------------------
+
+  int scan_windows = 0;
+
+  function automatic int event_sample(input logic [7:0] op, input logic [7:0] arg);
+    for (int i = 0; i < event_count; i++)
+      if (event_mem[i][31:24] == op && (op != OP_PHASE || event_mem[i][23:16] == arg))
+        return int'(event_mem[i][63:32]);
+    return -1;
+  endfunction
+
+  task automatic wait_sample(input int index);
+    while (sample_index < index)
+      @(posedge smp_clk);
+  endtask
+
+  // SCAN from the start of phase 1 to the rst_n pulse, with shift_wr low and
+  // a BIST run in between. SCAN is loaded again while BIST is still running,
+  // so the macros see bist_en high under SCAN for the cycles that the core
+  // takes to stop it. BYPASS is loaded while rst_n is low.
+  task automatic testpoints_scan();
+    int scan_at;
+    int pulse_at;
+    scan_at = event_sample(OP_PHASE, 8'd1);
+    pulse_at = event_sample(OP_RST_PULSE, 8'd0);
+    if (scan_at < 0 || pulse_at < scan_at + 400) begin
+      fail("the testpoints case needs a phase 1 event and an rst_n pulse 400 samples after it");
+      return;
+    end
+    wait (traffic_go);
+    wrstn_first_release();
+    check_bypass("before SCAN");
+
+    wait_sample(scan_at);
+    checks_quiet = 1'b1;
+    wir_load(WIR_SCAN);
+    $display("%0.3f ns  SCAN loaded at sample %0d", $realtime, sample_index);
+
+    wait_sample(pulse_at - 160);
+    wir_load(WIR_BIST);
+    $display("%0.3f ns  BIST loaded at sample %0d", $realtime, sample_index);
+    wait_sample(pulse_at - 100);
+    wir_load(WIR_SCAN);
+    $display("%0.3f ns  SCAN loaded over BIST at sample %0d", $realtime, sample_index);
+
+    wait (!rst_n);
+    wir_load(WIR_BYPASS);
+    if (rst_n)
+      fail("BYPASS was loaded after the rst_n pulse had ended");
+    wait (rst_n);
+    repeat (3) @(posedge ring_clk);
+    response_value.delete();
+    response_start.delete();
+    checks_quiet = 1'b0;
+    check_bypass("after SCAN");
+    scan_windows++;
+  endtask
+
+  task automatic run_testpoints();
+    fork
+      testpoints_scan();
+    join_none
+    run_traffic();
+    if (scan_windows == 0)
+      fail("the SCAN window of the testpoints run did not end");
+  endtask
+
   task automatic run_testport();
     logic [63:0] data_out;
     logic        unused;
@@ -1589,7 +1664,8 @@ module wantage_pex_tb;
     $display("run %s, case %s, clk_core %0.3f ns, %0d lanes", test_name, case_name, core_period, LANES);
 
     case (test_name)
-      "basic", "garble", "workload", "pipeline", "edges", "backpressure", "resets", "bist":
+      "basic", "garble", "workload", "pipeline", "edges", "backpressure", "resets", "bist",
+      "testpoints":
         traffic_test = 1'b1;
       "testport":
         traffic_test = 1'b0;
@@ -1607,10 +1683,11 @@ module wantage_pex_tb;
 
     start_after_reset();
     case (test_name)
-      "testport": run_testport();
-      "bist":     run_bist();
-      "resets":   run_resets();
-      default:    run_traffic();
+      "testport":   run_testport();
+      "bist":       run_bist();
+      "resets":     run_resets();
+      "testpoints": run_testpoints();
+      default:      run_traffic();
     endcase
     if (test_name == "workload")
       workload_figures();
