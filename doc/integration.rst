@@ -657,6 +657,10 @@ pulses ``rst_n``, and its bist run loads BYPASS after each run and aborts
 a third run with ``wrstn`` low. Its resets run takes ``wrstn`` low under
 SCAN before ``rst_n`` rises, which keeps the scan enable low throughout.
 
+The resets run leaves SCAN by ``wrstn`` right after its short ``rst_n``
+pulse, because under SCAN the macros are deselected and the read capture
+registers take ``din``.
+
 8. Sign-off state
 =================
 

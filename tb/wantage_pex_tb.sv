@@ -1360,6 +1360,10 @@ module wantage_pex_tb;
     short_armed = 1'b1;
     wait (short_count > 0);
     short_armed = 1'b0;
+
+    // SCAN deselects the macros and turns the read captures to din, so the
+    // run leaves it at once, by wrstn to keep the scan enable low
+    wrstn_pulse();
   endtask
 
   // ------------------------------------------------------------------
