@@ -1390,10 +1390,19 @@ def case_testpoints():
             n += 1
         return n
 
-    # phase 1: the bench loads SCAN at its start and leaves it while rst_n is low
+    # phases 1 to 3: F1 under SCAN, F2 after it. The bench loads SCAN at
+    # phase 1, leaves it by wrstn at phase 2 and reads DECODED there and at
+    # phase 3. The pulse store must not have taken F1, so no reply is found.
     case.check(REG_CAPABILITY)
+    case.idle(600)
+    start = case.sweep(600, SCAN_AZ, [Reply(110, 600, 0, 0, label="G1")])
+    case.phase(1, at=start + 80)
+    case.phase(2, at=start + 140)
+    case.phase(3, at=start + 110 + 406 + 40)
     case.idle(300)
-    case.phase(1)
+
+    # phase 4: the bench loads SCAN at its start and leaves it while rst_n is low
+    case.phase(4)
     case.idle(100)
     for number, bins in enumerate(SCAN_SWEEP_BINS):
         replies = [Reply(middle(b), 480 + 120 * k, 0, mode_a("1357") + number, label="H%d" % b)
@@ -1408,8 +1417,8 @@ def case_testpoints():
     case.notes.append("rst_n at sample %d ends the SCAN window, and the plots opened under it are lost"
                       % (start + 260))
 
-    # phase 2: plots on the reset settings
-    case.phase(2, at=start + 300)
+    # phase 5: plots on the reset settings
+    case.phase(5, at=start + 300)
     case.idle(400)
     first_az = 1900
     step = 12
@@ -1423,7 +1432,7 @@ def case_testpoints():
         case.sweep(1400, az, replies, mode_c)
         az += step
     closing_trigger(case, az - step + 60)
-    case.notes.append("phase 2: three plots of one Mode A and one Mode C reply each after rst_n")
+    case.notes.append("phase 5: three plots of one Mode A and one Mode C reply each after rst_n")
     case.finish()
     return case
 

@@ -1499,6 +1499,7 @@ module wantage_pex_tb;
   // ------------------------------------------------------------------
 
   int scan_windows = 0;
+  int store_checks = 0;
 
   function automatic int event_sample(input logic [7:0] op, input logic [7:0] arg);
     for (int i = 0; i < event_count; i++)
@@ -1512,23 +1513,60 @@ module wantage_pex_tb;
       @(posedge smp_clk);
   endtask
 
-  // SCAN from the start of phase 1 to the rst_n pulse, with shift_wr low and
-  // a BIST run in between. SCAN is loaded again while BIST is still running,
-  // so the macros see bist_en high under SCAN for the cycles that the core
-  // takes to stop it. BYPASS is loaded while rst_n is low.
-  task automatic testpoints_scan();
-    int scan_at;
-    int pulse_at;
-    scan_at = event_sample(OP_PHASE, 8'd1);
-    pulse_at = event_sample(OP_RST_PULSE, 8'd0);
-    if (scan_at < 0 || pulse_at < scan_at + 400) begin
-      fail("the testpoints case needs a phase 1 event and an rst_n pulse 400 samples after it");
+  // DECODED alone, fast enough to fit between a reply's F1 and F2
+  task automatic read_decoded(output logic [15:0] value, output bit aborted);
+    logic [15:0] status;
+    int          polls;
+    ring_acquire();
+    ring_write(REG_STATUS_REQ, 16'h0001, status, aborted);
+    polls = 0;
+    while (!aborted && status[0] && polls < 8) begin
+      ring_read(REG_STATUS_REQ, status, aborted);
+      polls++;
+    end
+    if (!aborted)
+      ring_read(REG_COUNTER0 + 7'(2 * CNT_DECODED), value, aborted);
+    ring_release();
+    if (!aborted && status[0])
+      fail("STATUS_REQ still pending after 8 reads");
+  endtask
+
+  // A reply whose F1 comes under SCAN and whose F2 comes after it must not
+  // be found, since the pulse store takes no word while the macros are
+  // deselected. SCAN is left by wrstn, which keeps the scan enable low and
+  // the registers as the capture cycles left them.
+  task automatic testpoints_store(input int scan_at, input int exit_at, input int check_at);
+    logic [15:0] first;
+    logic [15:0] second;
+    bit          aborted;
+    wait_sample(scan_at);
+    checks_quiet = 1'b1;
+    wir_load(WIR_SCAN);
+    wait_sample(exit_at);
+    wrstn_pulse();
+    response_value.delete();
+    response_start.delete();
+    checks_quiet = 1'b0;
+    read_decoded(first, aborted);
+    wait_sample(check_at);
+    if (!aborted)
+      read_decoded(second, aborted);
+    if (aborted) begin
+      fail("DECODED read around the store check cut by rst_n");
       return;
     end
-    wait (traffic_go);
-    wrstn_first_release();
-    check_bypass("before SCAN");
+    $display("%0.3f ns  DECODED %0d before and %0d after the F2 whose F1 came under SCAN",
+             $realtime, first, second);
+    if (second != first)
+      fail("a reply was found whose F1 came under SCAN, so the pulse store took a word under SCAN");
+    store_checks++;
+  endtask
 
+  // SCAN over four sweeps of traffic with shift_wr low and a BIST run in
+  // between. SCAN is loaded again while BIST is still running, so the
+  // macros see bist_en high under SCAN for the cycles that the core takes
+  // to stop it. BYPASS is loaded while rst_n is low.
+  task automatic testpoints_traffic(input int scan_at, input int pulse_at);
     wait_sample(scan_at);
     checks_quiet = 1'b1;
     wir_load(WIR_SCAN);
@@ -1554,11 +1592,32 @@ module wantage_pex_tb;
     scan_windows++;
   endtask
 
+  // Phases 1 to 3 time the store check and phase 4 the traffic under SCAN
+  task automatic testpoints_scan();
+    int marks [4];
+    int pulse_at;
+    for (int p = 0; p < 4; p++)
+      marks[p] = event_sample(OP_PHASE, 8'(p + 1));
+    pulse_at = event_sample(OP_RST_PULSE, 8'd0);
+    if (marks[0] < 0 || marks[1] <= marks[0] || marks[2] <= marks[1] || marks[3] <= marks[2] ||
+        pulse_at < marks[3] + 400) begin
+      fail("the testpoints case needs phases 1 to 4 in order and an rst_n pulse 400 samples after phase 4");
+      return;
+    end
+    wait (traffic_go);
+    wrstn_first_release();
+    check_bypass("before SCAN");
+    testpoints_store(marks[0], marks[1], marks[2]);
+    testpoints_traffic(marks[3], pulse_at);
+  endtask
+
   task automatic run_testpoints();
     fork
       testpoints_scan();
     join_none
     run_traffic();
+    if (store_checks == 0)
+      fail("the pulse store check of the testpoints run did not end");
     if (scan_windows == 0)
       fail("the SCAN window of the testpoints run did not end");
   endtask
