@@ -47,6 +47,15 @@ PNR_CTS_FILES = $(TOOLS_DIR)/clock_skew.tcl
 PNR_FLOW_VARS = CTS_ARGS="$(PNR_CTS_ARGS)" CTS_SKEW_TCL=$(TOOLS_DIR)/clock_skew.tcl
 
 # ------------------------------------------------------------------
+# RTL simulation
+# ------------------------------------------------------------------
+
+# Four states from zero, with the kit's cell models, as
+# $(call RTL_SIM,file list,top,run arguments). The SRAM wrappers'
+# assertions would fire on unknown enables before reset.
+RTL_SIM = poppy sim --threads 2 --x-initial 0 -DFUNCTIONAL -f $(1) --top $(2) $(3)
+
+# ------------------------------------------------------------------
 # Gate-level simulation
 # ------------------------------------------------------------------
 
