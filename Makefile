@@ -38,6 +38,10 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out $(SIGNOFF_OUT)/function
 
+# The probe of the SRAM test points reaches inside the design, which the
+# sign-off's benches must not, so it runs apart in the simulator
+-include tb/probe.mk
+
 # The placement stage writes its DEF beside the database
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_RESULTS)/3_place.def \
@@ -47,7 +51,7 @@ early: place
 # Continuous integration
 # ------------------------------------------------------------------
 
-# The function checks, the pattern generator's known answer, the flow
-# through placement, the equivalence of its netlist, early sign-off of
-# all four modes, the floorplan check and the scan chain check
-ci: check_cases bench atpg_check place equiv early check_floorplan scan_check
+# The function checks, the test point probe, the pattern generator's known
+# answer, the flow through placement, the equivalence of its netlist, early
+# sign-off of all four modes, the floorplan check and the scan chain check
+ci: check_cases bench bench_probe atpg_check place equiv early check_floorplan scan_check

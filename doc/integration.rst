@@ -657,6 +657,26 @@ pulses ``rst_n``, and its bist run loads BYPASS after each run and aborts
 a third run with ``wrstn`` low. Its resets run takes ``wrstn`` low under
 SCAN before ``rst_n`` rises, which keeps the scan enable low throughout.
 
+The testpoints run first loads SCAN over the F1 pulse of a reply and
+leaves it by ``wrstn`` before F2. The reply must not be found (DECODED,
+read before and after F2, stays the same), because the deselected pulse
+store has not taken F1. The run then holds SCAN with ``shift_wr`` low
+over four sweeps of traffic, loads BIST and then SCAN again while BIST
+still runs, and loads BYPASS while ``rst_n`` is low. Three plots after
+the reset must then be reported.
+
+A probe bound into the testbench checks the SRAM test points in every
+``clk_core`` cycle of that run. It compares each macro's select and
+enable pins with the gate, each ``obs`` register with the XOR trees that
+it computes from the macro pins, and each read capture register with
+``din`` under SCAN and with DOUT otherwise. The run fails unless every
+``obs`` bit has taken both values and every gate has had a select to
+hold off. The probe reaches inside the design, which the sign-off's
+benches must not, so it runs apart in the simulator
+(``make bench_probe``). ``make bench_probe_control`` leaves one input
+out of a tree in a copy of the RTL and passes only when the probe stops
+on ``obs``.
+
 The resets run leaves SCAN by ``wrstn`` right after its short ``rst_n``
 pulse, because under SCAN the macros are deselected and the read capture
 registers take ``din``.
