@@ -1409,16 +1409,16 @@ def case_testpoints():
                    for k, b in enumerate(bins)]
         case.sweep(max(r.start for r in replies) + 430, SCAN_AZ, replies, rate=SCAN_AZ_RATE)
     start = case.sweep(1, SCAN_AZ)
-    case.idle(300)
-    case.reset_pulse(20, at=start + 260)
-    case.reject_after(start + 260)
-    case.check(REG_CAPABILITY, at=start + 320)
-    case.check(REG_DET_THRESH, at=start + 320)
+    case.idle(950)
+    case.reset_pulse(20, at=start + 900)
+    case.reject_after(start + 900)
+    case.check(REG_CAPABILITY, at=start + 960)
+    case.check(REG_DET_THRESH, at=start + 960)
     case.notes.append("rst_n at sample %d ends the SCAN window, and the plots opened under it are lost"
-                      % (start + 260))
+                      % (start + 900))
 
     # phase 5: plots on the reset settings
-    case.phase(5, at=start + 300)
+    case.phase(5, at=start + 940)
     case.idle(400)
     first_az = 1900
     step = 12

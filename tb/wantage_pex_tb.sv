@@ -1562,22 +1562,33 @@ module wantage_pex_tb;
     store_checks++;
   endtask
 
-  // SCAN over four sweeps of traffic with shift_wr low and a BIST run in
-  // between. SCAN is loaded again while BIST is still running, so the
-  // macros see bist_en high under SCAN for the cycles that the core takes
-  // to stop it. BYPASS is loaded while rst_n is low.
+  // BIST from one sample to another, then SCAN loaded while it still runs,
+  // so that the macros see bist_en high under SCAN for the cycles that the
+  // core takes to stop it. SCAN is left by wrstn before BIST is loaded,
+  // because a WIR shift under SCAN would also shift the netlist's chains.
+  task automatic bist_into_scan(input int bist_at, input int scan_at);
+    wait_sample(bist_at);
+    wrstn_pulse();
+    wir_load(WIR_BIST);
+    wait_sample(scan_at);
+    wir_load(WIR_SCAN);
+    $display("%0.3f ns  BIST from sample %0d, SCAN loaded over it at sample %0d", $realtime, bist_at,
+             sample_index);
+  endtask
+
+  // SCAN over four sweeps of traffic with shift_wr low and two BIST runs in
+  // between. The first runs 18 us, into the March element that reads ones,
+  // so that every macro's DOUT then holds ones while din differs. The
+  // second runs 3 us, in the element that writes one address a cycle, so
+  // that the BIST address moves in the cycles under SCAN. BYPASS is loaded
+  // while rst_n is low.
   task automatic testpoints_traffic(input int scan_at, input int pulse_at);
     wait_sample(scan_at);
     checks_quiet = 1'b1;
     wir_load(WIR_SCAN);
     $display("%0.3f ns  SCAN loaded at sample %0d", $realtime, sample_index);
-
-    wait_sample(pulse_at - 160);
-    wir_load(WIR_BIST);
-    $display("%0.3f ns  BIST loaded at sample %0d", $realtime, sample_index);
-    wait_sample(pulse_at - 100);
-    wir_load(WIR_SCAN);
-    $display("%0.3f ns  SCAN loaded over BIST at sample %0d", $realtime, sample_index);
+    bist_into_scan(pulse_at - 760, pulse_at - 400);
+    bist_into_scan(pulse_at - 160, pulse_at - 100);
 
     wait (!rst_n);
     wir_load(WIR_BYPASS);
