@@ -661,8 +661,10 @@ The testpoints run first loads SCAN over the F1 pulse of a reply and
 leaves it by ``wrstn`` before F2. The reply must not be found (DECODED,
 read before and after F2, stays the same), because the deselected pulse
 store has not taken F1. The run then holds SCAN with ``shift_wr`` low
-over four sweeps of traffic, loads BIST and then SCAN again while BIST
-still runs, and loads BYPASS while ``rst_n`` is low. Three plots after
+over four sweeps of traffic. Twice it leaves SCAN by ``wrstn``, loads
+BIST and loads SCAN again while BIST still runs, first after 18 us, when
+the macros read ones, and then after 3 us, when the BIST address moves
+every cycle. It loads BYPASS while ``rst_n`` is low. Three plots after
 the reset must then be reported.
 
 A probe bound into the testbench checks the SRAM test points in every
