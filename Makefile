@@ -51,7 +51,9 @@ early: place
 # Continuous integration
 # ------------------------------------------------------------------
 
-# The function checks, the test point probe, the pattern generator's known
-# answer, the flow through placement, the equivalence of its netlist, early
-# sign-off of all four modes, the floorplan check and the scan chain check
-ci: check_cases bench bench_probe atpg_check place equiv early check_floorplan scan_check
+# The function checks, the test point probe, the RTL against release 1.2,
+# the pattern generator's known answer, the flow through placement, the
+# equivalence of its netlist, the observation trees, early sign-off of all
+# four modes, the floorplan check and the scan chain check
+ci: check_cases bench bench_probe rtl_equiv atpg_check place equiv obs_trees obs_trees_control early \
+    check_floorplan scan_check
