@@ -538,6 +538,13 @@ void buildModel(Model& m, const ModelOptions& options, const Procedure& procedur
     m.ports[p].role = Port::HELD;
     m.ports[p].held = value;
   }
+  if (!procedure.resetPulse.pin.empty()) {
+    int p = portOf(procedure.resetPulse.pin, "reset pulse pin");
+    if (m.ports[p].role != Port::FREE) fail("reset pulse pin " + procedure.resetPulse.pin + " has another role");
+    m.ports[p].role = Port::HELD;
+    m.ports[p].held = 1;
+    m.resetPort = p;
+  }
   std::vector<std::string> order2;
   if (!options.portOrder.empty()) order2 = readPortOrder(options.portOrder, m.top);
   else

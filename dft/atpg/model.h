@@ -108,6 +108,7 @@ struct Model {
   std::vector<int> clockPorts;  // port index per procedure clock
   std::vector<std::string> clockNames;
   int scanEnablePort = -1;
+  int resetPort = -1;  // pin of the reset_pulse record, held at 1 but in reset patterns
   std::vector<int> freeInputs, outputs, fallInputs;  // port indices in vector order
   int fallClock = -1;
 

@@ -44,6 +44,14 @@ void writePatterns(const std::string& path, const Model& m, const Procedure& p, 
       << "# A load_value record names a chain register (its instance, up to the\n"
       << "# '$' suffix of synthesis) that every capture pattern loads with the\n"
       << "# value given; the chain test's load is the flush and is exempt.\n"
+      << "#\n"
+      << "# A pattern named reset is a reset pattern. It has the lines of a\n"
+      << "# capture pattern but no fall line, and its capture cycle uses the\n"
+      << "# idle waveform and pulses no clock. The release cycle after it, of\n"
+      << "# the next pattern or of the final unload, pulses the reset_pulse pin\n"
+      << "# low at the times of that record. Its unload gives the registers\n"
+      << "# after the pulse. Outside these cycles the pin is 1 from the last\n"
+      << "# setup cycle on.\n"
       << "\n";
   for (const std::string& record : p.records) out << record << "\n";
   out << "\nchains " << m.chainCount << " " << m.chainLength << "\n";
@@ -59,9 +67,10 @@ void writePatterns(const std::string& path, const Model& m, const Procedure& p, 
   size_t length = m.chainLength;
   for (size_t n = 0; n < patterns.size(); n++) {
     const Pattern& pat = patterns[n];
-    out << "pattern " << n << " " << (pat.clock < 0 ? std::string("none") : m.clockNames[pat.clock]) << "\n";
+    std::string clock = pat.chainTest() ? "none" : pat.reset() ? "reset" : m.clockNames[pat.clock];
+    out << "pattern " << n << " " << clock << "\n";
     for (int k = 0; k < m.chainCount; k++) out << "load " << k << " " << bits(pat.load, k * length, length) << "\n";
-    if (pat.clock >= 0) {
+    if (pat.capture()) {
       out << "input " << bits(pat.inputs, 0, pat.inputs.size()) << "\n";
       if (pat.clock == m.fallClock) out << "fall " << bits(pat.fall, 0, pat.fall.size()) << "\n";
       out << "output " << bits(pat.outputs, 0, pat.outputs.size()) << "\n";
@@ -104,8 +113,11 @@ void readPatterns(const std::string& path, const Model& m, std::vector<Pattern>&
     } else if (kind == "pattern") {
       if (w.size() != 3 || std::stoul(w[1]) != patterns.size()) fail(strf("%s:%d: pattern out of order", path.c_str(), number));
       Pattern p;
-      p.clock = -1;
-      if (w[2] != "none") {
+      p.clock = Pattern::CHAIN_TEST;
+      if (w[2] == "reset") {
+        if (m.resetPort < 0) fail(strf("%s:%d: reset pattern without a reset_pulse record", path.c_str(), number));
+        p.clock = Pattern::RESET;
+      } else if (w[2] != "none") {
         for (size_t k = 0; k < m.clockNames.size(); k++)
           if (m.clockNames[k] == w[2]) p.clock = (int)k;
         if (p.clock < 0) fail(strf("%s:%d: unknown clock %s", path.c_str(), number, w[2].c_str()));
@@ -138,7 +150,7 @@ void readPatterns(const std::string& path, const Model& m, std::vector<Pattern>&
   if (!ended) fail(path + ": no end line");
   if (declared != patterns.size()) fail(strf("%s: %zu patterns, the header says %zu", path.c_str(), patterns.size(), declared));
   for (const Pattern& p : patterns)
-    if (p.clock >= 0 && (p.inputs.empty() || p.outputs.empty() || (p.clock == m.fallClock && p.fall.empty())))
+    if (p.capture() && (p.inputs.empty() || p.outputs.empty() || (p.clock == m.fallClock && p.fall.empty())))
       fail(path + ": a capture pattern lacks its input, fall or output line");
 }
 

@@ -9,12 +9,17 @@
 namespace atpg {
 
 struct Pattern {
-  int clock = -1;  // -1 for the chain test
+  static constexpr int CHAIN_TEST = -1, RESET = -2;
+  int clock = CHAIN_TEST;  // index of the capture clock, or one of the two above
   std::vector<uint8_t> load;    // per chain * length + position - 1
   std::vector<uint8_t> inputs;  // per free input
   std::vector<uint8_t> fall;    // per fall input
   // expected, 0 1 2
   std::vector<uint8_t> outputs, unload;
+
+  bool chainTest() const { return clock == CHAIN_TEST; }
+  bool reset() const { return clock == RESET; }
+  bool capture() const { return clock != CHAIN_TEST; }  // clock capture or reset pulse
 };
 
 struct RunInfo {

@@ -108,6 +108,12 @@ Procedure readProcedure(const std::string& path) {
       for (const auto& [name, value] : p.loadValues)
         if (name == w[1]) fail(where + ": second load_value of " + w[1]);
       p.loadValues.push_back({w[1], w[2] == "1"});
+    } else if (kind == "reset_pulse") {
+      if (w.size() != 4) fail(where + ": reset_pulse needs a pin, a fall time and a rise time");
+      if (!p.resetPulse.pin.empty()) fail(where + ": second reset_pulse record");
+      p.resetPulse.pin = w[1];
+      p.resetPulse.fall = timeField(w[2], where);
+      p.resetPulse.rise = timeField(w[3], where);
     } else {
       fail(where + ": unknown record " + kind);
     }
@@ -130,6 +136,19 @@ Procedure readProcedure(const std::string& path) {
         s.scanEnable != (expected[i][3][0] == '1') || s.strobe != expected[i][4])
       fail(path + ": sequence line " + s.cycle + " differs from the modeled release/shift/setup/capture order");
   }
+  // reset pulse: inside the release cycle and before its strobe
+  if (!p.resetPulse.pin.empty()) {
+    const ResetPulse& r = p.resetPulse;
+    const Waveform& release = p.waveforms[p.sequence[0].waveform];
+    if (!(0 <= r.fall && r.fall < r.rise && r.rise < release.strobe && release.strobe < release.period))
+      fail(path + ": reset_pulse must fall and rise inside the release cycle, before its strobe");
+    for (const auto& [name, value] : p.holds)
+      if (name == r.pin) fail(path + ": reset_pulse pin " + name + " also has a hold record");
+    for (const std::string& clock : p.clocks)
+      if (clock == r.pin) fail(path + ": reset_pulse pin " + clock + " is a clock");
+    if (r.pin == p.scanEnable) fail(path + ": reset_pulse pin is the scan enable");
+  }
+
   const Waveform& shift = p.waveforms[p.sequence[1].waveform];
   const Waveform& capture = p.waveforms[p.sequence[3].waveform];
   if (!(shift.rise < shift.input && shift.input < shift.fall && shift.fall < shift.strobe))

@@ -24,6 +24,12 @@ struct SequenceCycle {
   int scanEnable = 0;
 };
 
+// pin pulsed low in the release cycle after a reset pattern, 1 otherwise
+struct ResetPulse {
+  std::string pin;
+  double fall = -1, rise = -1;
+};
+
 struct Procedure {
   std::string path;
   std::vector<std::string> records;  // comment-free lines, as written
@@ -37,6 +43,7 @@ struct Procedure {
   std::vector<SequenceCycle> sequence;
   // registers that every capture pattern loads with a fixed value
   std::vector<std::pair<std::string, int>> loadValues;
+  ResetPulse resetPulse;  // empty pin when the procedure has no reset patterns
 };
 
 Procedure readProcedure(const std::string& path);
