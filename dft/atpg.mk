@@ -51,15 +51,17 @@ endef
 # Patterns of the final layout
 # ------------------------------------------------------------------
 
-ATPG_NETLIST   = $(LAYOUT_NETLIST)
-ATPG_CHAINS    = $(HANDOFF)/$(DESIGN_TOP).chains
-ATPG_PROCEDURE = $(ATPG_DIR)/scan_procedure.txt
+ATPG_NETLIST   ?= $(LAYOUT_NETLIST)
+ATPG_CHAINS    ?= $(HANDOFF)/$(DESIGN_TOP).chains
+ATPG_PROCEDURE  = $(ATPG_DIR)/scan_procedure.txt
+ATPG_BASELINE   = $(ATPG_DIR)/atpg/baseline_r18.txt
+ATPG_WINDOW    ?= 4
 
 $(ATPG_BUILD)/$(DESIGN_TOP).patterns: $(ATPG_BIN) $(ATPG_NETLIST) $(ATPG_CHAINS) $(ATPG_PROCEDURE) \
     $(RTL_DIR)/$(DESIGN_TOP).sv
 	$(call atpg_run,$(ATPG_BUILD),--netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) \
 	  --procedure $(ATPG_PROCEDURE) $(ATPG_LIBERTY) --port-order $(RTL_DIR)/$(DESIGN_TOP).sv \
-	  --threads $(ATPG_THREADS) --seed $(ATPG_SEED))
+	  --threads $(ATPG_THREADS) --seed $(ATPG_SEED) --shift-window $(ATPG_WINDOW) --baseline $(ATPG_BASELINE))
 
 # ------------------------------------------------------------------
 # Known answer

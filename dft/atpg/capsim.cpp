@@ -114,6 +114,33 @@ void goodCapture(const Model& m, const Steady& steady, const PatternLanes& lanes
   }
 }
 
+// The pulse falls while the setup inputs are still applied. A register
+// whose clock moves in that frame takes the edge, so a reset that reaches
+// a clock shows up as a changed unload rather than going unseen.
+void goodReset(const Model& m, const PatternLanes& lanes, GoodFrames& g) {
+  if (!lanes.reset) return;
+  if (m.resetPort < 0) fail("reset patterns without a reset pin");
+  std::vector<V> r = g.a;
+  int pin = m.ports[m.resetPort].net;
+  r[pin] = vsel(lanes.reset, V{0, ALL}, r[pin]);
+  V in[16];
+  for (size_t n = 0; n < m.nodes.size(); n++) {
+    const Node& node = m.nodes[n];
+    for (int k = 0; k < node.inCount; k++) in[k] = r[m.nodeIn[node.inStart + k]];
+    r[node.out] = evalNode(m, node, in, g.nodeA[n]).out;
+  }
+  for (size_t f = 0; f < m.flops.size(); f++) {
+    const Flop& flop = m.flops[f];
+    const CellType& t = m.typeOf(flop.cell);
+    V next[8], clear[8];
+    for (size_t k = 0; k < flop.nextIn.size(); k++) next[k] = g.a[flop.nextIn[k]];
+    for (size_t k = 0; k < flop.clearIn.size(); k++) clear[k] = r[flop.clearIn[k]];
+    V after = flopUpdate(t, g.a[flop.clk], r[flop.clk], t.next.eval(next), g.s0[f],
+                         t.hasClear ? t.clear.eval(clear) : V());
+    g.s2[f] = vsel(lanes.reset, after, g.s2[f]);
+  }
+}
+
 // --------------------------------------------------------------------
 // Good machine in the cone of one fault
 // --------------------------------------------------------------------

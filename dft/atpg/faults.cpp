@@ -11,7 +11,7 @@ namespace atpg {
 
 const char* className(FaultClass c) {
   static const char* names[F_CLASSES] = {"OPEN",         "DT",         "DC",          "UD-UNUSED",
-                                         "UD-TIED",      "UD-REDUNDANT", "AU-RESET",  "AU-SCAN_MODE",
+                                         "UD-TIED",      "UD-REDUNDANT", "UD-SPARE",  "AU-RESET",  "AU-SCAN_MODE",
                                          "AU-BIST",      "AU-SHIFT_WR", "AU-TEST_PORT", "AU-LOAD_VALUE", "AU-OTHER",
                                          "ND-SRAM",      "ND-SHIFT",   "ND-ABORTED",  "ND-OTHER"};
   return names[c];
@@ -295,7 +295,10 @@ void structuralClasses(const Model& m, FaultList& list) {
       a = pinReach(f.cell, f.pin, true);
     }
     int held = net >= 0 ? vlane(tie[net], 0) : 2;
-    if (!o && !a) {
+    if (isSpareCell(m.cells[f.cell].name)) {
+      f.cls = F_UD_SPARE;
+      f.how = "pin of a spare cell";
+    } else if (!o && !a) {
       f.cls = F_UD_UNUSED;
       f.how = "no path to an observation point";
     } else if (held == f.value) {

@@ -15,6 +15,7 @@ enum FaultClass : uint8_t {
   F_UD_UNUSED,
   F_UD_TIED,
   F_UD_REDUNDANT,
+  F_UD_SPARE,
   F_AU_RESET,
   F_AU_SCAN_MODE,
   F_AU_BIST,
@@ -30,7 +31,14 @@ enum FaultClass : uint8_t {
 };
 
 const char* className(FaultClass c);
-inline bool isUD(FaultClass c) { return c == F_UD_UNUSED || c == F_UD_TIED || c == F_UD_REDUNDANT; }
+inline bool isUD(FaultClass c) {
+  return c == F_UD_UNUSED || c == F_UD_TIED || c == F_UD_REDUNDANT || c == F_UD_SPARE;
+}
+
+// spare cells for a metal-only change: tied off, outputs open, outside the chains
+inline bool isSpareCell(const std::string& name) {
+  return name.compare(0, 6, "spare_") == 0 || name.compare(0, 7, "\\spare_") == 0;
+}
 inline bool isAU(FaultClass c) { return c >= F_AU_RESET && c <= F_AU_OTHER; }
 
 struct Fault {

@@ -128,6 +128,66 @@ void Generator::randomPhase() {
   figures.randomSeconds = elapsed() - start;
 }
 
+int Generator::resetPhase(const Procedure& procedure) {
+  if (m.resetPort < 0) return 0;
+  double start = elapsed();
+  std::vector<int> active;
+  for (int r : faults.reps) {
+    const Fault& f = faults.faults[r];
+    if (f.shift) continue;
+    if (f.cls == F_OPEN || isAU(f.cls) || f.cls == F_ND_ABORTED || f.cls == F_ND_OTHER) active.push_back(r);
+  }
+  figures.resetTargets = (int)active.size();
+  for (int f : active) site(f);
+  const int batch = 16;
+  for (int round = 0; round < 8 && !active.empty(); round++) {
+    std::vector<Pattern> trial;
+    for (int i = 0; i < batch; i++) trial.push_back(randomPattern(Pattern::RESET));
+    expectPatterns(m, steady, trial, options.threads);
+    int roundFound = 0;
+    for (Pattern& pattern : trial) {
+      figures.resetTried++;
+      std::vector<Site> list;
+      for (int f : active) list.push_back(sites[f]);
+      std::vector<Detection> found = resetFaultSim(m, procedure, steady, pattern, list, options.threads);
+      int index = (int)patterns.size();
+      std::vector<int> still;
+      int detected = 0;
+      for (size_t i = 0; i < active.size(); i++) {
+        const Detection& d = found[i];
+        if (!d.lanes) {
+          still.push_back(active[i]);
+          continue;
+        }
+        Fault& f = faults.faults[active[i]];
+        f.cls = F_DT;
+        f.how.clear();
+        f.pattern = index;
+        f.good = d.good;
+        f.outputPort = d.outputPort;
+        f.chain = f.position = -1;
+        if (d.outputPort < 0) {
+          f.chain = m.flops[d.flop].chain;
+          f.position = m.flops[d.flop].position;
+        }
+        detected++;
+      }
+      active.swap(still);
+      if (!detected) continue;
+      patterns.push_back(std::move(pattern));
+      detections.push_back(detected);
+      figures.resetPatterns++;
+      figures.resetDetected += detected;
+      roundFound += detected;
+    }
+    log("ATPG reset round %d detected %d open %zu elapsed %.1f s", round + 1, roundFound, active.size(), elapsed());
+    if (!roundFound) break;
+  }
+  log("ATPG reset patterns %d of %d tried, detected %d of %d targets (%.1f s)", figures.resetPatterns,
+      figures.resetTried, figures.resetDetected, figures.resetTargets, elapsed() - start);
+  return figures.resetDetected;
+}
+
 size_t Generator::addPatterns(std::vector<Pattern>& list) {
   size_t first = patterns.size();
   for (Pattern& p : list) {

@@ -24,6 +24,7 @@ struct PhaseFigures {
   int randomGroups = 0, randomPatterns = 0, randomDetected = 0;
   int targeted = 0, generated = 0, deterministicPatterns = 0, deterministicDetected = 0, notConfirmed = 0;
   int compactedAway = 0;
+  int resetTargets = 0, resetTried = 0, resetPatterns = 0, resetDetected = 0;
   double randomSeconds = 0, deterministicSeconds = 0, classifySeconds = 0;
 };
 
@@ -35,6 +36,9 @@ class Generator {
   PhaseFigures figures;
 
   void randomPhase();
+  // random reset patterns against the faults that no clock capture
+  // detects, appended at the end; returns the faults detected
+  int resetPhase(const Procedure& procedure);
   // simulate patterns from index first and credit their detections
   int simulate(size_t first, std::vector<int>& active);
   // append patterns, returning the index of the first

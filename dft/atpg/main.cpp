@@ -19,9 +19,10 @@ namespace {
 
 struct Options {
   ModelOptions model;
-  std::string out = ".", name, expect, resetPort = "rst_n";
+  std::string out = ".", name, expect, resetPort, baseline;
   GeneratorOptions generator;
   int sequencePatterns = 3;
+  int shiftWindow = 4;
 };
 
 [[noreturn]] void usage(const char* program) {
@@ -29,7 +30,7 @@ struct Options {
           "usage: %s --netlist FILE --chains FILE --procedure FILE --liberty FILE... [--macro-liberty FILE...]\n"
           "          [--port-order FILE] [--out DIR] [--name NAME] [--threads N] [--seed N] [--random-only]\n"
           "          [--max-groups N] [--effort CONFLICTS] [--no-test-points] [--reset-port NAME]\n"
-          "          [--expect FILE]\n",
+          "          [--shift-window N] [--baseline FILE] [--expect FILE]\n",
           program);
   exit(2);
 }
@@ -58,6 +59,8 @@ Options parse(int argc, char** argv) {
     else if (a == "--effort") o.generator.effort = std::stol(value());
     else if (a == "--expect") o.expect = value();
     else if (a == "--reset-port") o.resetPort = value();
+    else if (a == "--shift-window") o.shiftWindow = std::stoi(value());
+    else if (a == "--baseline") o.baseline = value();
     else usage(argv[0]);
   }
   if (o.model.netlist.empty() || o.model.chains.empty() || o.model.procedure.empty() || o.model.liberty.empty())
@@ -75,7 +78,7 @@ void consistency(const Model& m, const FaultList& faults, const std::vector<Patt
     if (f.cls != F_DT && f.cls != F_DC) continue;
     if (f.pattern < 0 || f.pattern >= (int)patterns.size()) fail("fault " + name + " names a missing pattern");
     const Pattern& p = patterns[f.pattern];
-    if ((f.cls == F_DC) != (p.clock < 0)) fail("fault " + name + " class and pattern clock disagree");
+    if (f.cls == F_DT && !p.capture()) fail("fault " + name + " is DT on the chain test");
     int expected;
     if (f.outputPort >= 0) {
       size_t index = 0;
@@ -154,6 +157,7 @@ int main(int argc, char** argv) {
 
     // design
     Procedure procedure = readProcedure(o.model.procedure);
+    if (o.resetPort.empty()) o.resetPort = procedure.resetPulse.pin.empty() ? "rst_n" : procedure.resetPulse.pin;
     ChainFile chains = readChains(o.model.chains);
     Model m;
     buildModel(m, o.model, procedure, chains);
@@ -220,28 +224,34 @@ int main(int argc, char** argv) {
       if (o.generator.testPoints) testPoints = solver.testPoints();
     }
     generator.reverseCompact();
-    ChainTestResult chain = chainTest(m, procedure, generator.patterns, faults, o.generator.threads);
-    log("ATPG chain test detected %d of %d (%.1f s)", chain.detected, changing, elapsed());
+    generator.resetPhase(procedure);
+
+    // patterns
+    std::vector<Pattern>& patterns = generator.patterns;
+    expectPatterns(m, steady, patterns, o.generator.threads);
+    long macroSelects = checkMacrosIdle(m, steady, patterns, 1, o.generator.threads);
+    log("ATPG capture patterns %zu: macro select values checked at 0: %ld", patterns.size() - 1, macroSelects);
+    std::string patternPath = o.out + "/" + name + ".patterns";
+    writePatterns(patternPath, m, procedure, info, patterns);
+    log("ATPG wrote %s (%.1f s)", patternPath.c_str(), elapsed());
+
+    // Faults that change shifting are graded on the file as written, in
+    // tester order, so that their credits do not depend on the generator's
+    // pattern order.
+    std::vector<Pattern> reread;
+    readPatterns(patternPath, m, reread);
+    ChainTestResult chain = chainTest(m, procedure, reread, faults, o.generator.threads, o.shiftWindow);
+    log("ATPG chain test and shift frames detected %d of %d (%.1f s)", chain.detected, changing, elapsed());
     for (int r : faults.reps)
       if (faults.faults[r].cls == F_OPEN) {
         faults.faults[r].cls = F_ND_OTHER;
         faults.faults[r].how = "not detected";
       }
-
-    // outputs
-    std::vector<Pattern>& patterns = generator.patterns;
-    expectPatterns(m, steady, patterns, o.generator.threads);
-    consistency(m, faults, patterns);
-    long macroSelects = checkMacrosIdle(m, steady, patterns, 1, o.generator.threads);
-    log("ATPG capture patterns %zu: macro select values checked at 0: %ld", patterns.size() - 1, macroSelects);
-    std::string patternPath = o.out + "/" + name + ".patterns";
-    writePatterns(patternPath, m, procedure, info, patterns);
-    writeFaults(o.out + "/" + name + ".faults", m, faults);
-    log("ATPG wrote %s and %s.faults (%.1f s)", patternPath.c_str(), name.c_str(), elapsed());
+    consistency(m, faults, reread);
+    writeFaults(o.out + "/" + name + ".faults", m, procedure, faults, reread);
+    log("ATPG wrote %s.faults (%.1f s)", name.c_str(), elapsed());
 
     // the file as written, simulated again
-    std::vector<Pattern> reread;
-    readPatterns(patternPath, m, reread);
     // the full tester sequence runs on one thread beside the recheck
     long mismatches = 0, sequenceMismatches = 0, sequenceCompared = 0;
     int sequencePatterns = std::min<int>(o.sequencePatterns, (int)reread.size());
@@ -280,6 +290,12 @@ int main(int argc, char** argv) {
     report.shiftFaults = changing;
     report.macroSelects = macroSelects;
     report.deterministic = o.generator.deterministic;
+    report.presence = findTestPoints(m, steady, patterns, captureValue);
+    report.chain = chain;
+    if (!o.baseline.empty()) {
+      report.baseline = readBaseline(o.baseline);
+      report.baselineName = "release 1.2";
+    }
     writeReport(o.out + "/coverage.rst", report);
 
     std::string classes;

@@ -154,7 +154,18 @@ void readPatterns(const std::string& path, const Model& m, std::vector<Pattern>&
       fail(path + ": a capture pattern lacks its input, fall or output line");
 }
 
-void writeFaults(const std::string& path, const Model& m, const FaultList& faults) {
+long strobeCycle(const Model& m, const Procedure& p, const std::vector<Pattern>& patterns, int pattern,
+                 int position) {
+  long length = m.chainLength;
+  long start = (long)p.setup.size();
+  for (int n = 0; n < pattern; n++) start += 1 + length + (patterns[n].capture() ? 2 : 0);
+  if (position == 0) return start + 1 + length;
+  long unload = start + 1 + length + (patterns[pattern].capture() ? 2 : 0);
+  return unload + length - position;
+}
+
+void writeFaults(const std::string& path, const Model& m, const Procedure& p, const FaultList& faults,
+                 const std::vector<Pattern>& patterns) {
   std::ofstream out(path);
   if (!out) fail("cannot write " + path);
   out << "# ====================================================================\n"
@@ -171,7 +182,17 @@ void writeFaults(const std::string& path, const Model& m, const FaultList& fault
       << "# the chain reads a register or lockup latch that the fault keeps from\n"
       << "# loading, and the flush fails at that strobe or one of the next two\n"
       << "# for either power-up value of it. A simulation counts the X at that\n"
-      << "# strobe as the failure.\n";
+      << "# strobe as the failure.\n"
+      << "#\n"
+      << "# The last field is the tester cycle of that strobe, counted from 0 at\n"
+      << "# the first setup cycle, or - for a fault not detected. DC is credited\n"
+      << "# with the fault present from power-up over the file in tester order:\n"
+      << "# pattern 0 is the chain test, and a later pattern means that a load\n"
+      << "# shifted with the fault present makes that strobe fail. A DC fault\n"
+      << "# injected at power-up must fail at the recorded strobe, and no\n"
+      << "# earlier strobe shows the complement of a definite expected value.\n"
+      << "# A DT fault is injected from the last load edge to the first unload\n"
+      << "# edge of its pattern.\n";
   for (size_t i = 0; i < faults.faults.size(); i++) {
     const Fault& f = faults.faults[i];
     const Fault& r = faults.faults[f.rep];
@@ -182,9 +203,11 @@ void writeFaults(const std::string& path, const Model& m, const FaultList& fault
       out << " " << r.pattern << " ";
       if (r.outputPort >= 0) out << "output:" << m.ports[r.outputPort].name;
       else out << "chain:" << r.chain << ":" << r.position;
-      out << " " << r.good << (r.held ? ":held" : "") << "\n";
+      int position = r.outputPort >= 0 ? 0 : r.position;
+      out << " " << r.good << (r.held ? ":held" : "") << " " << strobeCycle(m, p, patterns, r.pattern, position)
+          << "\n";
     } else {
-      out << " - - -\n";
+      out << " - - - -\n";
     }
   }
   if (!out) fail("write error on " + path);

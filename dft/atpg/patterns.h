@@ -38,9 +38,14 @@ void expectPatterns(const Model& m, const Steady& steady, std::vector<Pattern>& 
 // chain test: simulate the shift-changing faults from power-up
 struct ChainTestResult {
   int detected = 0;
+  int window = 0, crossingFlops = 0;
+  int laterTargets = 0, laterDetected = 0;  // graded on the patterns after the chain test
+  long traceCompared = 0, traceMismatches = 0;
 };
+// the chain test, then the faults it leaves over the next shiftWindow
+// patterns of the file in tester order
 ChainTestResult chainTest(const Model& m, const Procedure& p, const std::vector<Pattern>& patterns,
-                          FaultList& faults, int threads);
+                          FaultList& faults, int threads, int shiftWindow);
 
 // full tester sequence from power-up over the first patterns, compared
 // with the expected strings; returns the number of compared bits
@@ -55,7 +60,18 @@ void readPatterns(const std::string& path, const Model& m, std::vector<Pattern>&
 long recheckPatterns(const Model& m, const Procedure& p, const Steady& steady, const std::vector<Pattern>& patterns,
                      int threads, long& mismatches);
 
-void writeFaults(const std::string& path, const Model& m, const FaultList& faults);
+// faults against one reset pattern with its expected values, from its
+// load; one detection (lanes 1) or none per site
+std::vector<Detection> resetFaultSim(const Model& m, const Procedure& p, const Steady& steady, const Pattern& pattern,
+                                     const std::vector<Site>& sites, int threads);
+
+void writeFaults(const std::string& path, const Model& m, const Procedure& p, const FaultList& faults,
+                 const std::vector<Pattern>& patterns);
+
+// tester cycle, counted from 0 at the first setup cycle, whose strobe reads
+// a pattern's unload at a chain position, or its outputs for position 0
+long strobeCycle(const Model& m, const Procedure& p, const std::vector<Pattern>& patterns, int pattern,
+                 int position);
 
 std::vector<uint8_t> flushLoad(const Model& m);
 

@@ -164,6 +164,7 @@ struct PatternLanes {
   std::vector<V> inputs;  // per free input
   std::vector<V> fall;    // per fall input, equal to the setup value outside smp_clk lanes
   std::vector<uint64_t> clock;  // lanes of each capture clock
+  uint64_t reset = 0;           // lanes of reset patterns
   uint64_t valid = 0;
 };
 
@@ -174,6 +175,9 @@ struct GoodFrames {
 };
 
 void goodCapture(const Model& m, const Steady& steady, const PatternLanes& lanes, GoodFrames& g);
+
+// registers after the reset pulse in the reset lanes, from frame a
+void goodReset(const Model& m, const PatternLanes& lanes, GoodFrames& g);
 
 // the part of the good frames that the simulation of one fault reads
 struct CaptureCone {

@@ -25,6 +25,7 @@ void patternLanes(const Model& m, const std::vector<Pattern>& patterns, size_t f
   lanes.inputs.assign(m.freeInputs.size(), V());
   lanes.fall.assign(m.fallInputs.size(), V());
   lanes.clock.assign(m.clockPorts.size(), 0);
+  lanes.reset = 0;
   lanes.valid = 0;
   std::vector<int> fallFree(m.fallInputs.size(), -1);
   for (size_t i = 0; i < m.fallInputs.size(); i++)
@@ -35,6 +36,7 @@ void patternLanes(const Model& m, const std::vector<Pattern>& patterns, size_t f
     uint64_t bit = 1ull << lane;
     lanes.valid |= bit;
     if (p.clock >= 0) lanes.clock[p.clock] |= bit;
+    if (p.reset()) lanes.reset |= bit;
     for (int k = 0; k < m.chainCount; k++)
       for (int i = 0; i < m.chainLength; i++) {
         int f = m.chainFlops[k][i];
@@ -58,9 +60,10 @@ void expectPatterns(const Model& m, const Steady& steady, std::vector<Pattern>& 
       size_t first = groups[gi];
       patternLanes(m, patterns, first, lanes);
       goodCapture(m, steady, lanes, g);
+      goodReset(m, lanes, g);
       for (int lane = 0; lane < 64 && first + lane < patterns.size(); lane++) {
         Pattern& p = patterns[first + lane];
-        if (p.clock < 0) continue;
+        if (p.chainTest()) continue;
         p.outputs.resize(m.outputs.size());
         for (size_t o = 0; o < m.outputs.size(); o++) p.outputs[o] = vlane(g.a[m.ports[m.outputs[o]].net], lane);
         p.unload.resize(m.chainCount * m.chainLength);
@@ -76,7 +79,7 @@ void expectPatterns(const Model& m, const Steady& steady, std::vector<Pattern>& 
 }
 
 void applyLoadValues(const Model& m, Pattern& p) {
-  if (p.clock < 0) return;
+  if (p.chainTest()) return;
   for (int f : m.loadValueFlops) {
     const Flop& flop = m.flops[f];
     p.load[flop.chain * m.chainLength + flop.position - 1] = (uint8_t)m.loadFixed[f];
@@ -112,7 +115,7 @@ long checkMacrosIdle(const Model& m, const Steady& steady, const std::vector<Pat
       goodCapture(m, steady, lanes, g);
       uint64_t capture = 0;
       for (int lane = 0; lane < 64 && at + lane < patterns.size(); lane++)
-        if (patterns[at + lane].clock >= 0) capture |= 1ull << lane;
+        if (patterns[at + lane].capture()) capture |= 1ull << lane;
       // the setup cycle (a) and the capture clocks' rise (b): the values that
       // every macro clock edge up to and including the capture edge sees
       for (const auto& [net, cell] : pins)
@@ -162,8 +165,12 @@ struct Tester {
         capture(p.waveforms.at(p.sequence[3].waveform)), none(m.clockPorts.size(), 0),
         all(m.clockPorts.size(), ALL) {}
 
-  std::vector<std::pair<int, V>> inputs(int scanEnable, const std::vector<V>* free, const std::vector<V>* scanIn) {
+  std::vector<std::pair<int, V>> inputs(int scanEnable, const std::vector<V>* free, const std::vector<V>* scanIn,
+                                        uint64_t resetLanes = 0) {
     std::vector<std::pair<int, V>> list = Environment(m, p).inputsAt({}, scanEnable);
+    if (resetLanes)
+      for (auto& entry : list)
+        if (entry.first == m.resetPort) entry.second = resetLevel(resetLanes);
     for (size_t i = 0; i < m.freeInputs.size(); i++) list.push_back({m.freeInputs[i], free ? (*free)[i] : V{0, ALL}});
     if (scanIn)
       for (int k = 0; k < m.chainCount; k++)
@@ -171,8 +178,37 @@ struct Tester {
           if (entry.first == m.chainScanIn[k]) entry.second = (*scanIn)[k];
     return list;
   }
-  void releaseCycle(const std::vector<V>& scanIn, const std::function<void()>* strobe) {
-    runCycle(m, release, none, inputs(1, nullptr, &scanIn), sim, strobe);
+  static V resetLevel(uint64_t lanes) { return V{~lanes, lanes}; }
+
+  // after a reset pattern the release cycle pulls the reset pin low in
+  // its lanes, from the pulse's fall to its rise, with no clock
+  void releaseCycle(const std::vector<V>& scanIn, const std::function<void()>* strobe, uint64_t resetLanes = 0) {
+    if (!resetLanes) {
+      runCycle(m, release, none, inputs(1, nullptr, &scanIn), sim, strobe);
+      return;
+    }
+    const ResetPulse& pulse = p.resetPulse;
+    struct Step {
+      double time;
+      int kind;  // 0 fall, 1 inputs, 2 rise, 3 strobe
+    };
+    std::vector<Step> steps = {{pulse.fall, 0}, {release.input, 1}, {pulse.rise, 2}};
+    if (strobe && release.strobe >= 0) steps.push_back({release.strobe, 3});
+    std::stable_sort(steps.begin(), steps.end(), [](const Step& a, const Step& b) { return a.time < b.time; });
+    bool low = false;
+    for (const Step& s : steps) {
+      if (s.kind == 0) {
+        low = true;
+        sim.event({{m.resetPort, resetLevel(resetLanes)}});
+      } else if (s.kind == 1) {
+        sim.event(inputs(1, nullptr, &scanIn, low ? resetLanes : 0));
+      } else if (s.kind == 2) {
+        low = false;
+        sim.event({{m.resetPort, V{ALL, 0}}});
+      } else {
+        (*strobe)();
+      }
+    }
   }
   void shiftCycle(const std::vector<V>& scanIn, const std::function<void()>* strobe) {
     runCycle(m, shift, all, inputs(1, nullptr, &scanIn), sim, strobe);
@@ -205,6 +241,8 @@ namespace {
 struct GoodTrace {
   size_t netWords = 0, flopWords = 0, nodeWords = 0;
   std::vector<uint64_t> netBits, flopBits, nodeBits;
+  std::vector<char> shiftEvent;  // the event lies in a shift cycle, every clock pulsed
+  bool inShift = false;
   int snapshots = 0;
 
   static unsigned code(V v) {
@@ -226,6 +264,7 @@ struct GoodTrace {
     pack(sim.value, netBits);
     pack(sim.flopState, flopBits);
     pack(sim.nodeState, nodeBits);
+    shiftEvent.push_back(inShift);
     snapshots++;
   }
   V net(int s, int n) const {
@@ -253,7 +292,8 @@ class DiffSim {
  public:
   std::vector<char> active;  // nodes evaluated for this group
 
-  DiffSim(const Model& model, const GoodTrace& trace) : m(model), g(trace) {
+  DiffSim(const Model& model, const GoodTrace& trace, const std::vector<int>& crossing)
+      : m(model), g(trace), crossSlot(crossing) {
     size_t nets = m.nets.size(), nodes = m.nodes.size(), flops = m.flops.size();
     fval.resize(nets);
     oldVal.resize(nets);
@@ -478,6 +518,7 @@ class DiffSim {
  private:
   const Model& m;
   const GoodTrace& g;
+  const std::vector<int>& crossSlot;  // per flop: next-state slot launched by another clock, or -1
   std::vector<V> fval, oldVal, fnode, fstate;
   std::vector<char> div, oldDiv, ndiv, fdiv, netForced, nodeForced, flopForced;
   std::vector<int> divPos, ndivPos, divList, ndivList, stamp, evaluated, queued, flopMark;
@@ -638,6 +679,7 @@ class DiffSim {
     };
     V next[8], clear[8];
     for (size_t k = 0; k < flop.nextIn.size(); k++) next[k] = read(t.nextPins[k], flop.nextIn[k], true);
+    if (crossSlot[f] >= 0 && g.shiftEvent[current]) next[crossSlot[f]] = V();
     for (size_t k = 0; k < flop.clearIn.size(); k++) clear[k] = read(t.clearPins[k], flop.clearIn[k], false);
     V state = fdiv[f] ? fstate[f] : g.flop(iteration == 0 ? current - 1 : current, f);
     return flopUpdate(t, read(t.clock, flop.clk, true), read(t.clock, flop.clk, false), t.next.eval(next), state,
@@ -769,38 +811,155 @@ class HeldSearch {
 
 }  // namespace
 
+namespace {
+
+// Scan flops whose functional data input is launched by a clock other
+// than their own. All clocks pulse together while shifting and the shift
+// constraints cut hold between them, so such a capture is taken as X.
+std::vector<int> crossingSlots(const Model& m, int& count) {
+  std::vector<int> clockMask(m.nets.size(), -1);
+  std::function<int(int)> maskOf = [&](int n) -> int {
+    if (clockMask[n] >= 0) return clockMask[n];
+    clockMask[n] = 0;
+    int mask = 0;
+    const Net& net = m.nets[n];
+    if (net.inputPort >= 0 && m.ports[net.inputPort].role == Port::CLOCK)
+      mask = 1 << m.ports[net.inputPort].clockIndex;
+    if (net.node >= 0) {
+      const Node& node = m.nodes[net.node];
+      if (node.kind == K_COMB || node.kind == K_PAD) {
+        for (int k = 0; k < node.inCount; k++) mask |= maskOf(m.nodeIn[node.inStart + k]);
+      } else if (node.kind == K_CG) {
+        mask = maskOf(m.nodeIn[node.inStart]);
+      }
+    }
+    return clockMask[n] = mask;
+  };
+  std::vector<int> launch(m.nets.size(), 0);
+  for (const Flop& flop : m.flops) {
+    int mask = maskOf(flop.clk);
+    if (flop.q >= 0) launch[flop.q] = mask;
+    if (flop.qn >= 0) launch[flop.qn] = mask;
+  }
+  for (const Node& node : m.nodes) {
+    int mask = 0;
+    if (node.kind == K_LATCH) mask = maskOf(m.nodeIn[node.inStart]);
+    else if (node.kind != K_CG)
+      for (int k = 0; k < node.inCount; k++) mask |= launch[m.nodeIn[node.inStart + k]];
+    launch[node.out] = mask;
+  }
+  std::vector<int> slot(m.flops.size(), -1);
+  count = 0;
+  for (size_t f = 0; f < m.flops.size(); f++) {
+    const Flop& flop = m.flops[f];
+    const CellType& t = m.typeOf(flop.cell);
+    if (!flop.scan || t.d < 0) continue;
+    int own = maskOf(flop.clk);
+    for (size_t k = 0; k < flop.nextIn.size(); k++)
+      if (t.nextPins[k] == t.d && (launch[flop.nextIn[k]] & ~own)) {
+        slot[f] = (int)k;
+        count++;
+      }
+  }
+  return slot;
+}
+
+}  // namespace
+
 ChainTestResult chainTest(const Model& m, const Procedure& p, const std::vector<Pattern>& patterns,
-                          FaultList& faults, int threads) {
+                          FaultList& faults, int threads, int shiftWindow) {
   ChainTestResult result;
   const Pattern& flush = patterns[0];
-  const std::vector<uint8_t>* next = patterns.size() > 1 ? &patterns[1].load : nullptr;
   int length = m.chainLength;
+  std::vector<int> crossing = crossingSlots(m, result.crossingFlops);
+  log("ATPG shift captures: %d scan flops take data launched by another clock, X while shifting",
+      result.crossingFlops);
 
-  // good machine: setup, chain test, and its unload while the next pattern loads
+  // Good machine in tester order from power-up: the chain test, then the
+  // next patterns of the file, each unloaded while the next one loads.
+  int window = std::max(0, std::min<int>(shiftWindow, (int)patterns.size() - 1));
+  result.window = window;
+  struct Strobe {
+    int pattern, s;  // s is the shift index of an unload, -1 for the outputs of the setup cycle
+  };
+  std::vector<Strobe> strobes;
   GoodTrace trace;
-  std::vector<int> strobeAt(length, -1);
+  std::vector<int> strobeEvent;
+  int stage1End = 0;
   {
     SeqSim sim(m);
     Tester tester(m, p, sim);
     sim.afterEvent = [&]() { trace.record(sim); };
     runSetup(m, p, sim);
     tester.releaseCycle(scanInAt(m, &flush.load, 0), nullptr);
+    trace.inShift = true;
     for (int j = 1; j <= length; j++) tester.shiftCycle(scanInAt(m, &flush.load, j), nullptr);
-    int s = 0;
-    std::function<void()> strobe = [&]() {
-      strobeAt[s] = trace.snapshots - 1;
-      for (int k = 0; k < m.chainCount; k++) {
-        int expected = flush.load[k * length + length - 1 - s];
-        V got = sim.port(m.chainScanOut[k]);
-        if (vlane(got, 0) != expected)
-          fail(strf("chain test: chain %d position %d unloads %d, loaded %d", k, length - s, vlane(got, 0), expected));
+    trace.inShift = false;
+    std::vector<int> fallFree(m.fallInputs.size(), -1);
+    for (size_t i = 0; i < m.fallInputs.size(); i++)
+      for (size_t j = 0; j < m.freeInputs.size(); j++)
+        if (m.freeInputs[j] == m.fallInputs[i]) fallFree[i] = (int)j;
+    for (int n = 1; n <= window + 1; n++) {
+      const Pattern& previous = patterns[n - 1];
+      const Pattern* current = n < (int)patterns.size() ? &patterns[n] : nullptr;
+      const std::vector<uint8_t>* load = current ? &current->load : nullptr;
+      int s = 0;
+      std::function<void()> strobe = [&]() {
+        strobes.push_back({n - 1, s});
+        strobeEvent.push_back(trace.snapshots - 1);
+        for (int k = 0; k < m.chainCount; k++) {
+          int expected = previous.unload[k * length + length - 1 - s];
+          int got = vlane(sim.port(m.chainScanOut[k]), 0);
+          if (expected == 2) continue;
+          result.traceCompared++;
+          if (got == expected) continue;
+          if (n == 1) fail(strf("chain test: chain %d position %d unloads %d, loaded %d", k, length - s, got, expected));
+          if (result.traceMismatches++ < 10)
+            log("ATPG shift trace mismatch pattern %d chain %d position %d expected %d simulated %d", n - 1, k,
+                length - s, expected, got);
+        }
+      };
+      tester.releaseCycle(scanInAt(m, load, 0), &strobe, previous.reset() ? ALL : 0);
+      trace.inShift = true;
+      for (s = 1; s < length; s++) tester.shiftCycle(scanInAt(m, load, s), &strobe);
+      if (n == 1) stage1End = trace.snapshots;
+      if (n > window || !current) {
+        trace.inShift = false;
+        break;
       }
-    };
-    tester.releaseCycle(scanInAt(m, next, 0), &strobe);
-    for (s = 1; s < length; s++) tester.shiftCycle(scanInAt(m, next, s), &strobe);
+      tester.shiftCycle(scanInAt(m, load, length), nullptr);
+      trace.inShift = false;
+
+      std::vector<V> free(m.freeInputs.size());
+      for (size_t i = 0; i < free.size(); i++) free[i] = vconst(current->inputs[i]);
+      std::function<void()> outputs = [&]() {
+        strobes.push_back({n, -1});
+        strobeEvent.push_back(trace.snapshots - 1);
+        for (size_t o = 0; o < m.outputs.size(); o++) {
+          int expected = current->outputs[o];
+          int got = vlane(sim.port(m.outputs[o]), 0);
+          if (expected == 2) continue;
+          result.traceCompared++;
+          if (got != expected && result.traceMismatches++ < 10)
+            log("ATPG shift trace mismatch pattern %d output %s expected %d simulated %d", n,
+                m.ports[m.outputs[o]].name.c_str(), expected, got);
+        }
+      };
+      tester.setupCycle(free, &outputs);
+      std::vector<uint64_t> clocks(m.clockPorts.size(), 0);
+      std::vector<V> capture = free;
+      if (current->clock >= 0) clocks[current->clock] = ALL;
+      if (current->clock >= 0 && current->clock == m.fallClock)
+        for (size_t i = 0; i < m.fallInputs.size(); i++) capture[fallFree[i]] = vconst(current->fall[i]);
+      tester.captureCycle(clocks, capture);
+    }
   }
-  log("ATPG chain test good machine %d events, trace %.0f MB (%.1f s)", trace.snapshots,
-      (trace.netBits.size() + trace.flopBits.size() + trace.nodeBits.size()) * 8 / 1e6, elapsed());
+  log("ATPG shift trace: chain test and %d patterns, %d events, trace %.0f MB, %ld bits compared, %ld differ "
+      "(%.1f s)",
+      window, trace.snapshots, (trace.netBits.size() + trace.flopBits.size() + trace.nodeBits.size()) * 8 / 1e6,
+      result.traceCompared, result.traceMismatches, elapsed());
+  if (result.traceMismatches)
+    fail(strf("the tester sequence differs from the pattern file in %ld bits", result.traceMismatches));
 
   // faults sorted by the first chain position they reach, so a group stays local
   std::vector<int> reach(m.nets.size(), INT32_MAX);
@@ -957,13 +1116,17 @@ ChainTestResult chainTest(const Model& m, const Procedure& p, const std::vector<
   if (m.chainCount > 64) fail("chain test: more than 64 chains");
   std::vector<uint64_t> unknownFirst(list.size(), 0);  // chains whose first unload strobe is X
   size_t groups = (list.size() + 63) / 64;
-  std::vector<int> strobeOf(trace.snapshots, -1);
-  for (int s = 0; s < length; s++) strobeOf[strobeAt[s]] = s;
+  // shift index of each strobe of the chain test's unload
+  std::vector<int> strobeOf(trace.snapshots, -1), strobeIndex(trace.snapshots, -1);
+  for (size_t i = 0; i < strobes.size(); i++) {
+    strobeIndex[strobeEvent[i]] = (int)i;
+    if (strobes[i].pattern == 0) strobeOf[strobeEvent[i]] = strobes[i].s;
+  }
   std::atomic<size_t> done{0};
   std::atomic<int> wideGroups{0};
   std::atomic<long> divergedSum{0}, eventCount{0};
   auto work = [&](int t) {
-    DiffSim sim(m, trace);
+    DiffSim sim(m, trace, crossing);
     for (size_t gi = t; gi < groups; gi += threads) {
       size_t first = gi * 64;
       size_t count = std::min<size_t>(64, list.size() - first);
@@ -975,7 +1138,7 @@ ChainTestResult chainTest(const Model& m, const Procedure& p, const std::vector<
       if (activate(sim, sites)) wideGroups++;
       sim.start(sites);
       uint64_t open = count == 64 ? ALL : (1ull << count) - 1;
-      for (int e = 0; e < trace.snapshots && open; e++) {
+      for (int e = 0; e < stage1End && open; e++) {
         sim.event(e);
         divergedSum += sim.diverged();
         eventCount++;
@@ -1062,7 +1225,7 @@ ChainTestResult chainTest(const Model& m, const Procedure& p, const std::vector<
   std::vector<uint8_t> failed(trials.size(), 0);
   std::atomic<size_t> heldDone{0};
   auto heldWork = [&](int t) {
-    DiffSim sim(m, trace);
+    DiffSim sim(m, trace, crossing);
     for (size_t gi = t; gi < heldGroups; gi += threads) {
       std::vector<Site> sites;
       std::vector<int> laneTrial, laneBits;
@@ -1090,7 +1253,7 @@ ChainTestResult chainTest(const Model& m, const Procedure& p, const std::vector<
       }
       uint64_t open = sites.size() == 64 ? ALL : (1ull << sites.size()) - 1;
       uint64_t seen0 = 0, seen1 = 0;
-      for (int e = 0; e < trace.snapshots && open; e++) {
+      for (int e = 0; e < stage1End && open; e++) {
         sim.event(e);
         int s = strobeOf[e];
         if (s < 0) continue;
@@ -1173,6 +1336,91 @@ ChainTestResult chainTest(const Model& m, const Procedure& p, const std::vector<
       "two positions), %d not held (%.1f s)",
       trials.size(), heldClock + heldOther, heldClock, heldOther, heldLastTwo, notHeld, elapsed());
   log("ATPG chain test on clock paths not detected %d", clockLeft);
+
+  // --------------------------------------------------------------------
+  // Shift frames of the later patterns
+  // --------------------------------------------------------------------
+
+  // The faults left are simulated from power-up over the whole trace with
+  // every node active, as the captures between the loads spread a wrong
+  // load over the whole design. A fault is credited at the first strobe
+  // where the file expects a definite value and the faulty machine shows
+  // its complement.
+  std::vector<int> later;
+  for (int r : list)
+    if (faults.faults[r].cls == F_ND_SHIFT) later.push_back(r);
+  result.laterTargets = (int)later.size();
+  struct LaterHit {
+    int strobe = -1, chain = -1, output = -1, good = -1;
+  };
+  std::vector<LaterHit> laterHits(later.size());
+  size_t laterGroups = window > 0 ? (later.size() + 63) / 64 : 0;
+  std::atomic<size_t> laterDone{0};
+  auto laterWork = [&](int t) {
+    DiffSim sim(m, trace, crossing);
+    std::fill(sim.active.begin(), sim.active.end(), 1);
+    for (size_t gi = t; gi < laterGroups; gi += threads) {
+      size_t first = gi * 64;
+      size_t count = std::min<size_t>(64, later.size() - first);
+      std::vector<Site> sites;
+      for (size_t i = 0; i < count; i++) {
+        const Fault& f = faults.faults[later[first + i]];
+        sites.push_back(makeSite(m, f.cell, f.pin, f.value));
+      }
+      sim.start(sites);
+      uint64_t open = count == 64 ? ALL : (1ull << count) - 1;
+      for (int e = 0; e < trace.snapshots && open; e++) {
+        sim.event(e);
+        int si = strobeIndex[e];
+        if (si < 0) continue;
+        const Strobe& strobe = strobes[si];
+        const Pattern& pattern = patterns[strobe.pattern];
+        uint64_t seen = 0;
+        auto compare = [&](int net, int expected, int chain, int output) {
+          if (expected == 2) return;
+          uint64_t wrong = vdetect(vconst(expected), sim.post(net)) & open & ~seen;
+          for (uint64_t bits = wrong; bits; bits &= bits - 1)
+            laterHits[first + __builtin_ctzll(bits)] = {si, chain, output, expected};
+          seen |= wrong;
+        };
+        if (strobe.s < 0)
+          for (size_t o = 0; o < m.outputs.size(); o++)
+            compare(m.ports[m.outputs[o]].net, pattern.outputs[o], -1, m.outputs[o]);
+        else
+          for (int k = 0; k < m.chainCount; k++)
+            compare(m.ports[m.chainScanOut[k]].net, pattern.unload[k * length + length - 1 - strobe.s], k, -1);
+        open &= ~seen;
+        if (seen) sim.retire(seen);
+      }
+      size_t finished = ++laterDone;
+      if (finished % std::max<size_t>(1, laterGroups / 10) == 0 || finished == laterGroups)
+        log("ATPG shift frames groups %zu of %zu, elapsed %.1f s", finished, laterGroups, elapsed());
+    }
+  };
+  pool.clear();
+  for (int t = 0; t < threads; t++) pool.emplace_back(laterWork, t);
+  for (auto& th : pool) th.join();
+  for (size_t i = 0; i < later.size(); i++) {
+    const LaterHit& hit = laterHits[i];
+    if (hit.strobe < 0) continue;
+    Fault& f = faults.faults[later[i]];
+    const Strobe& strobe = strobes[hit.strobe];
+    f.cls = F_DC;
+    f.pattern = strobe.pattern;
+    f.good = hit.good;
+    f.held = false;
+    f.how = "shift frames of a later pattern";
+    if (hit.output >= 0) {
+      f.outputPort = hit.output;
+    } else {
+      f.chain = hit.chain;
+      f.position = length - strobe.s;
+    }
+    result.laterDetected++;
+    result.detected++;
+  }
+  log("ATPG shift frames over %d patterns: %d of %d faults detected (%.1f s)", window, result.laterDetected,
+      result.laterTargets, elapsed());
   return result;
 }
 
@@ -1211,12 +1459,12 @@ long sequenceCheck(const Model& m, const Procedure& p, const std::vector<Pattern
         compare(previous->unload[k * length + length - 1 - s], sim.port(m.chainScanOut[k]),
                 strf("pattern %d unload chain %d position %d", n - 1, k, length - s));
     };
-    tester.releaseCycle(scanInAt(m, load, 0), &strobe);
+    tester.releaseCycle(scanInAt(m, load, 0), &strobe, previous && previous->reset() ? ALL : 0);
     for (s = 1; s <= length; s++) {
       if (!current && s == length) break;
       tester.shiftCycle(scanInAt(m, load, s), s < length ? &strobe : nullptr);
     }
-    if (!current || current->clock < 0) continue;
+    if (!current || current->chainTest()) continue;
     std::vector<V> free(m.freeInputs.size());
     for (size_t i = 0; i < free.size(); i++) free[i] = vconst(current->inputs[i]);
     std::function<void()> outputs = [&]() {
@@ -1225,7 +1473,7 @@ long sequenceCheck(const Model& m, const Procedure& p, const std::vector<Pattern
     };
     tester.setupCycle(free, &outputs);
     std::vector<uint64_t> clocks(m.clockPorts.size(), 0);
-    clocks[current->clock] = ALL;
+    if (!current->reset()) clocks[current->clock] = ALL;
     std::vector<V> capture = free;
     if (current->clock == m.fallClock)
       for (size_t i = 0; i < m.fallInputs.size(); i++) capture[fallFree[i]] = vconst(current->fall[i]);
@@ -1250,7 +1498,7 @@ long recheckPatterns(const Model& m, const Procedure& p, const Steady& steady, c
     for (size_t gi = t; gi < groups; gi += threads) {
       size_t first = gi * 64;
       patternLanes(m, patterns, first, lanes);
-      uint64_t capture = 0;
+      uint64_t capture = lanes.reset;
       for (uint64_t c : lanes.clock) capture |= c;
       if (!capture) continue;
 
@@ -1277,16 +1525,16 @@ long recheckPatterns(const Model& m, const Procedure& p, const Steady& steady, c
       std::function<void()> outputs = [&]() {
         for (int lane = 0; lane < 64 && first + lane < patterns.size(); lane++) {
           const Pattern& pat = patterns[first + lane];
-          if (pat.clock < 0) continue;
+          if (pat.chainTest()) continue;
           for (size_t o = 0; o < m.outputs.size(); o++) check(lane, pat.outputs[o], sim.port(m.outputs[o]), "output", (int)o);
         }
       };
       tester.setupCycle(lanes.inputs, &outputs);
       tester.captureCycle(lanes.clock, captureInputs);
-      tester.releaseCycle(scanIn, nullptr);
+      tester.releaseCycle(scanIn, nullptr, lanes.reset);
       for (int lane = 0; lane < 64 && first + lane < patterns.size(); lane++) {
         const Pattern& pat = patterns[first + lane];
-        if (pat.clock < 0) continue;
+        if (pat.chainTest()) continue;
         for (int k = 0; k < m.chainCount; k++)
           for (int i = 0; i < m.chainLength; i++)
             check(lane, pat.unload[k * m.chainLength + i], sim.flopState[m.chainFlops[k][i]], "unload bit",
@@ -1305,6 +1553,86 @@ long recheckPatterns(const Model& m, const Procedure& p, const Steady& steady, c
     if (wrong[t]) log("ATPG recheck mismatch %s", firstWrong[t].c_str());
   }
   return total;
+}
+
+}  // namespace atpg
+
+// --------------------------------------------------------------------
+// Reset patterns
+// --------------------------------------------------------------------
+
+namespace atpg {
+
+std::vector<Detection> resetFaultSim(const Model& m, const Procedure& p, const Steady& steady, const Pattern& pattern,
+                                     const std::vector<Site>& sites, int threads) {
+  std::vector<Detection> found(sites.size());
+  size_t groups = (sites.size() + 63) / 64;
+  std::vector<V> free(m.freeInputs.size());
+  for (size_t i = 0; i < free.size(); i++) free[i] = vconst(pattern.inputs[i]);
+  auto work = [&](int t) {
+    SeqSim sim(m);
+    Tester tester(m, p, sim);
+    for (size_t gi = t; gi < groups; gi += threads) {
+      size_t first = gi * 64;
+      size_t count = std::min<size_t>(64, sites.size() - first);
+      sim.clearFaults();
+      for (size_t i = 0; i < count; i++) sim.addFault(sites[first + i], 1ull << i);
+      uint64_t valid = count == 64 ? ALL : (1ull << count) - 1;
+
+      // loaded state, as the load of a capture fault is fault-free
+      sim.reset();
+      std::vector<V> scanIn(m.chainCount, V{0, ALL});
+      auto shiftInputs = tester.inputs(1, nullptr, &scanIn);
+      for (int c : m.clockPorts) shiftInputs.push_back({c, V{0, ALL}});
+      sim.event(shiftInputs);
+      for (size_t f = 0; f < m.flops.size(); f++) {
+        const Flop& flop = m.flops[f];
+        V v = flop.scan ? vconst(pattern.load[flop.chain * m.chainLength + flop.position - 1]) : steady.flop[f];
+        sim.setFlop((int)f, v);
+      }
+
+      uint64_t seenOutput = 0;
+      std::vector<int> outputOf(64, -1);
+      std::function<void()> outputs = [&]() {
+        for (size_t o = 0; o < m.outputs.size(); o++) {
+          int expected = pattern.outputs[o];
+          if (expected == 2) continue;
+          uint64_t wrong = vdetect(vconst(expected), sim.port(m.outputs[o])) & valid & ~seenOutput;
+          for (uint64_t bits = wrong; bits; bits &= bits - 1) outputOf[__builtin_ctzll(bits)] = (int)o;
+          seenOutput |= wrong;
+        }
+      };
+      tester.setupCycle(free, &outputs);
+      tester.captureCycle(tester.none, free);
+      tester.releaseCycle(scanIn, nullptr, ALL);
+
+      for (size_t i = 0; i < count; i++) {
+        Detection& d = found[first + i];
+        uint64_t bit = 1ull << i;
+        if (seenOutput & bit) {
+          d.lanes = 1;
+          d.outputPort = m.outputs[outputOf[i]];
+          d.good = pattern.outputs[outputOf[i]];
+          continue;
+        }
+        for (int position = m.chainLength; position >= 1 && !d.lanes; position--)
+          for (int k = 0; k < m.chainCount; k++) {
+            int expected = pattern.unload[k * m.chainLength + position - 1];
+            if (expected == 2) continue;
+            int f = m.chainFlops[k][position - 1];
+            if (!(vdetect(vconst(expected), sim.flopState[f]) & bit)) continue;
+            d.lanes = 1;
+            d.flop = f;
+            d.good = expected;
+            break;
+          }
+      }
+    }
+  };
+  std::vector<std::thread> pool;
+  for (int t = 0; t < threads; t++) pool.emplace_back(work, t);
+  for (auto& th : pool) th.join();
+  return found;
 }
 
 }  // namespace atpg
