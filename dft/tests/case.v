@@ -22,6 +22,8 @@ module atpg_case (a, b, si, se, rstn, clka, clkb, y, so);
  wire n3;
  wire gck;
  wire w;
+ wire sp0;
+ wire sp1;
 
  sg13g2_nand2_1 g1 (.A(a), .B(so), .Y(n1));
  sg13g2_sdfrbpq_1 r1 (.CLK(clka), .D(n1), .SCD(si), .SCE(se), .RESET_B(rstn), .Q(q1));
@@ -34,4 +36,6 @@ module atpg_case (a, b, si, se, rstn, clka, clkb, y, so);
  sg13g2_sdfrbpq_1 r3 (.CLK(gck), .D(n3), .SCD(q2), .SCE(se), .RESET_B(rstn), .Q(so));
  sg13g2_and2_1 g4 (.A(q2), .B(b), .X(w));
  sg13g2_or2_1 g5 (.A(q2), .B(w), .X(y));
+ sg13g2_tielo spare_tie (.L_LO(sp0));
+ sg13g2_nand2_1 spare_nand (.A(sp0), .B(sp0), .Y(sp1));
 endmodule
