@@ -55,7 +55,7 @@ ATPG_NETLIST   ?= $(LAYOUT_NETLIST)
 ATPG_CHAINS    ?= $(HANDOFF)/$(DESIGN_TOP).chains
 ATPG_PROCEDURE  = $(ATPG_DIR)/scan_procedure.txt
 ATPG_BASELINE   = $(ATPG_DIR)/atpg/baseline_r18.txt
-ATPG_WINDOW    ?= 4
+ATPG_WINDOW    ?= 1
 
 $(ATPG_BUILD)/$(DESIGN_TOP).patterns: $(ATPG_BIN) $(ATPG_NETLIST) $(ATPG_CHAINS) $(ATPG_PROCEDURE) \
     $(RTL_DIR)/$(DESIGN_TOP).sv

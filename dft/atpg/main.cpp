@@ -22,7 +22,7 @@ struct Options {
   std::string out = ".", name, expect, resetPort, baseline;
   GeneratorOptions generator;
   int sequencePatterns = 3;
-  int shiftWindow = 4;
+  int shiftWindow = 1;
 };
 
 [[noreturn]] void usage(const char* program) {
