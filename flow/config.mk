@@ -185,22 +185,16 @@ export DRT_SLEW_MARGIN = 20
 # sign-off's fast corner.
 export DRT_HOLD_MARGIN = 0.05
 
-# Decap goes in before detailed routing, so that the router sees its
-# Metal1. The repair on the detailed routes and the antenna diodes need
-# free sites, so none goes within 40 um of a macro's pin edge, and every
-# gap in a row keeps 20% of its sites free, and at least 4.
-export PRE_DETAIL_ROUTE_TCL   = $(DESIGN_DIR)/decap.tcl
-export DECAP_CELLS            = sg13g2_decap_8 sg13g2_decap_4
-export DECAP_PIN_EDGE_KEEPOUT = 40
-export DECAP_FREE_PERCENT     = 20
-export DECAP_FREE_SITES       = 4
-
 # ------------------------------------------------------------------
 # Finishing
 # ------------------------------------------------------------------
 
-# Plain fill takes the sites that the decap and the repairs left free
-export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Decap fills every gap of four sites or more once the repairs after
+# routing have placed their cells, and plain fill takes the rest. The
+# wider plain fill cells are left out, because the fill step takes the
+# widest cell that fits. Decap placed after routing was clean of M1.b
+# over the whole die (run r19).
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 
 # The flow's density fill stays off. Metal fill goes into the database
 # from the tiles drawn on the routed GDS, and active and poly fill and

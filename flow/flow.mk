@@ -103,8 +103,8 @@ $(eval $(call content_stamp,cts,$(addprefix $(FLOW_DIR)/,clock_tree.tcl cts_repa
   mode_scenes.tcl scan_enable_tree.tcl stage_report.tcl) $(SDC_FILES) $(PNR_CTS_FILES),$(PNR_FLOW_VARS)))
 $(eval $(call content_stamp,global_route,$(addprefix $(FLOW_DIR)/,fastroute.tcl grt_repair.tcl mode_scenes.tcl \
   grt_report.tcl)))
-$(eval $(call content_stamp,detail_route,$(addprefix $(FLOW_DIR)/,decap.tcl drt_repair.tcl mode_scenes.tcl \
-  drt_report.tcl timing_report.tcl pad_parasitics.tcl stage_report.tcl)))
+$(eval $(call content_stamp,detail_route,$(addprefix $(FLOW_DIR)/,drt_repair.tcl mode_scenes.tcl drt_report.tcl \
+  timing_report.tcl pad_parasitics.tcl stage_report.tcl)))
 $(eval $(call content_stamp,finish,$(addprefix $(FLOW_DIR)/,clock_report.tcl gds_seal.py gds_fill.py fill_db.tcl)))
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(STAMPS)/netlist.sum
