@@ -11,9 +11,9 @@ SIGNOFF_OUT    = build/signoff
 
 include flow/flow.mk
 -include flow/scan.mk
--include scripts/checks.mk
 -include scripts/test_points.mk
 -include scripts/decap/decap.mk
+-include scripts/checks.mk
 -include $(sort $(wildcard dft/*.mk))
 
 # ------------------------------------------------------------------

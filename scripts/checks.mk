@@ -184,7 +184,8 @@ SIGNOFF_fast_LIBS = $(call signoff_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fas
 
 # Both loads are costed here at the drop's corner: BIST with the own
 # run's activity, the workload with the activity that the sign-off's
-# simulation of the testbench recorded
+# simulation of the testbench recorded. The decap cells add the leakage
+# that the decap deck measures.
 IR_DIR          = $(CHECKS_BUILD)/ir_drop
 IR_CORNER       = typ
 IR_CORNER_VOLTS = 1.2
@@ -196,7 +197,8 @@ IR_FEED         ?= pads
 ir_power_env = LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(LAYOUT_DEF) \
                POWER_LIBS="$(SIGNOFF_$(IR_CORNER)_LIBS)" POWER_CORNER=$(CORNER_$(IR_CORNER)_NAME) \
                POWER_SPEF="$(call signoff_file,parasitics/*$(CORNER_$(IR_CORNER)_NAME)*.spef)" \
-               RC_SETUP=$(CHECKS_PLATFORM)/setRC.tcl
+               RC_SETUP=$(CHECKS_PLATFORM)/setRC.tcl \
+               DECAP_LEAKAGE=$(DECAP_TABLE) DECAP_CORNER=$(IR_CORNER)
 
 ir_drop_env = LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(LAYOUT_DEF) IR_CORNER=$(CORNER_$(IR_CORNER)_NAME) \
               SUPPLY_VOLTS=$(IR_CORNER_VOLTS) IR_SCALE=1.25 IR_LIMIT_PCT=2.0 IR_FEED=$(IR_FEED) IR_OUT=$(IR_DIR) \
@@ -271,7 +273,7 @@ xstate_netlist: $(LAYOUT_NETLIST)
 bist_netlist_sim: $(LAYOUT_NETLIST)
 	$(call checks_sim,$(BIST_DIR),march,$(LAYOUT_NETLIST) $(BIST_TB),bist_netlist_tb,,BIST_NETLIST,BIST_NETLIST PASS)
 
-ir_drop: $(BIST_VCD)
+ir_drop: $(BIST_VCD) $(DECAP_TABLE)
 	mkdir -p $(IR_DIR)
 	$(call ir_power,bist,$(CHECKS_ROOT)/constraints/bist.sdc,$(BIST_VCD),$(IR_BIST_TABLE),POWER_VCD_SCOPE=bist_netlist_tb/dut)
 	$(call ir_power,workload,$(CHECKS_ROOT)/constraints/func.sdc,$(IR_WORK_ACTIVITY),$(IR_WORK_TABLE))

@@ -134,8 +134,12 @@ proc write_feeds {net_name pad_master file} {
 # ------------------------------------------------------------------
 
 set instance_of {}
+set decap_cells 0
 foreach inst [$block getInsts] {
   dict set instance_of [string map {\\ {}} [$inst getName]] $inst
+  if {[string match sg13g2_decap* [[$inst getMaster] getName]]} {
+    incr decap_cells
+  }
 }
 
 # Pads draw their own current from their own rings, so they are left out
@@ -150,6 +154,8 @@ proc read_load {table} {
   set power {}
   set total 0.0
   set unknown 0
+  set decap_watts 0.0
+  set decap_costed 0
   while {[gets $channel line] >= 0} {
     set fields [split $line \t]
     set name [lindex $fields 0]
@@ -162,9 +168,14 @@ proc read_load {table} {
       incr unknown
       continue
     }
-    if {[string match PAD* [[[dict get $::instance_of $name] getMaster] getType]]} continue
+    set master [[dict get $::instance_of $name] getMaster]
+    if {[string match PAD* [$master getType]]} continue
     dict set power $name $watts
     set total [expr {$total + $watts}]
+    if {[string match sg13g2_decap* [$master getName]] && $watts > 0.0} {
+      set decap_watts [expr {$decap_watts + $watts}]
+      incr decap_costed
+    }
   }
   close $channel
   if {$unknown > 0} {
@@ -173,7 +184,13 @@ proc read_load {table} {
   if {$total <= 0.0} {
     return -code error "no power in $table"
   }
-  return [list $total $power]
+
+  # The decap cells' leakage is part of every load
+  if {$decap_costed < $::decap_cells} {
+    return -code error "[expr {$::decap_cells - $decap_costed}] of the layout's $::decap_cells decap cells\
+      have no leakage in $table"
+  }
+  return [list $total $power $decap_watts]
 }
 
 proc apply_load {power} {
@@ -247,8 +264,8 @@ foreach {load table} $::env(IR_LOADS) {
     continue
   }
   dict set loads $load $result
-  puts [format "IR_LOAD  %-8s %7.2f mW at %s, pads left out" $load [expr {[lindex $result 0] * 1e3}] \
-    $::env(IR_CORNER)]
+  puts [format "IR_LOAD  %-8s %7.2f mW at %s, pads left out, decap leakage %.4f mW in %d cells" $load \
+    [expr {[lindex $result 0] * 1e3}] $::env(IR_CORNER) [expr {[lindex $result 2] * 1e3}] $decap_cells]
 }
 
 set larger ""

@@ -131,6 +131,49 @@ switch $load {
 }
 
 # ------------------------------------------------------------------
+# Decap leakage
+# ------------------------------------------------------------------
+
+# Each decap cell draws the static current that the decap deck measured
+# at this corner, in place of the timing view's figure. A layout with
+# decap cells and no measurement for them is not costed.
+set decap_masters {}
+foreach inst [sta::network_leaf_instances] {
+  set master [[sta::sta_to_db_inst $inst] getMaster]
+  if {[string match sg13g2_decap* [$master getName]]} {
+    dict lappend decap_masters [$master getName] [string map {\\ {}} [get_full_name $inst]]
+  }
+}
+set decap_watts 0.0
+set decap_view_watts 0.0
+if {[dict size $decap_masters] > 0} {
+  set measured {}
+  set table [expr {[info exists ::env(DECAP_LEAKAGE)] ? $::env(DECAP_LEAKAGE) : ""}]
+  if {[file readable $table]} {
+    set channel [open $table r]
+    gets $channel header
+    set watts_column [lsearch -exact $header leak_nW]
+    while {[gets $channel line] >= 0} {
+      if {[lindex $line 0] eq $::env(DECAP_CORNER)} {
+        dict set measured [lindex $line 1] [expr {[lindex $line $watts_column] * 1e-9}]
+      }
+    }
+    close $channel
+  }
+  dict for {cell names} $decap_masters {
+    if {![dict exists $measured $cell]} {
+      puts "ERROR: no leakage of $cell at the $::env(DECAP_CORNER) corner in the decap table '$table'"
+      exit 1
+    }
+    foreach name $names {
+      set decap_view_watts [expr {$decap_view_watts + [dict get $power $name]}]
+      dict set power $name [dict get $measured $cell]
+      set decap_watts [expr {$decap_watts + [dict get $measured $cell]}]
+    }
+  }
+}
+
+# ------------------------------------------------------------------
 # Table
 # ------------------------------------------------------------------
 
@@ -158,5 +201,7 @@ dict for {part watts} $totals {
 puts [format "LOAD_POWER %-8s %7.2f mW at %s  (macros %.2f, pads %.2f, other cells %.2f mW)" $load \
   [dict get $milliwatts all] $::env(POWER_CORNER) [dict get $milliwatts macros] [dict get $milliwatts pads] \
   [expr {[dict get $milliwatts all] - [dict get $milliwatts macros] - [dict get $milliwatts pads]}]]
+puts [format "LOAD_POWER %-8s decap leakage %.4f mW in %d cells (timing views %.4f mW)" $load \
+  [expr {$decap_watts * 1e3}] [llength [concat {*}[dict values $decap_masters]]] [expr {$decap_view_watts * 1e3}]]
 puts "LOAD_POWER $load  parasitics: $parasitics"
 puts "LOAD_POWER $load  activity: $activity"
