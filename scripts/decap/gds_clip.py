@@ -2,22 +2,20 @@
 # gds_clip.py  Windows of a GDS for a quick DRC run
 # ====================================================================
 
-# klayout -zz -r gds_clip.py -rd in_gds=FILE -rd top_name=TOP
-#   -rd windows="x0,y0,x1,y1 ..." -rd out_gds=FILE   (microns)
-
 import klayout.db as db
 
 layout = db.Layout()
 layout.read(in_gds)
 top = layout.cell(top_name)
 
+# Windows in microns as x0,y0,x1,y1, apart by spaces
 clips = []
 for window in windows.split():
     x0, y0, x1, y1 = (float(value) for value in window.split(","))
     box = db.DBox(x0, y0, x1, y1).to_itype(layout.dbu)
     clips.append(layout.clip(top.cell_index(), box))
 
-# Every window goes side by side into one new top cell, at its own place
+# Each window keeps its place under one new top cell
 clipped = layout.create_cell(top_name + "_windows")
 for index in clips:
     clipped.insert(db.CellInstArray(index, db.Trans()))
