@@ -86,12 +86,14 @@ GATE_SIM_ANNOTATED = ! grep -q "entries were not applied" $(1) && \
 INTERCONNECT/PORT ([0-9]+) \(\2 applied, 0 unresolved\); TIMINGCHECK ([0-9]+) \(\3 applied\);.* parse errors 0;' $(1)
 
 # $(call GATE_SIM_VIOLATIONS,violation report,log,from ns) prints the
-# timing check failures from that time on, one a line, and a line that
+# timing check failures from that time on, one a line, with the cell,
+# the reference and data event times and the limit, and a line that
 # says so where the report or its time unit is missing
 GATE_SIM_VIOLATIONS = unit=$$(sed -n 's/^\[tchk\] .*, unit \([0-9]*\)ps).*/\1/p' $(2)); \
   if [ -z "$$unit" ] || [ ! -f $(1) ]; then echo "no timing check report in $(2)"; else \
   awk -F'\t' -v unit=$$unit -v from=$(3) 'NR > 1 && $$1 * unit >= from * 1000 \
-    { printf "%.3f ns  %s  %s  short by %d ps\n", $$1 * unit / 1000, $$2, $$4, $$8 * unit }' $(1); fi
+    { printf "%.3f ns  %s  %s  %s  reference %.3f ns  event %.3f ns  limit %d ps  short by %d ps\n", \
+      $$1 * unit / 1000, $$2, $$3, $$4, $$5 * unit / 1000, $$6 * unit / 1000, $$7 * unit, $$8 * unit }' $(1); fi
 
 # ------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
