@@ -17,8 +17,9 @@ DFT_SIM_SEED    ?= 2026
 DFT_SIM_TB    = $(DFT_SIM_SOURCE)/fault_control.sv $(DFT_SIM_SOURCE)/capture_tb.sv
 DFT_SIM_ARGS  = +patterns=$(DFT_PATTERNS) +chains=$(DFT_CHAINS)
 
-# $(call dft_files,NETLIST,LIST) writes the file list of the bench
-dft_files = printf '%s\n' $(CHECKS_MODELS) $(DFT_SIM_SOURCE)/fault_control.sv $(1) \
+# $(call dft_files,NETLIST,LIST[,BENCH FILES]) writes the file list of
+# the bench
+dft_files = printf '%s\n' $(CHECKS_MODELS) $(DFT_SIM_SOURCE)/fault_control.sv $(1) $(3) \
               $(DFT_SIM_SOURCE)/capture_tb.sv > $(2)
 
 # $(call dft_runs,FOLDER,COMMAND,RUNS) runs side by side
@@ -91,20 +92,39 @@ capture_sim: $(LAYOUT_NETLIST) $(DFT_PATTERNS) $(DFT_CHAINS) $(DFT_SIM_TB)
 
 # Patterns of every capture clock, those of smp_clk with a definite
 # capture at its fall. Every load and unload passes the lockup latches.
-# Checks from the load's last edge to the unload's first fail the run,
-# the others are counted.
+# Checks from the load's last edge to the unload's first fail the run.
+# The others may only be setup or hold of a flop's D or a clock gate's
+# GATE, and every one is put to its pin by its limit in the SDF file.
 DFT_TIMED       = $(DFT_SIM_OUT)/timed
 DFT_TIMED_EACH ?= 11
 
+# Where a limit fits D and a scan pin of one cell alike, that corner
+# runs again with the scan pin events of those cells printed, and the
+# event at the failure's time decides. Watching every scan cell would
+# make each run about four times slower.
+DFT_TIMED_WATCH ?= 2.0
+
 # The control run moves the idle waveform's input time to 37 ns, so the
 # scan enable falls at the flops within their setup limit of the
-# capture edge, and must fail on checks in the window
+# capture edge, and must fail on checks in the window. A copy of the
+# first corner's check list with one D failure moved to an SCD limit of
+# its cell must fail the summary.
 DFT_TIMED_CONTROL_INPUT   ?= 37.0
 DFT_TIMED_CONTROL_PATTERN ?= 1
 DFT_TIMED_SDF   = $(SDF_DIR)/{run}.sdf
 DFT_TIMED_LIST  = $(DFT_TIMED)/{run}.violations
-DFT_TIMED_SIM   = $(call GATE_SIM_TIMED_REPORTED,$(DFT_TIMED)/files.f,capture_tb,$(DFT_SIM_ARGS),$(DFT_TIMED_SDF),capture_tb.dut,{delays},$(DFT_TIMED_LIST))
+DFT_TIMED_SIM   = $(call GATE_SIM_TIMED_REPORTED,{files},capture_tb,$(DFT_SIM_ARGS),$(DFT_TIMED_SDF),capture_tb.dut,{delays},$(DFT_TIMED_LIST))
 DFT_TIMED_CONTROL_SIM = $(call GATE_SIM_TIMED_REPORTED,$(DFT_TIMED)/files.f,capture_tb,+chains=$(DFT_CHAINS),$(DFT_TIMED_SDF),capture_tb.dut,{delays},$(DFT_TIMED)/control/{run}.violations)
+
+# $(call dft_timed_checks,FOLDER,CORNERS) lists each corner's failed
+# checks and echoes the corners whose SDF was applied in full
+dft_timed_checks = for corner in $(2); do \
+    { $(call GATE_SIM_VIOLATIONS,$(1)/$$corner.violations,$(1)/$$corner.log,0); } > $(1)/$$corner.checks; \
+    if $(call GATE_SIM_ANNOTATED,$(1)/$$corner.log); then echo $$corner; fi; \
+  done
+
+dft_timed_summary = python3 $(DFT_SIM_SOURCE)/sim_summary.py patterns --timed --title CAPTURE_SIM_TIMED \
+  --sdf-dir $(SDF_DIR)
 
 capture_sim_timed: $(LAYOUT_NETLIST) $(DFT_PATTERNS) $(DFT_CHAINS) $(DFT_SIM_TB) \
                    $(foreach corner,$(TIMED_CORNERS),$(SDF_DIR)/$(corner).sdf)
@@ -115,17 +135,50 @@ capture_sim_timed: $(LAYOUT_NETLIST) $(DFT_PATTERNS) $(DFT_CHAINS) $(DFT_SIM_TB)
 	python3 $(DFT_SIM_SOURCE)/timed_pick.py --patterns $(DFT_PATTERNS) --chains $(DFT_CHAINS) \
 	  --each $(DFT_TIMED_EACH) --seed $(DFT_SIM_SEED) > $(DFT_TIMED)/patterns_run
 	chosen=$$(cat $(DFT_TIMED)/patterns_run); \
-	  printf '%s\n' $(foreach corner,$(TIMED_CORNERS),"$(corner) delays=$(TIMED_$(corner)_DELAYS) +select=$$chosen") \
+	  printf '%s\n' $(foreach corner,$(TIMED_CORNERS),"$(corner) delays=$(TIMED_$(corner)_DELAYS) files=$(DFT_TIMED)/files.f +select=$$chosen") \
 	  > $(DFT_TIMED)/runs
-	SECONDS=0; $(call dft_runs,$(DFT_TIMED),$(DFT_TIMED_SIM),$(DFT_TIMED)/runs); wall=$$SECONDS; annotated=""; \
-	  for corner in $(TIMED_CORNERS); do \
-	    { $(call GATE_SIM_VIOLATIONS,$(DFT_TIMED)/$$corner.violations,$(DFT_TIMED)/$$corner.log,0); } \
-	      > $(DFT_TIMED)/$$corner.checks; \
-	    if $(call GATE_SIM_ANNOTATED,$(DFT_TIMED)/$$corner.log); then annotated="$$annotated $$corner"; fi; \
+	SECONDS=0; $(call dft_runs,$(DFT_TIMED),$(DFT_TIMED_SIM),$(DFT_TIMED)/runs); echo $$SECONDS > $(DFT_TIMED)/wall
+	annotated=$$($(call dft_timed_checks,$(DFT_TIMED),$(TIMED_CORNERS))); \
+	  $(dft_timed_summary) --dir $(DFT_TIMED) --runs $(DFT_TIMED)/runs --select $$(cat $(DFT_TIMED)/patterns_run) \
+	    --annotated $$annotated --wall $$(cat $(DFT_TIMED)/wall) > $(DFT_TIMED)/first_summary.txt || true
+	rm -f $(DFT_TIMED)/watch_runs
+	for corner in $(TIMED_CORNERS); do \
+	  test -f $(DFT_TIMED)/$$corner.unresolved || continue; \
+	  mv $(DFT_TIMED)/$$corner.unresolved $(DFT_TIMED)/$$corner.watched; \
+	  python3 $(DFT_SIM_SOURCE)/pin_watch.py --netlist $(LAYOUT_NETLIST) --cells $(DFT_TIMED)/$$corner.watched \
+	    --window $(DFT_TIMED_WATCH) --out $(DFT_TIMED)/pin_watch_$$corner.sv || exit 1; \
+	  $(call dft_files,$(LAYOUT_NETLIST),$(DFT_TIMED)/files_$$corner.f,$(DFT_TIMED)/pin_watch_$$corner.sv); \
+	  mv $(DFT_TIMED)/$$corner.checks $(DFT_TIMED)/$$corner.first.checks; \
+	  mv $(DFT_TIMED)/$$corner.log $(DFT_TIMED)/$$corner.first.log; \
+	  grep "^$$corner " $(DFT_TIMED)/runs | sed "s#files=[^ ]*#files=$(DFT_TIMED)/files_$$corner.f#" \
+	    >> $(DFT_TIMED)/watch_runs; \
+	done
+	if test -f $(DFT_TIMED)/watch_runs; then \
+	  SECONDS=0; $(call dft_runs,$(DFT_TIMED),$(DFT_TIMED_SIM),$(DFT_TIMED)/watch_runs); \
+	  echo $$(( $$(cat $(DFT_TIMED)/wall) + SECONDS )) > $(DFT_TIMED)/wall; \
+	  for corner in $$(awk '{ print $$1 }' $(DFT_TIMED)/watch_runs); do \
+	    $(call dft_timed_checks,$(DFT_TIMED),$$corner) > /dev/null; \
+	    cmp -s $(DFT_TIMED)/$$corner.first.checks $(DFT_TIMED)/$$corner.checks \
+	      || { echo "CAPTURE_SIM_TIMED FAIL $$corner: the run with pin events failed other checks than the first"; exit 1; }; \
 	  done; \
-	  python3 $(DFT_SIM_SOURCE)/sim_summary.py patterns --timed --title CAPTURE_SIM_TIMED --dir $(DFT_TIMED) \
-	    --runs $(DFT_TIMED)/runs --select $$(cat $(DFT_TIMED)/patterns_run) --annotated $$annotated \
-	    --wall $$wall | tee $(DFT_TIMED)/summary.txt; exit $${PIPESTATUS[0]}
+	fi
+	annotated=$$($(call dft_timed_checks,$(DFT_TIMED),$(TIMED_CORNERS))); \
+	  $(dft_timed_summary) --dir $(DFT_TIMED) --runs $(DFT_TIMED)/runs --select $$(cat $(DFT_TIMED)/patterns_run) \
+	    --annotated $$annotated --wall $$(cat $(DFT_TIMED)/wall) | tee $(DFT_TIMED)/summary.txt; exit $${PIPESTATUS[0]}
+	mkdir -p $(DFT_TIMED)/control/split
+	corner=$(firstword $(TIMED_CORNERS)); \
+	  python3 $(DFT_SIM_SOURCE)/check_flip.py $(DFT_TIMED)/$$corner.checks $(DFT_TIMED)/control/split/$$corner.checks \
+	    --sdf $(SDF_DIR)/$$corner.sdf --delays $(TIMED_$(firstword $(TIMED_CORNERS))_DELAYS) \
+	    > $(DFT_TIMED)/control/split/flip.txt || exit 1; \
+	  cp $(DFT_TIMED)/$$corner.log $(DFT_TIMED)/$$corner.status $(DFT_TIMED)/control/split/; \
+	  grep "^$$corner " $(DFT_TIMED)/runs > $(DFT_TIMED)/control/split/runs; \
+	  $(dft_timed_summary) --dir $(DFT_TIMED)/control/split --runs $(DFT_TIMED)/control/split/runs \
+	    --select $$(cat $(DFT_TIMED)/patterns_run) --annotated $$corner > $(DFT_TIMED)/control/split/summary.txt; \
+	  status=$$?; read -r _ at _ instance pin check _ _ _ _ < $(DFT_TIMED)/control/split/flip.txt; \
+	  test $$status -ne 0 && grep -q "outside the windows: 1 $${check#\$$} failures on .* $$pin$$" \
+	       $(DFT_TIMED)/control/split/summary.txt \
+	  && echo "CAPTURE_SIM_TIMED control: a $$pin $${check#\$$} failure at $$at ns on $$instance outside the windows fails the summary" \
+	  || { echo "CAPTURE_SIM_TIMED FAIL control: a $$pin failure outside the windows passed, see $(DFT_TIMED)/control/split"; exit 1; }
 	mkdir -p $(DFT_TIMED)/control
 	awk '$$1 == "waveform" && $$2 == "idle" { $$6 = "$(DFT_TIMED_CONTROL_INPUT)" } 1' $(DFT_PATTERNS) \
 	  > $(DFT_TIMED)/control/late_enable.patterns
@@ -133,9 +186,8 @@ capture_sim_timed: $(LAYOUT_NETLIST) $(DFT_PATTERNS) $(DFT_CHAINS) $(DFT_SIM_TB)
 	  +patterns=$(DFT_TIMED)/control/late_enable.patterns +select=$(DFT_TIMED_CONTROL_PATTERN)" > $(DFT_TIMED)/control/runs
 	$(call dft_runs,$(DFT_TIMED)/control,$(DFT_TIMED_CONTROL_SIM),$(DFT_TIMED)/control/runs) > /dev/null
 	corner=$(firstword $(TIMED_CORNERS)); \
-	  { $(call GATE_SIM_VIOLATIONS,$(DFT_TIMED)/control/$$corner.violations,$(DFT_TIMED)/control/$$corner.log,0); } \
-	    > $(DFT_TIMED)/control/$$corner.checks; \
-	  python3 $(DFT_SIM_SOURCE)/sim_summary.py patterns --timed --title CAPTURE_SIM_TIMED --dir $(DFT_TIMED)/control \
+	  $(call dft_timed_checks,$(DFT_TIMED)/control,$$corner) > /dev/null; \
+	  $(dft_timed_summary) --dir $(DFT_TIMED)/control \
 	    --runs $(DFT_TIMED)/control/runs --select $(DFT_TIMED_CONTROL_PATTERN) --annotated $$corner \
 	    > $(DFT_TIMED)/control/summary.txt; \
 	  failed=$$(sed -n 's/.* \([0-9]*\) checks failed in them.*/\1/p' $(DFT_TIMED)/control/summary.txt); \

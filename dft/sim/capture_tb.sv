@@ -42,6 +42,12 @@ module capture_tb;
     .wso           (pin_out[20])
   );
 
+  // The timed runs print scan pin events near clock rises, so a failed
+  // check whose limit fits two pins of a cell can be put to one of them
+`ifdef SCAN_PIN_WATCH
+  scan_pin_watch pin_watch ();
+`endif
+
   string input_name  [INPUTS];
   string output_name [OUTPUTS];
   int    input_of    [string];

@@ -4,18 +4,26 @@
 # ====================================================================
 
 import argparse
+import os
 import re
 import sys
+
+import sdf_checks
 
 RESULT = re.compile(r"^CAPTURE_SIM (PASS|FAIL) patterns (\d+)-(\d+)(?: \(\d+ chosen\))? compared (\d+) bits "
                     r"masked (\d+) mismatches (\d+)")
 PATTERN = re.compile(r"^PATTERN (\d+) compared (\d+) mismatches (\d+)")
 WINDOW = re.compile(r"^WINDOW pattern (\d+) from ([\d.]+) to ([\d.]+) ns")
 FIRST = re.compile(r"^FIRST_DEFINITE pattern (\d+) (chain (\d+) position (\d+)|output (\S+)) "
-                   r"expected (\S) seen (\S) at ([\d.]+) ns")
+                   r"expected (\S) seen (\S) at ([\d.]+) ns(?: cycle (\d+))?")
 FIRST_ANY = re.compile(r"^FIRST_MISMATCH pattern (\d+) (chain (\d+) position (\d+)|output (\S+)) "
-                       r"expected (\S) seen (\S) at ([\d.]+) ns")
-CHECK = re.compile(r"^([\d.]+) ns  (\S+)  (\S+)  short by (-?\d+) ps")
+                       r"expected (\S) seen (\S) at ([\d.]+) ns(?: cycle (\d+))?")
+CHECK = re.compile(r"^([\d.]+) ns  (\S+)  (\S+)  (\S+)  reference ([\d.]+) ns  event ([\d.]+) ns  "
+                   r"limit (-?\d+) ps  short by (-?\d+) ps")
+WATCH = re.compile(r"^PIN_WATCH \d+ cells, .* up to ([\d.]+) ns before a clock rise")
+WATCHED_CELL = re.compile(r"^PIN_WATCH cell (\S+)")
+PIN_EVENT = re.compile(r"^PIN_EVENT (\S+) (\S+) ([\d.]+)")
+SCOPE = "capture_tb.dut."
 
 
 def runs_of(path):
@@ -43,6 +51,72 @@ def log_of(directory, name):
 
 
 # --------------------------------------------------------------------
+# Checked pins of the timing check failures
+# --------------------------------------------------------------------
+
+def allowed(cell, check, pin):
+    """Setup and hold of a flip-flop's D or a clock gate's GATE, on the
+    functional paths between the clocks, leave the shift unharmed"""
+    if check not in ("SETUP", "HOLD"):
+        return False
+    if pin == "D":
+        return cell.startswith(("sg13g2_sdf", "sg13g2_df"))
+    return pin == "GATE" and cell.startswith("sg13g2_slgcp")
+
+
+def pin_events(lines):
+    window = None
+    cells = set()
+    events = set()
+    for line in lines:
+        match = WATCH.match(line)
+        if match:
+            window = float(match.group(1))
+        match = WATCHED_CELL.match(line)
+        if match:
+            cells.add(match.group(1))
+        match = PIN_EVENT.match(line)
+        if match:
+            events.add((match.group(1), match.group(2), round(float(match.group(3)) * 1000)))
+    return window, cells, events
+
+
+def checked_pins(rows, sdf, delays, lines):
+    """The pin of each row by its limit in the SDF file. Where the limit
+    fits an allowed pin and another, the scan pin events of a watched cell
+    decide. Returns the pin labels and the cells that want watching."""
+    limits = sdf_checks.read(sdf, delays, {row["instance"] for row in rows})
+    window, watched, events = pin_events(lines)
+    labels = []
+    unresolved = set()
+    disagree = []
+    for row in rows:
+        instance, cell = row["instance"], row["cell"]
+        check = sdf_checks.REPORTED.get(row["check"], row["check"])
+        pins = sdf_checks.pins_of(limits, instance, check, row["limit"])
+        others = [pin for pin in pins if not allowed(cell, check, pin)]
+        before = row["event"] <= row["reference"] and window is not None \
+            and row["reference"] - row["event"] <= window * 1000
+        covered = instance in watched and before and all(pin in ("SCD", "SCE") for pin in others)
+        seen = [pin for pin in others if (instance, pin, row["event"]) in events]
+        if not pins:
+            label = "no SDF limit fits"
+        elif not others:
+            label = "/".join(pins)
+        elif len(others) == len(pins):
+            label = "/".join(pins)
+            if covered and not seen:
+                disagree.append(f"{instance} {label} {check} at {row['event'] / 1000:.3f} ns")
+        elif covered:
+            label = "/".join(seen) if seen else "/".join(pin for pin in pins if pin not in others)
+        else:
+            label = "/".join(pins)
+            unresolved.add(instance)
+        labels.append((cell, label, check))
+    return labels, unresolved, disagree
+
+
+# --------------------------------------------------------------------
 # Zero-delay and timed pattern runs
 # --------------------------------------------------------------------
 
@@ -51,7 +125,8 @@ def patterns(args):
     compared = masked = 0
     spent = 0.0
     seen = {}
-    inside_total = outside_total = 0
+    inside_total = outside_total = harmful_total = 0
+    split = {}
     for words in runs_of(args.runs):
         name = words[0]
         status, seconds = status_of(args.dir, name)
@@ -80,7 +155,7 @@ def patterns(args):
                     windows.append((float(match.group(2)), float(match.group(3)), int(match.group(1))))
             if name not in args.annotated:
                 why.append("SDF not applied in full")
-            inside, outside = [], 0
+            inside, outside = [], []
             try:
                 checks = open(f"{args.dir}/{name}.checks").read().splitlines()
             except OSError:
@@ -95,22 +170,67 @@ def patterns(args):
                 if window:
                     inside.append(f"{line}  (pattern {window[0][2]})")
                 else:
-                    outside += 1
+                    outside.append({"instance": match.group(2).removeprefix(SCOPE), "cell": match.group(3),
+                                    "check": match.group(4),
+                                    "reference": round(float(match.group(5)) * 1000),
+                                    "event": round(float(match.group(6)) * 1000), "limit": int(match.group(7))})
             for line in inside[:10]:
                 print(f"{name}  timing check failed in a capture window at {line}")
             if inside:
                 why.append(f"{len(inside)} timing check failures in capture windows")
             if not windows:
                 why.append("no capture window")
+
+            # Outside the windows only D and GATE setup and hold may fail
+            delays = next((word.split("=", 1)[1] for word in words if word.startswith("delays=")), None)
+            sdf = f"{args.sdf_dir}/{name}.sdf"
+            harmful = 0
+            if outside and (delays is None or not os.path.exists(sdf)):
+                why.append(f"no SDF file or delay choice to find the checked pins ({sdf})")
+                harmful = len(outside)
+            elif outside:
+                labels, unresolved, disagree = checked_pins(outside, sdf, delays, lines)
+                counts = {}
+                for label in labels:
+                    counts[label] = counts.get(label, 0) + 1
+                for (cell, pin, check), count in sorted(counts.items()):
+                    good = allowed(cell, check, pin)
+                    harmful += 0 if good else count
+                    split.setdefault((cell, pin, check), {})[name] = count
+                    if not good:
+                        print(f"{name}  outside the windows: {count} {check.lower()} failures on {cell} {pin}")
+                if unresolved:
+                    with open(f"{args.dir}/{name}.unresolved", "w") as out:
+                        out.write("".join(f"{instance}\n" for instance in sorted(unresolved)))
+                    why.append(f"the checked pin of {len(unresolved)} cells wants their pin events "
+                               f"({args.dir}/{name}.unresolved)")
+                for line in disagree[:5]:
+                    print(f"{name}  no pin event where the limit names the pin: {line}")
+                if disagree:
+                    why.append(f"{len(disagree)} failures without their pin event")
+            if harmful:
+                why.append(f"{harmful} checks outside the windows on other pins than D or GATE")
             inside_total += len(inside)
-            outside_total += outside
-            note = f", {len(windows)} windows, {len(inside)} checks failed in them, {outside} outside them"
+            outside_total += len(outside)
+            harmful_total += harmful
+            note = (f", {len(windows)} windows, {len(inside)} checks failed in them, {len(outside)} outside them"
+                    f" ({harmful} not on D or GATE)")
         if why:
             verdict = "FAIL"
             failed = True
         first_last = f"{results[0].group(2)}-{results[0].group(3)}" if results else "-"
         print(f"{name} {verdict}  patterns {first_last}, {seconds:.0f} s{note}"
               + (f"  ({', '.join(why)}, log {args.dir}/{name}.log)" if why else ""))
+
+    if split:
+        names = [words[0] for words in runs_of(args.runs)]
+        print(f"{'Cell':18s} {'Pin':8s} {'Check':9s}" + "".join(f" {name:>8s}" for name in names))
+        for (cell, pin, check), counts in sorted(split.items()):
+            print(f"{cell:18s} {pin:8s} {check.lower():9s}"
+                  + "".join(f" {counts.get(name, 0):8d}" for name in names)
+                  + ("" if allowed(cell, check, pin) else "  FAIL"))
+        print(f"{'Total':18s} {'':8s} {'':9s}"
+              + "".join(f" {sum(c.get(name, 0) for c in split.values()):8d}" for name in names))
 
     wanted = set(range(args.count)) if args.select is None else {int(n) for n in args.select.split(",")}
     missing = sorted(wanted - set(seen))
@@ -120,7 +240,8 @@ def patterns(args):
     if not seen or compared == 0:
         failed = True
     label = f"patterns {min(wanted)}-{max(wanted)}" if args.select is None else f"{len(wanted)} patterns"
-    extra = f", {inside_total} window check failures, {outside_total} checks outside the windows" if args.timed else ""
+    extra = (f", {inside_total} window check failures, {outside_total} checks outside the windows"
+             f" ({harmful_total} not on D or GATE)") if args.timed else ""
     print(f"{args.title} {'FAIL' if failed else 'PASS'} {label} compared {compared} bits masked {masked}"
           f"{extra}, {len(runs_of(args.runs))} runs, simulator {spent:.0f} s, wall {args.wall} s")
     return failed
