@@ -111,6 +111,16 @@ DFT_TIMED_WATCH ?= 2.0
 # its cell must fail the summary.
 DFT_TIMED_CONTROL_INPUT   ?= 37.0
 DFT_TIMED_CONTROL_PATTERN ?= 1
+
+# The reset control plays the file's first reset pattern at the first
+# corner twice, with the procedure's reset_pulse record and with rst_n
+# rising at 37 ns, 3 ns before the first unload edge. The first must
+# unload as expected with no recovery or removal failure, and the second
+# must show either. A file without reset
+# patterns gets two made by reset_pattern.py for this control.
+DFT_TIMED_RESET_RISE ?= 37.0
+DFT_TIMED_RESET      = $(DFT_TIMED)/control/reset
+DFT_TIMED_RESET_SIM  = $(call GATE_SIM_TIMED_REPORTED,$(DFT_TIMED)/files.f,capture_tb,+chains=$(DFT_CHAINS),$(SDF_DIR)/{corner}.sdf,capture_tb.dut,{delays},$(DFT_TIMED_RESET)/{run}.violations)
 DFT_TIMED_SDF   = $(SDF_DIR)/{run}.sdf
 DFT_TIMED_LIST  = $(DFT_TIMED)/{run}.violations
 DFT_TIMED_SIM   = $(call GATE_SIM_TIMED_REPORTED,{files},capture_tb,$(DFT_SIM_ARGS),$(DFT_TIMED_SDF),capture_tb.dut,{delays},$(DFT_TIMED_LIST))
@@ -194,6 +204,39 @@ capture_sim_timed: $(LAYOUT_NETLIST) $(DFT_PATTERNS) $(DFT_CHAINS) $(DFT_SIM_TB)
 	  test "$${failed:-0}" -gt 0 \
 	  && echo "CAPTURE_SIM_TIMED control: input time $(DFT_TIMED_CONTROL_INPUT) ns in idle cycles, $$failed checks failed in the window of pattern $(DFT_TIMED_CONTROL_PATTERN) at $$corner, the run fails" \
 	  || { echo "CAPTURE_SIM_TIMED FAIL control: no check failed in the window, see $(DFT_TIMED)/control"; exit 1; }
+	mkdir -p $(DFT_TIMED_RESET)
+	reset=$$(awk '$$1 == "pattern" && $$3 == "reset" { print $$2; exit }' $(DFT_PATTERNS)); \
+	  if test -n "$$reset"; then \
+	    cp $(DFT_PATTERNS) $(DFT_TIMED_RESET)/nominal.patterns; \
+	  else \
+	    python3 $(DFT_SIM_SOURCE)/reset_pattern.py $(DFT_PATTERNS) $(DFT_TIMED_RESET)/nominal.patterns \
+	      --chains $(DFT_CHAINS) --netlist $(LAYOUT_NETLIST) || exit 1; \
+	    reset=$$(awk '$$1 == "pattern" && $$3 == "reset" { print $$2; exit }' $(DFT_TIMED_RESET)/nominal.patterns); \
+	  fi; \
+	  awk '$$1 == "reset_pulse" { $$4 = "$(DFT_TIMED_RESET_RISE)" } 1' $(DFT_TIMED_RESET)/nominal.patterns \
+	    > $(DFT_TIMED_RESET)/late.patterns; \
+	  corner=$(firstword $(TIMED_CORNERS)); \
+	  for run in nominal late; do \
+	    echo "$$run corner=$$corner delays=$(TIMED_$(firstword $(TIMED_CORNERS))_DELAYS) \
+	      +patterns=$(DFT_TIMED_RESET)/$$run.patterns +select=$$reset"; \
+	  done > $(DFT_TIMED_RESET)/runs; \
+	  echo $$reset > $(DFT_TIMED_RESET)/pattern
+	$(call dft_runs,$(DFT_TIMED_RESET),$(DFT_TIMED_RESET_SIM),$(DFT_TIMED_RESET)/runs) > /dev/null
+	reset=$$(cat $(DFT_TIMED_RESET)/pattern); \
+	  annotated=$$($(call dft_timed_checks,$(DFT_TIMED_RESET),nominal late)); \
+	  test "$$(echo $$annotated)" = "nominal late" \
+	    || { echo "CAPTURE_SIM_TIMED FAIL control: the SDF was not applied in full, see $(DFT_TIMED_RESET)"; exit 1; }; \
+	  for run in nominal late; do \
+	    grep -c '\$$recovery\|\$$removal' $(DFT_TIMED_RESET)/$$run.checks > $(DFT_TIMED_RESET)/$$run.reset_checks; \
+	    sed -n 's/^CAPTURE_SIM \(PASS\|FAIL\) .* mismatches \([0-9]*\)$$/\2/p' $(DFT_TIMED_RESET)/$$run.log \
+	      > $(DFT_TIMED_RESET)/$$run.mismatches; \
+	  done; \
+	  test "$$(cat $(DFT_TIMED_RESET)/nominal.reset_checks)" = 0 -a "$$(cat $(DFT_TIMED_RESET)/nominal.mismatches)" = 0 \
+	    || { echo "CAPTURE_SIM_TIMED FAIL control: reset pattern $$reset fails with the procedure's reset pulse, see $(DFT_TIMED_RESET)/nominal.log"; exit 1; }; \
+	  late=$$(cat $(DFT_TIMED_RESET)/late.reset_checks); wrong=$$(cat $(DFT_TIMED_RESET)/late.mismatches); \
+	  test "$$late" -gt 0 -o "$${wrong:-0}" -gt 0 \
+	  && echo "CAPTURE_SIM_TIMED control: reset pattern $$reset passes, and with rst_n rising at $(DFT_TIMED_RESET_RISE) ns fails with $$late recovery or removal failures and $${wrong:-0} mismatches" \
+	  || { echo "CAPTURE_SIM_TIMED FAIL control: rst_n rising at $(DFT_TIMED_RESET_RISE) ns passed, see $(DFT_TIMED_RESET)"; exit 1; }
 
 # ------------------------------------------------------------------
 # Fault injection

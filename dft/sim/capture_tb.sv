@@ -111,6 +111,9 @@ module capture_tb;
   waveform_t    waveforms [string];
   int           clocks [$];
   int           scan_enable_pin = -1;
+  int           reset_pin = -1;
+  real          reset_fall;
+  real          reset_rise;
   int           hold_pins [$];
   logic         hold_values [$];
   string        load_value_names [$];
@@ -314,6 +317,15 @@ module capture_tb;
           load_value_position.push_back(0);
           void'(bit_value(text, words[2].getc(0)));
         end
+        "reset_pulse": begin
+          if (words.size() != 4)
+            fail_line(text, "reset_pulse takes a pin, its fall and its rise");
+          reset_pin = input_pin(text, words[1]);
+          reset_fall = time_field(text, words[2]);
+          reset_rise = time_field(text, words[3]);
+          if (reset_fall < 0.0 || reset_rise <= reset_fall)
+            fail_line(text, "reset pulse times");
+        end
         "fall_inputs": begin
           int pins [$];
           if (words.size() < 3)
@@ -435,11 +447,14 @@ module capture_tb;
     foreach (clocks[i])
       named[clocks[i]] = 1;
     named[scan_enable_pin] = 1;
+    if (reset_pin >= 0)
+      named[reset_pin] = 1;
     foreach (hold_pins[i])
       named[hold_pins[i]] = 1;
     foreach (free_inputs[i])
       named[free_inputs[i]] = 1;
-    if (named.size() != INPUTS || clocks.size() + 1 + hold_pins.size() + free_inputs.size() != INPUTS)
+    if (named.size() != INPUTS
+        || clocks.size() + 1 + (reset_pin >= 0) + hold_pins.size() + free_inputs.size() != INPUTS)
       $fatal(1, "%s: the clocks, scan enable, held and free inputs do not name every input once", path);
     named.delete();
     foreach (outputs[i])
@@ -538,7 +553,7 @@ module capture_tb;
       bit is_clock = 0;
       foreach (clocks[i])
         is_clock |= input_name[clocks[i]] == clock_name;
-      if (!is_clock)
+      if (!is_clock && !(clock_name == "reset" && reset_pin >= 0))
         fail_line(text, $sformatf("%s is no clock of the procedure", clock_name));
     end
     input_bits = "";
@@ -611,6 +626,7 @@ module capture_tb;
   typedef enum {STROBE_NONE, STROBE_SCAN_OUT, STROBE_OUTPUTS} strobe_t;
   typedef enum {FAULT_KEEP, FAULT_ON, FAULT_OFF} fault_step_t;
 
+  int     cycle;
   longint compared;
   longint masked;
   longint mismatches;
@@ -636,8 +652,8 @@ module capture_tb;
       first_time = $realtime;
     end
     if ($realtime == first_time)
-      $display("FIRST_MISMATCH pattern %0d %s expected %s seen %b at %.3f ns",
-               expected_number, where, want, seen, $realtime);
+      $display("FIRST_MISMATCH pattern %0d %s expected %s seen %b at %.3f ns cycle %0d",
+               expected_number, where, want, seen, $realtime, cycle);
 
     // A fault is detected where the seen value is the definite
     // complement, so that strobe is given as well
@@ -646,8 +662,8 @@ module capture_tb;
       definite_time = $realtime;
     end
     if (!$isunknown(seen) && $realtime == definite_time)
-      $display("FIRST_DEFINITE pattern %0d %s expected %s seen %b at %.3f ns",
-               expected_number, where, want, seen, $realtime);
+      $display("FIRST_DEFINITE pattern %0d %s expected %s seen %b at %.3f ns cycle %0d",
+               expected_number, where, want, seen, $realtime, cycle);
     if (mismatches <= report_limit)
       $display("MISMATCH pattern %0d %s expected %s seen %b at %.3f ns",
                expected_number, where, want, seen, $realtime);
@@ -694,22 +710,26 @@ module capture_tb;
   endfunction
 
   // Events of one cycle in time order: strobe, clock rise, clock fall,
-  // input change, at equal times in that order
+  // input change, reset fall and rise, at equal times in that order
   task automatic run_cycle(string wave_name, int pulse [$], int pins [$], logic values [$],
-                           strobe_t strobe, int position, fault_step_t fault_step);
+                           strobe_t strobe, int position, fault_step_t fault_step, bit pulse_reset = 0);
     waveform_t wave = waveforms[wave_name];
     realtime   start = $realtime;
-    real       times [4];
+    real       times [6];
     real       last = 0.0;
-    bit        done [4];
+    bit        done [6];
 
+    if (pulse_reset && (pulse.size() > 0 || reset_rise >= wave.period))
+      $fatal(1, "%s: the reset pulse must lie in a cycle without clock pulses", path);
     times[0] = strobe != STROBE_NONE ? wave.strobe : -1.0;
     times[1] = pulse.size() > 0 ? wave.rise : -1.0;
     times[2] = pulse.size() > 0 ? wave.fall : -1.0;
     times[3] = pins.size() > 0 ? wave.drive : -1.0;
-    for (int step = 0; step < 4; step++) begin
+    times[4] = pulse_reset ? reset_fall : -1.0;
+    times[5] = pulse_reset ? reset_rise : -1.0;
+    for (int step = 0; step < 6; step++) begin
       int  next = -1;
-      for (int e = 0; e < 4; e++)
+      for (int e = 0; e < 6; e++)
         if (!done[e] && times[e] >= 0.0 && (next < 0 || times[e] < times[next]))
           next = e;
       if (next < 0)
@@ -738,6 +758,8 @@ module capture_tb;
         end
         3: foreach (pins[i])
              pin_in[pins[i]] = values[i];
+        4: pin_in[reset_pin] = 1'b0;
+        5: pin_in[reset_pin] = 1'b1;
       endcase
     end
 
@@ -748,6 +770,7 @@ module capture_tb;
       fault_control::active = fault_step == FAULT_ON;
     end
     #(start + wave.period - $realtime);
+    cycle++;
   endtask
 
   // ------------------------------------------------------------------
@@ -762,6 +785,9 @@ module capture_tb;
       if (pin_in[hold_pins[i]] !== hold_values[i])
         $fatal(1, "%s: the test setup leaves %s at %b, the hold record gives %b", path,
                input_name[hold_pins[i]], pin_in[hold_pins[i]], hold_values[i]);
+    if (reset_pin >= 0 && pin_in[reset_pin] !== 1'b1)
+      $fatal(1, "%s: the test setup leaves the reset pin %s at %b", path, input_name[reset_pin],
+             pin_in[reset_pin]);
   endtask
 
   // ------------------------------------------------------------------
@@ -796,6 +822,8 @@ module capture_tb;
 
   // Load of the current pattern (or of zeros with unload_only) with the
   // unload of the one before, then its setup and capture cycles
+  bit reset_due;
+
   task automatic run_pattern(bit unload_only);
     int   pulse [$];
     int   pins [$];
@@ -804,6 +832,12 @@ module capture_tb;
     int   cycles;
     int   position;
     fault_step_t fault_step;
+    bit   reset_pattern = !unload_only && clock_name == "reset";
+    string idle_wave;
+
+    foreach (steps[s])
+      if (steps[s].name == "setup")
+        idle_wave = steps[s].wave;
 
     foreach (steps[s]) begin
       step_t step = steps[s];
@@ -819,7 +853,7 @@ module capture_tb;
         fault_step = FAULT_KEEP;
         if (step.pulse == "clocks")
           pulse = clocks;
-        else if (step.pulse == "capture")
+        else if (step.pulse == "capture" && !reset_pattern)
           pulse.push_back(input_of[clock_name]);
         pins.push_back(scan_enable_pin);
         values.push_back(step.scan_enable);
@@ -842,8 +876,10 @@ module capture_tb;
               fault_step = FAULT_OFF;
             if (step.name == "shift" && c == cycles - 1 && !unload_only && fault_patterns.exists(number))
               fault_step = FAULT_ON;
-            run_cycle(step.wave, pulse, pins, values,
-                      step.strobe == "scan_out" ? STROBE_SCAN_OUT : STROBE_NONE, position, fault_step);
+            run_cycle(step.wave, pulse, pins, values, step.strobe == "scan_out" ? STROBE_SCAN_OUT : STROBE_NONE,
+                      position, fault_step, step.name == "release" && reset_due);
+            if (step.name == "release")
+              reset_due = 0;
           end
           "setup": begin
             shifting = 0;
@@ -862,7 +898,10 @@ module capture_tb;
                 pins.push_back(fall_pins[i]);
                 values.push_back(fall_bits.getc(i) == "1");
               end
-            run_cycle(step.wave, pulse, pins, values, STROBE_NONE, 0, FAULT_KEEP);
+            // A reset pattern's capture cycle is idle, and the release
+            // after it pulses the reset pin
+            run_cycle(reset_pattern ? idle_wave : step.wave, pulse, pins, values, STROBE_NONE, 0, FAULT_KEEP);
+            reset_due = reset_pattern;
           end
         endcase
       end

@@ -14,7 +14,7 @@ def main():
     parser = argparse.ArgumentParser(description="Patterns for the timed runs")
     parser.add_argument("--patterns", required=True)
     parser.add_argument("--chains", required=True)
-    parser.add_argument("--each", type=int, default=11, help="patterns of each capture clock")
+    parser.add_argument("--each", type=int, default=11, help="patterns of each capture clock, and reset patterns")
     parser.add_argument("--seed", type=int, default=2026)
     args = parser.parse_args()
 
@@ -42,7 +42,8 @@ def main():
             if clock_of[number] == "smp_clk" and any(c == chain and bits[p - 1] in "01" for c, p in falls):
                 definite.add(number)
 
-    # The smp_clk patterns must capture a definite value at the fall
+    # Each capture clock and the reset patterns get their share, and the
+    # smp_clk patterns must capture a definite value at the fall
     generator = random.Random(args.seed)
     chosen = {n for n, clock in clock_of.items() if clock == "none"}
     for clock in sorted({clock for clock in clock_of.values() if clock != "none"}):
