@@ -243,15 +243,18 @@ capture_sim_timed: $(LAYOUT_NETLIST) $(DFT_PATTERNS) $(DFT_CHAINS) $(DFT_SIM_TB)
 # ------------------------------------------------------------------
 
 # Each fault runs alone in a copy of the netlist with a site on its
-# pin, in its recorded pattern, or in pattern 0 from power-up for a
-# chain test fault
+# pin, in its recorded pattern. A DC fault, of the chain test or of a
+# later shift frame, acts from power-up through every pattern up to the
+# one after its recorded one, and must fail in the recorded cycle.
 DFT_FAULT          = $(DFT_SIM_OUT)/faults
-DFT_FAULT_RANDOM  ?= 200
-DFT_FAULT_SHARE   ?= 30
-DFT_FAULT_UD      ?= 40
-DFT_FAULT_DC      ?= 40
-DFT_FAULT_NETLIST  = $(DFT_FAULT)/$(DESIGN_TOP)_sites.v
-DFT_FAULT_SIM      = $(call GATE_SIM,$(DFT_FAULT)/files.f,capture_tb,$(DFT_SIM_ARGS) +report_limit=20)
+DFT_FAULT_RANDOM   ?= 200
+DFT_FAULT_SHARE    ?= 30
+DFT_FAULT_UD       ?= 40
+DFT_FAULT_DC       ?= 40
+DFT_FAULT_SF       ?= 36
+DFT_FAULT_SF_CROSS ?= 12
+DFT_FAULT_NETLIST   = $(DFT_FAULT)/$(DESIGN_TOP)_sites.v
+DFT_FAULT_SIM       = $(call GATE_SIM,$(DFT_FAULT)/files.f,capture_tb,$(DFT_SIM_ARGS) +report_limit=20)
 
 fault_inject: $(LAYOUT_NETLIST) $(DFT_PATTERNS) $(DFT_FAULTS) $(DFT_CHAINS) $(DFT_SIM_TB)
 	$(if $(GATE_SIM),,$(error GATE_SIM, the netlist simulation command, is not set))
@@ -260,7 +263,8 @@ fault_inject: $(LAYOUT_NETLIST) $(DFT_PATTERNS) $(DFT_FAULTS) $(DFT_CHAINS) $(DF
 	python3 $(DFT_SIM_SOURCE)/fault_pick.py --faults $(DFT_FAULTS) --patterns $(DFT_PATTERNS) --netlist $(LAYOUT_NETLIST) \
 	  --chains $(DFT_CHAINS) --liberty $(CORNER_typ_LIBS) --rtl $(RTL_FILES) --seed $(DFT_SIM_SEED) \
 	  --random $(DFT_FAULT_RANDOM) --share $(DFT_FAULT_SHARE) --undetectable $(DFT_FAULT_UD) \
-	  --chain-test $(DFT_FAULT_DC) --out $(DFT_FAULT)/chosen
+	  --chain-test $(DFT_FAULT_DC) --shift-frame $(DFT_FAULT_SF) --shift-crossing $(DFT_FAULT_SF_CROSS) \
+	  --out $(DFT_FAULT)/chosen
 	python3 $(DFT_SIM_SOURCE)/fault_netlist.py --netlist $(LAYOUT_NETLIST) --runs $(DFT_FAULT)/chosen \
 	  --liberty $(CORNER_typ_LIBS) --out $(DFT_FAULT_NETLIST)
 	$(call dft_files,$(DFT_FAULT_NETLIST),$(DFT_FAULT)/files.f)

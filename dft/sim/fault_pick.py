@@ -22,11 +22,12 @@ def read_faults(path):
         words = line.split("#", 1)[0].split()
         if not words:
             continue
-        if len(words) != 7 or words[1] not in ("sa0", "sa1") or "/" not in words[0]:
+        if len(words) not in (7, 8) or words[1] not in ("sa0", "sa1") or "/" not in words[0]:
             sys.exit(f"{path} line {number}: unparsed line: {line.rstrip()}")
         instance, pin = words[0].rsplit("/", 1)
         faults.append({"instance": instance, "pin": pin, "stuck": words[1][2], "class": words[2],
-                       "pattern": words[4], "point": words[5], "good": words[6], "name": words[0]})
+                       "pattern": words[4], "point": words[5], "good": words[6], "name": words[0],
+                       "cycle": words[7] if len(words) == 8 else "-"})
     return faults
 
 
@@ -50,6 +51,9 @@ def main():
     parser.add_argument("--share", type=int, default=30, help="detected faults drawn from each area")
     parser.add_argument("--undetectable", type=int, default=40)
     parser.add_argument("--chain-test", type=int, default=40)
+    parser.add_argument("--shift-frame", type=int, default=36, help="DC faults credited after the chain test")
+    parser.add_argument("--shift-crossing", type=int, default=12,
+                        help="of these, faults on registers whose scan input comes from another clock")
     parser.add_argument("--tries", type=int, default=8, help="patterns an undetectable fault runs in")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -116,12 +120,18 @@ def main():
 
     clock_of = {}
     lockups = []
+    crossing_registers = set()
+    previous = {}
     for line in open(args.chains):
         words = line.split()
         if len(words) == 6 and words[0] in ("register", "lockup"):
             clock_of[words[5]] = words[3]
             if words[0] == "lockup":
                 lockups.append(words[5])
+            elif words[1] in previous and previous[words[1]] != words[3]:
+                crossing_registers.add(words[5])
+            if words[0] == "register":
+                previous[words[1]] = words[3]
     for name, instance in netlist.instances.items():
         if REGISTER_CELLS.match(instance["cell"]) and name not in clock_of:
             clock_of[name] = "ring_clk"
@@ -234,21 +244,32 @@ def main():
                                near=near[0]["name"] + "/sa" + near[0]["stuck"]))
             counts["undetectable"] += 1
 
-    counts["chain_test"] = take([f for f in usable if f["class"] == "DC"], args.chain_test, "chain_test")
+    chain_test = [f for f in usable if f["class"] == "DC" and f["pattern"] == "0"]
+    counts["chain_test"] = take(chain_test, args.chain_test, "chain_test")
+
+    # Shift-frame credits fail at a later pattern's strobe, because a
+    # load shifted with the fault present differs there
+    shift_frame = [f for f in usable if f["class"] == "DC" and f["pattern"] not in ("-", "0")]
+    counts["shift_crossing"] = take([f for f in shift_frame if f["instance"] in crossing_registers],
+                                    args.shift_crossing, "shift_crossing")
+    counts["shift_frame"] = take(shift_frame, args.shift_frame - counts["shift_crossing"], "shift_frame")
+    cycles_given = any(f["cycle"] != "-" for f in faults)
+    if cycles_given and counts["shift_crossing"] + counts["shift_frame"] < args.shift_frame:
+        sys.exit(f"{args.faults}: {len(shift_frame)} shift-frame credits, {args.shift_frame} wanted")
 
     # ------------------------------------------------------------------
     # Sites and runs
     # ------------------------------------------------------------------
 
-    # A chain test fault acts while pattern 0 is unloaded, and the tester
-    # then shifts in the next pattern's load, so that load runs too
+    # A DC fault acts from power-up, through every pattern up to the one
+    # whose unload fails and the next, whose load the tester shifts in
+    # meanwhile
     count = 0
     for line in open(args.patterns):
         words = line.split()
         if words[:1] == ["patterns"]:
             count = int(words[1])
             break
-    following = "0,1" if count > 1 else "0"
 
     site_of = {}
     with open(args.out, "w") as out:
@@ -258,20 +279,22 @@ def main():
         out.write("# " + ", ".join(f"{key} {value}" for key, value in counts.items()) + "\n")
         out.write("#\n")
         out.write("# run  site  stuck  class  area  pattern  from  expected_pattern  expected_point"
-                  "  expected_good  fault  near\n")
+                  "  expected_good  fault  near  expected_cycle\n")
         for run, fault in enumerate(chosen):
             site = site_of.setdefault(fault["name"], len(site_of))
             if fault["class"] == "DC":
-                pattern, start = following, "powerup"
+                last = min(int(fault["pattern"]) + 1, count - 1)
+                pattern, start = ",".join(str(n) for n in range(last + 1)), "powerup"
             elif fault["category"] == "undetectable":
                 pattern = start = fault["run"]
             else:
                 pattern = start = fault["pattern"]
             out.write(f"{run} {site} {fault['stuck']} {fault['class']} {fault['category']} {pattern} {start} "
                       f"{fault['pattern']} {fault['point']} {fault['good']} {fault['name']} "
-                      f"{fault.get('near', '-')}\n")
+                      f"{fault.get('near', '-')} {fault['cycle']}\n")
     print("FAULT_PICK " + ", ".join(f"{key} {value}" for key, value in counts.items())
-          + f", {len(site_of)} sites, of {len(faults)} faults ({len(detected)} detected)")
+          + f", {len(site_of)} sites, of {len(faults)} faults ({len(detected)} detected, "
+          f"{len(shift_frame)} shift-frame credits, {len(crossing_registers)} registers after a change of clock)")
     for area in sorted(areas):
         print(f"FAULT_PICK area {area}: {len(areas[area])} pins")
 

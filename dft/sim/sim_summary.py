@@ -256,7 +256,9 @@ def faults(args):
     failed = False
     spent = 0.0
     for words in runs_of(args.runs):
-        run, site, stuck, kind, area, pattern, start, want_pattern, point, good, fault, near = words
+        run, site, stuck, kind, area, pattern, start, want_pattern, point, good, fault, near = words[:12]
+        want_cycle = words[12] if len(words) > 12 else "-"
+        cycle = None
         name = f"fault_{run}"
         status, seconds = status_of(args.dir, name)
         spent += seconds
@@ -291,6 +293,7 @@ def faults(args):
                     and f"chain:{m.group(3)}:{m.group(4)}" == point and m.group(6) == value
                     and m.group(7) in ("x", "z", {"0": "1", "1": "0"}[value])]
             if anys and held and anys[0] == held[0]:
+                cycle = anys[0].group(9)
                 outcome = "as recorded, a held unknown" if len(anys) == 1 else \
                     f"as recorded, a held unknown, with {len(anys) - 1} more at the same strobe"
             elif anys:
@@ -305,6 +308,8 @@ def faults(args):
             complement = {"0": "1", "1": "0"}.get(good)
             matching = [p for p in seen_points if p[0] == int(want_pattern) and p[1] == point
                         and p[2] == good and p[3] == complement]
+            if matching:
+                cycle = next(m.group(9) for m in firsts)
             if matching and seen_points[0] == matching[0]:
                 outcome = "as recorded"
             elif matching:
@@ -313,6 +318,10 @@ def faults(args):
                 first = seen_points[0]
                 outcome = (f"first mismatch at pattern {first[0]} {first[1]} expected {first[2]} seen {first[3]}"
                            f" ({len(seen_points)} at that strobe)")
+        # A run from power-up through every pattern keeps the tester's
+        # cycle count, so the failing strobe's cycle must be the file's
+        if outcome.startswith("as recorded") and start == "powerup" and want_cycle != "-" and cycle != want_cycle:
+            outcome = f"at the recorded strobe, but in cycle {cycle}, the fault file gives {want_cycle}"
         good_outcome = outcome.startswith("as recorded") or outcome == "passes, as it must"
         key = ("as recorded" if outcome in ("as recorded", "passes, as it must")
                else "tied" if good_outcome else "other")
@@ -320,12 +329,18 @@ def faults(args):
             outcome += ", after unknown values at earlier strobes"
             tally[group]["unknown first"] = tally[group].get("unknown first", 0) + 1
         tally[group][key] += 1
+        if area.startswith("shift_"):
+            frames = tally.setdefault("shift frames", {"runs": 0, "as recorded": 0, "crossing": 0})
+            frames["runs"] += 1
+            frames["as recorded"] += 1 if good_outcome else 0
+            frames["crossing"] += 1 if area == "shift_crossing" else 0
         if not good_outcome:
             failed = True
         record = (f"pattern {want_pattern} {point} good {good}" if group != "UD"
                   else f"run in patterns {pattern} (first beside {near}), activated in "
                        f"{len([line for line in lines if line.startswith('FAULT_ACTIVATED pattern')])}")
         print(f"{'ok  ' if good_outcome else 'FAIL'} {kind:13s} {area:12s} {fault} sa{stuck}  {record}: {outcome}")
+    frames = tally.pop("shift frames", None)
     for group, counts in sorted(tally.items()):
         print(f"FAULT_INJECT {group}: {counts['runs']} runs, {counts['as recorded']} as expected, "
               f"{counts['tied']} at the recorded bit with others at the same strobe, {counts['other']} otherwise"
@@ -333,6 +348,10 @@ def faults(args):
         if "classes" in counts:
             print(f"FAULT_INJECT {group}: activated at a capture edge in at least one pattern: "
                   + ", ".join(f"{kind} {active} of {runs}" for kind, (runs, active) in sorted(counts["classes"].items())))
+    if frames:
+        print(f"FAULT_INJECT shift frames: {frames['runs']} DC runs credited after the chain test, "
+              f"{frames['crossing']} on registers whose scan input comes from another clock, "
+              f"{frames['as recorded']} at their recorded strobe and cycle")
     runs = sum(counts["runs"] for counts in tally.values())
     print(f"FAULT_INJECT {'FAIL' if failed or runs == 0 else 'PASS'} {runs} faults, "
           + ", ".join(f"{group} {counts['runs']}" for group, counts in sorted(tally.items()))
@@ -350,6 +369,7 @@ def main():
     parser.add_argument("--select", help="the patterns run, where not all")
     parser.add_argument("--timed", action="store_true")
     parser.add_argument("--annotated", nargs="*", default=[], help="runs whose SDF was applied in full")
+    parser.add_argument("--sdf-dir", help="SDF file of each timed run, named after the run")
     parser.add_argument("--wall", default="-")
     args = parser.parse_args()
     failed = patterns(args) if args.kind == "patterns" else faults(args)
