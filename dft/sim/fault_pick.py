@@ -53,7 +53,8 @@ def main():
     parser.add_argument("--chain-test", type=int, default=40)
     parser.add_argument("--shift-frame", type=int, default=36, help="DC faults credited after the chain test")
     parser.add_argument("--shift-crossing", type=int, default=12,
-                        help="of these, faults on registers whose scan input comes from another clock")
+                        help="of these, faults on registers beside a change of clock in a chain, else on registers "
+                        "whose D, shifted in with the scan enable stuck at 0, comes from another clock")
     parser.add_argument("--tries", type=int, default=8, help="patterns an undetectable fault runs in")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -120,6 +121,7 @@ def main():
 
     clock_of = {}
     lockups = []
+    # Registers on both sides of a change of clock in a chain
     crossing_registers = set()
     previous = {}
     for line in open(args.chains):
@@ -128,10 +130,11 @@ def main():
             clock_of[words[5]] = words[3]
             if words[0] == "lockup":
                 lockups.append(words[5])
-            elif words[1] in previous and previous[words[1]] != words[3]:
-                crossing_registers.add(words[5])
+                crossing_registers.add(previous[words[1]][1])
+            elif words[1] in previous and previous[words[1]][0] != words[3]:
+                crossing_registers.update((words[5], previous[words[1]][1]))
             if words[0] == "register":
-                previous[words[1]] = words[3]
+                previous[words[1]] = (words[3], words[5])
     for name, instance in netlist.instances.items():
         if REGISTER_CELLS.match(instance["cell"]) and name not in clock_of:
             clock_of[name] = "ring_clk"
@@ -171,6 +174,18 @@ def main():
                       if re.search(r"\.(\w+)\.stage[12]\$", name)
                       and re.search(r"\.(\w+)\.stage[12]\$", name).group(1) in syncs]
     areas["crossing"] = all_pins(crossing) | all_pins(sync_registers)
+
+    # Registers whose D is launched by another clock, which they shift in
+    # while their scan enable is stuck at 0
+    data_crossing = set()
+    for name in clock_of:
+        net = pins_of[name].get("D", (None,))[0]
+        source = driver.get(net)
+        if source is None:
+            continue
+        launch = {clock_of[source[0]]} if source[0] in clock_of else sources.get(source[0], set())
+        if launch - {clock_of[name]}:
+            data_crossing.add(name)
 
     # Lockup latches, the registers on both sides and every pin on
     # their nets
@@ -252,6 +267,8 @@ def main():
     shift_frame = [f for f in usable if f["class"] == "DC" and f["pattern"] not in ("-", "0")]
     counts["shift_crossing"] = take([f for f in shift_frame if f["instance"] in crossing_registers],
                                     args.shift_crossing, "shift_crossing")
+    counts["shift_crossing"] += take([f for f in shift_frame if f["instance"] in data_crossing],
+                                     args.shift_crossing - counts["shift_crossing"], "shift_crossing")
     counts["shift_frame"] = take(shift_frame, args.shift_frame - counts["shift_crossing"], "shift_frame")
     cycles_given = any(f["cycle"] != "-" for f in faults)
     if cycles_given and counts["shift_crossing"] + counts["shift_frame"] < args.shift_frame:
@@ -294,7 +311,8 @@ def main():
                       f"{fault.get('near', '-')} {fault['cycle']}\n")
     print("FAULT_PICK " + ", ".join(f"{key} {value}" for key, value in counts.items())
           + f", {len(site_of)} sites, of {len(faults)} faults ({len(detected)} detected, "
-          f"{len(shift_frame)} shift-frame credits, {len(crossing_registers)} registers after a change of clock)")
+          f"{len(shift_frame)} shift-frame credits, {len(crossing_registers)} registers beside a change of clock "
+          f"in the chains, {len(data_crossing)} with D launched by another clock)")
     for area in sorted(areas):
         print(f"FAULT_PICK area {area}: {len(areas[area])} pins")
 

@@ -350,7 +350,7 @@ def faults(args):
                   + ", ".join(f"{kind} {active} of {runs}" for kind, (runs, active) in sorted(counts["classes"].items())))
     if frames:
         print(f"FAULT_INJECT shift frames: {frames['runs']} DC runs credited after the chain test, "
-              f"{frames['crossing']} on registers whose scan input comes from another clock, "
+              f"{frames['crossing']} on registers beside a change of clock in a chain or taking data of another clock, "
               f"{frames['as recorded']} at their recorded strobe and cycle")
     runs = sum(counts["runs"] for counts in tally.values())
     print(f"FAULT_INJECT {'FAIL' if failed or runs == 0 else 'PASS'} {runs} faults, "
