@@ -638,6 +638,16 @@ module capture_tb;
   realtime definite_time;
   realtime last_edge;
   realtime first_edge;
+
+  // Recorded strobe of a fault and the definite mismatches before it
+  int      recorded_pattern = -1;
+  int      recorded_chain = -1;
+  int      recorded_position;
+  string   recorded_output;
+  bit      recorded_seen;
+  longint  strobe_definite;
+  longint  earlier_definite;
+  int      earlier_strobes;
   int     window_pattern = -1;
   bit     shifting;
   bit     capturing;
@@ -667,6 +677,25 @@ module capture_tb;
     if (mismatches <= report_limit)
       $display("MISMATCH pattern %0d %s expected %s seen %b at %.3f ns",
                expected_number, where, want, seen, $realtime);
+
+    if (!recorded_seen && !$isunknown(seen))
+      strobe_definite++;
+  endfunction
+
+  // Definite mismatches of the strobe before are earlier than the
+  // recorded one, those of the recorded strobe itself are not
+  function automatic void next_strobe();
+    if (recorded_seen)
+      return;
+    earlier_definite += strobe_definite;
+    earlier_strobes += strobe_definite > 0;
+    strobe_definite = 0;
+  endfunction
+
+  function automatic void note_recorded(string where, byte want, logic seen);
+    recorded_seen = 1;
+    $display("RECORDED_STROBE pattern %0d %s expected %s seen %b at %.3f ns cycle %0d, %0d definite mismatches at %0d earlier strobes",
+             recorded_pattern, where, want, seen, $realtime, cycle, earlier_definite, earlier_strobes);
   endfunction
 
   // One bit of the unload on every chain's scan out
@@ -675,9 +704,12 @@ module capture_tb;
     logic seen;
     if (!expecting || position < 1)
       return;
+    next_strobe();
     for (int k = 0; k < chain_count; k++) begin
       want = expected[k].getc(position - 1);
       seen = pin_out[scan_out[k]];
+      if (expected_number == recorded_pattern && k == recorded_chain && position == recorded_position)
+        note_recorded($sformatf("chain %0d position %0d", k, position), want, seen);
       if (want == "X") begin
         masked++;
         continue;
@@ -691,9 +723,12 @@ module capture_tb;
   function automatic void strobe_outputs();
     byte  want;
     logic seen;
+    next_strobe();
     foreach (outputs[i]) begin
       want = output_bits.getc(i);
       seen = pin_out[outputs[i]];
+      if (number == recorded_pattern && output_name[outputs[i]] == recorded_output)
+        note_recorded($sformatf("output %s", recorded_output), want, seen);
       if (want == "X") begin
         masked++;
         continue;
@@ -930,6 +965,7 @@ module capture_tb;
   string selection;
   bit    selected [int];
   string fault_start;
+  string recorded_point;
   string verdict;
 
   initial begin
@@ -993,6 +1029,32 @@ module capture_tb;
                fault_start == "powerup" ? "power-up" : $sformatf("the capture of patterns %s", fault_start));
     end
 
+    // Recorded strobe of the fault file
+    if ($value$plusargs("fault_point=%s", recorded_point)) begin
+      string fields [$];
+      int    start = 0;
+      if (!$value$plusargs("fault_pattern=%d", recorded_pattern))
+        $fatal(1, "+fault_point needs +fault_pattern");
+      for (int i = 0; i <= recorded_point.len(); i++)
+        if (i == recorded_point.len() || recorded_point[i] == ":") begin
+          fields.push_back(recorded_point.substr(start, i - 1));
+          start = i + 1;
+        end
+      if (fields.size() == 3 && fields[0] == "chain") begin
+        recorded_chain = fields[1].atoi();
+        recorded_position = fields[2].atoi();
+        if (recorded_chain >= chain_count || recorded_position < 1 || recorded_position > length)
+          $fatal(1, "+fault_point=%s lies outside the chains", recorded_point);
+      end else if (fields.size() == 2 && fields[0] == "output" && output_of.exists(fields[1])) begin
+        recorded_output = fields[1];
+      end else begin
+        $fatal(1, "+fault_point=%s is neither chain:K:POSITION nor output:PORT", recorded_point);
+      end
+      if (recorded_pattern < first || recorded_pattern > last
+          || (selected.size() > 0 && !selected.exists(recorded_pattern)))
+        $fatal(1, "the recorded pattern %0d is not run", recorded_pattern);
+    end
+
     run_setup();
 
     for (int n = 0; n <= last; n++) begin
@@ -1012,6 +1074,8 @@ module capture_tb;
       $fatal(1, "the window of pattern %0d has no end", window_pattern);
     $fclose(file);
 
+    if (recorded_pattern >= 0 && !recorded_seen)
+      $display("RECORDED_STROBE pattern %0d %s not strobed", recorded_pattern, recorded_point);
     if (fault_patterns.size() > 0)
       $display("FAULT_ACTIVATED in %0d of %0d patterns", activated.size(), fault_patterns.size());
     verdict = mismatches == 0 && compared > 0 ? "PASS" : "FAIL";
