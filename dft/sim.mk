@@ -245,7 +245,10 @@ capture_sim_timed: $(LAYOUT_NETLIST) $(DFT_PATTERNS) $(DFT_CHAINS) $(DFT_SIM_TB)
 # Each fault runs alone in a copy of the netlist with a site on its
 # pin, in its recorded pattern. A DC fault, of the chain test or of a
 # later shift frame, acts from power-up through every pattern up to the
-# one after its recorded one, and must fail in the recorded cycle.
+# one after its recorded one, and must fail at its recorded strobe and
+# cycle. Definite mismatches at earlier strobes are counted and pass,
+# because the generator takes data of another clock, of a macro or of
+# an unreset register as X there, where the simulator can resolve it.
 DFT_FAULT          = $(DFT_SIM_OUT)/faults
 DFT_FAULT_RANDOM   ?= 200
 DFT_FAULT_SHARE    ?= 30
@@ -268,8 +271,9 @@ fault_inject: $(LAYOUT_NETLIST) $(DFT_PATTERNS) $(DFT_FAULTS) $(DFT_CHAINS) $(DF
 	python3 $(DFT_SIM_SOURCE)/fault_netlist.py --netlist $(LAYOUT_NETLIST) --runs $(DFT_FAULT)/chosen \
 	  --liberty $(CORNER_typ_LIBS) --out $(DFT_FAULT_NETLIST)
 	$(call dft_files,$(DFT_FAULT_NETLIST),$(DFT_FAULT)/files.f)
-	awk '!/^#/ { printf "fault_%s +select=%s +fault_site=%s +fault_value=%s +fault_from=%s\n", \
-	  $$1, $$6, $$2, $$3, $$7 }' $(DFT_FAULT)/chosen > $(DFT_FAULT)/runs
+	awk '!/^#/ { printf "fault_%s +select=%s +fault_site=%s +fault_value=%s +fault_from=%s", $$1, $$6, $$2, $$3, $$7; \
+	  if ($$7 == "powerup") printf " +fault_pattern=%s +fault_point=%s", $$8, $$9; print "" }' \
+	  $(DFT_FAULT)/chosen > $(DFT_FAULT)/runs
 	SECONDS=0; $(call dft_runs,$(DFT_FAULT),$(DFT_FAULT_SIM),$(DFT_FAULT)/runs); wall=$$SECONDS; \
 	  python3 $(DFT_SIM_SOURCE)/sim_summary.py faults --dir $(DFT_FAULT) --runs $(DFT_FAULT)/chosen \
 	    --wall $$wall > $(DFT_FAULT)/summary.txt; status=$$?; \

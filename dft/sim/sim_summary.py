@@ -18,6 +18,8 @@ FIRST = re.compile(r"^FIRST_DEFINITE pattern (\d+) (chain (\d+) position (\d+)|o
                    r"expected (\S) seen (\S) at ([\d.]+) ns(?: cycle (\d+))?")
 FIRST_ANY = re.compile(r"^FIRST_MISMATCH pattern (\d+) (chain (\d+) position (\d+)|output (\S+)) "
                        r"expected (\S) seen (\S) at ([\d.]+) ns(?: cycle (\d+))?")
+RECORDED = re.compile(r"^RECORDED_STROBE pattern (\d+) (?:chain (\d+) position (\d+)|output (\S+)) expected (\S) "
+                      r"seen (\S) at ([\d.]+) ns cycle (\d+), (\d+) definite mismatches at (\d+) earlier strobes")
 CHECK = re.compile(r"^([\d.]+) ns  (\S+)  (\S+)  (\S+)  reference ([\d.]+) ns  event ([\d.]+) ns  "
                    r"limit (-?\d+) ps  short by (-?\d+) ps")
 WATCH = re.compile(r"^PIN_WATCH \d+ cells, .* up to ([\d.]+) ns before a clock rise")
@@ -251,6 +253,38 @@ def patterns(args):
 # Fault runs
 # --------------------------------------------------------------------
 
+def from_powerup(lines, want_pattern, point, good):
+    """A fault present from power-up must fail at its recorded strobe.
+    Definite mismatches at earlier strobes are counted, not credited.
+    Returns the outcome, the strobe's cycle and the earlier count."""
+    recorded = [RECORDED.match(line) for line in lines if RECORDED.match(line)]
+    if len(recorded) != 1:
+        return f"recorded strobe pattern {want_pattern} {point} not strobed", None, 0
+    match = recorded[0]
+    where = (f"chain:{match.group(2)}:{match.group(3)}" if match.group(2) is not None
+             else f"output:{match.group(4)}")
+    value, held = good.split(":")[0], good.endswith(":held")
+    want, seen, cycle = match.group(5), match.group(6), match.group(8)
+    earlier, strobes = int(match.group(9)), int(match.group(10))
+    complement = {"0": "1", "1": "0"}.get(value)
+    if match.group(1) != want_pattern or where != point:
+        return f"the bench strobed pattern {match.group(1)} {where}, not {point}", cycle, 0
+    if want != value:
+        return f"the pattern file expects {want} at the recorded strobe, the fault file {value}", cycle, 0
+    if seen != complement and not (held and seen in ("x", "z")):
+        return f"recorded strobe expected {want} seen {seen}, no mismatch there", cycle, 0
+
+    # Other bits of the same strobe
+    kind = FIRST_ANY if held else FIRST
+    same = [line for line in lines if kind.match(line) and kind.match(line).group(8) == match.group(7)]
+    outcome = "as recorded, a held unknown" if held else "as recorded"
+    if len(same) > 1:
+        outcome += f", with {len(same) - 1} more at the same strobe"
+    if earlier:
+        outcome += f", {earlier} definite mismatches at {strobes} earlier strobes, not credited"
+    return outcome, cycle, earlier
+
+
 def faults(args):
     tally = {}
     failed = False
@@ -259,6 +293,7 @@ def faults(args):
         run, site, stuck, kind, area, pattern, start, want_pattern, point, good, fault, near = words[:12]
         want_cycle = words[12] if len(words) > 12 else "-"
         cycle = None
+        earlier = 0
         name = f"fault_{run}"
         status, seconds = status_of(args.dir, name)
         spent += seconds
@@ -284,6 +319,10 @@ def faults(args):
             tally[group].setdefault("classes", {}).setdefault(kind, [0, 0])
             tally[group]["classes"][kind][0] += 1
             tally[group]["classes"][kind][1] += 1 if active else 0
+        elif start == "powerup":
+            outcome, cycle, earlier = from_powerup(lines, want_pattern, point, good)
+            if good.endswith(":held"):
+                unknown_first = False
         elif good.endswith(":held"):
             # A held unknown shows X in four states: the first mismatch of
             # the run must be at the recorded strobe, unknown or opposite
@@ -323,16 +362,18 @@ def faults(args):
         if outcome.startswith("as recorded") and start == "powerup" and want_cycle != "-" and cycle != want_cycle:
             outcome = f"at the recorded strobe, but in cycle {cycle}, the fault file gives {want_cycle}"
         good_outcome = outcome.startswith("as recorded") or outcome == "passes, as it must"
-        key = ("as recorded" if outcome in ("as recorded", "passes, as it must")
-               else "tied" if good_outcome else "other")
+        key = ("other" if not good_outcome else "tied" if "more at the same strobe" in outcome else "as recorded")
+        if good_outcome and earlier:
+            tally[group]["earlier"] = tally[group].get("earlier", 0) + 1
         if unknown_first and group != "UD":
             outcome += ", after unknown values at earlier strobes"
             tally[group]["unknown first"] = tally[group].get("unknown first", 0) + 1
         tally[group][key] += 1
         if area.startswith("shift_"):
-            frames = tally.setdefault("shift frames", {"runs": 0, "as recorded": 0, "crossing": 0})
+            frames = tally.setdefault("shift frames", {"runs": 0, "as recorded": 0, "crossing": 0, "earlier": 0})
             frames["runs"] += 1
             frames["as recorded"] += 1 if good_outcome else 0
+            frames["earlier"] += 1 if good_outcome and earlier else 0
             frames["crossing"] += 1 if area == "shift_crossing" else 0
         if not good_outcome:
             failed = True
@@ -344,17 +385,22 @@ def faults(args):
     for group, counts in sorted(tally.items()):
         print(f"FAULT_INJECT {group}: {counts['runs']} runs, {counts['as recorded']} as expected, "
               f"{counts['tied']} at the recorded bit with others at the same strobe, {counts['other']} otherwise"
-              + (f", {counts['unknown first']} with unknown values first" if counts.get("unknown first") else ""))
+              + (f", {counts['unknown first']} with unknown values first" if counts.get("unknown first") else "")
+              + (f", {counts['earlier']} with definite mismatches at earlier strobes, not credited"
+                 if "earlier" in counts else ""))
         if "classes" in counts:
             print(f"FAULT_INJECT {group}: activated at a capture edge in at least one pattern: "
                   + ", ".join(f"{kind} {active} of {runs}" for kind, (runs, active) in sorted(counts["classes"].items())))
     if frames:
         print(f"FAULT_INJECT shift frames: {frames['runs']} DC runs credited after the chain test, "
               f"{frames['crossing']} on registers beside a change of clock in a chain or taking data of another clock, "
-              f"{frames['as recorded']} at their recorded strobe and cycle")
+              f"{frames['as recorded']} at their recorded strobe and cycle, "
+              f"{frames['earlier']} of them with definite mismatches at earlier strobes, not credited")
     runs = sum(counts["runs"] for counts in tally.values())
+    earlier = sum(counts.get("earlier", 0) for counts in tally.values())
     print(f"FAULT_INJECT {'FAIL' if failed or runs == 0 else 'PASS'} {runs} faults, "
           + ", ".join(f"{group} {counts['runs']}" for group, counts in sorted(tally.items()))
+          + f", {earlier} passing with definite mismatches at earlier strobes, not credited"
           + f", simulator {spent:.0f} s, wall {args.wall} s")
     return failed or runs == 0
 
