@@ -259,6 +259,12 @@ DFT_FAULT_SF_CROSS ?= 12
 DFT_FAULT_NETLIST   = $(DFT_FAULT)/$(DESIGN_TOP)_sites.v
 DFT_FAULT_SIM       = $(call GATE_SIM,$(DFT_FAULT)/files.f,capture_tb,$(DFT_SIM_ARGS) +report_limit=20)
 
+# The control reruns the first shift frame that fails at its recorded
+# chain bit with every mismatch listed, moves that bit to the nearest
+# one of the same unload that matched, and must fail there
+DFT_FAULT_CONTROL     = $(DFT_FAULT)/control
+DFT_FAULT_CONTROL_SIM = $(call GATE_SIM,$(DFT_FAULT)/files.f,capture_tb,$(DFT_SIM_ARGS))
+
 fault_inject: $(LAYOUT_NETLIST) $(DFT_PATTERNS) $(DFT_FAULTS) $(DFT_CHAINS) $(DFT_SIM_TB)
 	$(if $(GATE_SIM),,$(error GATE_SIM, the netlist simulation command, is not set))
 	rm -rf $(DFT_FAULT)
@@ -278,6 +284,19 @@ fault_inject: $(LAYOUT_NETLIST) $(DFT_PATTERNS) $(DFT_FAULTS) $(DFT_CHAINS) $(DF
 	  python3 $(DFT_SIM_SOURCE)/sim_summary.py faults --dir $(DFT_FAULT) --runs $(DFT_FAULT)/chosen \
 	    --wall $$wall > $(DFT_FAULT)/summary.txt; status=$$?; \
 	  grep -v "^ok " $(DFT_FAULT)/summary.txt; exit $$status
+	mkdir -p $(DFT_FAULT_CONTROL)
+	python3 $(DFT_SIM_SOURCE)/strobe_move.py pick --chosen $(DFT_FAULT)/chosen --dir $(DFT_FAULT) \
+	  --out $(DFT_FAULT_CONTROL)/chosen --runs $(DFT_FAULT_CONTROL)/listed_runs
+	$(call dft_runs,$(DFT_FAULT_CONTROL),$(DFT_FAULT_CONTROL_SIM),$(DFT_FAULT_CONTROL)/listed_runs) > /dev/null
+	python3 $(DFT_SIM_SOURCE)/strobe_move.py move --log $(DFT_FAULT_CONTROL)/listed.log --patterns $(DFT_PATTERNS) \
+	  --out $(DFT_FAULT_CONTROL)/chosen --runs $(DFT_FAULT_CONTROL)/runs > $(DFT_FAULT_CONTROL)/moved.txt
+	$(call dft_runs,$(DFT_FAULT_CONTROL),$(DFT_FAULT_CONTROL_SIM),$(DFT_FAULT_CONTROL)/runs) > /dev/null
+	python3 $(DFT_SIM_SOURCE)/sim_summary.py faults --dir $(DFT_FAULT_CONTROL) --runs $(DFT_FAULT_CONTROL)/chosen \
+	  > $(DFT_FAULT_CONTROL)/summary.txt; status=$$?; \
+	  matched=$$(awk '$$1 == "RECORDED_STROBE" && $$9 == $$11' $(DFT_FAULT_CONTROL)/fault_*.log); \
+	  test $$status -ne 0 -a -n "$$matched" && grep -q "no mismatch there" $(DFT_FAULT_CONTROL)/summary.txt \
+	  && echo "FAULT_INJECT control: $$(cat $(DFT_FAULT_CONTROL)/moved.txt), matches there and fails" \
+	  || { echo "FAULT_INJECT FAIL control: a recorded strobe moved to a matching bit did not fail, see $(DFT_FAULT_CONTROL)"; exit 1; }
 
 # ------------------------------------------------------------------
 # Chain test of the bench itself
