@@ -12,6 +12,8 @@ module reset_sync (
 
   logic stage1;
   logic stage2;
+  (* keep *)
+  logic bypass;
 
   // Asserted at once, released after two edges
   always_ff @(posedge clk or negedge rst_n)
@@ -24,6 +26,10 @@ module reset_sync (
     end
 
   // Under scan the reset pin drives every register reset directly
-  assign rst_out_n = test_mode ? test_rst_n : stage2;
+  // The bypass net is kept, so that synthesis cannot fold the reset pin
+  // into the logic behind it. A folded form read the raw reset into
+  // clock gate enables in functional mode, where the mode holds it off.
+  assign bypass    = test_mode ? test_rst_n : stage2;
+  assign rst_out_n = bypass;
 
 endmodule
