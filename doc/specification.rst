@@ -968,6 +968,92 @@ between the macro rows have no cluster, because their 20% density limit
 made the legaliser move clusters placed there out into the bands. They
 hold the bus repeaters, which lie up to 480 um from a cluster.
 
+7.6 Decoupling cells
+--------------------
+
+The free sites of the rows hold the kit's decap cells, ``sg13g2_decap_8``
+and ``sg13g2_decap_4``. Each is an NMOS and a PMOS transistor of 1 um
+gate length with their gates tied across the supply. Their capacitance
+and static current are simulated from the kit's cell netlist (standard
+cell library sg13g2_stdcell, revision 0.1.4) and its MOS models (SG13G2
+low-voltage devices, PSP 103.6, in their typical, slow and fast
+sections) by ``make decap_cap``. The capacitance is the current drawn by
+a ramp of 100 mV about the supply, divided by its slope, and agrees with
+an AC analysis at 1 MHz and 100 MHz within 0.1%. The next table gives
+both cells at the corners of the timing views.
+
+================  =====  ====================  ===========  =========
+Cell              Sites  Corner                Capacitance  Leakage
+================  =====  ====================  ===========  =========
+sg13g2_decap_8    7      typical, 1.20 V 25 C  35.48 fF     0.80 nW
+sg13g2_decap_8    7      slow, 1.08 V 125 C    33.77 fF     0.20 nW
+sg13g2_decap_8    7      fast, 1.32 V -40 C    36.88 fF     2.99 nW
+sg13g2_decap_4    4      typical, 1.20 V 25 C  17.92 fF     0.40 nW
+sg13g2_decap_4    4      slow, 1.08 V 125 C    17.07 fF     0.10 nW
+sg13g2_decap_4    4      fast, 1.32 V -40 C    18.62 fF     1.47 nW
+================  =====  ====================  ===========  =========
+
+The leakage agrees with the cells' figures in the kit's timing views
+within 2%.
+
+The charge that the core logic takes from the rails in a cycle is set
+against the decap as a switched capacitance C = P / (V^2 f), at
+1.2 V and 115 MHz. P is the core power of each load of the drop check
+(integration notes, section 3.1, run r16) less the macros' own power,
+which the macros draw inside their arrays, beyond the reach of the rows.
+About three quarters of the BIST load lies in the macros. The workload's
+power with the pads, 28.61 mW, agrees with the 28.66 mW of the sign-off's
+power check on the same layout. The next table derives both figures.
+
+===================  ==========  =========  ==========  ===========
+Load                 Core power  In macros  Core logic  Switched C
+===================  ==========  =========  ==========  ===========
+Dense-garble         28.51 mW    8.45 mW    20.06 mW    121 pF
+BIST, all macros     119.48 mW   90.16 mW   29.32 mW    177 pF
+===================  ==========  =========  ==========  ===========
+
+Decap is placed by the flow's fill step, after the repairs on the
+detailed routes, in every gap of four sites or more. The hold cells and
+antenna diodes of those repairs therefore find every free site, and plain
+fill takes only the gaps of one to three sites. Decap placed after
+routing leaves no marker of the kit's Metal1 spacing rule (M1.b in the
+*IHP SG13G2 Open Source Layout Rules*, Rev. 0.4, section 5.16) over the
+whole die of the final GDS, fill included, nor does decap placed before
+routing (run r19). The next table gives the decap of the final layout
+of run r19.
+
+===========================  ===========================
+Item                         Value
+===========================  ===========================
+sg13g2_decap_8               57,201 cells, 2,029.5 pF
+sg13g2_decap_4               8,369 cells, 150.0 pF
+Total capacitance            2.18 nF
+Ratio to dense-garble        18.0
+Ratio to BIST                12.3
+Leakage at 1.20 V, 25 C      49.2 uW
+Area                         787,237 um2
+===========================  ===========================
+
+The cells and macros take 60.6% of the core, as before, and 79.5% with
+the decap.
+
+The decap leakage joins both loads of the drop check (integration
+notes, section 3), which costs every decap cell at the deck's figure for
+the typical corner and fails when a decap cell of the layout has none.
+It adds 0.05 mW to each load. The next table gives the worst drop at
+1.25 times the BIST load, the larger one, without the decap (run r16)
+and with it (run r19).
+
+====  ========================  ========================
+Rail  Without decap, 149.35 mW  With decap, 149.41 mW
+====  ========================  ========================
+VDD   7.39 mV (0.62%)           7.30 mV (0.61%)
+VSS   8.02 mV (0.67%)           7.96 mV (0.66%)
+====  ========================  ========================
+
+The dense-garble load at 1.25 times 28.56 mW drops 2.35 mV on VDD and
+2.40 mV on VSS.
+
 8. Clocking
 ===========
 
