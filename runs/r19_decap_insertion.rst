@@ -160,9 +160,14 @@ with ``65570 of the layout's 65570 decap cells have no leakage``.
 5. Not checked
 ==============
 
-The kit's extra rules ran only on the windows of (b), where the
-extra-rule part ended with KLayout's exit status 11 and a report whose
-markers all lay on the cut edges. The main deck was not run over the
-whole die, and the sign-off's DRC, LVS and routing verdicts of the final
-layout are still to come. LVS must now match 131,140 transistors of the
-decap cells.
+The main deck over the whole final GDS (four parts of one thread each)
+was stopped after 27 minutes, with 15 of its 37 tables done and no
+marker in any of them: activ, activfiller, cont, contbar, gatpoly,
+gatpolyfiller, latchup, npnsubstratetie, nwell, psd, pwellblock,
+schottkydiode, thickgateox, topmetal1 and topmetal2filler. Metal1 ran
+alone, as above. The vias, Metal2 to Metal5 and the remaining tables
+were not run over the whole die. The kit's extra rules ran only on the
+windows of (b), where that part ended with KLayout's exit status 11 and
+a report whose markers all lay on the cut edges. The sign-off's DRC, LVS
+and routing verdicts of the final layout are still to come, and its LVS
+must now match the 131,140 transistors of the decap cells.
