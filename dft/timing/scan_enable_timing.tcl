@@ -95,20 +95,25 @@ foreach pin [get_pins -of_objects $clock_gates -filter "name == GATE"] {
 
 # A register reset that the constants leave free follows rst_n under
 # SCAN, and the release groups must time every one of them. The others
-# are tied high, or held by wrstn as the tester holds it.
+# are tied high, held by wrstn as the tester holds it, or tied low, as
+# the spare flip-flops are, which stay in reset until a metal change.
 set reset_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*" *] -filter "name == RESET_B"]
 set held_count 0
+set low_count 0
 set live_count 0
 foreach pin $reset_pins {
-  if {[sta::pin_sim_logic_value $pin] eq "1"} {
+  set value [sta::pin_sim_logic_value $pin]
+  if {$value eq "1"} {
     incr held_count
+  } elseif {$value eq "0"} {
+    incr low_count
   } else {
     dict set pin_kind [get_full_name $pin] reset
     incr live_count
   }
 }
-puts [format "TESTER_TIMING %-5s resets %d reset pins, %d held high, %d free" \
-  $corner [llength $reset_pins] $held_count $live_count]
+puts [format "TESTER_TIMING %-5s resets %d reset pins, %d held high, %d tied low, %d free" \
+  $corner [llength $reset_pins] $held_count $low_count $live_count]
 
 # ------------------------------------------------------------------
 # Check groups
