@@ -15,8 +15,10 @@ below was shown by a concrete case (R1 to R14 from the first review, S1 to
 S6 from the second, K1 to K3 from the review of the change to the clock
 tree below the root, K4 from that of the balance step after the tree
 builder, both in 8.1 of the specification, T1 to T5 from the review
-of the plan for scan capture and patterns after release 1.0, and T6 from
-the capture procedure of release 1.1). The next table
+of the plan for scan capture and patterns after release 1.0, T6 from
+the capture procedure of release 1.1, and P1 to P9 from the review of
+the plan for the production base release after release 1.2). The next
+table
 gives every finding with its severity, the fix that the design carries and
 the test or run that covers it. Test names are runs of the testbench
 (``test=NAME``), and sign-off items are named as the sign-off command
@@ -319,6 +321,121 @@ reports them.
      - ``make patterns``: 118,998 select pin values of 1,803 capture
        patterns, all 0; the check fails on the procedure without the
        records, and the bench on a flipped load (run r18).
+   * - P1
+     - Decap cells placed in every free site before routing would leave
+       the repair after detailed routing (about 1,100 nets rerouted and
+       hold cells added in run r09) and the router's antenna diodes no
+       site, and the SRAM input hold at fast would be lost, as at
+       ``u_bank[1]/A_DIN[43]`` (-0.016 ns) in a failed repair of r09.
+       The M1.b markers held against the kit's decap cells had no run
+       behind them.
+     - serious
+     - The point of insertion was chosen by a DRC run (r19): decap placed
+       before detailed routing and decap placed as fill after the
+       repairs both gave no Metal1 marker, because the router lays no
+       Metal1 wire and the decap cells' Metal1 lies inside their outline.
+       Decap goes in as fill after the repairs, so the routed database up
+       to the fill step is that of a layout without decap.
+     - ``check_placement`` clean after the repair and the fill (r19);
+       worst ``A_DIN`` hold of the banks at fast 0.111 ns and no
+       endpoint within 50 ps of zero (own margin report, run r20); the
+       sign-off DRC with the extra rules on the layout of r20
+       ({drc}).
+   * - P2
+     - The equivalence check of the flow compares the placed netlist with
+       the current RTL and leaves ``scan_mode`` free, so it would pass
+       whatever the test points changed in functional mode.
+     - serious
+     - An RTL-against-RTL proof takes release 1.2's RTL as reference and
+       holds ``u_core.u_test_port.scan_mode`` at 0 on both sides, with
+       the observation registers unmatched and the macros compared at
+       their pins. A control leaves ``scan_mode`` free.
+     - ``make rtl_equiv`` (in CI): 31,900 of 31,900 points proved; the
+       control leaves 3,849 points unproven, among them all 672 bits of
+       the read capture registers ``q`` (run r20).
+   * - P3
+     - Fault injection turned a fault on only between the last load edge
+       and the first unload edge, where a scan enable stuck at 0 is
+       inert, and shift captures across clocks that shift in phase,
+       whose hold the shift constraints cut, could be credited, so
+       shift-frame credits could stand that nothing fails.
+     - serious
+     - Faults that change shifting are graded on the written pattern
+       file in tester order after compaction; a shift capture whose data
+       is launched by another clock counts as X. Fault injection draws
+       shift-frame credits, some on registers beside a change of clock,
+       each active from power-up, and each must fail at its recorded
+       strobe in its recorded tester cycle.
+     - ``make fault_inject``: {sf_runs} shift-frame credits ({sf_cross}
+       beside a change of clock) fail at their recorded strobe and cycle
+       (run r20); a record moved to a matching bit fails the target.
+   * - P4
+     - The scan swap turns every plain flop not excluded by name into a
+       scan flop and the stitch takes every scan flop, so a spare
+       inserted before the swap would join a chain with its clock tied
+       off; one inserted after the stitch broke the floorplan check's
+       rule that every plain flop is kept out.
+     - serious
+     - The spares are named ``spare_*``, a pattern that the scan
+       exclusion lists, and inserted after the stitch. The floorplan
+       check counts the spare flip-flops as kept out by their prefix.
+     - ``make check_floorplan``: 8,608 scan flip-flops and 82 plain ones
+       (58 spares), all kept out; ``make scan_check``: eight chains of
+       1,076 registers with a lockup latch at every change of clock
+       (run r20).
+   * - P5
+     - The shift, capture and tester constraints and the sign-off
+       configuration held ``rst_n`` at 1 under the scan instruction, so
+       the release of ``rst_n`` in a reset pattern into 3,010 register
+       resets and 39 clock gate enables was timed nowhere.
+     - serious
+     - ``rst_n`` stays at 1 only in shift. In capture its release is
+       bounded to the 15 ns that the procedure leaves before the first
+       unload edge, and the tester constraints time it from the
+       procedure's times: recovery against the first unload edge and
+       removal against the last load edge.
+     - ``make tester_timing``: recovery +8.207 ns at slow and
+       +11.641 ns at fast, removal +124.924 ns and +124.868 ns;
+       a release at 37 ns fails it (run r20). The timed capture
+       simulation plays reset patterns, and its control with ``rst_n``
+       released at 37 ns fails ({ctl37}).
+   * - P6
+     - An XOR tree cancels a signal with its complement (``A_WEN`` and
+       ``A_REN``) or an even number of copies (the repeated BIST data).
+     - minor
+     - ``A_WEN`` and ``A_REN`` fall into neighbouring trees and the BIST
+       data enters each tree once (specification 6.4).
+     - ``make obs_trees`` (in CI): 128 trees, no cancelled or repeated
+       input; a netlist copy with one input moved fails it.
+   * - P7
+     - The observation registers have no reader in the functional RTL,
+       so a mutant drawn there would survive.
+     - minor
+     - The testbench's ``testpoints`` run works under SCAN with traffic
+       and two BIST runs, and a probe checks every register, select
+       gate and read capture register of the 11 wrappers each cycle.
+     - ``test=testpoints`` and ``make bench_probe`` (in CI); the draw
+       ``u_pulse.access`` stuck at 1 is caught; a tree with one input
+       removed fails the probe.
+   * - P8
+     - Every ``clk_core`` leaf is built to its fanout limit of 8, so a
+       spare flip-flop could be clocked by a metal change only through a
+       spare buffer.
+     - minor
+     - Each spare cluster holds a ``sg13g2_buf_8`` beside its two
+       flip-flops.
+     - ``make check_floorplan``: every cluster with spare flip-flops
+       holds a spare buffer (run r20).
+   * - P9
+     - About three quarters of the BIST load switches inside the macros,
+       so decap set against the whole P / V²f would be sized to a load
+       that the rows do not carry.
+     - note
+     - The decap total is set against the core logic's switched
+       capacitance with the macros' own power taken out (specification
+       7.6).
+     - 2.18 nF of decap against 121 pF (dense garble) and 177 pF (BIST)
+       of switched capacitance (r19).
 
 2. Not adopted
 ==============

@@ -13,13 +13,13 @@ the note that the kit's decap cells break M1.b (Metal1 space or notch,
 in the flow were drawn from the netlist of release 1.2 with four flow
 threads and checked with the kit's DRC deck:
 
-* (a) before detailed routing, by a hook of its own (commit fb60d7a),
+* (a) before detailed routing, by a hook of its own (commit e0b470b),
   with no decap within 40 um of a macro's pin edge and a fifth of every
   gap in a row, at least four sites, left free for the repairs after
   routing, which add about 500 hold buffers and the router's antenna
   diodes;
 * (b) in the fill step after those repairs, with the decap cells ahead
-  of the narrow plain fill cells (commit b296019).
+  of the narrow plain fill cells (commit bbbb513).
 
 Both layouts were written to GDS with the flow's own merge, without
 metal fill, and the kit's deck ran on each: the Metal1 table over the
