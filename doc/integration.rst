@@ -24,8 +24,10 @@ sign-off.
 The hand-off holds the views in the next table, all of the one flat level
 ``wantage_pex`` and all written by ``make handoff`` from the final layout
 of release 1.0, in its release run r16 and, for the scan patterns of
-release 1.2, in run r18 on the same layout. The column on the right gives
-what each view was compared with.
+release 1.2, in run r18 on the same layout. The spare cell list is new
+with the base-layer change of the next release and has no release 1.2
+counterpart. The column on the right gives what each view was compared
+with.
 
 .. list-table::
    :header-rows: 1
@@ -95,6 +97,13 @@ what each view was compared with.
      - the load, capture and unload simulation of the routed netlist
        (section 7.4): every pattern without delays, 34 with the layout's
        delays at slow and fast, and 400 faults injected at cell pins
+   * - Spare cells
+     - ``wantage_pex.spares``, one spare cell a line: instance, cell,
+       lower left corner x and y in um and DEF orientation, with the
+       counts of cells, clusters and tie cells in its header (section 7.8)
+     - ``scripts/spare_list.tcl`` on the final DEF
+     - none, but the script writes no file when the layout has no spare
+       cell or leaves one unplaced
 
 The SPEF of each corner scales the capacitance of one extraction, by 1.12
 at slow, 1.0 at typical and 0.88 at fast, as the sign-off does. The
@@ -103,6 +112,11 @@ design that reads them as cell arcs derates them itself (5% in the
 project's constraints). Its setup and hold figures hold the derates
 already. The fast corner uses the SRAM macros' only fast view,
 characterised at 1.32 V and -55 C, beside the cells' -40 C view.
+
+The views of the next release, the spare cell list among them, will be
+written by that release's own run of ``make handoff`` from a clean
+checkout. Until that run is made, the figures that these notes give for
+the layout of the change come from run r20 and are marked with it.
 
 3. Supplies
 ===========
@@ -190,6 +204,30 @@ VSS        East   1     26.1 mA
 VSS        East   24    24.2 mA
 VSS        South  3     10.6 mA
 =========  =====  ====  ==========
+
+3.4 Decoupling cells
+--------------------
+
+The layout of the base-layer change fills every row gap of four sites
+or more with the kit's decap cells, after the repairs on the detailed
+routes. The release 1.0 layout that the tables above describe holds
+none. The next table gives the decap of run r20 (``make decap_count``).
+
+===========================  =================================
+Item                         Run r20
+===========================  =================================
+``sg13g2_decap_8``           52,565 cells
+``sg13g2_decap_4``           9,227 cells
+Capacitance                  2.030 nF
+Leakage at 1.2 V, 25 C       45.8 uW
+Cells and macros over core   61.7%, or 79.4% with the decap
+===========================  =================================
+
+The decap leakage is part of both loads of the drop check, the workload
+and BIST, and the check fails when a decap cell of the layout has no
+leakage figure. The drop of the new layout has not been measured yet.
+The design specification, section 7.6, sets the decap against the
+switched capacitance of the core logic.
 
 4. Pad order
 ============
@@ -373,8 +411,12 @@ the falling edge of its one tester clock.
 7.2 Scan chains
 ---------------
 
-The design has eight scan chains of 1,060 registers each, with 18 lockup
-latches at the changes of clock or edge (run r16). Chain ``k`` enters on
+The design has eight scan chains of 1,076 registers each, with 18 lockup
+latches at the changes of clock or edge (run r20). The 8,608 scan
+flip-flops include the 128 observation registers of the SRAM test points
+(section 7.7). The chains of release 1.2 (run r16) hold 1,060 registers
+each, and its hand-off chain file and pattern file are written for that
+length. Chain ``k`` enters on
 ``smp_d[k]`` and leaves on ``rpt_data[k]``. The 24 registers of the test
 port stay out of the chains, so ``wso`` shows the bypass register while
 the chains shift.
@@ -427,7 +469,8 @@ The test setup is made as follows.
    ``ring_clk`` alone.
 3. In the cycle after the update, set ``select_wir`` low, ``shift_wr``
    high and ``rst_n`` high. Under SCAN ``rst_n`` drives every register
-   reset directly, so the low level of step 1 has cleared the chains.
+   reset directly, so the low level of step 1 has cleared every chain
+   register that has a reset.
 
 A pattern then runs the next cycles.
 
@@ -435,16 +478,21 @@ A pattern then runs the next cycles.
 Cycle       Count   Pulsed clocks      shift_wr  Strobe
 ==========  ======  =================  ========  ==========================
 release     1       none               1         scan outputs (unload)
-shift       1,060   all three          1         scan outputs in the first
-                                                 1,059 (unload)
+shift       1,076   all three          1         scan outputs in the first
+                                                 1,075 (unload)
 setup       1       none               0         all outputs
 capture     1       the capture clock  0         none
 ==========  ======  =================  ========  ==========================
 
+The shift count is the chain length that the pattern file gives. On the
+layout of the change it is 1,076, and a capture pattern takes 1,079
+tester cycles (run r20). Release 1.2's pattern file (run r18) gives 1,060,
+so its patterns shift 1,060 times and take 1,063 cycles.
+
 The release cycle puts the load's bit for the last register of each
 chain on ``smp_d[k]``, and each shift cycle but the last puts the next
 one. The unload of the previous pattern is strobed on ``rpt_data[k]`` in
-the release cycle and the first 1,059 shift cycles, the last register
+the release cycle and the first 1,075 shift cycles, the last register
 first. The setup cycle lowers ``shift_wr``, applies the pattern's values
 to the 32 free inputs and strobes the outputs. The capture cycle pulses
 one of ``clk_core``, ``smp_clk`` and ``ring_clk``. For ``smp_clk`` the
@@ -469,13 +517,27 @@ capture clock. ``X`` marks a change of the inputs and ``^`` a strobe.
    other in    ====================X===============================X===========================
    strobe                                    ^                               ^               ^
 
+A reset pattern pulses ``rst_n`` in place of a capture clock, which
+tests the faults that need a register reset to act. It runs the same
+cycles as a capture pattern, but its capture cycle uses the idle
+waveform and pulses no clock. The release cycle after it, of the next
+pattern or of the final unload, takes ``rst_n`` low at 5 ns and high
+again at 25 ns, with no clock pulsed in that cycle either. The release
+thus comes 15 ns before the first unload edge, and the first unload
+strobe at 35 ns reads the registers after the reset. In the pattern file
+a reset pattern has the clock field ``reset`` and no fall vector, and
+the reset patterns follow the capture patterns. Release 1.2's pattern
+file holds none.
+
 During a capture the controls are as follows.
 
 ==========================  ===============================================
 Item                        State during capture
 ==========================  ===============================================
-``rst_n``                   high from the end of the setup, so no register
-                            reset acts
+``rst_n``                   high from the end of the test setup, so no
+                            register reset acts at a capture edge, except
+                            for the pulse in the release cycle after a
+                            reset pattern
 ``wrstn``, ``select_wir``,  ``wrstn`` high, the other three low, so the test
 ``capture_wr``,             port holds SCAN and its registers keep their
 ``update_wr``               values at a ``ring_clk`` capture
@@ -488,24 +550,42 @@ Clock gates                 the latch of each gate takes its enable while
 Lockup latches              open while their clock is low; they pass the
                             captured value of the register before them to
                             the next one for the first unload edge
-SRAM macros                 deselected: every capture pattern loads
-                            ``func_hold`` 1 and ``bist_en`` and
-                            ``bist_men`` 0 for all 11 macros (the
-                            procedure's ``load_value`` records), so
-                            ``A_MEN``, ``A_BIST_MEN`` and ``A_BIST_EN``
-                            are 0 from the setup cycle through the
-                            capture edge and no capture reads or writes
-                            a macro; after the capture edge and while
-                            shifting the macros see what the chains
-                            hold, so their contents are undefined after
-                            a scan test, and every macro output is X in
-                            the expected responses
+SRAM macros                 deselected by the select gate of each
+                            wrapper, which holds ``A_MEN``, ``A_BIST_EN``
+                            and ``A_BIST_MEN`` at 0 under SCAN whatever
+                            the chains hold (section 7.7), so no capture
+                            pattern can read or write a macro, whatever
+                            a pattern file holds. The read capture
+                            registers take ``din`` in place of the
+                            macro's DOUT. The contents of the macros are
+                            undefined after a scan test.
 ==========================  ===============================================
 
-The pattern generator checks the macro pins in every capture pattern
-and fails on any value other than 0 (section 7.4), and the capture
-simulation's bench stops on a pattern that loads one of these registers
-with another value.
+The procedure therefore has no ``load_value`` records. The pattern
+generator still checks the three select pins of every macro in every
+capture pattern and fails on any value other than 0, and so fails on a
+netlist without the gate (section 7.4). Release 1.2's pattern file
+(run r18) was written before the gate and holds the deselect in 33
+``load_value`` records, which load ``func_hold`` 1 and ``bist_en`` and
+``bist_men`` 0 for all 11 macros. The capture simulation's bench stops
+on a pattern of such a file that loads one of these registers with
+another value.
+
+``make tester_timing`` times the edges of the procedure with the
+tester's delays on the routed layout, at slow and fast. The release of
+``rst_n`` reaches 3,010 register resets and 39 clock gate enables, and
+the scan enable ``shift_wr`` reaches 8,690 scan enable pins. The resets
+of the 58 spare flip-flops are tied low and count as held. The next
+table gives the worst slack of each check in run r20.
+
+===================  ==================  =========  =========
+Check                Edge                Slow (ns)  Fast (ns)
+===================  ==================  =========  =========
+``rst_n`` recovery   first unload edge   +8.207     +11.641
+``rst_n`` removal    last load edge      +124.924   +124.868
+``shift_wr`` setup   first unload edge   +23.408    +26.738
+``shift_wr`` hold    last load edge      +32.536    +30.889
+===================  ==================  =========  =========
 
 7.4 Scan patterns
 -----------------
@@ -683,6 +763,89 @@ The resets run leaves SCAN by ``wrstn`` right after its short ``rst_n``
 pulse, because under SCAN the macros are deselected and the read capture
 registers take ``din``.
 
+7.7 SRAM test points
+--------------------
+
+Each SRAM wrapper takes ``scan_mode`` from the test port, which is high
+only under SCAN. The wrapper then holds its macro deselected, bypasses
+its read data and compacts its input pins into observation registers,
+as the next table gives for the layout of run r20.
+
+======================  ====================================================
+Test point              Under SCAN
+======================  ====================================================
+Select gate             ``A_MEN``, ``A_BIST_EN`` and ``A_BIST_MEN`` held at
+                        0 whatever the chains or the core drive
+Output bypass           the read capture registers ``q`` take ``din`` in
+                        place of DOUT
+Observation registers   128 ``obs`` registers on ``clk_core``, 12 for each
+                        512x64 macro and 8 for the 512x32 pulse store, each
+                        taking the XOR of a tree of the macro's input pins
+                        at every rising edge, and holding otherwise
+======================  ====================================================
+
+The observation registers have no reset and no functional reader, and
+are read only through the scan chains. The trees and their inputs are
+given in the design specification, section 6.4. Note that functional
+traffic run under SCAN does not reach the macros either, which the
+testpoints run of section 7.6 relies on.
+
+With ``scan_mode`` low, in functional mode and under BIST and
+BIST_FAULT, the test points are inert. Every macro pin and every read
+capture register then behaves as in release 1.2, and the ``obs``
+registers hold their values. ``make rtl_equiv`` proves the RTL equal to
+that of release 1.2 with ``scan_mode`` held at 0 in both, the macros
+compared at their pins and the ``obs`` registers left unpaired.
+
+7.8 Spare cells
+---------------
+
+The core holds 377 spare cells for a metal-only change, in 29 clusters
+on a grid over the cell bands (run r20). Each cluster contains the cells
+of the next table, so the core holds 29 of each gate, 58 flip-flops and
+87 tie cells.
+
+================  =====  ====================================================
+Cell              Count  Use
+================  =====  ====================================================
+sg13g2_nand2_1    1      NAND2
+sg13g2_nor2_1     1      NOR2
+sg13g2_inv_1      1      inverter
+sg13g2_a21oi_1    1      AOI21
+sg13g2_o21ai_1    1      OAI21
+sg13g2_mux2_1     1      MUX2
+sg13g2_xor2_1     1      XOR2
+sg13g2_buf_8      1      clock buffer for the cluster's flip-flops, or a buffer
+sg13g2_dfrbp_1    2      resettable flip-flops
+sg13g2_tielo      3      tie cells of the cluster's inputs
+================  =====  ====================================================
+
+Every input of a spare cell is tied low by a tie cell of its cluster,
+and every output is open. The flip-flops have D, CLK and RESET_B tied
+low and stay outside the scan chains. Their outputs are therefore a
+known 0 from power-up, and no timing check applies to them until a
+change connects them. A change that uses a flip-flop must move all
+three pins: D to its logic, CLK to the buffer of its cluster, whose
+input is tapped onto a clock net, and RESET_B to the reset of its
+domain. Every ``clk_core`` leaf is already at the fanout
+limit, so a spare flip-flop cannot join a leaf directly.
+
+Spare cells are named ``spare_c``\ *NN*\ ``_``\ *role* (for example
+``spare_c07_nand2``), with the clusters numbered from south to north and
+west to east. The hand-off spare list (``wantage_pex.spares``) gives
+every one with its cell, the lower left corner of its placement in um
+and its DEF orientation, written by ``make handoff`` from the final
+layout.
+
+A spare gate can drive a wire of up to 320 um, its reach, within 10% of
+the ``clk_core`` period at the slow corner. The grid keeps the cells of
+the decoder, correlator and south bands within that Manhattan distance
+of a cluster centre, but for the few cells in the strip between the
+pulse store and the hit row, which lie up to 350 um away. The channels
+beside the macro rows hold no cluster, and their bus repeaters lie up to
+480 um from one. The reach is derived in the design specification,
+section 7.5.
+
 8. Sign-off state
 =================
 
@@ -742,6 +905,10 @@ item of sign-off and its state in that run.
        the order of the hand-off chain file, without delays and with the
        layout's delays at slow and fast, and ``wso`` follows the bypass
        register meanwhile.
+
+The base-layer change of the next release alters the netlist and the
+layout, so the table does not describe it. Its sign-off state will be
+that of its release run, which has not been made.
 
 9. Port timing by mode
 ======================
@@ -855,7 +1022,7 @@ Bounded by a maximum delay, with no window: ``az[11:0]``, ``mode_c``, ``ring_in`
 9.4 Scan capture
 ----------------
 
-In the capture mode of the sign-off the clocks run at their functional periods and ``rst_n`` is held high, as the next tables give. A tester captures by the procedure of section 7.3 instead, one clock pulse in a 40 ns cycle, whose own timing with the tester's delays passes at slow and fast with at least 7.27 ns of margin in every group (``make tester_timing``, run r17).
+In the capture mode of the sign-off the clocks run at their functional periods and ``rst_n`` is held high, as the next tables give. A tester captures by the procedure of section 7.3 instead, one clock pulse in a 40 ns cycle, whose own timing with the tester's delays passes at slow and fast with at least 7.27 ns of margin in every group (``make tester_timing``, run r17). The tables are those of release 1.0 (run r16). The capture constraints of the base-layer change leave ``rst_n`` free for the reset patterns, bounded to 15 ns into the register resets and clock gate enables, and section 7.3 gives its tester timing on run r20.
 
 ================  =============  ==========  =========
 Input             Clock edge     Setup (ns)  Hold (ns)
