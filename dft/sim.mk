@@ -38,9 +38,9 @@ DFT_SIM_CHUNKS ?= 3
 DFT_SIM_SAMPLE ?= 0
 
 # The control run takes a copy of the file with one expected bit of
-# pattern 1 flipped, and must fail at that bit alone; a second control
-# flips pattern 1's load of the first load_value register, and the
-# bench must stop on it
+# pattern 1 flipped, and must fail at that bit alone. A file with
+# load_value records gets a second control, which flips pattern 1's load
+# of the first load_value register, and the bench must stop on it.
 DFT_CONTROL_PATTERN ?= 1
 DFT_CONTROL_CHAIN   ?= 0
 
@@ -74,17 +74,21 @@ capture_sim: $(LAYOUT_NETLIST) $(DFT_PATTERNS) $(DFT_CHAINS) $(DFT_SIM_TB)
 	       $(DFT_ZERO)/control/control.log \
 	  && echo "CAPTURE_SIM control: pattern $$pattern chain $$chain position $$position flipped to $$now, the run fails there alone" \
 	  || { echo "CAPTURE_SIM FAIL control: a flipped bit of pattern $$pattern was not caught alone, see $(DFT_ZERO)/control/control.log"; exit 1; }
-	python3 $(DFT_SIM_SOURCE)/pattern_flip.py $(DFT_PATTERNS) $(DFT_ZERO)/control/load_value.patterns \
-	  --pattern $(DFT_CONTROL_PATTERN) --load-value $(DFT_CHAINS) > $(DFT_ZERO)/control/load_value.txt
-	echo "load_value +patterns=$(DFT_ZERO)/control/load_value.patterns +first=$(DFT_CONTROL_PATTERN) +count=1" \
-	  > $(DFT_ZERO)/control/load_value_runs
-	$(call dft_runs,$(DFT_ZERO)/control,$(DFT_CONTROL_SIM),$(DFT_ZERO)/control/load_value_runs) > /dev/null
-	read -r _ _ pattern _ name _ _ _ _ _ was _ now < $(DFT_ZERO)/control/load_value.txt; \
+	if ! grep -q "^load_value " $(DFT_PATTERNS); then \
+	  echo "CAPTURE_SIM control: no load_value record in the pattern file, so no load_value control was run"; \
+	else \
+	  python3 $(DFT_SIM_SOURCE)/pattern_flip.py $(DFT_PATTERNS) $(DFT_ZERO)/control/load_value.patterns \
+	    --pattern $(DFT_CONTROL_PATTERN) --load-value $(DFT_CHAINS) > $(DFT_ZERO)/control/load_value.txt || exit 1; \
+	  echo "load_value +patterns=$(DFT_ZERO)/control/load_value.patterns +first=$(DFT_CONTROL_PATTERN) +count=1" \
+	    > $(DFT_ZERO)/control/load_value_runs; \
+	  $(call dft_runs,$(DFT_ZERO)/control,$(DFT_CONTROL_SIM),$(DFT_ZERO)/control/load_value_runs) > /dev/null; \
+	  read -r _ _ pattern _ name _ _ _ _ _ was _ now < $(DFT_ZERO)/control/load_value.txt; \
 	  ! grep -q "^CAPTURE_SIM PASS" $(DFT_ZERO)/control/load_value.log \
 	  && grep -qF "pattern $$pattern loads $$name with $$now, the procedure's load_value is $$was" \
 	       $(DFT_ZERO)/control/load_value.log \
 	  && echo "CAPTURE_SIM control: pattern $$pattern loads $$name with $$now against its load_value $$was, the bench stops" \
-	  || { echo "CAPTURE_SIM FAIL control: a load against a load_value record was not caught, see $(DFT_ZERO)/control/load_value.log"; exit 1; }
+	  || { echo "CAPTURE_SIM FAIL control: a load against a load_value record was not caught, see $(DFT_ZERO)/control/load_value.log"; exit 1; }; \
+	fi
 
 # ------------------------------------------------------------------
 # Timed runs at the slow and fast corners
