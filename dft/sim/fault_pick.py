@@ -175,6 +175,34 @@ def main():
                       and re.search(r"\.(\w+)\.stage[12]\$", name).group(1) in syncs]
     areas["crossing"] = all_pins(crossing) | all_pins(sync_registers)
 
+    # SRAM test points: the observation registers with the XOR trees and
+    # hold logic ahead of them, the select gates on the macros' enable
+    # pins, and the read capture registers with their bypass
+    # multiplexers
+    def tree_in(nets, kinds, depth):
+        cone, todo = set(), [(net, 0) for net in nets]
+        while todo:
+            net, level = todo.pop()
+            source = driver.get(net)
+            if source and source[0] not in cone and level < depth \
+                    and re.match(kinds, netlist.instances[source[0]]["cell"]):
+                cone.add(source[0])
+                todo += [(net, level + 1) for _, net in inputs(source[0])]
+        return cone
+
+    observers = [name for name in clock_of if ".obs[" in name]
+    areas["observation"] = all_pins(observers) | all_pins(
+        tree_in([pins_of[name]["D"][0] for name in observers], r"sg13g2_(xor|xnor|mux|buf|inv)", 8))
+    macros = [name for name, instance in netlist.instances.items() if instance["cell"].startswith("RM_IHPSG13_")]
+    selects = [pins_of[name][pin][0] for name in macros for pin in ("A_MEN", "A_BIST_EN", "A_BIST_MEN")
+               if pin in pins_of[name] and pins_of[name][pin][0]]
+    captures = [name for name in clock_of if re.search(r"\.q\[\d+\]\$", name)]
+    areas["select_bypass"] = all_pins(tree_in(selects, r"sg13g2_(and|nand|nor|or|inv|buf|a21|o21)", 2)) \
+        | all_pins(tree_in([pins_of[name]["D"][0] for name in captures], r"sg13g2_(mux|a22|o22|a21|o21|nand|nor|inv|buf)", 1))
+
+    # Register resets that only a reset pattern tests
+    areas["reset_pin"] = {f"{name}/RESET_B" for name in clock_of if "RESET_B" in pins_of[name]}
+
     # Registers whose D is launched by another clock, which they shift in
     # while their scan enable is stuck at 0
     data_crossing = set()
