@@ -189,8 +189,10 @@ void writeFaults(const std::string& path, const Model& m, const Procedure& p, co
       << "# with the fault present from power-up over the file in tester order:\n"
       << "# pattern 0 is the chain test, and a later pattern means that a load\n"
       << "# shifted with the fault present makes that strobe fail. A DC fault\n"
-      << "# injected at power-up must fail at the recorded strobe, and no\n"
-      << "# earlier strobe shows the complement of a definite expected value.\n"
+      << "# injected at power-up must fail at the recorded strobe. In this\n"
+      << "# grading no earlier strobe shows the complement of a definite\n"
+      << "# expected value; a simulation that resolves what the grading takes\n"
+      << "# as X can show one.\n"
       << "# A DT fault is injected from the last load edge to the first unload\n"
       << "# edge of its pattern.\n";
   for (size_t i = 0; i < faults.faults.size(); i++) {
