@@ -339,8 +339,8 @@ reports them.
      - ``check_placement`` clean after the repair and the fill (r19);
        worst ``A_DIN`` hold of the banks at fast 0.111 ns and no
        endpoint within 50 ps of zero (own margin report, run r20); the
-       sign-off DRC with the extra rules on the layout of r20
-       ({drc}).
+       sign-off DRC with the extra rules on the layout of r20, with
+       61,792 decap cells, passes with no marker.
    * - P2
      - The equivalence check of the flow compares the placed netlist with
        the current RTL and leaves ``scan_mode`` free, so it would pass
@@ -366,7 +366,7 @@ reports them.
        shift-frame credits, some on registers beside a change of clock,
        each active from power-up, and each must fail at its recorded
        strobe in its recorded tester cycle.
-     - ``make fault_inject``: {sf_runs} shift-frame credits ({sf_cross}
+     - ``make fault_inject``: 36 shift-frame credits (10
        beside a change of clock) fail at their recorded strobe and cycle
        (run r20); a record moved to a matching bit fails the target.
    * - P4
@@ -398,7 +398,7 @@ reports them.
        +11.641 ns at fast, removal +124.924 ns and +124.868 ns;
        a release at 37 ns fails it (run r20). The timed capture
        simulation plays reset patterns, and its control with ``rst_n``
-       released at 37 ns fails ({ctl37}).
+       released at 37 ns fails (28 recovery or removal failures and 29 wrong bits at slow, run r20).
    * - P6
      - An XOR tree cancels a signal with its complement (``A_WEN`` and
        ``A_REN``) or an even number of copies (the repeated BIST data).

@@ -644,6 +644,19 @@ capture patterns the generator checked all 33 macro select pins to be 0
 in the setup cycle and at the capture edge (118,998 pin values).
 Transition faults and at-speed capture are not covered.
 
+On the layout of the base-layer change (run r20), with the SRAM test
+points, the spare cells and reset patterns, the generator made 1,754
+patterns: the chain test, 1,179 of ``clk_core``, 215 of ``smp_clk``,
+348 of ``ring_clk`` and 11 reset patterns, 75.7 ms of tester time. Test
+coverage rose to 93.35% (95.04% of the collapsed faults) and fault
+coverage to 89.98%, of 372,154 faults. The faults of the 377 spare
+cells form a class of their own (UD-SPARE, 2,204), outside the test
+coverage's denominator. The procedure holds no ``load_value`` record,
+and the generator still checks every macro select pin at every capture
+edge. Most of the 19,723 faults still lost at the macros lie between
+the observation tap and the macro pins, or on the macros' own pins and
+clock buffers.
+
 The patterns are checked on the routed netlist (``make capture_sim``,
 ``capture_sim_timed`` and ``fault_inject``), as the next table gives.
 
@@ -677,6 +690,19 @@ The patterns are checked on the routed netlist (``make capture_sim``,
      - every capture fault fails at its recorded pattern and bit, every
        chain test fault at its recorded strobe (seven of them as held
        unknowns), and every undetectable fault passes
+
+On the layout of the base-layer change (run r20) all 1,754 patterns
+pass without delays (15,135,245 bits compared, none masked, since the
+bypass leaves no macro output in a captured value). With delays, 45
+patterns pass at slow and fast, reset patterns among them, with no
+timing check failed in a capture window; every check that fails outside
+the windows is a setup check on a scan flip-flop's ``D``, and a reset
+pattern whose ``rst_n`` rises at 37 ns fails. Fault injection passes
+526 faults: 410 detected by capture and reset patterns, with shares in
+the observation registers and their trees, the select gates and bypass
+multiplexers and the register resets, 40 chain test faults, 36
+shift-frame credits (10 beside a change of clock) and 40 undetectable
+faults.
 
 A capture fault acts from the last load edge to the first unload edge of
 its recorded pattern, so that the chains load and unload unharmed, and a

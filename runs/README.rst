@@ -198,3 +198,23 @@ A record of each run lies beside this file.
      -
      -
      - test coverage 90.64%, 1,804 patterns
+   * - r19
+     - e0b470b and bbbb513 (decap), on the netlist of release 1.2
+     - decap before detailed routing and as fill after the repairs, DRC
+       of both
+     - as r17
+     -
+     - +0.101 (fast, flow)
+     -
+     - no Metal1 marker in either
+     - 2.18 nF of decap as fill
+   * - r20
+     - 2641f65 (layout), then scripts and documents
+     - base-layer change: SRAM test points, spare and decap cells, whole
+       sign-off, own checks, patterns and capture simulations
+     - 0.000 (latch); 0.655 to flip-flops
+     - 0.00
+     - +0.111 (fast)
+     - none
+     - 0 markers, main, density and extra rules
+     - 61.7% of the core, 979,444 um2 cells, test coverage 93.35%
