@@ -154,7 +154,10 @@ as TopMetal2 routing. LVS matched the 61,792 decap cells and the 377
 spare cells. The mutant draws set aside 17 mutants that change only a
 macro's idle pins, unused reads or scan mode, so no mutant of the test
 point logic was drawn; the testbench's own probe covers that logic
-(``make bench_probe``). The same three survivors as in r16 remain.
+(``make bench_probe``). The general draw caught 28 of 30 and the control draw 18 of 20. Three
+survivors are those of r16; the fourth, ``pick_valid`` of the sweeper
+never reset (``rtl/plot_sweeper.sv:203``, control draw), is new to this
+draw and has no better test yet.
 
 The project's own scripts (``make checks``) passed: the four-state reset
 check on the RTL and the routed netlist, March C- on the routed netlist
