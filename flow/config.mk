@@ -163,6 +163,10 @@ export HOLD_SLACK_MARGIN = 0.1
 # metal (run r13).
 export SETUP_SLACK_MARGIN = 0.3
 
+# Setup margin on the placement estimate for the capture paths into the
+# SRAM observation registers, which obs_taps.tcl lengthens
+export OBS_SETUP_MARGIN = 0.3
+
 # ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------

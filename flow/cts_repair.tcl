@@ -339,6 +339,7 @@ detailed_placement
 
 # Hold in the shift and BIST modes, with func in view
 source $::env(DESIGN_DIR)/mode_hold.tcl
+source $::env(DESIGN_DIR)/obs_taps.tcl
 check_placement -verbose
 
 set ::stage_name 4_cts

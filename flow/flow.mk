@@ -100,11 +100,11 @@ $(eval $(call content_stamp,global_place,$(wildcard $(FLOW_DIR)/scan_stitch.tcl)
 $(eval $(call content_stamp,place_repair,$(FLOW_DIR)/place_repair.tcl))
 $(eval $(call content_stamp,detail_place,$(FLOW_DIR)/place_report.tcl))
 $(eval $(call content_stamp,cts,$(addprefix $(FLOW_DIR)/,clock_tree.tcl cts_repair.tcl mode_hold.tcl \
-  mode_scenes.tcl scan_enable_tree.tcl stage_report.tcl) $(SDC_FILES) $(PNR_CTS_FILES),$(PNR_FLOW_VARS)))
+  mode_scenes.tcl scan_enable_tree.tcl obs_taps.tcl stage_report.tcl) $(SDC_FILES) $(PNR_CTS_FILES),$(PNR_FLOW_VARS)))
 $(eval $(call content_stamp,global_route,$(addprefix $(FLOW_DIR)/,fastroute.tcl grt_repair.tcl mode_scenes.tcl \
-  grt_report.tcl)))
-$(eval $(call content_stamp,detail_route,$(addprefix $(FLOW_DIR)/,drt_repair.tcl mode_scenes.tcl drt_report.tcl \
-  timing_report.tcl pad_parasitics.tcl stage_report.tcl)))
+  obs_taps.tcl grt_report.tcl)))
+$(eval $(call content_stamp,detail_route,$(addprefix $(FLOW_DIR)/,drt_repair.tcl mode_scenes.tcl obs_taps.tcl \
+  drt_report.tcl timing_report.tcl pad_parasitics.tcl stage_report.tcl)))
 $(eval $(call content_stamp,finish,$(addprefix $(FLOW_DIR)/,clock_report.tcl gds_seal.py gds_fill.py fill_db.tcl)))
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(STAMPS)/netlist.sum

@@ -12,6 +12,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+source $::env(DESIGN_DIR)/obs_taps.tcl
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
