@@ -161,7 +161,7 @@ class Design:
 def is_register(cell, cells):
     outputs = cells.get(cell, {})
     return any(function is None or "IQ" in function for function in outputs.values()) or \
-        cell.startswith("sg13g2_df") or cell.startswith("sg13g2_sdf") or cell.startswith("sg13g2_dl")
+        cell.startswith(("sg13g2_df", "sg13g2_sdf", "sg13g2_dlh", "sg13g2_dll"))
 
 
 # --------------------------------------------------------------------

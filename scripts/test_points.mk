@@ -13,11 +13,18 @@ OBS_TREES_NETLIST ?= $(FLOW_NETLIST)
 OBS_TREES = python3 $(TEST_POINTS_DIR)/obs_trees.py --hold u_core.u_test_port.scan_mode \
             $(addprefix --lib ,$(SLOW_CELL_LIB) $(SLOW_PAD_LIBS) $(SLOW_MACRO_LIBS))
 
-.PHONY: obs_trees obs_trees_control
+.PHONY: obs_trees obs_trees_control obs_trees_routed
 
 obs_trees: $(OBS_TREES_NETLIST)
 	mkdir -p $(TEST_POINTS_BUILD)
 	set -o pipefail; $(OBS_TREES) --netlist $(OBS_TREES_NETLIST) | tee $(TEST_POINTS_BUILD)/obs_trees.txt | tail -1
+
+# The routed netlist, where the layout has moved each tree input down to
+# the net at the macro pin
+obs_trees_routed:
+	$(MAKE) --no-print-directory $(LAYOUT_NETLIST)
+	$(MAKE) --no-print-directory obs_trees OBS_TREES_NETLIST=$(LAYOUT_NETLIST) \
+	  TEST_POINTS_BUILD=$(TEST_POINTS_BUILD)/routed
 
 # A copy of the netlist in which one input of u_bank[0]'s tree 2 is moved
 # from din[2] to wen. That tree already takes A_REN, so wen would cancel,
