@@ -247,6 +247,23 @@ int main(int argc, char** argv) {
         faults.faults[r].cls = F_ND_OTHER;
         faults.faults[r].how = "not detected";
       }
+    // Test point gains count only what the reset patterns and the shift
+    // frames left undetected
+    for (TestPointRow& row : testPoints) {
+      auto undetected = [&](std::vector<int>& reps, long& uncollapsed) {
+        std::vector<int> left;
+        uncollapsed = 0;
+        for (int r : reps)
+          if (faults.faults[r].cls != F_DT && faults.faults[r].cls != F_DC) {
+            left.push_back(r);
+            uncollapsed += (long)faults.members[r].size();
+          }
+        reps = left;
+        return (long)left.size();
+      };
+      undetected(row.candidateReps, row.candidates);
+      row.collapsed = undetected(row.gainedReps, row.uncollapsed);
+    }
     consistency(m, faults, reread);
     writeFaults(o.out + "/" + name + ".faults", m, procedure, faults, reread);
     log("ATPG wrote %s.faults (%.1f s)", name.c_str(), elapsed());

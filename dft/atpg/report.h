@@ -12,6 +12,7 @@ struct TestPointRow {
   std::string structure, testPoint;
   long candidates = 0, collapsed = 0, uncollapsed = 0;
   bool computed = false;
+  std::vector<int> candidateReps, gainedReps;
 };
 
 struct Coverage {

@@ -923,6 +923,8 @@ std::vector<TestPointRow> Solver::testPoints() {
         if (alone[r] & p.relax) gained.push_back(r);
       row.candidates = members(au);
     }
+    row.candidateReps = p.onSram ? sram : au;
+    row.gainedReps = gained;
     row.collapsed = (long)gained.size();
     row.uncollapsed = members(gained);
     row.computed = true;
