@@ -363,27 +363,50 @@ $(HANDOFF)/$(DESIGN_TOP).pads: $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/script
 # Sign-off
 # ------------------------------------------------------------------
 
-# The flow from a clean build to the GDS, the sign-off command, the
-# hand-off views on its extraction, and the project's own checks. Every
-# step runs whatever the others gave, each verdict goes into one summary,
-# and the target fails if any step failed. The scan checks read the final
-# layout, so that the shift simulation proves the hand-off chain file.
+# The flow from a clean build to the GDS, then an extraction with the
+# workload's activity by the sign-off command alone, which every own
+# check and the hand-off views read. The views that several checks share
+# are made next, once. The whole sign-off then runs beside two
+# lanes of own checks, the patterns with their simulations and the rest,
+# and the BIST check of the netlist, which reads the whole run's report,
+# comes last. Every step runs whatever the others gave, each verdict goes
+# into one summary, and the target fails if any step failed. The scan
+# checks read the final layout, so that the shift simulation proves the
+# hand-off chain file.
 SIGNOFF_CONFIG ?= signoff/wantage_pex.toml
 SIGNOFF_SUMMARY = $(FLOW_BUILD)/signoff_summary.txt
-SIGNOFF_CHECKS  = check_floorplan equiv scan_check scan_shift checks timing_margin tester_timing \
-                  atpg_check capture_sim capture_sim_timed fault_inject
+SIGNOFF_RC      = rc
+
+SIGNOFF_PATTERN_CHECKS = handoff_patterns capture_sim fault_inject capture_sim_timed
+SIGNOFF_LAYOUT_CHECKS  = check_floorplan equiv scan_check scan_shift obs_trees_routed atpg_check \
+                         handoff_layout timing_margin tester_timing
+SIGNOFF_NETLIST_CHECKS = xstate xstate_netlist bist_netlist_sim ir_drop clock_tree board_pads signal_layers \
+                         xstate_netlist_timed bist_netlist_timed scan_shift_timed
+SIGNOFF_REPORT_CHECKS  = bist_netlist
+
+# Threads: 6 for the sign-off, 6 for the pattern lane, 2 to 4 for the rest
+SIGNOFF_THREADS = 6
+SIGNOFF_OWN     = SCAN_LAYOUT=$(FLOW_RESULTS)/6_final.odb CHECKS_SIGNOFF_RUN=$(SIGNOFF_RC) \
+                  HANDOFF_RC_FROM=$(PROJECT_DIR)/build/signoff/$(SIGNOFF_RC) ATPG_THREADS=6
 
 signoff:
 	@cd $(PROJECT_DIR); mkdir -p $(FLOW_BUILD); rm -f $(SIGNOFF_SUMMARY); \
 	step() { name=$$1; shift; log=$(FLOW_BUILD)/signoff_$$name.log; \
 	  if "$$@" > $$log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
 	  printf "%-16s %-5s %s\n" $$name $$verdict "$$(grep -h '^SIGNOFF ' $$log | tail -1)" >> $(SIGNOFF_SUMMARY); }; \
+	own() { for name in "$$@"; do step $$name $(MAKE) --no-print-directory -k $$name $(SIGNOFF_OWN); done; }; \
 	step clean $(MAKE) --no-print-directory clean_flow; \
 	step flow $(MAKE) --no-print-directory gds; \
-	step signoff signoff run $(SIGNOFF_CONFIG) --out build/signoff/full; \
-	step handoff $(MAKE) --no-print-directory handoff HANDOFF_RC_FROM=$(PROJECT_DIR)/build/signoff/full; \
-	for check in $(SIGNOFF_CHECKS); do step $$check $(MAKE) --no-print-directory -k $$check \
-	  SCAN_LAYOUT=$(FLOW_RESULTS)/6_final.odb; done; \
+	step extraction signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only parasitics,power \
+	  --out build/signoff/$(SIGNOFF_RC); \
+	step views $(MAKE) --no-print-directory atpg_build $(LAYOUT_NETLIST) $(HANDOFF)/$(DESIGN_TOP).chains \
+	  sdf $(SIGNOFF_OWN); \
+	step signoff signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/full & \
+	own $(SIGNOFF_PATTERN_CHECKS) & \
+	own $(SIGNOFF_LAYOUT_CHECKS); \
+	step checks $(MAKE) --no-print-directory -k $(SIGNOFF_NETLIST_CHECKS) $(SIGNOFF_OWN); \
+	wait; \
+	own $(SIGNOFF_REPORT_CHECKS); \
 	echo "sign-off summary (logs: $(FLOW_BUILD)/signoff_STEP.log)"; cat $(SIGNOFF_SUMMARY) \
 	  && ! grep -q " FAIL " $(SIGNOFF_SUMMARY)
 
@@ -392,7 +415,7 @@ signoff:
 # ------------------------------------------------------------------
 
 .PHONY: synth cells floorplan place cts global_route route final gds route_estimate \
-        handoff handoff_gds handoff_lef handoff_lib handoff_netlist handoff_spef handoff_sdc \
+        handoff handoff_layout handoff_gds handoff_lef handoff_lib handoff_netlist handoff_spef handoff_sdc \
         handoff_chains handoff_pads handoff_spares handoff_timing signoff check_floorplan place_image \
         route_image \
         clean_flow
@@ -426,8 +449,10 @@ handoff_chains: $(HANDOFF)/$(DESIGN_TOP).chains
 handoff_pads: $(HANDOFF)/$(DESIGN_TOP).pads
 handoff_spares: $(HANDOFF)/$(DESIGN_TOP).spares
 
-handoff: handoff_gds handoff_lef handoff_lib handoff_netlist handoff_spef handoff_sdc \
-         handoff_chains handoff_pads handoff_spares handoff_timing handoff_patterns
+handoff_layout: handoff_gds handoff_lef handoff_lib handoff_netlist handoff_spef handoff_sdc \
+                handoff_chains handoff_pads handoff_spares handoff_timing
+
+handoff: handoff_layout handoff_patterns
 
 route_estimate: $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/route_estimate.tcl RUN_LOG_NAME_STEM=route_estimate

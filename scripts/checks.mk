@@ -44,8 +44,10 @@ CORNER_slow_LIBS = $(call corner_libs,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_
 CORNER_typ_LIBS  = $(call corner_libs,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C)
 CORNER_fast_LIBS = $(call corner_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)
 
-# Newest file of the sign-off's output that matches a pattern
-signoff_file = $(firstword $(shell ls -t $(CHECKS_SIGNOFF)/*/$(1) 2>/dev/null))
+# Newest file of the sign-off's output that matches a pattern, from any
+# run or from the one that CHECKS_SIGNOFF_RUN names
+CHECKS_SIGNOFF_RUN ?= *
+signoff_file = $(firstword $(shell ls -t $(CHECKS_SIGNOFF)/$(CHECKS_SIGNOFF_RUN)/$(1) 2>/dev/null))
 
 CHECKS_OPENROAD = $(CHECKS_TIMEOUT) $(1) openroad -no_init -threads $(CHECKS_THREADS) -exit
 
