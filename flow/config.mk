@@ -186,8 +186,9 @@ export DRT_SLEW_MARGIN = 20
 
 # Hold margin in ns for the repair on the detailed routes. The flow's
 # nominal extraction read a macro input's hold 0.019 ns better than the
-# sign-off's fast corner.
-export DRT_HOLD_MARGIN = 0.05
+# sign-off's fast corner, and with 0.05 a bank's A_DIN ended at 0.049 ns
+# in the sign-off (run r21).
+export DRT_HOLD_MARGIN = 0.08
 
 # ------------------------------------------------------------------
 # Finishing

@@ -157,7 +157,7 @@ foreach inst [$block getInsts] {
 # Moves
 # ------------------------------------------------------------------
 
-set moves [dict create]
+set inputs [dict create]
 set shared 0
 foreach {scope chain} $chains {
   set nets {}
@@ -182,13 +182,23 @@ foreach {scope chain} $chains {
         incr shared
         continue
       }
-      if {$target == $depth} {
-        continue
+      if {$target != $depth} {
+        $iterm disconnect
+        $iterm connect [lindex $nets $target]
       }
-      $iterm disconnect
-      $iterm connect [lindex $nets $target]
       set key [string map {\\ ""} "$name/[[$iterm getMTerm] getName]"]
-      dict set moves $key [list $iterm $nets $parities $depth $target]
+      dict set inputs $key [list $iterm $nets $parities $depth $target]
+    }
+  }
+  # Inputs already on the pin net, moved by an earlier pass
+  foreach iterm [[lindex $nets 0] getITerms] {
+    set name [[$iterm getInst] getName]
+    if {![$iterm isInputSignal] || ![dict exists $tree $name] || $scope ni [dict get $tree $name]} {
+      continue
+    }
+    set key [string map {\\ ""} "$name/[[$iterm getMTerm] getName]"]
+    if {![dict exists $inputs $key]} {
+      dict set inputs $key [list $iterm $nets $parities 0 0]
     }
   }
 }
@@ -198,10 +208,10 @@ foreach {scope chain} $chains {
 # ------------------------------------------------------------------
 
 # A moved input lengthens the capture path into its observation register,
-# which only the capture mode times. Where such a path misses its setup
-# margin on the placement estimate, the input on it steps back up
-# its chain, one net of its polarity at a time, until the path meets the
-# margin or the input is back where synthesis put it.
+# which only the capture mode times, and so can a later repair on the
+# chain. Where such a path misses its setup margin on the placement
+# estimate, the tree input on it steps back up its chain, one net of its
+# polarity at a time, whichever pass moved it down.
 set capture_scenes {}
 foreach scene [get_scenes] {
   if {[string match capture_* [get_property $scene name]]} {
@@ -236,23 +246,23 @@ while {[llength $late] > 0 && $steps < 1000} {
     }
     foreach point [get_property $path points] {
       set key [get_full_name [get_property $point pin]]
-      if {![dict exists $moves $key]} {
+      if {![dict exists $inputs $key]} {
         continue
       }
-      lassign [dict get $moves $key] iterm nets parities depth target
-      if {$target == $depth} {
-        continue
-      }
-      set back $depth
-      for {set step [expr {$target + 1}]} {$step < $depth} {incr step} {
-        if {[lindex $parities $step] == [lindex $parities $depth]} {
+      lassign [dict get $inputs $key] iterm nets parities found target
+      set back -1
+      for {set step [expr {$target + 1}]} {$step < [llength $nets]} {incr step} {
+        if {[lindex $parities $step] == [lindex $parities $target]} {
           set back $step
           break
         }
       }
+      if {$back < 0} {
+        continue
+      }
       $iterm disconnect
       $iterm connect [lindex $nets $back]
-      dict set moves $key [list $iterm $nets $parities $depth $back]
+      dict set inputs $key [list $iterm $nets $parities $found $back]
       lappend still $register
       incr steps
       break
@@ -262,20 +272,21 @@ while {[llength $late] > 0 && $steps < 1000} {
 }
 
 set moved 0
-set returned 0
+set stepped 0
 set passed [dict create]
-dict for {key move} $moves {
-  lassign $move iterm nets parities depth target
-  if {$target == $depth} {
-    incr returned
-    continue
+dict for {key input} $inputs {
+  lassign $input iterm nets parities found target
+  if {$target > $found} {
+    incr stepped
   }
-  incr moved
-  for {set step $target} {$step < $depth} {incr step} {
+  for {set step $target} {$step < $found} {incr step} {
     dict set passed [[obs_driver [lindex $nets $step]] getInst] 1
+  }
+  if {$target < $found} {
+    incr moved
   }
 }
 
 utl::info FLW 621 [format "Observation trees: %d tree cells, %d inputs moved to the pins past %d cells,\
-  %d returned for setup in capture after %d steps, %d left on nets that two chains share." \
-  [dict size $tree] $moved [dict size $passed] $returned $steps $shared]
+  %d stepped back for setup in capture in %d steps, %d left on nets that two chains share." \
+  [dict size $tree] $moved [dict size $passed] $stepped $steps $shared]
