@@ -723,6 +723,17 @@ net outside it. ``make obs_trees_control`` moves one input of
 ``u_bank[0].obs[2]`` from ``din[2]`` to ``wen`` in a copy of the netlist
 and passes only if the check fails on it.
 
+In the layout, the repairs put buffers and hold delay cells between the
+point where a tree reads a macro input and the macro pin, and a fault
+on those cells would reach only the macro. After each hold repair the
+flow therefore moves every tree input down its chain of buffers, delay
+cells and inverters to the net nearest the pin with the same polarity,
+so that the tree reads the value at the pin and its function is
+unchanged. A tree input on a net that two pins of one macro share stays
+where it is, and one whose capture path would miss setup in the capture
+mode steps back up its chain (layout flow, section 7). The same check
+runs on the routed netlist (``make obs_trees_routed``).
+
 ``make rtl_equiv`` proves the RTL equal to the RTL of release 1.2 with
 ``u_core.u_test_port.scan_mode`` held at 0 in both, the macros compared
 at their pins and the ``obs`` registers unpaired. Its control run leaves
