@@ -313,17 +313,22 @@ endef
 $(foreach m,$(VIEW_MODES),$(foreach c,slow fast,$(eval $(call port_timing_rule,$(m),$(c)))))
 
 # Each view's setup, hold and clock-to-output at every port, against
-# the flat timing of the mode that it was written from. The two delay
-# calculators differ by up to 52 ps on the test port's inputs, whose
-# paths run through the scan muxes. The table is kept only when every
-# port matches.
-PORT_TOLERANCE_NS  = 0.02
-PORT_TOLERANCE_REL = 0.015
+# the flat timing of the mode that it was written from. The table is kept
+# only when every port matches. The two delay calculators differ by up to
+# 52 ps on the test port's inputs, whose paths run from the pads through
+# long wires, hold delays and the scan muxes, so those inputs take 0.06 ns
+# whatever the size of the figure (a hold of 2.0 ns differed by 38 ps in
+# run r22).
+PORT_TOLERANCE_NS   = 0.02
+PORT_TOLERANCE_REL  = 0.015
+PORT_TEST_INPUTS    = wrstn select_wir shift_wr capture_wr update_wr wsi
+PORT_TOLERANCE_TEST = 0.06
 
 $(PORT_TIMING)/compare_%.txt: $(HANDOFF)/$(DESIGN_TOP)_%.lib $(PORT_TIMING)/$(basename $(notdir $(FLOW_SDC)))_%.tsv \
     $(FLOW_DIR)/port_compare.py
 	python3 $(FLOW_DIR)/port_compare.py --liberty $< --flat $(word 2,$^) --constraints $(VIEW_SDC_DIR)/common.sdc \
-	  --tolerance $(PORT_TOLERANCE_NS) --relative $(PORT_TOLERANCE_REL) --out $@.new
+	  --tolerance $(PORT_TOLERANCE_NS) --relative $(PORT_TOLERANCE_REL) --test-ports "$(PORT_TEST_INPUTS)" \
+	  --test-tolerance $(PORT_TOLERANCE_TEST) --out $@.new
 	mv $@.new $@
 
 # Port timing by mode for the integration notes

@@ -218,6 +218,8 @@ def main():
     parser.add_argument("--constraints", required=True)
     parser.add_argument("--tolerance", type=float, required=True, help="ns")
     parser.add_argument("--relative", type=float, required=True, help="fraction of the flat figure")
+    parser.add_argument("--test-ports", default="", help="inputs of the test port, space separated")
+    parser.add_argument("--test-tolerance", type=float, default=0.0, help="ns, for the test port's inputs")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
@@ -236,6 +238,7 @@ def main():
     if not view or not flat:
         sys.exit(f"no port timing read from {options.liberty if not view else options.flat}")
 
+    test_ports = set(options.test_ports.split())
     errors = []
     for port in sorted(view_ports - flat_ports):
         errors.append(f"{port}: in the Liberty, missing from flat timing")
@@ -253,14 +256,18 @@ def main():
         kind = key[1]
         if kind not in worst or abs(difference) > abs(worst[kind][1]):
             worst[kind] = (key[0], difference)
-        if abs(difference) > max(options.tolerance, options.relative * abs(flat[key])):
+        bound = max(options.tolerance, options.relative * abs(flat[key]))
+        if key[0] in test_ports:
+            bound = max(bound, options.test_tolerance)
+        if abs(difference) > bound:
             errors.append("{} {} {} {} {}: Liberty {:.4f}, flat {:.4f}, difference {:+.4f} ns".format(
                 *key, view[key], flat[key], difference))
 
     with open(options.out, "w") as out:
         out.write(f"# Liberty {options.liberty}\n# flat    {options.flat}\n")
         out.write(f"# load {load} pF, clock-to-output derated by {late} and {early}, "
-                  f"tolerance {options.tolerance} ns or {options.relative:.1%} of the flat figure\n")
+                  f"tolerance {options.tolerance} ns or {options.relative:.1%} of the flat figure, "
+                  f"{options.test_tolerance} ns on {' '.join(sorted(test_ports)) or 'no port'}\n")
         out.write("# port\tkind\tclock\tedge\tdata\tliberty\tflat\tdifference\n")
         for row in rows:
             out.write("{}\t{}\t{}\t{}\t{}\t{:.4f}\t{:.4f}\t{:+.4f}\n".format(*row))
