@@ -167,6 +167,11 @@ export SETUP_SLACK_MARGIN = 0.3
 # SRAM observation registers, which obs_taps.tcl lengthens
 export OBS_SETUP_MARGIN = 0.3
 
+# Slew bound in ns at an SRAM input pin that carries a tree input: the
+# macros' inputs allow 0.595 ns at slow, and the sign-off extraction
+# reads slew up to 18% above the placement estimate
+export OBS_PIN_SLEW = 0.5
+
 # ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------

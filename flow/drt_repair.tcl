@@ -36,6 +36,7 @@ set pins_before [net_pins]
 global_route -start_incremental
 repair_design -slew_margin $::env(DRT_SLEW_MARGIN) -cap_margin $::env(DRT_SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(DRT_HOLD_MARGIN)
+set ::obs_pin_slew $::env(OBS_PIN_SLEW)
 source $::env(DESIGN_DIR)/obs_taps.tcl
 detailed_placement
 

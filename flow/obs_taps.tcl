@@ -31,6 +31,19 @@ proc obs_outputs {inst} {
   return $nets
 }
 
+# One net of the same polarity further from the pin, or "" at the top
+proc obs_step_back {input} {
+  lassign $input iterm nets parities found target pin_name
+  for {set step [expr {$target + 1}]} {$step < [llength $nets]} {incr step} {
+    if {[lindex $parities $step] == [lindex $parities $target]} {
+      $iterm disconnect
+      $iterm connect [lindex $nets $step]
+      return [list $iterm $nets $parities $found $step $pin_name]
+    }
+  }
+  return ""
+}
+
 proc obs_sequential {master} {
   return [regexp {^(sg13g2_(s?df|dl[hl]|s?lgcp)|RM_|sg13g2_IOPad)} $master]
 }
@@ -145,8 +158,8 @@ foreach inst [$block getInsts] {
       }
       lappend chain $net $parity
     }
-    set number [expr {[llength $chains] / 2}]
-    lappend chains $scope $chain
+    set number [expr {[llength $chains] / 3}]
+    lappend chains $scope [string map {\\ ""} "[$inst getName]/[[$pin getMTerm] getName]"] $chain
     foreach {net parity} $chain {
       dict lappend on_chains [$net getId] "$scope $number"
     }
@@ -159,7 +172,7 @@ foreach inst [$block getInsts] {
 
 set inputs [dict create]
 set shared 0
-foreach {scope chain} $chains {
+foreach {scope pin_name chain} $chains {
   set nets {}
   set parities {}
   foreach {net parity} $chain {
@@ -187,7 +200,7 @@ foreach {scope chain} $chains {
         $iterm connect [lindex $nets $target]
       }
       set key [string map {\\ ""} "$name/[[$iterm getMTerm] getName]"]
-      dict set inputs $key [list $iterm $nets $parities $depth $target]
+      dict set inputs $key [list $iterm $nets $parities $depth $target $pin_name]
     }
   }
   # Inputs already on the pin net, moved by an earlier pass
@@ -198,7 +211,7 @@ foreach {scope chain} $chains {
     }
     set key [string map {\\ ""} "$name/[[$iterm getMTerm] getName]"]
     if {![dict exists $inputs $key]} {
-      dict set inputs $key [list $iterm $nets $parities 0 0]
+      dict set inputs $key [list $iterm $nets $parities 0 0 $pin_name]
     }
   }
 }
@@ -249,26 +262,45 @@ while {[llength $late] > 0 && $steps < 1000} {
       if {![dict exists $inputs $key]} {
         continue
       }
-      lassign [dict get $inputs $key] iterm nets parities found target
-      set back -1
-      for {set step [expr {$target + 1}]} {$step < [llength $nets]} {incr step} {
-        if {[lindex $parities $step] == [lindex $parities $target]} {
-          set back $step
-          break
-        }
-      }
-      if {$back < 0} {
+      set input [obs_step_back [dict get $inputs $key]]
+      if {$input eq ""} {
         continue
       }
-      $iterm disconnect
-      $iterm connect [lindex $nets $back]
-      dict set inputs $key [list $iterm $nets $parities $found $back]
+      dict set inputs $key $input
       lappend still $register
       incr steps
       break
     }
   }
   set late $still
+}
+
+# ------------------------------------------------------------------
+# Slew at the macro pins
+# ------------------------------------------------------------------
+
+# A tree input adds its wire to the net at the pin. After the last slew
+# repair, which runs ahead of this pass on the detailed routes, the tree
+# inputs of a chain whose macro pin's slew on the placement estimate
+# passes OBS_PIN_SLEW step back, one net at a time. The earlier passes
+# leave slew to the repairs that follow them.
+set slews 0
+set changed [info exists ::obs_pin_slew]
+while {$changed && $slews < 1000} {
+  set changed 0
+  estimate_parasitics -placement
+  dict for {key input} $inputs {
+    set pin_name [lindex $input 5]
+    if {[get_property [get_pins $pin_name] slew_max] <= $::obs_pin_slew} {
+      continue
+    }
+    set input [obs_step_back $input]
+    if {$input ne ""} {
+      dict set inputs $key $input
+      set changed 1
+      incr slews
+    }
+  }
 }
 
 set moved 0
@@ -288,5 +320,5 @@ dict for {key input} $inputs {
 }
 
 utl::info FLW 621 [format "Observation trees: %d tree cells, %d inputs moved to the pins past %d cells,\
-  %d stepped back for setup in capture in %d steps, %d left on nets that two chains share." \
-  [dict size $tree] $moved [dict size $passed] $stepped $steps $shared]
+  %d stepped back in %d steps for setup in capture and %d for slew at the pins, %d left on nets that two\
+  chains share." [dict size $tree] $moved [dict size $passed] $stepped $steps $slews $shared]
