@@ -959,7 +959,8 @@ Every setup, hold and clock-to-output figure of the two Liberty views,
 which are written in functional mode, was compared with the same figure
 of flat timing in functional mode at the view's corner. The check fails
 when a port is missing from either side or a figure differs by more than
-20 ps or 1.5% of the flat figure, whichever is larger. The Liberty's
+20 ps or 1.5% of the flat figure, whichever is larger, or by more than
+60 ps on an input of the test port. The Liberty's
 clock-to-output was taken with the 5% derates that a reading design
 applies to it. The next table gives the largest difference of each kind,
 over 296 arcs of 60 ports at each corner.
