@@ -6,11 +6,11 @@ wantage_pex,core_area_um2,4.15145e+06
 wantage_pex,die_area_um2,7.83642e+06
 wantage_pex,excepted_endpoints,25358
 wantage_pex,exceptions,35
-wantage_pex,hold_slack_ns,0.066397
+wantage_pex,hold_slack_ns,0.065844
 wantage_pex,lane_cycles_per_reply,15.448
 wantage_pex,max_delays_ns,63.696
 wantage_pex,period_ns,8.696
-wantage_pex,power_mw,29.7869
+wantage_pex,power_mw,29.7872
 wantage_pex,setup_slack_ns,0
 wantage_pex,synth_cells,37689
 wantage_pex,timed_endpoints,81711
