@@ -58,6 +58,8 @@ FLOW_LOGS     = $(ORFS_WORK)/logs/ihp-sg13g2/$(DESIGN_TOP)/base
 
 # Each stage reads a stamp of its inputs, which is rewritten only when
 # their checksums change, so a touched but unchanged file redoes nothing.
+# Two make runs side by side, as in make signoff, each write a file of
+# their own before the stamp is replaced.
 # Paths are kept relative to the checkout, so that a build copied to
 # another checkout of the same files redoes nothing either.
 STAMPS = $(FLOW_BUILD)/stamps
@@ -69,8 +71,9 @@ FORCE:
 define content_stamp
 $(STAMPS)/$(1).sum: $(2) FORCE
 	@mkdir -p $(STAMPS)
-	@{ $(if $(strip $(2)),sha256sum $(2);) echo '$(strip $(3))'; } | sed 's|$(PROJECT_DIR)/||g' > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX); \
+	  { $(if $(strip $(2)),sha256sum $(2);) echo '$(strip $(3))'; } | sed 's|$(PROJECT_DIR)/||g' > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "inputs of $(1) changed"; fi
 endef
 
 include $(PROJECT_DIR)/tools/tools.mk
