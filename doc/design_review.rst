@@ -337,10 +337,11 @@ reports them.
        Decap goes in as fill after the repairs, so the routed database up
        to the fill step is that of a layout without decap.
      - ``check_placement`` clean after the repair and the fill (r19);
-       worst ``A_DIN`` hold of the banks at fast 0.111 ns and no
-       endpoint within 50 ps of zero (own margin report, run r20); the
-       sign-off DRC with the extra rules on the layout of r20, with
-       61,792 decap cells, passes with no marker.
+       worst ``A_DIN`` hold of the banks at fast 0.111 ns in r20 and
+       0.066 ns in the release run r22, and no endpoint within 50 ps of
+       zero (own margin report); the sign-off DRC with the extra rules
+       passes with no marker on the layouts of r20 (61,792 decap cells)
+       and r22 (60,565).
    * - P2
      - The equivalence check of the flow compares the placed netlist with
        the current RTL and leaves ``scan_mode`` free, so it would pass
@@ -406,7 +407,9 @@ reports them.
      - ``A_WEN`` and ``A_REN`` fall into neighbouring trees and the BIST
        data enters each tree once (specification 6.4).
      - ``make obs_trees`` (in CI): 128 trees, no cancelled or repeated
-       input; a netlist copy with one input moved fails it.
+       input; a netlist copy with one input moved fails it. The same
+       check passes on the routed netlist, whose tree inputs the layout
+       moves to the macro pin nets (``make obs_trees_routed``, r22).
    * - P7
      - The observation registers have no reader in the functional RTL,
        so a mutant drawn there would survive.

@@ -23,10 +23,8 @@ sign-off.
 
 The hand-off holds the views in the next table, all of the one flat level
 ``wantage_pex`` and all written by ``make handoff`` from the final layout
-of release 1.0, in its release run r16 and, for the scan patterns of
-release 1.2, in run r18 on the same layout. The spare cell list is new
-with the base-layer change of the next release and has no release 1.2
-counterpart. The column on the right gives what each view was compared
+of release 1.3, in its release run r22. The spare cell list is new with
+release 1.3. The column on the right gives what each view was compared
 with.
 
 .. list-table::
@@ -93,10 +91,11 @@ with.
        ``wantage_pex_coverage.rst``, the faults by class, the coverage
        and the test points (section 7.4)
      - the project's pattern generator (``dft/atpg``) on the final
-       netlist, the chain file and the procedure, run r18
+       netlist, the chain file and the procedure, run r22
      - the load, capture and unload simulation of the routed netlist
-       (section 7.4): every pattern without delays, 34 with the layout's
-       delays at slow and fast, and 400 faults injected at cell pins
+       (section 7.4): every pattern without delays, 45 with the
+       layout's delays at slow and fast, and 526 faults injected at
+       cell pins
    * - Spare cells
      - ``wantage_pex.spares``, one spare cell a line: instance, cell,
        lower left corner x and y in um and DEF orientation, with the
@@ -113,10 +112,6 @@ project's constraints). Its setup and hold figures hold the derates
 already. The fast corner uses the SRAM macros' only fast view,
 characterised at 1.32 V and -55 C, beside the cells' -40 C view.
 
-The views of the next release, the spare cell list among them, will be
-written by that release's own run of ``make handoff`` from a clean
-checkout. Until that run is made, the figures that these notes give for
-the layout of the change come from run r20 and are marked with it.
 
 3. Supplies
 ===========
@@ -148,19 +143,20 @@ garble over eight sweeps, simulated for 1.44 ms at 115 MHz, in which 17
 replies arrive as a fifth overlapping reply and are dropped. BIST takes
 the activity of a March C- run on the routed netlist, in which every
 macro is accessed through its BIST port in every cycle. The pads' own
-power is left out, because they draw it from their own rings. The next
-table gives the two loads of the release run, r16.
+power is left out, because they draw it from their own rings, and the
+leakage of the decap cells is counted in both. The next table gives the
+two loads of the release run of release 1.3, r22.
 
 ===================  ==========  ==========  ======================
 Load                 Core power  In macros   Current at 1.25 times
 ===================  ==========  ==========  ======================
-Dense-garble         28.51 mW    8.45 mW     29.7 mA
-BIST, all macros     119.48 mW   90.16 mW    124.5 mA
+Dense-garble         29.69 mW    8.45 mW     30.9 mA
+BIST, all macros     120.63 mW   90.16 mW    125.7 mA
 ===================  ==========  ==========  ======================
 
-BIST is the larger load, at 4.2 times the workload, so the rails are
-judged at 149.35 mW. The workload with the pads' power included comes to
-28.61 mW, against 28.66 mW from the sign-off's power check on the same
+BIST is the larger load, at 4.1 times the workload, so the rails are
+judged at 150.79 mW. The workload with the pads' power included comes to
+29.79 mW, against 29.79 mW from the sign-off's power check on the same
 simulation.
 
 3.2 Static drop
@@ -169,13 +165,13 @@ simulation.
 The drop is solved on the layout's supply grid with the resistances of
 the flow's technology views. Each rail is fed where its TopMetal2 wiring
 lies on a core supply pad, and every one of the 12 pads is joined. The
-next table gives the worst drop on each rail in run r16.
+next table gives the worst drop on each rail in run r22.
 
 ====  ================  ===============  =======
 Rail  BIST x 1.25       Workload x 1.25  Limit
 ====  ================  ===============  =======
-VDD   7.39 mV (0.62%)   2.28 mV (0.19%)  24 mV
-VSS   8.02 mV (0.67%)   2.42 mV (0.20%)  24 mV
+VDD   7.53 mV (0.63%)   2.48 mV (0.21%)  24 mV
+VSS   8.09 mV (0.67%)   2.71 mV (0.23%)  24 mV
 ====  ================  ===============  =======
 
 The drop in the package and on the board is outside these figures and
@@ -185,47 +181,47 @@ adds to them, so the system's supply budget must leave room for both.
 ----------------
 
 The next table gives the current that each core supply pad carries at
-1.25 times the BIST load in run r16, by side and slot as in section 4.
-The pads of each rail together carry the whole 124.5 mA.
+1.25 times the BIST load in run r22, by side and slot as in section 4.
+The pads of each rail together carry the whole 125.7 mA.
 
 =========  =====  ====  ==========
 Pad        Side   Slot  Current
 =========  =====  ====  ==========
-VDD        West   0     10.5 mA
-VDD        West   15    24.9 mA
-VDD        North  16    29.8 mA
-VDD        East   0     22.9 mA
-VDD        East   23    17.2 mA
-VDD        South  2     19.1 mA
-VSS        West   1     20.8 mA
+VDD        West   0     10.7 mA
+VDD        West   15    25.0 mA
+VDD        North  16    30.0 mA
+VDD        East   0     23.4 mA
+VDD        East   23    17.4 mA
+VDD        South  2     19.2 mA
+VSS        West   1     21.1 mA
 VSS        West   17    27.4 mA
-VSS        North  17    15.4 mA
-VSS        East   1     26.1 mA
-VSS        East   24    24.2 mA
+VSS        North  17    15.5 mA
+VSS        East   1     26.6 mA
+VSS        East   24    24.4 mA
 VSS        South  3     10.6 mA
 =========  =====  ====  ==========
 
 3.4 Decoupling cells
 --------------------
 
-The layout of the base-layer change fills every row gap of four sites
-or more with the kit's decap cells, after the repairs on the detailed
-routes. The release 1.0 layout that the tables above describe holds
-none. The next table gives the decap of run r20 (``make decap_count``).
+The layout fills every row gap of four sites or more with the kit's
+decap cells, after the repairs on the detailed routes. Releases 1.0 to
+1.2 held none. The next table gives the decap of release 1.3 (``make
+decap_count`` on the layout of runs r21 and r22).
 
 ===========================  =================================
-Item                         Run r20
+Item                         Release 1.3
 ===========================  =================================
-``sg13g2_decap_8``           52,565 cells
-``sg13g2_decap_4``           9,227 cells
-Capacitance                  2.030 nF
-Leakage at 1.2 V, 25 C       45.8 uW
-Cells and macros over core   61.7%, or 79.4% with the decap
+``sg13g2_decap_8``           51,296 cells
+``sg13g2_decap_4``           9,269 cells
+Capacitance                  1.986 nF
+Leakage at 1.2 V, 25 C       44.8 uW
+Cells and macros over core   62.0%, or 79.4% with the decap
 ===========================  =================================
 
 The decap leakage is part of both loads of the drop check, the workload
 and BIST, and the check fails when a decap cell of the layout has no
-leakage figure. The drop of the new layout has not been measured yet.
+leakage figure.
 The design specification, section 7.6, sets the decap against the
 switched capacitance of the core logic.
 
@@ -412,11 +408,11 @@ the falling edge of its one tester clock.
 ---------------
 
 The design has eight scan chains of 1,076 registers each, with 18 lockup
-latches at the changes of clock or edge (run r20). The 8,608 scan
+latches at the changes of clock or edge (run r22). The 8,608 scan
 flip-flops include the 128 observation registers of the SRAM test points
-(section 7.7). The chains of release 1.2 (run r16) hold 1,060 registers
-each, and its hand-off chain file and pattern file are written for that
-length. Chain ``k`` enters on
+(section 7.7). The chains of releases 1.0 to 1.2 (run r16) hold 1,060
+registers each, and their hand-off chain file and pattern file are
+written for that length. Chain ``k`` enters on
 ``smp_d[k]`` and leaves on ``rpt_data[k]``. The 24 registers of the test
 port stay out of the chains, so ``wso`` shows the bypass register while
 the chains shift.
@@ -485,9 +481,9 @@ capture     1       the capture clock  0         none
 ==========  ======  =================  ========  ==========================
 
 The shift count is the chain length that the pattern file gives. On the
-layout of the change it is 1,076, and a capture pattern takes 1,079
-tester cycles (run r20). Release 1.2's pattern file (run r18) gives 1,060,
-so its patterns shift 1,060 times and take 1,063 cycles.
+layout of release 1.3 it is 1,076, and a capture pattern takes 1,079
+tester cycles (run r22). Release 1.2's pattern file (run r18) gives
+1,060, so its patterns shift 1,060 times and take 1,063 cycles.
 
 The release cycle puts the load's bit for the last register of each
 chain on ``smp_d[k]``, and each shift cycle but the last puts the next
@@ -576,15 +572,15 @@ tester's delays on the routed layout, at slow and fast. The release of
 ``rst_n`` reaches 3,010 register resets and 39 clock gate enables, and
 the scan enable ``shift_wr`` reaches 8,690 scan enable pins. The resets
 of the 58 spare flip-flops are tied low and count as held. The next
-table gives the worst slack of each check in run r20.
+table gives the worst slack of each check in run r22.
 
 ===================  ==================  =========  =========
 Check                Edge                Slow (ns)  Fast (ns)
 ===================  ==================  =========  =========
-``rst_n`` recovery   first unload edge   +8.207     +11.641
-``rst_n`` removal    last load edge      +124.924   +124.868
-``shift_wr`` setup   first unload edge   +23.408    +26.738
-``shift_wr`` hold    last load edge      +32.536    +30.889
+``rst_n`` recovery   first unload edge   +8.330     +11.768
+``rst_n`` removal    last load edge      +124.973   +124.887
+``shift_wr`` setup   first unload edge   +23.602    +26.852
+``shift_wr`` hold    last load edge      +32.340    +30.798
 ===================  ==================  =========  =========
 
 7.4 Scan patterns
@@ -644,18 +640,33 @@ capture patterns the generator checked all 33 macro select pins to be 0
 in the setup cycle and at the capture edge (118,998 pin values).
 Transition faults and at-speed capture are not covered.
 
-On the layout of the base-layer change (run r20), with the SRAM test
-points, the spare cells and reset patterns, the generator made 1,754
-patterns: the chain test, 1,179 of ``clk_core``, 215 of ``smp_clk``,
-348 of ``ring_clk`` and 11 reset patterns, 75.7 ms of tester time. Test
-coverage rose to 93.35% (95.04% of the collapsed faults) and fault
-coverage to 89.98%, of 372,154 faults. The faults of the 377 spare
-cells form a class of their own (UD-SPARE, 2,204), outside the test
-coverage's denominator. The procedure holds no ``load_value`` record,
-and the generator still checks every macro select pin at every capture
-edge. Most of the 19,723 faults still lost at the macros lie between
-the observation tap and the macro pins, or on the macros' own pins and
-clock buffers.
+Release 1.3 (run r22) adds the SRAM test points, reset patterns and
+the spare cells. The generator made 1,794 patterns: the chain test,
+1,213 of ``clk_core``, 215 of ``smp_clk``, 354 of ``ring_clk`` and 11
+reset patterns, 77.5 ms of tester time. Test coverage is 95.32% (95.13%
+of the collapsed faults) and fault coverage 91.92%, of 380,570 faults,
+as the next table gives against release 1.2.
+
+==========================================  ===========  ===========
+Class                                       Release 1.2  Release 1.3
+==========================================  ===========  ===========
+Detected by a capture or reset pattern      224,677      260,568
+Detected in the shift cycles (DC)           82,181       89,265
+Undetectable (UD), spare cells included     11,087       13,556
+ATPG-untestable (AU)                        4,765        1,164
+Not detected: SRAM shadow                   22,736       13,067
+Not detected: changes shifting              4,161        2,927
+Not detected: solver limit                  27           23
+All                                         349,634      380,570
+==========================================  ===========  ===========
+
+The faults of the 377 spare cells form a class of their own (UD-SPARE,
+2,204), outside the test coverage's denominator. The procedure holds no
+``load_value`` record, and the generator still checks every macro
+select pin at every capture edge. The faults still lost at the macros
+lie on the macro pins themselves, on clock buffers that serve only the
+macros, on the DOUT side of the bypass multiplexers and on the ties of
+the macros' constant pins.
 
 The patterns are checked on the routed netlist (``make capture_sim``,
 ``capture_sim_timed`` and ``fault_inject``), as the next table gives.
@@ -691,9 +702,9 @@ The patterns are checked on the routed netlist (``make capture_sim``,
        chain test fault at its recorded strobe (seven of them as held
        unknowns), and every undetectable fault passes
 
-On the layout of the base-layer change (run r20) all 1,754 patterns
-pass without delays (15,135,245 bits compared, none masked, since the
-bypass leaves no macro output in a captured value). With delays, 45
+On the layout of release 1.3 (run r22) all 1,794 patterns pass without
+delays (15,480,405 bits compared, none masked, since the bypass leaves no
+macro output in a captured value). With delays, 45
 patterns pass at slow and fast, reset patterns among them, with no
 timing check failed in a capture window; every check that fails outside
 the windows is a setup check on a scan flip-flop's ``D``, and a reset
@@ -739,7 +750,7 @@ BIST_FAULT, and shifts 16 bits with a known pattern behind the status
 to check its length. It first reads done 45.8 us after it starts to poll,
 on the RTL and on the routed netlist (r16). The BIST netlist simulation
 drives the same sequence for BIST alone and reads 0x001 50.0 us after the
-load (r16).
+load (r16 and r22).
 
 7.6 Leaving test mode
 ---------------------
@@ -795,7 +806,7 @@ registers take ``din``.
 Each SRAM wrapper takes ``scan_mode`` from the test port, which is high
 only under SCAN. The wrapper then holds its macro deselected, bypasses
 its read data and compacts its input pins into observation registers,
-as the next table gives for the layout of run r20.
+as the next table gives for the layout of release 1.3.
 
 ======================  ====================================================
 Test point              Under SCAN
@@ -812,7 +823,11 @@ Observation registers   128 ``obs`` registers on ``clk_core``, 12 for each
 
 The observation registers have no reset and no functional reader, and
 are read only through the scan chains. The trees and their inputs are
-given in the design specification, section 6.4. Note that functional
+given in the design specification, section 6.4. In the layout each tree
+input reads the net at its macro pin, past the buffers and hold delay
+cells in front of the pin, except 36 on nets that two pins of one macro
+share and a few that the flow keeps further up for setup in capture or
+for the pin's slew. Note that functional
 traffic run under SCAN does not reach the macros either, which the
 testpoints run of section 7.6 relies on.
 
@@ -827,7 +842,7 @@ compared at their pins and the ``obs`` registers left unpaired.
 ---------------
 
 The core holds 377 spare cells for a metal-only change, in 29 clusters
-on a grid over the cell bands (run r20). Each cluster contains the cells
+on a grid over the cell bands (runs r20 and r22). Each cluster contains the cells
 of the next table, so the core holds 29 of each gate, 58 flip-flops and
 87 tie cells.
 
@@ -875,12 +890,14 @@ section 7.5.
 8. Sign-off state
 =================
 
-The design is not signed off. Releases 1.1 and 1.2 change no input of the
-sign-off, so its state is that of release 1.0. The release run of
-release 1.0 (r16, commit 75d5fd7) reads SIGNOFF OPEN, with two items
-open, both faults of the sign-off command that stand in the pending list
-with the project's own check beside them. The next table gives every
-item of sign-off and its state in that run.
+The design is not signed off. The release run of release 1.3 (r22,
+commit 6517bc9) reads SIGNOFF FAIL on one item of the record check: the
+wire length of the layout, 5.7% above the figure recorded before the
+observation trees were moved to the macro pins, which run r23 recorded
+again on the same layout. Its two open items are, as in the release run
+of release 1.0 (r16), faults of the sign-off command that stand in the
+pending list with the project's own check beside them. The next table
+gives every item of sign-off and its state in run r22.
 
 .. list-table::
    :header-rows: 1
@@ -891,33 +908,35 @@ item of sign-off and its state in that run.
    * - Testbench, coverage, mutants
      - All runs pass on the RTL and on the routed netlist, with reports
        compared in port order wherever the interface specification fixes
-       it. Coverage is 99.0% of lines and 98.3% of branches. Mutants: 28
-       of 30 and 19 of 20 in control logic are caught.
+       it. Coverage is 99.0% of lines and 98.3% of
+       branches. Mutants: 28 of 30 and 18 of 20 in control logic are
+       caught; the four survivors are analysed in the README.
    * - Equivalence and RTL comparison
      - The placed netlist is proved equal to the RTL with the scan enable
-       low. The sign-off's comparison of the routed netlist rests on
-       random cycles for 91 of 28,529 points, in arithmetic cones that
-       the equivalence check proves.
+       low, and the RTL equal to release 1.2's with ``scan_mode`` held at
+       0. The sign-off's comparison of the routed netlist passes.
    * - Setup and hold, four modes
      - Met at slow, typical and fast on the sign-off extraction with 5%
        derates: worst setup slack 0.000 ns, time borrowed by a lockup
-       latch, and 0.917 ns to flip-flops in func; worst hold slack
-       +0.099 ns. The extraction leaves out the metal fill, whose
-       coupling run r13 bounded and the repairs keep as margin.
+       latch, and 0.600 ns to flip-flops in func and 0.155 ns in
+       capture; worst hold slack +0.066 ns, at a bank's ``A_DIN``. The
+       extraction leaves out the metal fill, whose coupling run r13
+       bounded and the repairs keep as margin.
    * - Slew, capacitance, fanout
      - Met everywhere but on the 21 output bond pads, whose slew into the
        10 pF board load (2.81 ns at slow) the command holds to the
        on-chip 1.0 ns limit. The own board_pads check holds each output
-       pad to its delay tables at every corner and passes.
+       pad to its delay tables at every corner and passes. Every slew
+       item of the run counts the 21 bond pads alone.
    * - Routing layers
      - The command counts the 63 port terminals on the bond pads as
        routing on TopMetal2. The own signal_layers check finds no signal
        wire above Metal5.
    * - Clock insertion and skew
-     - clk_core 2.536 to 2.932 ns and 0.396 ns skew at slow, 1.109 to
-       1.241 ns and 0.132 ns at fast, over all 6,571 sinks (own check).
+     - clk_core 2.590 to 3.005 ns and 0.416 ns skew at slow, 1.131 to
+       1.262 ns and 0.131 ns at fast, over all 6,699 sinks (own check).
    * - Static IR drop
-     - 0.62% on VDD and 0.67% on VSS at 1.25 times the 119.48 mW BIST
+     - 0.63% on VDD and 0.67% on VSS at 1.25 times the 120.63 mW BIST
        load, fed at all twelve core supply pads (own check, section 3).
    * - DRC, LVS, antennas
      - The kit's main, density and extra rules leave no marker, LVS and
@@ -931,10 +950,11 @@ item of sign-off and its state in that run.
        the order of the hand-off chain file, without delays and with the
        layout's delays at slow and fast, and ``wso`` follows the bypass
        register meanwhile.
-
-The base-layer change of the next release alters the netlist and the
-layout, so the table does not describe it. Its sign-off state will be
-that of its release run, which has not been made.
+   * - Stuck-at patterns
+     - 1,794 patterns at 95.32% test coverage; all pass the zero-delay
+       simulation of the routed netlist, 45 pass with the layout's delays at slow and fast, and 526 injected
+       faults fail or pass where the generator recorded them
+       (section 7.4).
 
 9. Port timing by mode
 ======================
@@ -944,8 +964,8 @@ at the pins, so the board's driver and flight times come on top. They
 are the worst over the bits of a bus, both data edges and the slow and
 fast corners, from flat timing of the routed layout in the open timer,
 on the sign-off extraction of each corner and with the 5% derates of the
-constraints, one session for each mode and corner (``make handoff``, on
-the final layout of run r16). Setup is the time that an input must be
+constraints, one session for each mode and corner (``make handoff``, in
+the release run of 1.3, r22). Setup is the time that an input must be
 valid before the clock edge and hold the time that it must stay after it, so a
 negative hold may change before the edge. Outputs are valid at the pin
 into 10 pF at most the first figure after the edge, and stay at least
@@ -963,16 +983,17 @@ when a port is missing from either side or a figure differs by more than
 60 ps on an input of the test port. The Liberty's
 clock-to-output was taken with the 5% derates that a reading design
 applies to it. The next table gives the largest difference of each kind,
-over 296 arcs of 60 ports at each corner.
+over 296 arcs of 60 ports at each corner, in the release run of 1.3
+(r22).
 
-============  =========================  =========================
-Figure        Slow (ns)                  Fast (ns)
-============  =========================  =========================
-Setup         -0.050 (``wsi``)           -0.019 (``wsi``)
-Hold          -0.001 (``smp_d[11]``)     +0.000 (``az[1]``)
-Valid after   +0.006 (``ring_out``)      +0.002 (``rpt_data[0]``)
-Held after    -0.002 (``rpt_data[0]``)   -0.001 (``wso``)
-============  =========================  =========================
+============  ===========================  =========================
+Figure        Slow (ns)                    Fast (ns)
+============  ===========================  =========================
+Setup         -0.045 (``select_wir``)      -0.012 (``select_wir``)
+Hold          -0.038 (``capture_wr``)      -0.008 (``shift_wr``)
+Valid after   +0.007 (``ring_sync_out``)   +0.002 (``rpt_data[8]``)
+Held after    -0.002 (``rpt_data[15]``)    -0.001 (``rpt_data[13]``)
+============  ===========================  =========================
 
 The largest differences lie on the test port's inputs, whose paths run
 through the scan muxes, where the layout tool's model writer and the open
@@ -989,30 +1010,30 @@ In functional use every port is timed against its own clock, as the next tables 
 ================  =============  ==========  =========
 Input             Clock edge     Setup (ns)  Hold (ns)
 ================  =============  ==========  =========
-``az[11:0]``      smp_clk rise   1.13        0.56
-``capture_wr``    ring_clk rise  4.73        -0.82
-``mode_c``        smp_clk rise   0.41        0.51
-``ring_in``       ring_clk rise  3.23        -0.78
-``ring_sync_in``  ring_clk rise  4.41        -0.61
-``rpt_ready``     smp_clk rise   10.61       -0.50
-``select_wir``    ring_clk rise  4.95        -0.85
-``shift_wr``      ring_clk rise  4.66        -0.78
-``smp_d[14:0]``   smp_clk fall   2.99        0.77
-``smp_d[14:0]``   smp_clk rise   4.01        0.70
-``trig``          smp_clk rise   0.41        0.50
-``update_wr``     ring_clk rise  4.52        -0.76
-``wsi``           ring_clk rise  4.42        -0.83
+``az[11:0]``      smp_clk rise   1.18        0.43
+``capture_wr``    ring_clk rise  3.67        -0.76
+``mode_c``        smp_clk rise   1.05        -0.00
+``ring_in``       ring_clk rise  3.58        -0.85
+``ring_sync_in``  ring_clk rise  3.68        -0.39
+``rpt_ready``     smp_clk rise   10.85       -0.52
+``select_wir``    ring_clk rise  4.49        -0.71
+``shift_wr``      ring_clk rise  4.10        -0.82
+``smp_d[14:0]``   smp_clk fall   2.83        0.65
+``smp_d[14:0]``   smp_clk rise   3.45        0.56
+``trig``          smp_clk rise   1.07        -0.00
+``update_wr``     ring_clk rise  3.75        -0.53
+``wsi``           ring_clk rise  4.74        -1.02
 ================  =============  ==========  =========
 
 ==================  =============  ================  ===============
 Output              Clock edge     Valid after (ns)  Held after (ns)
 ==================  =============  ================  ===============
-``ring_out``        ring_clk rise  6.83              2.26
-``ring_sync_out``   ring_clk rise  6.83              2.25
-``rpt_data[15:0]``  smp_clk rise   6.88              2.23
-``rpt_last``        smp_clk rise   6.71              2.26
-``rpt_valid``       smp_clk rise   6.69              2.25
-``wso``             ring_clk rise  6.86              2.27
+``ring_out``        ring_clk rise  6.86              2.33
+``ring_sync_out``   ring_clk rise  6.86              2.33
+``rpt_data[15:0]``  smp_clk rise   6.87              2.21
+``rpt_last``        smp_clk rise   6.57              2.23
+``rpt_valid``       smp_clk rise   6.59              2.22
+``wso``             ring_clk rise  7.19              2.40
 ==================  =============  ================  ===============
 
 Bounded by a maximum delay, with no window: ``rst_n``, ``wrstn``.
@@ -1025,23 +1046,23 @@ In scan shift only the scan inputs ``smp_d[7:0]`` and the test port keep a windo
 ==============  =============  ==========  =========
 Input           Clock edge     Setup (ns)  Hold (ns)
 ==============  =============  ==========  =========
-``capture_wr``  ring_clk rise  4.73        -0.82
-``select_wir``  ring_clk rise  4.95        -0.85
-``smp_d[7:0]``  smp_clk fall   0.53        --
-``smp_d[7:0]``  smp_clk rise   4.01        -0.76
-``update_wr``   ring_clk rise  4.52        -0.74
-``wsi``         ring_clk rise  4.42        -0.83
+``capture_wr``  ring_clk rise  3.67        -0.76
+``select_wir``  ring_clk rise  4.49        -0.71
+``smp_d[7:0]``  smp_clk fall   0.46        --
+``smp_d[7:0]``  smp_clk rise   3.45        -0.61
+``update_wr``   ring_clk rise  3.75        -0.53
+``wsi``         ring_clk rise  4.74        -1.02
 ==============  =============  ==========  =========
 
 ==================  =============  ================  ===============
 Output              Clock edge     Valid after (ns)  Held after (ns)
 ==================  =============  ================  ===============
-``ring_out``        ring_clk rise  6.83              2.26
-``ring_sync_out``   ring_clk rise  6.83              2.25
-``rpt_data[15:0]``  smp_clk rise   6.88              2.23
-``rpt_last``        smp_clk rise   6.71              2.26
-``rpt_valid``       smp_clk rise   6.69              2.25
-``wso``             ring_clk rise  6.86              2.27
+``ring_out``        ring_clk rise  6.86              2.33
+``ring_sync_out``   ring_clk rise  6.86              2.33
+``rpt_data[15:0]``  smp_clk rise   6.87              2.21
+``rpt_last``        smp_clk rise   6.57              2.23
+``rpt_valid``       smp_clk rise   6.59              2.22
+``wso``             ring_clk rise  7.19              2.40
 ==================  =============  ================  ===============
 
 Bounded by a maximum delay, with no window: ``az[11:0]``, ``mode_c``, ``ring_in``, ``ring_sync_in``, ``rpt_ready``, ``smp_d[14:8]``, ``trig``, ``wrstn``.
@@ -1049,37 +1070,37 @@ Bounded by a maximum delay, with no window: ``az[11:0]``, ``mode_c``, ``ring_in`
 9.4 Scan capture
 ----------------
 
-In the capture mode of the sign-off the clocks run at their functional periods and ``rst_n`` is held high, as the next tables give. A tester captures by the procedure of section 7.3 instead, one clock pulse in a 40 ns cycle, whose own timing with the tester's delays passes at slow and fast with at least 7.27 ns of margin in every group (``make tester_timing``, run r17). The tables are those of release 1.0 (run r16). The capture constraints of the base-layer change leave ``rst_n`` free for the reset patterns, bounded to 15 ns into the register resets and clock gate enables, and section 7.3 gives its tester timing on run r20.
+In the capture mode of the sign-off the clocks run at their functional periods, as the next tables give. A tester captures by the procedure of section 7.3 instead, one clock pulse in a 40 ns cycle, whose own timing with the tester's delays passes at slow and fast (``make tester_timing``, section 7.3). The capture constraints leave ``rst_n`` free for the reset patterns, bounded to 15 ns into the register resets and clock gate enables.
 
 ================  =============  ==========  =========
 Input             Clock edge     Setup (ns)  Hold (ns)
 ================  =============  ==========  =========
-``az[11:0]``      smp_clk rise   1.13        0.56
-``capture_wr``    ring_clk rise  4.64        -0.83
-``mode_c``        smp_clk rise   0.41        0.51
-``ring_in``       ring_clk rise  3.23        -0.78
-``ring_sync_in``  ring_clk rise  4.41        -0.61
-``rpt_ready``     smp_clk rise   10.61       -0.50
-``select_wir``    ring_clk rise  4.95        -0.88
-``smp_d[14:0]``   smp_clk fall   2.99        0.77
-``smp_d[14:0]``   smp_clk rise   4.01        0.70
-``trig``          smp_clk rise   0.41        0.50
-``update_wr``     ring_clk rise  4.52        -0.74
-``wsi``           ring_clk rise  4.42        -0.96
+``az[11:0]``      smp_clk rise   1.18        0.43
+``capture_wr``    ring_clk rise  3.67        -0.77
+``mode_c``        smp_clk rise   1.05        -0.00
+``ring_in``       ring_clk rise  3.58        -0.85
+``ring_sync_in``  ring_clk rise  3.68        -0.39
+``rpt_ready``     smp_clk rise   10.85       -0.52
+``select_wir``    ring_clk rise  4.39        -0.71
+``smp_d[14:0]``   smp_clk fall   2.83        0.65
+``smp_d[14:0]``   smp_clk rise   3.45        0.56
+``trig``          smp_clk rise   1.07        -0.00
+``update_wr``     ring_clk rise  3.75        -0.53
+``wsi``           ring_clk rise  4.74        -1.20
 ================  =============  ==========  =========
 
 ==================  =============  ================  ===============
 Output              Clock edge     Valid after (ns)  Held after (ns)
 ==================  =============  ================  ===============
-``ring_out``        ring_clk rise  6.83              2.26
-``ring_sync_out``   ring_clk rise  6.83              2.25
-``rpt_data[15:0]``  smp_clk rise   6.88              2.23
-``rpt_last``        smp_clk rise   6.71              2.26
-``rpt_valid``       smp_clk rise   6.69              2.25
-``wso``             ring_clk rise  6.86              2.27
+``ring_out``        ring_clk rise  6.86              2.33
+``ring_sync_out``   ring_clk rise  6.86              2.33
+``rpt_data[15:0]``  smp_clk rise   6.87              2.21
+``rpt_last``        smp_clk rise   6.57              2.23
+``rpt_valid``       smp_clk rise   6.59              2.22
+``wso``             ring_clk rise  7.19              2.40
 ==================  =============  ================  ===============
 
-Bounded by a maximum delay, with no window: ``wrstn``.
+Bounded by a maximum delay, with no window: ``rst_n``, ``wrstn``.
 
 9.5 Memory BIST
 ---------------
@@ -1089,31 +1110,30 @@ During BIST the test port and the functional ports are timed as the next tables 
 ================  =============  ==========  =========
 Input             Clock edge     Setup (ns)  Hold (ns)
 ================  =============  ==========  =========
-``az[11:0]``      smp_clk rise   1.13        0.56
-``capture_wr``    ring_clk rise  6.38        -0.81
-``mode_c``        smp_clk rise   0.41        0.51
-``ring_in``       ring_clk rise  3.23        -0.78
-``ring_sync_in``  ring_clk rise  4.41        -0.61
-``rpt_ready``     smp_clk rise   10.61       -0.50
-``select_wir``    ring_clk rise  6.54        -0.70
-``shift_wr``      ring_clk rise  5.74        -0.49
-``smp_d[14:0]``   smp_clk fall   2.99        0.77
-``smp_d[14:0]``   smp_clk rise   4.01        0.70
-``trig``          smp_clk rise   0.41        0.50
-``update_wr``     ring_clk rise  4.52        -0.55
-``wsi``           ring_clk rise  4.29        -0.83
+``az[11:0]``      smp_clk rise   1.18        0.43
+``capture_wr``    ring_clk rise  5.60        -0.70
+``mode_c``        smp_clk rise   1.05        -0.00
+``ring_in``       ring_clk rise  3.58        -0.85
+``ring_sync_in``  ring_clk rise  3.68        -0.39
+``rpt_ready``     smp_clk rise   10.85       -0.52
+``select_wir``    ring_clk rise  6.31        -0.61
+``shift_wr``      ring_clk rise  4.50        -0.77
+``smp_d[14:0]``   smp_clk fall   2.83        0.65
+``smp_d[14:0]``   smp_clk rise   3.45        0.56
+``trig``          smp_clk rise   1.07        -0.00
+``update_wr``     ring_clk rise  3.60        -0.42
+``wsi``           ring_clk rise  4.67        -0.77
 ================  =============  ==========  =========
 
 ==================  =============  ================  ===============
 Output              Clock edge     Valid after (ns)  Held after (ns)
 ==================  =============  ================  ===============
-``ring_out``        ring_clk rise  6.83              2.26
-``ring_sync_out``   ring_clk rise  6.83              2.25
-``rpt_data[15:0]``  smp_clk rise   6.88              2.23
-``rpt_last``        smp_clk rise   6.71              2.26
-``rpt_valid``       smp_clk rise   6.69              2.25
-``wso``             ring_clk rise  6.86              2.27
+``ring_out``        ring_clk rise  6.86              2.33
+``ring_sync_out``   ring_clk rise  6.86              2.33
+``rpt_data[15:0]``  smp_clk rise   6.87              2.21
+``rpt_last``        smp_clk rise   6.57              2.23
+``rpt_valid``       smp_clk rise   6.59              2.22
+``wso``             ring_clk rise  7.19              2.40
 ==================  =============  ================  ===============
 
 Bounded by a maximum delay, with no window: ``rst_n``, ``wrstn``.
-
