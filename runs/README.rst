@@ -218,3 +218,35 @@ A record of each run lies beside this file.
      - none
      - 0 markers, main, density and extra rules
      - 61.7% of the core, 979,444 um2 cells, test coverage 93.35%
+   * - r21
+     - 7ff2f4c to 886994a, working tree
+     - observation tree inputs moved to the SRAM pin nets, four
+       layouts, partial sign-off of each, patterns of the first
+     - 0.000 (latch)
+     - 0.00
+     - +0.066 (fast)
+     - none
+     -
+     - 62.0% of the core, 995,088 um2 cells; test coverage 95.23%
+       (first layout)
+   * - r22
+     - 6517bc9 (release 1.3)
+     - release run: clean checkout to GDS, whole sign-off, own checks,
+       hand-off, patterns and capture simulations
+     - 0.000 (latch); 0.600 to flip-flops
+     - 0.00
+     - +0.066 (fast)
+     - none
+     - 0 markers, main, density and extra rules; SIGNOFF FAIL on the
+       record of wire length
+     - 62.0% of the core, 995,088 um2 cells, test coverage 95.32%
+   * - r23
+     - 3b7cb24, on the layout of r22
+     - routing and record checks with ``--record``: wire length of the
+       release 1.3 layout recorded
+     -
+     -
+     -
+     -
+     -
+     - wire length 4.7811e+06 um recorded (4.5254e+06 before)

@@ -14,4 +14,4 @@ wantage_pex,power_mw,29.7872
 wantage_pex,setup_slack_ns,0
 wantage_pex,synth_cells,37689
 wantage_pex,timed_endpoints,81711
-wantage_pex,wire_length_um,4.52541e+06
+wantage_pex,wire_length_um,4.7811e+06
