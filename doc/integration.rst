@@ -145,7 +145,8 @@ the activity of a March C- run on the routed netlist, in which every
 macro is accessed through its BIST port in every cycle. The pads' own
 power is left out, because they draw it from their own rings, and the
 leakage of the decap cells is counted in both. The next table gives the
-two loads of the release run of release 1.3, r22.
+two loads of the first release run of release 1.3, r22 (r24 gave the
+same).
 
 ===================  ==========  ==========  ======================
 Load                 Core power  In macros   Current at 1.25 times
@@ -715,6 +716,33 @@ multiplexers and the register resets, 40 chain test faults, 36
 shift-frame credits (10 beside a change of clock) and 40 undetectable
 faults.
 
+The checks that fail outside the windows come from two crossings
+between clocks that are asynchronous in function and pulse together
+while shifting (capture simulation with delays of run r22, counted by
+register):
+
+- 2,106,224 of the 2,165,709 at slow (118 registers) and 850,872 of the
+  908,316 at fast (44 registers) are on the core copy of the control
+  settings (``u_control_snapshot.settings``), whose ``D`` pins are fed
+  by the ring's settings registers on ``ring_clk``. At slow the ``D``
+  pins change on average 2.158 ns into the shift cycle and the
+  ``clk_core`` edge reaches those registers at 2.471 ns, inside the
+  setup limit of about 0.347 ns, which they miss by 34 ps on average;
+- 59,485 at slow (20 registers) and 34,329 at fast (15) are on the pulse
+  front end's sample register (``u_pulse_front_end.in_sample``), fed
+  from the sample FIFO's store on ``smp_clk``;
+- at fast, 11,842 and 11,273 are on the first stages of two
+  synchronisers.
+
+While shifting, the scan enable selects the scan input, so none of
+these values reaches a register, and in a capture only one clock
+pulses. The rise since release 1.2 (run r18: 159,665 at slow, of which
+9,043 on ``settings``, all on one register that missed by 4 ps) is
+the settings crossing moving into the setup window: the ring's data
+arrives later or the ``clk_core`` edge earlier at those registers by a
+few tens of picoseconds in the layout of release 1.3, which was not
+traced to a cell.
+
 A capture fault acts from the last load edge to the first unload edge of
 its recorded pattern, so that the chains load and unload unharmed, and a
 chain test fault acts from power-up, with the next pattern's load
@@ -890,14 +918,17 @@ section 7.5.
 8. Sign-off state
 =================
 
-The design is not signed off. The release run of release 1.3 (r22,
-commit 6517bc9) reads SIGNOFF FAIL on one item of the record check: the
-wire length of the layout, 5.7% above the figure recorded before the
-observation trees were moved to the macro pins, which run r23 recorded
-again on the same layout. Its two open items are, as in the release run
-of release 1.0 (r16), faults of the sign-off command that stand in the
-pending list with the project's own check beside them. The next table
-gives every item of sign-off and its state in run r22.
+The design is not signed off. The release run of release 1.3 (r24,
+commit 408f922) reads SIGNOFF OPEN: every check of the sign-off command
+passes but two items, which are, as in the release run of release 1.0
+(r16), faults of the sign-off command that stand in the pending list
+with the project's own check beside them. The first release run of 1.3
+(r22, commit 6517bc9) had also failed the record check on the wire
+length, which the partial runs that recorded the new layout had not
+measured; run r23 recorded it again on the same layout, and r24 built
+that layout again byte for byte. The next table gives every item of
+sign-off and its state in run r22; run r24 gave the same states and
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -965,7 +996,7 @@ are the worst over the bits of a bus, both data edges and the slow and
 fast corners, from flat timing of the routed layout in the open timer,
 on the sign-off extraction of each corner and with the 5% derates of the
 constraints, one session for each mode and corner (``make handoff``, in
-the release run of 1.3, r22). Setup is the time that an input must be
+the first release run of 1.3, r22, and the same in r24). Setup is the time that an input must be
 valid before the clock edge and hold the time that it must stay after it, so a
 negative hold may change before the edge. Outputs are valid at the pin
 into 10 pF at most the first figure after the edge, and stay at least
@@ -983,8 +1014,8 @@ when a port is missing from either side or a figure differs by more than
 60 ps on an input of the test port. The Liberty's
 clock-to-output was taken with the 5% derates that a reading design
 applies to it. The next table gives the largest difference of each kind,
-over 296 arcs of 60 ports at each corner, in the release run of 1.3
-(r22).
+over 296 arcs of 60 ports at each corner, in the first release run of
+1.3 (r22); the views of r24 are the same files byte for byte.
 
 ============  ===========================  =========================
 Figure        Slow (ns)                    Fast (ns)

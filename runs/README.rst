@@ -250,3 +250,15 @@ A record of each run lies beside this file.
      -
      -
      - wire length 4.7811e+06 um recorded (4.5254e+06 before)
+   * - r24
+     - 408f922 (release 1.3, cut)
+     - release run: clean checkout to GDS, whole sign-off, own checks,
+       hand-off, patterns and capture simulations; layout of r22 byte
+       for byte
+     - 0.000 (latch); 0.600 to flip-flops
+     - 0.00
+     - +0.066 (fast)
+     - none
+     - 0 markers, main, density and extra rules; SIGNOFF OPEN on the
+       two ``tool:`` rows, record passed
+     - as r22: 62.0% of the core, test coverage 95.32%
