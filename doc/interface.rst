@@ -199,7 +199,8 @@ Address  Counter                       Event
 0x22     WINDOW_FULL                   a reply that matched nothing and found no free bin
 0x24     TABLE_FULL                    a reply decoded after 512 in one sweep
 0x26     UNDRAINED                     a reply left in a table at the swap, one per reply
-0x28     FIFO_OVERFLOW                 a sample written into a full sample FIFO
+0x28     FIFO_OVERFLOW                 a run of samples dropped at a full sample FIFO, once at
+                                       its overflow event (specification section 2.2)
 0x2A     DECODED                       a reply placed in a slot and decoded
 0x2C     CORRELATED                    a reply issued from a hit table into the correlator
 0x2E     CLOSED                        a report sent by the sweeper to the report FIFO
@@ -384,9 +385,10 @@ the correlator pipeline of the design specification, section 4.6.
      - Both domains reset. Each leaves reset when its own bit clears.
    * - Sample FIFO
      - write while full
-     - The sample is dropped and counted in FIFO_OVERFLOW. The range is
-       invalid until the next trigger, so no reply of that sweep is
-       stored at a wrong range.
+     - The sample is dropped. A run of drops counts once in FIFO_OVERFLOW,
+       at its overflow event. The range is invalid from that event until
+       the first trigger after the overflow gap (specification section
+       2.4), so no reply of that sweep is stored at a wrong range.
    * - Sample FIFO
      - read while empty
      - The front end waits for the next sample.

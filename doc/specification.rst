@@ -93,7 +93,29 @@ The sample FIFO holds 16 words of 44 bits (sum, difference, control,
 azimuth, trigger, mode). Its pointers cross in Gray code through
 two-stage synchronisers. The core side reads a word whenever one is
 present, so the FIFO never fills in normal operation. A write while the
-FIFO is full is dropped and counted in the sample FIFO overflow counter.
+FIFO is full is dropped.
+
+The write side then sets its drop flag. The flag stays set while the
+FIFO is full as the write side sees it, and clears at the first write
+edge at which it sees room, where that sample is written. Consecutive
+drops under one set flag form a run. The flag reaches the core through a
+two-stage synchroniser and one more register, and each rising edge of
+that copy is one overflow event. An overflow event adds one to
+FIFO_OVERFLOW and opens the overflow gap of section 2.4. FIFO_OVERFLOW
+therefore counts runs of drops, not dropped samples. With ``clk_core``
+running every run is counted, since the flag stays clear for at least
+one ``smp_clk`` period between two runs. The count differs from the
+runs in these cases:
+
+* Two runs inside one stop of ``clk_core`` count as one, because the
+  core sees the flag only as a level once its clock runs again.
+* A sample-domain reset while ``clk_core`` is stopped clears a flag that
+  the core has not seen, and that run is not counted. The range is then
+  invalid by the reset.
+* A stopped ``ring_clk`` during the snapshot wait gives one run however
+  long the stop lasts, counted once.
+* A run whose flag is cleared by a reset of either domain before the core
+  sees it is not counted.
 
 2.3 Pulse front end
 -------------------
@@ -106,7 +128,10 @@ unsigned 10-bit log video units.
   computed in 11 bits.
 * Detection: ``above(s) = accept(s) and sum >= DET_THRESH``.
 * Leading edge: ``le(s) = above(s) and not above(s-1)``. After any reset
-  of the front end, ``above(s-1)`` of the first sample is 0.
+  of the front end, ``above(s-1)`` of the first sample is 0. While the
+  overflow gap of section 2.4 is open, ``above(s-1)`` counts as 0, and so
+  it does for the first sample after the gap. These samples lie where the
+  range is invalid, so no reply uses their leading edges.
 * Off-boresight angle, in quarter azimuth counts, from the 16-segment
   calibration. With ``r = difference - sum`` (signed) and
   ``i = clamp(r + 512, 0, 1023)``, segment ``k = i[9:6]`` and
@@ -145,9 +170,8 @@ passed to the reply decoder.
 ---------
 
 A trigger sample is one with ``trig`` high after one with ``trig`` low.
-After a reset of the front end or a FIFO overflow, the sample before the
-first counts as high, so a ``trig`` that is already high then is no
-trigger.
+After a reset of the front end, the sample before the first counts as
+high, so a ``trig`` that is already high then is no trigger.
 The sample number since the trigger, ``n``, is 0 at the trigger sample and
 counts up by one per sample, holding at 65,535. The range of a sample in
 1/256 nmi is
@@ -160,10 +184,22 @@ range bin is ``range[15:4]`` (4,096 bins of 1/16 nmi over 256 nmi), and
 ``range[3:0]`` is the fine part below the bin.
 
 The range is valid only from a trigger to the next reset of either
-domain or the next sample FIFO overflow. After any of these, no reply is
-accepted until the next trigger sample has restarted ``n``. This keeps a reply from being
-stored at a range that was counted from a lost sample or a cleared
-counter.
+domain or the next overflow event of the sample FIFO. After any of these,
+no reply is accepted until the next trigger sample has restarted ``n``.
+This keeps a reply from being stored at a range that was counted from a
+lost sample or a cleared counter.
+
+An overflow event opens the overflow gap, which ends once the core's
+copy of the drop flag has fallen and the FIFO has then read empty. Every
+sample read from the FIFO while the gap is open counts as ``trig`` high,
+no word formed while it is open is a trigger sample, and the sample
+before the first word formed after it counts as high. Every word still
+in the FIFO at the event, and every word written while the flag was set,
+is read inside the gap, and a word read shortly before the event is
+formed inside it. The first trigger sample after the gap therefore
+restarts ``n`` from contiguous samples. The gap does not stop the front
+end, and the samples read in it are detected and written into the pulse
+store as usual, with the range invalid.
 
 3. Reply decoder
 ================
@@ -1224,7 +1260,8 @@ fills only while the front end waits for the fresh snapshot after a core
 reset, about 4 ``ring_clk`` periods and 6 core cycles (0.2 us, 5
 samples), of which part overlaps the FIFO's own recovery. Sixteen words
 leave a margin of more than 10 samples. If ``ring_clk`` stops, the snapshot never arrives
-and the FIFO overflows, which is counted.
+and the FIFO overflows. The drops form one run however long the stop
+lasts, and FIFO_OVERFLOW rises by one.
 
 The report FIFO holds 16 reports and the output register a seventeenth.
 A sweeper row closes at most eight plots, one from each bank, and starts
