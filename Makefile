@@ -15,6 +15,7 @@ include flow/flow.mk
 -include scripts/decap/decap.mk
 -include scripts/checks.mk
 -include $(sort $(wildcard dft/*.mk))
+-include flow/eco.mk eco/eco.mk eco/bench.mk
 
 # ------------------------------------------------------------------
 # Reference model cases
