@@ -1,0 +1,273 @@
+# ------------------------------------------------------------------
+# wantage_pex_eco.toml  Sign-off of the release 1.4 metal-only change
+# ------------------------------------------------------------------
+
+include  = "signoff/wantage_pex.limits.toml"
+name     = "wantage_pex-eco"
+design   = "build/eco/design.json"
+patience = 4
+
+# The reference is the patched RTL's synthesis, and the layout the
+# change made on release 1.3's routed database
+[files]
+synth = "build/flow/eco_synth/synth/wantage_pex.v"
+def   = "build/flow/orfs/results/ihp-sg13g2/wantage_pex/eco/6_final.def"
+gds   = "build/flow/orfs/results/ihp-sg13g2/wantage_pex/eco/6_final.gds"
+
+# ------------------------------------------------------------------
+# Frozen base layers
+# ------------------------------------------------------------------
+
+# The change moves pins of spare and existing cells and routes on
+# Metal1 to Metal4 alone, so every layer from Via4 up stays as drawn
+[frozen]
+start  = "build/flow/orfs/results/ihp-sg13g2/wantage_pex/base/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_c14_flop0", "spare_c14_clkbuf"]
+reason = "the overflow gap register is the spare flip-flop spare_c14_flop0, the one new sink of the clk_core tree, clocked through its cluster's spare buffer spare_c14_clkbuf, whose input joins the tree at clknet_9_29__f__00752_, a net with a free load"
+
+# The change list moves pins on 27 nets, and the metal fill of the four
+# changed layers is drawn again, which the figure counts once more (run
+# r27 measured 27 with release 1.3's fill kept and 28 with the new fill)
+[[goal]]
+figure = "nets_rerouted"
+max    = 28
+
+# ------------------------------------------------------------------
+# Cell views with the pad ring
+# ------------------------------------------------------------------
+
+# The kit's cell views, with the pad cells and bond pads added, because
+# the layout reaches sign-off as a DEF
+[platform]
+lef     = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+           "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+           "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+           "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds     = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+           "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+           "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
+           "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
+
+# ------------------------------------------------------------------
+# Pad views at each corner
+# ------------------------------------------------------------------
+
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bist.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+# The SRAM kit's own views, which the flow reads too. The platform's copy
+# of the 512x64 Liberty gives A_DOUT a limit of 6.4e-14 pF in place of 0.064.
+[[macro]]
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef   = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
+gds   = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds"
+
+[macro.lib]
+slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
+typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib"
+fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib"
+
+[[macro]]
+name  = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+lef   = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef"
+gds   = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds"
+
+[macro.lib]
+slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib"
+typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib"
+fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib"
+
+# ------------------------------------------------------------------
+# Timing
+# ------------------------------------------------------------------
+
+[timing]
+max_fanout  = 8
+max_slew_ns = 1.0
+
+[[timing.macro_pin]]
+name   = ["*rpt_data*/pad", "*rpt_valid*/pad", "*rpt_last*/pad", "*ring_out*/pad", "*ring_sync_out*/pad", "*wso*/pad"]
+reason = "the 16 mA output pads drive the specification's 10 pF board load, which lies above their 2.1 pF Liberty limit but inside their delay tables"
+
+# ------------------------------------------------------------------
+# Crossings: sample FIFO
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_sample_fifo.wr_gray*", "u_core.u_sample_fifo.rd_gray*"]
+reason = "FIFO pointers in Gray code, each bit through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_sample_fifo.u_wr_link.up", "u_core.u_sample_fifo.u_wr_link.saw_down",
+          "u_core.u_sample_fifo.u_rd_link.up", "u_core.u_sample_fifo.u_rd_link.saw_down"]
+reason = "reset handshake between the two sides of the FIFO, which form one reset unit"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_sample_fifo.overflow_toggle", "u_core.u_sample_fifo.drop_flag"]
+reason = "drop flag, a level held while the write side sees the FIFO full, counted once per rising edge of its synchronised copy, which also opens the overflow gap"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_sample_fifo.store"]
+reason = "a FIFO word is read only once the synchronised write pointer has passed it, and stays unchanged until the read pointer returns"
+
+# ------------------------------------------------------------------
+# Crossings: report FIFO
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_report_fifo.wr_gray*", "u_core.u_report_fifo.rd_gray*"]
+reason = "FIFO pointers in Gray code, each bit through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_report_fifo.u_wr_link.up", "u_core.u_report_fifo.u_wr_link.saw_down",
+          "u_core.u_report_fifo.u_rd_link.up", "u_core.u_report_fifo.u_rd_link.saw_down"]
+reason = "reset handshake between the two sides of the FIFO, which form one reset unit"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_report_fifo.store"]
+reason = "a FIFO word is read only once the synchronised write pointer has passed it, and stays unchanged until the read pointer returns"
+
+# ------------------------------------------------------------------
+# Crossings: control snapshot and status counters
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_control_ring.snap_toggle", "u_core.u_control_snapshot.snap_ack",
+          "u_core.u_control_snapshot.fresh_req"]
+reason = "snapshot request and acknowledge toggles, and the core's request for a fresh snapshot after its reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_control_ring.snap_settings", "u_core.u_control_ring.snap_fresh"]
+reason = "settings held in the ring domain until acknowledged, loaded by the core on the synchronised snapshot toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_control_ring.hold_req", "u_core.u_status_counters.hold_ack"]
+reason = "counter hold request and acknowledge toggles"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_status_counters.hold_count"]
+reason = "counters held in the core domain, copied by the ring on the synchronised acknowledge"
+
+# ------------------------------------------------------------------
+# Crossings: control-bit resets
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_control_ring.core_rst_req", "u_core.u_control_ring.smp_rst_req"]
+reason = "CONTROL.CORE_RST and CONTROL.SMP_RST, synchronised into their domain on assertion and on release"
+
+# ------------------------------------------------------------------
+# Crossings: test port
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "static"
+from   = ["u_core.u_test_port.scan_mode*", "u_core.u_test_port.bist_run*"]
+reason = "the WIR update stage holds the mode while an instruction is active, and each mode holds it by case analysis"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_test_port.bist_start", "u_core.u_test_port.bist_fault", "u_core.u_memory_bist.bist_done"]
+reason = "BIST start toggle and fault level into the core, and the done level back to the test port"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_memory_bist.bist_fail"]
+reason = "the fail bits are held from the rise of done, and captured only when the synchronised done is high"
+
+# ------------------------------------------------------------------
+# Crossings: asynchronous resets
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "static"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "under the scan instruction rst_n drives every register reset directly, and the tester holds it high in every shift cycle of a pattern"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["capture"]
+reason = "under the scan instruction rst_n drives every register reset directly, past the synchronisers. A reset pattern pulses it with every clock idle, and the tester timing check times its release for recovery against the first unload edge and for removal against the last load edge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "the board's reset, asserted asynchronously and released through a reset synchroniser in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["wrstn"]
+reason = "the test port reset clears the WIR and its data registers directly, as the wrapper rules require, and is released while ring_clk is idle"
+
+# ------------------------------------------------------------------
+# Netlist structure and inserted test logic
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["*lockup*"]
+reason = "lockup latches (sg13g2_dllrq_1) at each change of clock along a scan chain"
+
+[[inserted]]
+hold   = { "sg13g2_sdf*/SCE" = 0 }
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched by placement, and compared with their scan enable low"
+
+# ------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------
+
+# The kit's extra rules took 95 minutes on this die (run r14), so every
+# tool's time-out is raised
+[decks]
+extra_rules = true
