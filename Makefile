@@ -55,6 +55,8 @@ early: place
 # The function checks, the test point probe, the RTL against release 1.2,
 # the pattern generator's known answer, the flow through placement, the
 # equivalence of its netlist, the observation trees, early sign-off of all
-# four modes, the floorplan check and the scan chain check
+# four modes, the floorplan check and the scan chain check, then the
+# function checks of release 1.4's patched design and the control run of
+# its testbench on release 1.3's RTL
 ci: check_cases bench bench_probe rtl_equiv atpg_check place equiv obs_trees obs_trees_control early \
-    check_floorplan scan_check
+    check_floorplan scan_check eco_function eco_bench_control

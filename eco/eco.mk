@@ -70,3 +70,17 @@ $(ECO_SYNTH_NETLIST): $(ECO_SRC)/design.json
 .PHONY: eco_synth
 
 eco_synth: $(ECO_SYNTH_NETLIST)
+
+# ------------------------------------------------------------------
+# Function checks of the change
+# ------------------------------------------------------------------
+
+# The sign-off command's lock, design and bench checks on the patched
+# design, as continuous integration runs them
+ECO_CONFIG = signoff/wantage_pex_eco.toml
+
+.PHONY: eco_function
+
+eco_function: $(ECO_DESIGN_JSON)
+	cd $(ECO_ROOT) && signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench \
+	  --out $(SIGNOFF_OUT)/eco_function

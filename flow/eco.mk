@@ -97,7 +97,21 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(SEAL_GDS)
 	  > $(ECO_GDS_DIR)/fill.log 2>&1 || { tail -20 $(ECO_GDS_DIR)/fill.log; exit 1; }
 	cp $(ECO_GDS_DIR)/filled.gds $@
 
-.PHONY: eco_final eco_gds
+.PHONY: eco_final eco_gds eco_image
 
 eco_final: $(ECO_RESULTS)/6_final.odb
 eco_gds: $(ECO_RESULTS)/6_final.gds
+
+# ------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------
+
+# The change nets over the cells between clusters c13 and c14 and the
+# sample FIFO, in microns
+ECO_PICTURE_AREA = 440 1320 900 1530
+
+eco_image: $(ECO_RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen $(ORFS_OPEN) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(FLOW_DIR)/eco_picture.tcl \
+	  RUN_LOG_NAME_STEM=eco_image PICTURE_DEF=$(ECO_RESULTS)/6_final.def ECO_NETS=$(ECO_RESULTS)/6_0_eco_nets.txt \
+	  PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE=$(FLOW_BUILD)/eco_full.png
+	convert $(FLOW_BUILD)/eco_full.png -resize 480x480 -colors 64 PNG8:$(FLOW_BUILD)/eco.png

@@ -78,7 +78,23 @@ routed_vias, _ = entries(routed, *routed_at["VIAS"])
 # Change nets
 # ------------------------------------------------------------------
 
+def length(segment):
+    """Length in DEF units of a wire statement, 0 for a via or patch."""
+    points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", segment)
+    if len(points) < 2 or "RECT" in segment:
+        return 0
+    total = 0
+    x, y = int(points[0][0]), int(points[0][1])
+    for px, py in points[1:]:
+        nx = x if px == "*" else int(px)
+        ny = y if py == "*" else int(py)
+        total += abs(nx - x) + abs(ny - y)
+        x, y = nx, ny
+    return total
+
+
 problems = []
+new_length = 0
 used_layers = set()
 used_vias = set()
 for name in change:
@@ -101,6 +117,7 @@ for name in change:
         problems.append("net %s has other shapes on the frozen layers" % name)
     for segment in after - before:
         used_layers.add(segment.split()[1])
+        new_length += length(segment)
         via = re.search(r"\) (\S+)$", segment)
         if via and not via.group(1).startswith("("):
             used_vias.add(via.group(1))
@@ -131,5 +148,6 @@ net_lines = [layout[nets_start]] + [line for name in layout_order for line in la
 output = layout[:vias_start] + via_lines + layout[vias_end:nets_start] + net_lines + layout[nets_end:]
 with open(args.out, "w") as target:
     target.write("\n".join(output))
-print("ECO-SPLICE %d nets spliced, new wires on %s, frozen layers unchanged, %d vias added"
-      % (len(change), " ".join(sorted(used_layers)), len(added_vias)))
+units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", "\n".join(layout[:200]), re.M).group(1))
+print("ECO-SPLICE %d nets spliced, %.0f um of new wire on %s, frozen layers unchanged, %d vias added"
+      % (len(change), new_length / units, " ".join(sorted(used_layers)), len(added_vias)))
