@@ -81,12 +81,20 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_GDS_DIR)/metal_fill.txt $(FLOW_DIR)/eco_fill_
 
 ECO_TIMING_REPORT = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/timing_report.tcl
 
+# The specification's slew limit holds on every wire of the change, and
+# the new register's clock lies inside the tree's spread
+ECO_SLEW_LIMIT = 1.0
+ECO_CLOCK_SINK = spare_c14_flop0/CLK
+
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_final.sdc do-6_report
 	set -o pipefail; $(ECO_TIMING_REPORT) RUN_LOG_NAME_STEM=6_final_timing TIMING_STAGE=6_final TIMING_SDC=6_final \
 	  | grep "FLW-0560"
 	set -o pipefail; $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/clock_report.tcl RUN_LOG_NAME_STEM=6_final_clocks \
 	  CLOCK_REPORT_STAGE=6_final | grep -E "^(clk_core|smp_clk|ring_clk) "
+	set -o pipefail; $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_report.tcl RUN_LOG_NAME_STEM=6_eco_report \
+	  ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_CLOCK_SINK=$(ECO_CLOCK_SINK) | grep -E "ECO-REPORT|ERROR"
+	cat $(ECO_REPORTS)/6_eco_change.rpt
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(SEAL_GDS)
 	$(ECO_ORFS) do-gds
