@@ -142,8 +142,8 @@ reason = "reset handshake between the two sides of the FIFO, which form one rese
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_sample_fifo.overflow_toggle", "u_core.u_sample_fifo.drop_flag"]
-reason = "drop flag, a level held while the write side sees the FIFO full, counted once per rising edge of its synchronised copy, which also opens the overflow gap"
+from   = ["u_core.u_sample_fifo.overflow_toggle"]
+reason = "drop flag, a level held while the write side sees the FIFO full and counted once per rising edge of its synchronised copy, which also opens the overflow gap. The metal-only change keeps release 1.3's toggle register and its name for the flag"
 
 [[crossing]]
 scheme = "qualified"
