@@ -14,6 +14,7 @@ include flow/flow.mk
 -include scripts/test_points.mk
 -include scripts/decap/decap.mk
 -include scripts/checks.mk
+-include scripts/mask_compare.mk
 -include $(sort $(wildcard dft/*.mk))
 -include flow/eco.mk eco/eco.mk eco/bench.mk
 
