@@ -288,7 +288,7 @@ set south_pads {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set port [$bterm getName]
-  if {$net == "NULL" || [$net getSigType] ne "SIGNAL"} {
+  if {$net == "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
   foreach iterm [$net getITerms] {
@@ -382,12 +382,18 @@ foreach net [$block getNets] {
   if {$wire == "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} {
-      continue
-    }
-    if {[[$shape getTechLayer] getName] ni $signal_layers} {
-      incr high_wires
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      if {[[$piece cget -shape] isVia]} {
+        continue
+      }
+      if {[[$piece cget -layer] getName] ni $signal_layers} {
+        incr high_wires
+      }
     }
   }
 }

@@ -209,8 +209,35 @@ void markShiftFaults(const Model& m, const std::vector<int>& shiftValue, FaultLi
 // Structural classes
 // --------------------------------------------------------------------
 
+// A spare cell is unused while its outputs reach only other unused
+// spares or nothing. A metal-only change that wires spares into the
+// logic takes them, and every spare whose outputs lead into them, out
+// of the class.
+static std::vector<char> unusedSpares(const Model& m) {
+  std::vector<char> unused(m.cells.size(), 0);
+  for (size_t c = 0; c < m.cells.size(); c++) unused[c] = isSpareCell(m.cells[c].name);
+  bool changed = true;
+  while (changed) {
+    changed = false;
+    for (size_t c = 0; c < m.cells.size(); c++) {
+      if (!unused[c]) continue;
+      const CellType& t = m.typeOf(c);
+      for (size_t pin = 0; pin < t.pins.size() && unused[c]; pin++) {
+        int net = m.cells[c].net[pin];
+        if (t.pins[pin].direction != LibPin::OUT || net < 0) continue;
+        if (m.nets[net].outputPort >= 0) unused[c] = 0;
+        for (const auto& sink : m.nets[net].sinks)
+          if (!unused[sink.first]) unused[c] = 0;
+      }
+      if (!unused[c]) changed = true;
+    }
+  }
+  return unused;
+}
+
 void structuralClasses(const Model& m, FaultList& list) {
   std::vector<int> order = netsByLevelDown(m);
+  std::vector<char> unusedSpare = unusedSpares(m);
   std::vector<char> observe(m.nets.size(), 0), macro(m.nets.size(), 0);
   std::vector<char> flopObserve(m.flops.size(), 0), flopMacro(m.flops.size(), 0);
   for (size_t f = 0; f < m.flops.size(); f++) flopObserve[f] = m.flops[f].scan;
@@ -295,9 +322,9 @@ void structuralClasses(const Model& m, FaultList& list) {
       a = pinReach(f.cell, f.pin, true);
     }
     int held = net >= 0 ? vlane(tie[net], 0) : 2;
-    if (isSpareCell(m.cells[f.cell].name)) {
+    if (unusedSpare[f.cell]) {
       f.cls = F_UD_SPARE;
-      f.how = "pin of a spare cell";
+      f.how = "pin of an unused spare cell";
     } else if (!o && !a) {
       f.cls = F_UD_UNUSED;
       f.how = "no path to an observation point";

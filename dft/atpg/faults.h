@@ -35,7 +35,8 @@ inline bool isUD(FaultClass c) {
   return c == F_UD_UNUSED || c == F_UD_TIED || c == F_UD_REDUNDANT || c == F_UD_SPARE;
 }
 
-// spare cells for a metal-only change: tied off, outputs open, outside the chains
+// spare cells for a metal-only change: tied off, outputs open, outside the
+// chains until a change wires them in
 inline bool isSpareCell(const std::string& name) {
   return name.compare(0, 6, "spare_") == 0 || name.compare(0, 7, "\\spare_") == 0;
 }

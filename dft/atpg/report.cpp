@@ -167,7 +167,7 @@ const char* classMeaning(FaultClass c) {
     case F_UD_UNUSED: return "no path to an observation point";
     case F_UD_TIED: return "held at the stuck value by a tie cell";
     case F_UD_REDUNDANT: return "untestable with every port and the WIR free";
-    case F_UD_SPARE: return "pin of a spare cell (instance name spare_*)";
+    case F_UD_SPARE: return "pin of an unused spare cell (instance name spare_*, outputs reaching no used cell)";
     case F_AU_RESET: return "testable only with rst_n low in capture";
     case F_AU_SCAN_MODE: return "testable only with scan_mode free";
     case F_AU_BIST: return "testable only with the BIST state free";
