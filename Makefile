@@ -16,7 +16,7 @@ include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/mask_compare.mk
 -include $(sort $(wildcard dft/*.mk))
--include flow/eco.mk eco/eco.mk eco/bench.mk
+-include flow/eco.mk eco/eco.mk eco/bench.mk eco/checks.mk eco/signoff.mk
 
 # ------------------------------------------------------------------
 # Reference model cases

@@ -371,8 +371,9 @@ $(HANDOFF)/$(DESIGN_TOP).pads: $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/script
 # Sign-off
 # ------------------------------------------------------------------
 
-# The flow from a clean build to the GDS, then an extraction with the
-# workload's activity by the sign-off command alone, which every own
+# Release 1.3, the base layers: the flow from a clean build to the GDS,
+# then an extraction with the workload's activity by the sign-off
+# command alone, which every own
 # check and the hand-off views read. The views that several checks share
 # are made next, once. The whole sign-off then runs beside two
 # lanes of own checks, the patterns with their simulations and the rest,
@@ -397,7 +398,7 @@ SIGNOFF_THREADS = 6
 SIGNOFF_OWN     = SCAN_LAYOUT=$(FLOW_RESULTS)/6_final.odb CHECKS_SIGNOFF_RUN=$(SIGNOFF_RC) \
                   HANDOFF_RC_FROM=$(PROJECT_DIR)/build/signoff/$(SIGNOFF_RC) ATPG_THREADS=6
 
-signoff:
+signoff_base:
 	@cd $(PROJECT_DIR); mkdir -p $(FLOW_BUILD); rm -f $(SIGNOFF_SUMMARY); \
 	step() { name=$$1; shift; log=$(FLOW_BUILD)/signoff_$$name.log; \
 	  if "$$@" > $$log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
@@ -424,7 +425,7 @@ signoff:
 
 .PHONY: synth cells floorplan place cts global_route route final gds route_estimate \
         handoff handoff_layout handoff_gds handoff_lef handoff_lib handoff_netlist handoff_spef handoff_sdc \
-        handoff_chains handoff_pads handoff_spares handoff_timing signoff check_floorplan place_image \
+        handoff_chains handoff_pads handoff_spares handoff_timing signoff_base check_floorplan place_image \
         route_image \
         clean_flow
 
