@@ -16,7 +16,7 @@ ECO_LAYOUT_DIR    = $(ORFS_WORK)/results/ihp-sg13g2/$(DESIGN_TOP)/eco
 ECO_NETLIST       = $(ECO_CHECKS)/checks/netlist/$(DESIGN_TOP).v
 ECO_ATPG          = $(ECO_CHECKS)/dft/atpg
 ECO_PATTERNS      = $(ECO_ATPG)/$(DESIGN_TOP).patterns
-ECO_FAULTS        = $(ECO_ATPG)/$(DESIGN_TOP).faults
+ECO_FAULT_FILE    = $(ECO_ATPG)/$(DESIGN_TOP).faults
 ECO_SYNTH_DIR     = $(PROJECT_DIR)/build/flow/eco_synth/synth
 ECO_REFERENCE     = $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
 ECO_RTL_SOURCES   = $(PROJECT_DIR)/build/eco/src/rtl
@@ -178,7 +178,7 @@ eco_patterns: eco_signoff_view eco_fresh
 	      printf "%-12s %10s %10d\n", name, "-", count[name]; \
 	    test = 100 * (count["DT"] + count["DC"]) / (all - count["UD"]); \
 	    printf "test coverage r22 95.32%%, 1.4 %.2f%% uncollapsed\n", test }' \
-	  $(ECO_FAULTS) | tee $(ECO_ATPG)/classes_r22.txt
+	  $(ECO_FAULT_FILE) | tee $(ECO_ATPG)/classes_r22.txt
 	grep -h "coverage" $(ECO_ATPG)/coverage.rst | grep -E "^(Fault|Test) coverage" || true
 	awk '/^test coverage/ { sub("%", "", $$6); exit !($$6 >= $(ECO_COVERAGE_MIN)) }' $(ECO_ATPG)/classes_r22.txt \
 	  || { echo "ECO_PATTERNS FAIL  test coverage under $(ECO_COVERAGE_MIN)%"; exit 1; }
@@ -191,7 +191,7 @@ eco_patterns: eco_signoff_view eco_fresh
 	    if (faults["UD-SPARE"] > 0) { \
 	      printf "ECO_PATTERNS FAIL  %d faults of the used spare cells are still UD-SPARE\n", faults["UD-SPARE"]; exit 1 } \
 	    if (length(cell) != n) { print "ECO_PATTERNS FAIL  a used spare cell has no fault in the list"; exit 1 } }' \
-	  $(ECO_FAULTS) | tee $(ECO_ATPG)/used_spares.txt; exit $${PIPESTATUS[0]}
+	  $(ECO_FAULT_FILE) | tee $(ECO_ATPG)/used_spares.txt; exit $${PIPESTATUS[0]}
 
 # ------------------------------------------------------------------
 # Pattern checks
@@ -207,7 +207,7 @@ ECO_CONE_PICK    = DFT_FAULTS=$(ECO_CONE_FAULTS) DFT_SIM_OUT=$(ECO_CONES)/sim \
                    DFT_FAULT_RANDOM=400 DFT_FAULT_SHARE=0 DFT_FAULT_UD=40 DFT_FAULT_DC=10 \
                    DFT_FAULT_SF=0 DFT_FAULT_SF_CROSS=0
 
-$(ECO_CONE_FAULTS): $(ECO_FAULTS) $(PROJECT_DIR)/eco/change_list.txt
+$(ECO_CONE_FAULTS): $(ECO_FAULT_FILE) $(PROJECT_DIR)/eco/change_list.txt
 	mkdir -p $(ECO_CONES)
 	awk -v cells='$(ECO_CHANGED_CELLS)' 'BEGIN { n = split(cells, list, " "); for (k = 1; k <= n; k++) cone[list[k]] = 1 } \
 	  /^#/ { print; next } \

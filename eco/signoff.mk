@@ -7,6 +7,10 @@
 # whatever the other gave, and the target fails if either failed.
 ECO_SIGNOFF_SUMMARY = $(FLOW_BUILD)/signoff_eco_summary.txt
 
+# Extra options of the change's whole sign-off run, such as --record
+# when its figures are recorded
+ECO_SIGNOFF_OPTIONS ?=
+
 .PHONY: signoff signoff_eco
 
 signoff:
@@ -34,7 +38,8 @@ signoff_eco:
 	step eco_bench_control $(MAKE) --no-print-directory eco_bench_control; \
 	step eco_extraction $(MAKE) --no-print-directory eco_extraction; \
 	step eco_views $(MAKE) --no-print-directory eco_views; \
-	step eco_signoff signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/eco_full & \
+	step eco_signoff signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_OPTIONS) \
+	  --out build/signoff/eco_full & \
 	{ step eco_patterns $(MAKE) --no-print-directory eco_patterns; \
 	  step eco_pattern_checks $(MAKE) --no-print-directory eco_pattern_checks; } & \
 	{ step eco_layout_checks $(MAKE) --no-print-directory eco_layout_checks; \
