@@ -216,8 +216,14 @@ $(ECO_CONE_FAULTS): $(ECO_FAULT_FILE) $(PROJECT_DIR)/eco/change_list.txt
 	mv $@.part $@
 	awk '!/^#/ { count[$$3]++ } END { for (name in count) printf "ECO_CONES %-10s %d faults\n", name, count[name] }' $@
 
+# The cone faults hold no shift-frame record, so the strobe control at
+# the end of fault_inject cannot pick one there, and the run is judged by
+# its summary. The main fault_inject run makes that control.
 eco_fault_cones: $(ECO_CONE_FAULTS)
-	$(ECO_MAKE) fault_inject $(ECO_OWN) $(ECO_CONE_PICK)
+	-$(ECO_MAKE) fault_inject $(ECO_OWN) $(ECO_CONE_PICK)
+	grep -q "^FAULT_INJECT PASS" $(ECO_CONES)/sim/faults/summary.txt \
+	  || { echo "ECO_FAULT_CONES FAIL  see $(ECO_CONES)/sim/faults/summary.txt"; exit 1; }
+	grep "^FAULT_INJECT" $(ECO_CONES)/sim/faults/summary.txt
 
 # The timed runs take the project's own choice of patterns, which need
 # not capture through the change. The capture patterns that detect a

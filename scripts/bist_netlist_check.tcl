@@ -5,7 +5,8 @@
 package require json
 
 # The sign-off runs the testbench's BIST run on the final netlist from
-# three random starts and from all ones. This check reads that result
+# three random starts and from all ones. A run with more plusargs, such
+# as the case folder of a patched copy, is named with them after a comma. This check reads that result
 # and the status words that each run shifted out of the test port.
 set signoff_dir [lindex $argv 0]
 set layout      [lindex $argv 1]
@@ -48,13 +49,15 @@ if {[file mtime $layout] > $newest} {
 
 set item ""
 foreach entry [dict get $gatesim items] {
-  if {[dict get $entry name] eq "final/$run_name"} {
+  set name [dict get $entry name]
+  if {$name eq "final/$run_name" || [string match "final/$run_name,*" $name]} {
     set item $entry
   }
 }
 if {$item eq ""} {
   fail "the report has no item final/$run_name"
 }
+set run_name [string range [dict get $item name] [string length "final/"] end]
 
 # ------------------------------------------------------------------
 # Status words of each start
