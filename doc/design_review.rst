@@ -16,8 +16,10 @@ S6 from the second, K1 to K3 from the review of the change to the clock
 tree below the root, K4 from that of the balance step after the tree
 builder, both in 8.1 of the specification, T1 to T5 from the review
 of the plan for scan capture and patterns after release 1.0, T6 from
-the capture procedure of release 1.1, and P1 to P9 from the review of
-the plan for the production base release after release 1.2). The next
+the capture procedure of release 1.1, P1 to P9 from the review of
+the plan for the production base release after release 1.2, and E1 to
+E10 from the review of the plan for the metal-only change of release
+1.4). The next
 table
 gives every finding with its severity, the fix that the design carries and
 the test or run that covers it. Test names are runs of the testbench
@@ -439,6 +441,106 @@ reports them.
        7.6).
      - 2.18 nF of decap against 121 pF (dense garble) and 177 pF (BIST)
        of switched capacitance (r19).
+   * - E1
+     - ``clk_core`` stopped for 18 writes, with ``trig`` rising among the
+       16 kept samples. After the restart the single event reaches the
+       front end before the first pop, all 16 words follow it and the
+       buffered trigger restarts the range. The write side then drops
+       three more samples in the same run with no second event, and the
+       rest of the sweep is stored 5/256 nmi short.
+     - serious
+     - The invalidation is ordered with the data: from the event, the
+       overflow gap holds the range invalid and takes no trigger until
+       the synchronised flag has fallen and the FIFO has then read empty
+       (specification 2.4).
+     - ``test=overflow``, cases ``overflow_ring`` and ``overflow_burst``:
+       fail on release 1.3 (r25), pass on the patched RTL (r26) and in
+       the sign-off's gate simulation of the change's netlist (r28).
+   * - E2
+     - Two drops behind a stopped ``clk_core`` with traffic going on:
+       release 1.3 invalidates the range through the drops at the
+       restart and fails only on FIFO_OVERFLOW, so the planned test did
+       not show the ordering fault.
+     - serious
+     - The fault statement names both faults as they occur, and the
+       tests that must fail on release 1.3 are the counter read before
+       ``smp_clk`` resumes, the stopped ``ring_clk`` with a late buffered
+       trigger, and the short burst.
+     - ``make eco_bench_control``: exactly the three fault cases fail on
+       release 1.3's RTL (r25), and every case passes on the patched RTL
+       (r26).
+   * - E3
+     - An incremental route on the routed database also moves neighbours
+       and the ``clk_core`` trunk on Metal5, and a moved wire on Metal2 to
+       Metal4 changes coupling in the decoder band, where bank ``A_DIN``
+       hold at fast is 0.066 ns.
+     - serious
+     - Only the change nets are routed, with every other net held as
+       special wiring in a scratch session from the DEF, and a net that
+       only gains a pin keeps its wires. The routes are spliced back, and
+       a goal holds ``nets_rerouted``.
+     - [frozen] of the change's sign-off: 14 of 14 items, Via4 to
+       TopMetal2 unchanged, ``nets_rerouted`` 28 (27 nets and the redrawn
+       fill); worst hold at fast 0.066 ns as in release 1.3 (r27, r28).
+   * - E4
+     - The changed registers capture differently (the write side's flag
+       at 1 with the FIFO not full, the core's event with the copy at 0
+       after 1), so every pattern that loads such a state fails on the
+       changed silicon if release 1.3's responses are kept.
+     - serious
+     - The expected responses are made again on the change's netlist,
+       simulated and handed off with it.
+     - ``make eco_patterns`` and the capture simulations of the change's
+       netlist on the new file (r29).
+   * - E5
+     - The Activ and GatPoly fill and the seal ring are drawn on the GDS
+       after the final DEF, and [frozen] compares databases, so a change
+       in them would pass and still need new base masks.
+     - serious
+     - ``make mask_compare`` compares the change's GDS with release 1.3's
+       layer by layer, requires every front-end and frozen layer to be
+       unchanged and writes the list of changed masks.
+     - MASKS PASS with Metal1 to Metal4 and Via1 to Via3 changed, and
+       ``make mask_compare_control`` with a moved Activ fill shape and a
+       moved TopMetal2 fill shape, both of which fail (r29).
+   * - E6
+     - A sample-domain reset while ``clk_core`` is stopped clears the flag
+       before the core sees it, and two runs inside one stop count as one.
+     - minor
+     - The specification (2.2) and the model state both cases, and the
+       range is invalid by the reset in the first.
+     - ``overflow_smp_stopped`` and ``overflow_burst`` (r26).
+   * - E7
+     - A spare O21AI at the 320 um reach has about 0.98 ns of rising slew
+       at slow against the 1.0 ns limit, and a wire may not cross a macro
+       below Metal5.
+     - minor
+     - The changed registers were located in the DEF of release 1.3
+       before the spares were chosen, and the change report holds every
+       change net to 1.0 ns at slow.
+     - Change report of r27: worst 0.576 ns (``_17494_``), the O21AI
+       drives 4 um; the change routes on Metal1 to Metal4 around the
+       macros.
+   * - E8
+     - With runs counted, a stopped ``ring_clk`` of any length counts
+       once, which the rates section did not say.
+     - minor
+     - The rates section (9.2) says so.
+     - ``overflow_ring``: FIFO_OVERFLOW 1 after 200 samples of stop (r26).
+   * - E9
+     - The overflow crossing's reason (one toggle for each dropped sample)
+       becomes wrong.
+     - minor
+     - The change's sign-off configuration gives the flag's reason.
+     - Crossings of the change's sign-off (r28).
+   * - E10
+     - A cluster's three tie cells carry 23 of their 24 allowed inputs, so
+       a disconnected cell cannot be tied.
+     - minor
+     - A cell that the change disconnects keeps its inputs and leaves its
+       output open.
+     - Change list and r27: ``_58668_``, ``_58566_`` and
+       ``spare_c14_tie2`` left with open outputs.
 
 2. Not adopted
 ==============

@@ -1168,3 +1168,172 @@ Output              Clock edge     Valid after (ns)  Held after (ns)
 ==================  =============  ================  ===============
 
 Bounded by a maximum delay, with no window: ``rst_n``, ``wrstn``.
+
+10. Metal-only change of release 1.4
+====================================
+
+Release 1.4 changes the overflow signalling of the sample FIFO on the
+metal and via layers of release 1.3 alone (Metal1 to Metal4 and Via1 to
+Via3). Its cells, placement, base layers, pads, pin order and scan chains
+are those of release 1.3, and so are the chain and pad order files.
+
+10.1 Counter and overflow gap
+-----------------------------
+
+The write side of the sample FIFO holds a drop flag while it drops
+samples at a full FIFO, and the core counts one overflow event for each
+rising edge of its synchronised copy (specification, section 2.2). From
+the event the front end keeps the range invalid and takes no trigger
+until the flag has fallen and the FIFO has read empty (section 2.4). The
+next table gives what a host reads in each overflow case, against
+release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Release 1.3
+     - Release 1.4
+   * - N samples dropped with ``clk_core`` running
+     - FIFO_OVERFLOW rises by N
+     - rises by 1 for each run of drops
+   * - N samples dropped behind a stopped ``clk_core``
+     - rises by N mod 2
+     - rises by 1
+   * - ``ring_clk`` stopped in the snapshot wait, any length
+     - rises by every drop
+     - rises by 1
+   * - Sample-domain reset while ``clk_core`` is stopped, after drops
+     - not counted
+     - not counted, the range invalid by the reset
+   * - Trigger among the words buffered before the drops
+     - may restart the range across the lost samples
+     - ignored, the range valid again from the first trigger after the
+       gap
+
+A host that turned FIFO_OVERFLOW into a count of lost samples must now
+read it as a count of overflow episodes. No other register, port or
+timing changes.
+
+10.2 Change list
+----------------
+
+The change list (``eco/change_list.txt``, and ``wantage_pex.changes`` in
+the hand-off) gives every pin that the change moves, with its net in
+release 1.3 and after the change. The next table sums it up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Cells
+     - Cluster
+     - Function
+   * - ``spare_c14_inv``, ``spare_c14_aoi21``, ``_58669_``
+     - c14
+     - drop flag, into the D pin of release 1.3's toggle flop
+       ``u_core.u_sample_fifo.overflow_toggle``
+   * - ``spare_c14_nand2``, ``spare_c14_nor2``
+     - c14
+     - overflow event on the rising edge of the synchronised flag
+   * - ``spare_c14_oai21``, ``spare_c14_mux2``, ``spare_c14_flop0``
+     - c14
+     - overflow gap register (``u_core.u_sample_fifo.overflow_gap``) and
+       its hold term, reset by the core reset
+   * - ``spare_c14_clkbuf``
+     - c14
+     - the gap register's clock, tapped from ``clknet_9_29__f__00752_``
+   * - ``spare_c13_mux2``, ``_46406_``
+     - c13
+     - trigger bit of the FIFO read held high in the gap
+   * - ``_58426_``
+     - c14
+     - the front end's trigger and range state take the gap
+
+The outputs of ``_58668_``, ``_58566_`` and the tie cell
+``spare_c14_tie2`` are left open, and each keeps its inputs. The gap
+register is not in a scan chain.
+
+10.3 Spare cells after the change
+---------------------------------
+
+The change uses nine of the 377 spare cells: eight of cluster c14 and the
+multiplexer of cluster c13. The other 27 clusters are as in release 1.3.
+Cluster c14 keeps its XOR2 and its second flip-flop, which the spare
+buffer ``spare_c14_clkbuf`` can also clock, since it drives one sink.
+Its tie cell ``spare_c14_tie2`` has no load left.
+
+The hand-off spare list of the change (``wantage_pex.spares``) lists the
+368 free cells and names the nine used ones in its header.
+
+10.4 Masks
+----------
+
+The change's GDS differs from release 1.3's on seven masks: Metal1,
+Via1, Metal2, Via2, Metal3, Via3 and Metal4. Every front-end layer, the
+seal ring, the Activ and GatPoly fill and every layer from Via4 up are
+unchanged, as ``make mask_compare`` shows layer by layer (run r29). The
+list of changed masks is ``wantage_pex.masks`` in the change's hand-off.
+
+10.5 Patterns
+-------------
+
+The changed registers capture other values than in release 1.3, so the
+pattern file of release 1.3 must not be used on the changed silicon. The
+patterns were made again on the change's routed netlist with the same
+chain and procedure files (run r29): 1,842 patterns, 79.5 ms at 25 MHz,
+95.27% test coverage (95.09% of collapsed faults). The next table sets
+the fault classes against release 1.3 (run r22).
+
+==============  ========  ========
+Class           r22       r29
+==============  ========  ========
+DT              260,568   260,403
+DC              89,265    89,265
+UD              13,556    13,547
+UD-SPARE        2,204     2,142
+AU              1,164     1,338
+ND-SRAM         13,067    13,067
+ND-SHIFT        2,927     2,927
+ND-ABORTED      23        23
+==============  ========  ========
+
+The nine used spare cells leave the spare class, and their 62 faults
+take the classes of the logic they join. The overflow gap register lies
+outside the chains, so the faults that only it can launch into the
+front end are untestable with the chains alone (AU, 174 more), and the
+captures that it feeds hold 873 unknown expected bits (run r29).
+
+Every pattern passes the zero-delay simulation of the change's routed
+netlist (15,893,724 bits), 45 patterns and the 10 capture patterns that
+detect faults of the changed cells pass with the layout's delays at
+slow and fast, and 526 injected faults and 73 more in the changed cells
+fail or pass where the generator recorded them (run r29). The chain
+and pad order files are those of release 1.3, byte for byte.
+
+10.6 Sign-off state of the change
+---------------------------------
+
+The change's sign-off configuration (``signoff/wantage_pex_eco.toml``,
+name ``wantage_pex-eco``) holds the same locked limits and a [frozen]
+table from release 1.3's final DEF. Its whole run in r29 reads SIGNOFF
+OPEN on the two ``tool:`` rows of release 1.3 alone, with the [frozen]
+items passing: no cell added, moved or resized, the clock tree changed
+by the new sink and its buffer alone, and every layer from Via4 up
+unchanged. The next table gives the margins of release 1.0 on the
+change.
+
+=====================================  ====================  ====================
+Margin                                 Limit                 Change (r29)
+=====================================  ====================  ====================
+clk_core insertion at slow, all sinks  3.15 ns               3.005 ns
+clk_core skew at slow                  0.54 ns               0.416 ns
+new sink's insertion, slow and fast    inside the spread     2.680 and 1.101 ns
+worst hold, flip-flop or macro         0.05 ns               0.066 ns (A_DIN)
+slew on the change's wires, slow       1.0 ns                0.576 ns
+static IR at 1.25 x BIST               2% per rail           0.63% and 0.67%
+=====================================  ====================  ====================
+
+Release 1.4 is not cut: ``make signoff``, which builds and signs off
+release 1.3 and then the change, has not been run as one release run.

@@ -262,3 +262,56 @@ A record of each run lies beside this file.
      - 0 markers, main, density and extra rules; SIGNOFF OPEN on the
        two ``tool:`` rows, record passed
      - as r22: 62.0% of the core, test coverage 95.32%
+   * - r25
+     - 2dd1117
+     - release 1.4's overflow testbench on release 1.3's RTL (``make
+       eco_bench_control``): exactly the three fault cases fail
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r26
+     - 9713d38
+     - release 1.4's overflow testbench on the patched RTL (``make
+       eco_bench``) and the sign-off's lock, design and bench checks
+       of the patched design: all pass
+     -
+     -
+     -
+     -
+     -
+     - bench 16 of 16, 1.931 core cycles per reply
+   * - r27
+     - fcbd45d, on release 1.3's layout
+     - metal-only change to GDS (flow variant ``eco``), change report,
+       quick sign-off items
+     - 0.000 (latch)
+     - 0.00
+     - +0.066 (fast)
+     - none (change nets alone)
+     -
+     - 9 spares and 4 existing pins, 24 nets routed, 1,826 um of new
+       wire on Metal1 to Metal4
+   * - r28
+     - 2ac49ab, on the layout of r27
+     - whole sign-off of the change: crossings failed on the flag's RTL
+       name, no record yet; other draws of mutants
+     - 0.000 (latch); 0.600 to flip-flops
+     - 0.00
+     - +0.066 (fast)
+     - none
+     - 0 markers, main, density and extra rules; LVS passed
+     - cells added 0, resized 0; nets_rerouted 28
+   * - r29
+     - 1f22ecb with f44f15a's edits; steps again at 74bb66f
+     - the change's half of ``make signoff`` with ``--record``: layout,
+       whole sign-off, own checks, patterns and simulations, masks,
+       hand-off
+     - 0.000 (latch); 0.600 to flip-flops
+     - 0.00
+     - +0.066 (fast)
+     - none
+     - 0 markers; SIGNOFF OPEN on the two ``tool:`` rows
+     - test coverage 95.27%; masks Metal1 to Metal4, Via1 to Via3
