@@ -85,7 +85,8 @@
       "+test=resets",
       "+test=bist",
       "+test=testport",
-      "+test=testpoints"
+      "+test=testpoints",
+      "+test=overflow"
     ]
   },
   "spec": "doc/specification.rst",

@@ -108,7 +108,19 @@ OP_COUNTERS = 0x05
 OP_PHASE = 0x06
 OP_SCAN_RST = 0x07
 OP_CLOCK_STOP = 0x08
+OP_RING_STOP = 0x09
+OP_CORE_BURST = 0x0A
+OP_MID_RESET = 0x0B
 OP_END = 0xFF
+
+# Resets of a MID_RESET event in data[1:0], with data[4] set to keep
+# clk_core running
+RESET_CORE = 1
+RESET_SMP = 2
+RESET_CHIP = 3
+
+# Reset window of a MID_RESET event, as a ring action of the model only
+OP_MID_WINDOW = 0x100
 
 # Counter flags
 FLAG_EQUAL = 0x00
@@ -175,7 +187,8 @@ class Profile:
 
     def __init__(self, name, ring_op, ring_effect, release_read, sync, core_restart,
                  sample_restart, decode_delay, drain_start, issue_interval, write_back,
-                 pass_start, row_cycles, report_row_cycles, fifo_delay, counter_ops):
+                 pass_start, row_cycles, report_row_cycles, fifo_delay, counter_ops,
+                 run_end, gap_end):
         self.name = name
         self.ring_op = ring_op
         self.ring_effect = ring_effect
@@ -192,19 +205,23 @@ class Profile:
         self.report_row_cycles = report_row_cycles
         self.fifo_delay = fifo_delay
         self.counter_ops = counter_ops
+        self.run_end = run_end
+        self.gap_end = gap_end
 
 
 # The testbench sends one ring operation every 69 ring_clk cycles (55.2 sample
 # periods), its last request bit 31 cycles after its first, and reads CONTROL
-# back with no gap after a write that clears it (32 cycles more).
+# back with no gap after a write that clears it (32 cycles more). A run of
+# drops ends run_end samples after the core reads again, and the overflow
+# gap gap_end samples after that.
 FAST = Profile("fast", ring_op=55, ring_effect=24, release_read=25, sync=1, core_restart=4,
                sample_restart=2, decode_delay=2, drain_start=0, issue_interval=0.3478,
                write_back=1.4, pass_start=0.5, row_cycles=5, report_row_cycles=7,
-               fifo_delay=1, counter_ops=20)
+               fifo_delay=1, counter_ops=20, run_end=2, gap_end=1)
 SLOW = Profile("slow", ring_op=60, ring_effect=32, release_read=28, sync=4, core_restart=16,
                sample_restart=6, decode_delay=25, drain_start=20, issue_interval=0.7,
                write_back=2.0, pass_start=8, row_cycles=6, report_row_cycles=9,
-               fifo_delay=4, counter_ops=22)
+               fifo_delay=4, counter_ops=22, run_end=6, gap_end=14)
 PROFILES = (FAST, SLOW)
 
 
@@ -289,11 +306,30 @@ class Run:
         self.counter_holds = {}
         self.drain_log = []
         self.stop_drops = []
+        self.gaps = []
         self.ring_results = []
         self.trace = []
         self.hits = []
         self.reports = []
         self.problems = []
+
+    # Sample FIFO overflow
+
+    def _overflow(self, time, first, last):
+        """One overflow event at the given time, with its gap over samples first to last - 1.
+
+        FIFO_OVERFLOW counts the rising edges of the core's copy of the drop
+        flag, so every run of drops counts once while clk_core runs. The count
+        differs from the runs where the core cannot see each edge of the flag:
+        - two runs inside one stop of clk_core count as one;
+        - a run whose flag a reset of either domain clears before the core sees
+          it is not counted and opens no gap. A sample-domain reset while
+          clk_core is stopped is such a case, and the range is then invalid by
+          the reset;
+        - a stopped ring_clk in the snapshot wait gives one run of any length.
+        """
+        self.count(float(time), FIFO_OVERFLOW)
+        self.gaps.append((float(first), float(last)))
 
     # Ring domain and resets
 
@@ -330,18 +366,53 @@ class Run:
                 # s+data-2, of which the FIFO keeps 16, and sample s+data-1 is
                 # never written. The counters are read before the rst_n pulses
                 # that end the stop, all while smp_clk waits at sample s+data.
+                # The drops form one run, seen once clk_core runs again.
                 if queue_end > sample:
                     self.problems.append("ring frame in flight at the clock stop, sample %d" % sample)
                 if data < SAMPLE_FIFO_DEPTH:
                     self.problems.append("clock stop at sample %d fills no FIFO" % sample)
                 end = sample + data
-                self.stop_drops.append((float(sample - 1 + SAMPLE_FIFO_DEPTH), float(end)))
-                self.count(float(sample - 1 + SAMPLE_FIFO_DEPTH), FIFO_OVERFLOW,
-                           data - SAMPLE_FIFO_DEPTH)
+                first_drop = sample - 1 + SAMPLE_FIFO_DEPTH
+                self.stop_drops.append((float(first_drop), float(end)))
+                if data > SAMPLE_FIFO_DEPTH:
+                    self._overflow(first_drop, sample - 1, first_drop)
                 ring_actions.append((float(end) - 0.5, 1, OP_COUNTERS, arg, 0, sample))
                 ring_actions.append((float(end), 0, OP_RST_PULSE, 0, 0, sample))
                 control = 0
                 queue_end = float(end) + 2 + profile.ring_op
+            elif op == OP_RING_STOP:
+                # CONTROL cleared with ring_clk stopped from the next edge on
+                # for data samples, before the core can fetch its snapshot
+                start = max(float(sample), queue_end)
+                queue_end = start + profile.ring_op + data
+                if control != 1:
+                    self.problems.append("ring_clk stop at sample %d ends no core reset" % sample)
+                control = 0
+                ring_actions.append((start + profile.ring_effect, 1, OP_RING_STOP, REG_CONTROL,
+                                     data, sample))
+            elif op == OP_CORE_BURST:
+                # As a clock stop, with smp_clk running on. The burst falls
+                # between two smp_clk edges after `before` writes, too short to
+                # read a word, so the drops form one run. After `after` writes
+                # more, clk_core runs again and the core reads from sample
+                # s+before+after-1 on.
+                if queue_end > sample:
+                    self.problems.append("ring frame in flight at the core burst, sample %d" % sample)
+                before, after = data >> 8, data & 0xFF
+                if before <= SAMPLE_FIFO_DEPTH or arg > 4:
+                    self.problems.append("core burst at sample %d is outside a run of drops or "
+                                         "reads a word" % sample)
+                first_drop = sample - 1 + SAMPLE_FIFO_DEPTH
+                run_end = sample + before + after - 1 + profile.run_end
+                self.stop_drops.append((float(first_drop), float(run_end)))
+                self._overflow(sample + before, sample - 1, run_end + profile.gap_end)
+            elif op == OP_MID_RESET:
+                if queue_end > sample:
+                    self.problems.append("ring frame in flight at the reset in mid-overflow, "
+                                         "sample %d" % sample)
+                self._mid_reset(sample, arg, data, ring_actions)
+                control = 0
+                queue_end = float(sample + 18) + 2 + profile.ring_op
         ring_actions.sort(key=lambda a: (a[0], a[1]))
 
         registers = dict(RESET_VALUES)
@@ -388,6 +459,28 @@ class Run:
                 self.ring_results.append((origin, arg, data, value))
             elif op == OP_COUNTERS:
                 holds.append((time, arg))
+            elif op == OP_RING_STOP:
+                # The FIFO keeps the first 16 samples after the core reset and
+                # drops the rest until the snapshot has come and the core reads
+                registers[REG_CONTROL] = 0
+                effect = time + profile.sync
+                if core_assert is None:
+                    continue
+                restart = effect + profile.core_restart
+                windows.append(("core", core_assert, effect, restart))
+                settings_changes.append((restart, Settings(registers)))
+                first_drop = restart + SAMPLE_FIFO_DEPTH
+                run_end = effect + data + profile.core_restart + profile.run_end
+                self.stop_drops.append((first_drop, run_end))
+                self._overflow(first_drop, restart, run_end + profile.gap_end)
+                core_assert = None
+            elif op == OP_MID_WINDOW:
+                windows.append(data)
+                if data[0] == "core":
+                    registers[REG_CONTROL] = 0
+                    settings_changes.append((data[3], Settings(registers)))
+                core_assert = None
+                sample_assert = None
         if core_assert is not None and registers[REG_CONTROL] & 1:
             windows.append(("core", core_assert, float("inf"), float("inf")))
         if sample_assert is not None and registers[REG_CONTROL] & 2:
@@ -396,6 +489,50 @@ class Run:
         self.settings_changes = settings_changes
         self.windows = sorted(windows, key=lambda w: w[1])
         self.holds = holds
+
+    def _mid_reset(self, sample, block, data, ring_actions):
+        """A reset of one domain with the drop flag set, as the testbench runs it.
+
+        smp_clk waits at sample s while the core empties the FIFO, and clk_core
+        stops. For a sample reset, 15 writes then CONTROL.SMP_RST, and three more
+        edges: the 16th word, the first drop and the edge at which the reset
+        asserts. For the others, 17 writes, one drop. With clk_core running, the
+        core reads the 16 words in the gap and counts the run before the reset.
+        With it stopped, the reset discards them and the run is not counted.
+        Everything after the writes happens with smp_clk held at sample end.
+
+        clk_core starts a quarter period after the 16th word for a sample reset,
+        so the core reads samples s-1 to s+3 before the reset reaches its side,
+        and the event of the first drop falls after the third of them.
+        """
+        profile = self.profile
+        kind = data & 3
+        running = bool(data >> 4 & 1)
+        edges = 18 if kind == RESET_SMP else 17
+        end = float(sample + edges)
+        first_drop = sample - 1 + SAMPLE_FIFO_DEPTH
+        if running and kind == RESET_SMP:
+            self.stop_drops.append((float(sample + 4), end))
+            self._overflow(first_drop, sample + 2, sample + 4)
+        elif running:
+            self.stop_drops.append((float(first_drop), end))
+            self._overflow(first_drop, sample - 1, first_drop)
+        else:
+            self.stop_drops.append((float(sample - 1), end))
+        if running and kind != RESET_SMP:
+            ring_actions.append((end - 0.5, 1, OP_COUNTERS, block, 0, sample))
+        else:
+            ring_actions.append((end, 1, OP_COUNTERS, block, 0, sample))
+        if kind == RESET_CHIP:
+            ring_actions.append((end, 0, OP_RST_PULSE, 0, 0, sample))
+        elif kind == RESET_CORE:
+            restart = end + profile.core_restart
+            ring_actions.append((end - 0.4, 0, OP_MID_WINDOW, 0,
+                                 ("core", end - 0.4, end, restart), sample))
+        else:
+            restart = end + profile.sync + profile.sample_restart
+            ring_actions.append((end - 0.4, 0, OP_MID_WINDOW, 0,
+                                 ("sample", float(first_drop + 1), end, restart), sample))
 
     # Pulse front end
 
@@ -453,10 +590,12 @@ class Run:
         self.above, self.le, self.setting_of = above, le, setting_of
         self.word_cache = {}
 
+        # A sample read in an overflow gap counts as trig high
+        held = [any(first <= g < last for first, last in self.gaps) for g in seen]
         triggers = []
         for x in range(count):
-            previous = 1 if first_of_segment[x] else trigs[x - 1]
-            if trigs[x] and not previous:
+            previous = 1 if first_of_segment[x] else trigs[x - 1] or held[x - 1]
+            if trigs[x] and not previous and not held[x]:
                 triggers.append(x)
         self.triggers = triggers
 
@@ -765,6 +904,8 @@ class Run:
 
         for window in self.windows:
             push(window[1], 0, "reset", window)
+        for first, _ in self.gaps:
+            push(first, 1, "overflow")
         seen = self.seen
         trigger_times = [float(seen[x]) for x in self.triggers]
         for x in self.triggers:
@@ -781,6 +922,9 @@ class Run:
             self._advance(time)
             if kind == "reset":
                 self._reset(payload)
+            elif kind == "overflow":
+                self.trigger_index = None
+                self.trace.append(("overflow", time))
             elif kind == "trigger":
                 x = payload
                 handed = self.table

@@ -12,11 +12,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from pex_model import (  # noqa: E402
     CODE_SAMPLES, COUNTER_NAMES, FLAG_CUT_DRAIN, FLAG_EQUAL, FLAG_UNCHECKED, HEADER, POSITION_BIT,
-    SLOW, RESET_VALUES, RST_N_LOST, SETTING_MASKS, CAPABILITY, Expectation,
+    FAST, SLOW, RESET_VALUES, RST_N_LOST, SAMPLE_FIFO_DEPTH, SETTING_MASKS, CAPABILITY, Expectation,
     calibration_angle, make_sample, read_case, range_of,
     report_lines, signed,
     OP_RING_WRITE, OP_RING_CHECK, OP_RPT_READY, OP_RST_PULSE, OP_COUNTERS,
-    OP_PHASE, OP_SCAN_RST, OP_CLOCK_STOP, OP_END,
+    OP_PHASE, OP_SCAN_RST, OP_CLOCK_STOP, OP_RING_STOP, OP_CORE_BURST, OP_MID_RESET, OP_END,
+    RESET_CORE, RESET_SMP, RESET_CHIP,
     REG_CAPABILITY, REG_CONTROL, REG_SNAPSHOT, REG_DET_THRESH, REG_RSLS_MARGIN,
     REG_AMP_TOL, REG_ANG_TOL, REG_RNG_TOL, REG_AZ_WIN, REG_AZ_CLOSE, REG_CODE_TOL,
     REG_MIN_HITS, REG_CAL0,
@@ -357,6 +358,31 @@ class Case:
         self.queue_end = float(at + writes) + 2 + SLOW.ring_op
         self.registers = dict(RESET_VALUES)
         self.core = dict(RESET_VALUES)
+
+    def ring_stop(self, samples, at=None):
+        """CONTROL cleared after a core reset, with ring_clk stopped before the snapshot."""
+        self.event(OP_RING_STOP, 0, samples, at)
+        self._queue(at=at, extra=samples)
+        self.registers[REG_CONTROL] = 0
+
+    def core_burst(self, before, after, cycles=4, at=None):
+        """Sample FIFO filled behind a stopped clk_core, with a burst of it in the drops."""
+        at = self.now() if at is None else at
+        if self.queue_end > at:
+            raise ValueError("ring frame in flight at the core burst")
+        self.event(OP_CORE_BURST, cycles, (before << 8) | after, at)
+
+    def mid_reset(self, block, kind, running, at=None):
+        """One domain reset with the sample FIFO's drop flag set."""
+        at = self.now() if at is None else at
+        if self.queue_end > at:
+            raise ValueError("ring frame in flight at the reset in mid-overflow")
+        self.event(OP_MID_RESET, block, kind | (int(running) << 4), at)
+        self.queue_end = float(at + 18) + 2 + SLOW.ring_op
+        self.registers[REG_CONTROL] = 0
+        if kind == RESET_CHIP:
+            self.registers = dict(RESET_VALUES)
+            self.core = dict(RESET_VALUES)
 
     def settle(self, margin=400):
         """Idle until the last snapshot has landed, plus a margin."""
@@ -1437,6 +1463,144 @@ def case_testpoints():
     return case
 
 
+# --------------------------------------------------------------------
+# Cases: sample FIFO overflow
+# --------------------------------------------------------------------
+
+# Each case runs on the reset settings, where MIN_HITS is 1, so every reply
+# that is stored gives a report of its own range. Sweeps move the beam far
+# enough to close the plots of the sweep before.
+OVERFLOW_AZ = 400
+OVERFLOW_STEP = 150
+OVERFLOW_AT = 600
+
+
+def overflow_case(name, seed, title, codes):
+    """Sweep A with two plots, then sweep B, in which the overflow falls at OVERFLOW_AT."""
+    case = Case(name, seed, title)
+    case.idle(60)
+    case.sweep(1200, OVERFLOW_AZ, [Reply(200, 600, 0, mode_a(codes[0]), label="A1"),
+                                   Reply(700, 560, 0, mode_a(codes[1]), label="A2")])
+    start = case.sweep(OVERFLOW_AT, OVERFLOW_AZ + OVERFLOW_STEP,
+                       [Reply(150, 620, 0, mode_a(codes[2]), label="B1")])
+    return case, start + OVERFLOW_AT
+
+
+def overflow_finish(case, codes, block=1):
+    """Sweep C with two plots, a closing trigger and the last counter block."""
+    case.sweep(1200, OVERFLOW_AZ + 2 * OVERFLOW_STEP,
+               [Reply(250, 600, 0, mode_a(codes[3]), label="C1"),
+                Reply(700, 580, 0, mode_a(codes[4]), label="C2")])
+    closing_trigger(case, OVERFLOW_AZ + 3 * OVERFLOW_STEP)
+    case.finish(block)
+    return case
+
+
+def late_replies(case, at, codes):
+    """Replies of sweep B after the overflow gap, which must not be stored."""
+    case.idle(at + 1400 - case.now())
+    for offset, code, label in ((450, codes[0], "L1"), (900, codes[1], "L2")):
+        reply = Reply(offset, 600, 0, mode_a(code), found=False, label=label)
+        case.add_reply(at, reply)
+
+
+def case_overflow_counter():
+    codes = ("1111", "1112", "1113", "1114", "1115")
+    case, at = overflow_case("overflow_counter", 9101, "two drops behind a stopped clk_core", codes)
+    case.idle(at - case.now())
+    case.clock_stop(0, writes=18, at=at)
+    case.idle(1400)
+    case.notes.append("18 samples written with clk_core stopped, two dropped in one run, "
+                      "counted once before smp_clk runs again (block 0)")
+    return overflow_finish(case, codes)
+
+
+def case_overflow_ring():
+    codes = ("2221", "2222", "2223", "2224", "2225")
+    case, at = overflow_case("overflow_ring", 9102,
+                             "ring_clk stopped in the snapshot wait after a core reset", codes)
+    case.idle(at - case.now())
+    case.write(REG_CONTROL, 1, at=at)
+    case.ring_stop(200, at=at)
+
+    # Trigger samples every third sample from before the earliest to after
+    # the latest end of the 16 buffered words, so that one falls among the
+    # last words read whatever the exact start of the drops
+    first = at + FAST.ring_op + FAST.ring_effect + FAST.sync + FAST.core_restart - 20
+    last = (at + SLOW.ring_op + SLOW.ring_effect + SLOW.sync + SLOW.core_restart
+            + SAMPLE_FIFO_DEPTH + 20)
+    late_replies(case, at, ("2226", "2227"))
+    for g in range(first, last, 3):
+        case.trigs[g] = 1
+    case.notes.append("core reset at sample %d, ended with ring_clk stopped for 200 samples. "
+                      "The trig pulses over samples %d to %d fall in the overflow gap or are "
+                      "dropped, and L1 and L2 after it must not be stored" % (at, first, last - 1))
+    return overflow_finish(case, codes, block=0)
+
+
+def case_overflow_burst():
+    codes = ("3331", "3332", "3333", "3334", "3335")
+    case, at = overflow_case("overflow_burst", 9103,
+                             "clk_core burst inside a run of drops", codes)
+    case.idle(at - case.now())
+    case.core_burst(18, 2, at=at)
+
+    # Samples at - 1 to at + 14 are the buffered words. The trigger samples
+    # lie among the last of them, which are read after every overflow event
+    # of a toggle that counts each drop.
+    late_replies(case, at, ("3336", "3337"))
+    for g in (at + 10, at + 12, at + 14):
+        case.trigs[g] = 1
+    case.notes.append("clk_core stopped at sample %d, run for 4 cycles after 18 writes and "
+                      "restarted after 2 more, so one run is counted once. The trig pulses at "
+                      "samples %d, %d and %d fall in the overflow gap, and L1 and L2 after it "
+                      "must not be stored" % (at, at + 10, at + 12, at + 14))
+    return overflow_finish(case, codes, block=0)
+
+
+def mid_reset_case(name, seed, kind, running, codes):
+    reset = {RESET_CORE: "CONTROL.CORE_RST", RESET_SMP: "CONTROL.SMP_RST", RESET_CHIP: "rst_n"}[kind]
+    clock = "running" if running else "stopped"
+    case, at = overflow_case(name, seed, "%s in mid-overflow with clk_core %s" % (reset, clock), codes)
+    case.idle(at - case.now())
+    case.mid_reset(0, kind, running, at=at)
+    case.idle(700)
+    counted = "counted" if running else "not counted"
+    case.notes.append("%s at sample %d with the drop flag set and clk_core %s: the run is %s "
+                      "(block 0)" % (reset, at, clock, counted))
+    return overflow_finish(case, codes)
+
+
+def case_overflow_smp_running():
+    return mid_reset_case("overflow_smp_running", 9104, RESET_SMP, True,
+                          ("4441", "4442", "4443", "4444", "4445"))
+
+
+def case_overflow_smp_stopped():
+    return mid_reset_case("overflow_smp_stopped", 9105, RESET_SMP, False,
+                          ("4451", "4452", "4453", "4454", "4455"))
+
+
+def case_overflow_core_running():
+    return mid_reset_case("overflow_core_running", 9106, RESET_CORE, True,
+                          ("5541", "5542", "5543", "5544", "5545"))
+
+
+def case_overflow_core_stopped():
+    return mid_reset_case("overflow_core_stopped", 9107, RESET_CORE, False,
+                          ("5551", "5552", "5553", "5554", "5555"))
+
+
+def case_overflow_rst_n_running():
+    return mid_reset_case("overflow_rst_n_running", 9108, RESET_CHIP, True,
+                          ("6641", "6642", "6643", "6644", "6645"))
+
+
+def case_overflow_rst_n_stopped():
+    return mid_reset_case("overflow_rst_n_stopped", 9109, RESET_CHIP, False,
+                          ("6651", "6652", "6653", "6654", "6655"))
+
+
 CASE_BUILDERS = [
     ("basic", case_basic),
     ("garble", case_garble),
@@ -1447,6 +1611,15 @@ CASE_BUILDERS = [
     ("resets", case_resets),
     ("bist", case_bist),
     ("testpoints", case_testpoints),
+    ("overflow_counter", case_overflow_counter),
+    ("overflow_ring", case_overflow_ring),
+    ("overflow_burst", case_overflow_burst),
+    ("overflow_smp_running", case_overflow_smp_running),
+    ("overflow_smp_stopped", case_overflow_smp_stopped),
+    ("overflow_core_running", case_overflow_core_running),
+    ("overflow_core_stopped", case_overflow_core_stopped),
+    ("overflow_rst_n_running", case_overflow_rst_n_running),
+    ("overflow_rst_n_stopped", case_overflow_rst_n_stopped),
 ]
 
 
@@ -1536,10 +1709,23 @@ def spacing_problems(case):
             done = sample + periods + RST_N_LOST
             queue_end = float(sample + periods) + 2 + SLOW.ring_op
             control = 0
+        elif op == OP_RING_STOP:
+            start = max(float(sample), queue_end)
+            queue_end = start + SLOW.ring_op + data
+            done = (start + SLOW.ring_effect + SLOW.sync + data + SLOW.core_restart
+                    + SLOW.run_end + SLOW.gap_end)
+            control = 0
+        elif op == OP_CORE_BURST:
+            done = sample + (data >> 8) + (data & 0xFF) + SLOW.run_end + SLOW.gap_end
+        elif op == OP_MID_RESET:
+            done = sample + 18 + SLOW.sync + SLOW.core_restart
+            queue_end = float(sample + 18) + 2 + SLOW.ring_op
+            control = 0
         else:
             done = sample
         critical = (op == OP_RING_WRITE and arg in (REG_SNAPSHOT, REG_CONTROL)
-                    or op in (OP_RST_PULSE, OP_SCAN_RST, OP_CLOCK_STOP))
+                    or op in (OP_RST_PULSE, OP_SCAN_RST, OP_CLOCK_STOP, OP_RING_STOP,
+                              OP_CORE_BURST, OP_MID_RESET))
         if not critical:
             continue
         later = [t for t in case.triggers if t >= sample]

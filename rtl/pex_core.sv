@@ -149,6 +149,7 @@ module pex_core
   sample_t sample_rd_data;
   logic    sample_side_reset;
   logic    overflow_evt;
+  logic    overflow_gap;
 
   sample_capture u_sample_capture (
     .smp_clk   (smp_clk),
@@ -172,7 +173,8 @@ module pex_core
     .rd_valid      (sample_rd_valid),
     .rd_data       (sample_rd_data),
     .rd_side_reset (sample_side_reset),
-    .overflow_evt  (overflow_evt)
+    .overflow_evt  (overflow_evt),
+    .overflow_gap  (overflow_gap)
   );
 
   // ------------------------------------------------------------------
@@ -208,7 +210,7 @@ module pex_core
     .rd_valid         (sample_rd_valid),
     .rd_data          (sample_rd_data),
     .rd_side_reset    (sample_side_reset),
-    .overflow_evt     (overflow_evt),
+    .overflow_gap     (overflow_gap),
     .rd_en            (sample_rd_en),
     .pulse_men        (pulse_men),
     .pulse_wen        (pulse_wen),

@@ -14,7 +14,7 @@ module pulse_front_end
   input  logic        rd_valid,
   input  sample_t     rd_data,
   input  logic        rd_side_reset,
-  input  logic        overflow_evt,
+  input  logic        overflow_gap,
   output logic        rd_en,
 
   output logic        pulse_men,
@@ -68,8 +68,12 @@ module pulse_front_end
     .gclk        (capture_clk)
   );
 
-  always_ff @(posedge capture_clk)
-    in_sample <= rd_data;
+  // A word read in an overflow gap carries a high trigger, so that no
+  // trigger is taken from it or from the first word after the gap
+  always_ff @(posedge capture_clk) begin
+    in_sample      <= rd_data;
+    in_sample.trig <= rd_data.trig | overflow_gap;
+  end
 
   // ------------------------------------------------------------------
   // Stage 1: RSLS, detection, calibration segment
@@ -240,7 +244,7 @@ module pulse_front_end
         above_back2 <= above_back1;
         above_back1 <= stage2_above;
       end
-      if (overflow_evt)
+      if (overflow_gap)
         above_last <= 1'b0;
       else if (stage2_valid)
         above_last <= stage2_above;
@@ -337,10 +341,10 @@ module pulse_front_end
       if (emit) begin
         sample_count     <= sample_count + 11'd1;
         word_trigger     <= trigger;
-        word_range_valid <= (trigger | range_valid) & ~overflow_evt;
+        word_range_valid <= (trigger | range_valid) & ~overflow_gap;
         since_trigger    <= since_next;
       end
-      if (overflow_evt) begin
+      if (overflow_gap) begin
         trig_last   <= 1'b1;
         range_valid <= 1'b0;
       end else if (emit) begin

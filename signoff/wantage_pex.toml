@@ -119,8 +119,8 @@ reason = "reset handshake between the two sides of the FIFO, which form one rese
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_sample_fifo.overflow_toggle"]
-reason = "one toggle for each sample dropped at a full FIFO, counted in the core"
+from   = ["u_core.u_sample_fifo.drop_flag"]
+reason = "drop flag, a level held while the write side sees the FIFO full and counted once per rising edge of its synchronised copy, which also opens the overflow gap"
 
 [[crossing]]
 scheme = "qualified"

@@ -39,7 +39,16 @@ module wantage_pex_tb;
   localparam logic [7:0] OP_PHASE      = 8'h06;
   localparam logic [7:0] OP_SCAN_RST   = 8'h07;
   localparam logic [7:0] OP_CLOCK_STOP = 8'h08;
+  localparam logic [7:0] OP_RING_STOP  = 8'h09;
+  localparam logic [7:0] OP_CORE_BURST = 8'h0A;
+  localparam logic [7:0] OP_MID_RESET  = 8'h0B;
   localparam logic [7:0] OP_END        = 8'hFF;
+
+  // Resets of a MID_RESET event in data[1:0], with data[4] set to keep
+  // clk_core running
+  localparam int RESET_CORE = 1;
+  localparam int RESET_SMP  = 2;
+  localparam int RESET_CHIP = 3;
 
   // Counter flags
   localparam logic [7:0] FLAG_EQUAL    = 8'h00;
@@ -108,6 +117,7 @@ module wantage_pex_tb;
 
   string test_name    = "";
   string case_name    = "";
+  string cases_dir    = "tests/cases/";
   real   core_period  = 8.696;
   int    error_count  = 0;
   bit    traffic_test = 1'b0;
@@ -209,11 +219,23 @@ module wantage_pex_tb;
   // No other bench time step falls in between, because every simulated
   // time step evaluates the whole chip.
 
+  // ring_clk can be held low before a chosen edge for a given time
+  bit  ring_stop_armed = 1'b0;
+  int  ring_stop_edge  = 0;
+  real ring_stop_ns    = 0.0;
+  int  ring_stops      = 0;
+
   initial begin : ring_clock
     #7.7;
     forever begin
       ring_clk = 1'b0;
       #(RING_PERIOD / 2.0);
+      if (ring_edge + 1 == ring_stop_edge) begin
+        $display("%0.3f ns  ring_clk held for %0.1f us", $realtime, ring_stop_ns / 1000.0);
+        #(ring_stop_ns);
+        ring_stop_edge = 0;
+        ring_stops++;
+      end
       ring_edge++;
       ring_edge_time = $realtime;
       ring_clk = 1'b1;
@@ -453,6 +475,13 @@ module wantage_pex_tb;
         last_edge[f] = ring_edge + 1;
         if (b == 31)
           request_sent(burst_request[f]);
+
+        // The request is written one edge after its last bit, and the
+        // clock stops before the edge after that
+        if (b == 31 && ring_stop_armed) begin
+          ring_stop_edge = ring_edge + 3;
+          ring_stop_armed = 1'b0;
+        end
       end
       if (aborted)
         break;
@@ -659,6 +688,11 @@ module wantage_pex_tb;
         end else begin
           ring_write(address, data, value, aborted);
         end
+      end
+      OP_RING_STOP: begin
+        ring_stop_ns = SMP_PERIOD * real'(data);
+        ring_stop_armed = 1'b1;
+        ring_write(REG_CONTROL, 16'h0000, value, aborted);
       end
       OP_RING_CHECK: begin
         ring_read(address, value, aborted);
@@ -954,7 +988,7 @@ module wantage_pex_tb;
     arg = entry[23:16];
     data = entry[15:0];
     case (op)
-      OP_RING_WRITE, OP_RING_CHECK:
+      OP_RING_WRITE, OP_RING_CHECK, OP_RING_STOP:
         ring_queue.push_back(entry[31:0]);
       OP_COUNTERS: begin
         if (int'(arg) >= block_count)
@@ -976,6 +1010,18 @@ module wantage_pex_tb;
           clock_stop(int'(arg), int'(data));
         join_none
       end
+      OP_CORE_BURST: begin
+        smp_hold = 1'b1;
+        fork
+          core_burst(int'(arg), int'(data[15:8]), int'(data[7:0]));
+        join_none
+      end
+      OP_MID_RESET: begin
+        smp_hold = 1'b1;
+        fork
+          mid_reset(int'(arg), int'(data[1:0]), data[4]);
+        join_none
+      end
       OP_END:
         end_seen = 1'b1;
       default:
@@ -994,7 +1040,7 @@ module wantage_pex_tb;
   task automatic drive_samples();
     logic [63:0] word;
     word = '0;
-    for (int index = 0; ; index++) begin
+    for (int index = 0; traffic_go; index++) begin
       @(negedge smp_clk);
       #(SMP_DRIVE);
       run_events(index);
@@ -1014,9 +1060,15 @@ module wantage_pex_tb;
     end
   endtask
 
+  bit driver_busy = 1'b0;
+
   initial begin : sample_driver
-    wait (traffic_go);
-    drive_samples();
+    forever begin
+      wait (traffic_go);
+      driver_busy = 1'b1;
+      drive_samples();
+      driver_busy = 1'b0;
+    end
   end
 
   // ==================================================================
@@ -1034,7 +1086,7 @@ module wantage_pex_tb;
 
   task automatic load_case();
     string directory;
-    directory = {"tests/cases/", case_name, "/"};
+    directory = {cases_dir, case_name, "/"};
     foreach (sample_mem[i])
       sample_mem[i] = '1;
     foreach (event_mem[i])
@@ -1441,6 +1493,236 @@ module wantage_pex_tb;
     smp_hold = 1'b0;
   endtask
 
+  // ------------------------------------------------------------------
+  // Overflow of the sample FIFO
+  // ------------------------------------------------------------------
+
+  int overflow_ops = 0;
+
+  // Entered with smp_clk held. Once the core has read every sample,
+  // clk_core stops and smp_clk runs on, so the FIFO fills with 16 and drops
+  // the rest. After the given number of edges clk_core runs for a few
+  // cycles between two smp_clk edges and stops again, and after more edges
+  // it starts for good.
+  task automatic core_burst(input int cycles, input int writes, input int later);
+    $display("%0.3f ns  smp_clk held at sample %0d, clk_core stopped for %0d + %0d sample writes around a burst of %0d cycles",
+             $realtime, sample_index, writes, later, cycles);
+    #500;
+    stop_core_clock();
+    smp_hold = 1'b0;
+    repeat (writes) @(posedge smp_clk);
+
+    #(SMP_PERIOD / 4.0);
+    core_hold = 1'b0;
+    repeat (cycles) @(posedge clk_core);
+    core_hold = 1'b1;
+    wait (core_stopped);
+
+    repeat (later) @(posedge smp_clk);
+    #(SMP_PERIOD / 4.0);
+    start_core_clock();
+    overflow_ops++;
+  endtask
+
+  task automatic chip_reset_pulse();
+    int accesses;
+    accesses = first_accesses;
+    pulse_count++;
+    rst_n = 1'b0;
+    $display("%0.3f ns  rst_n low for %0.1f ns", $realtime, 2.0 * RING_PERIOD);
+    #(2.0 * RING_PERIOD);
+    rst_n = 1'b1;
+    ring_acquire();
+    ring_release();
+    if (first_accesses != accesses + 1)
+      fail("no ring access in the first cycle after rst_n");
+  endtask
+
+  task automatic control_write(input logic [15:0] value);
+    logic [15:0] answer;
+    bit          aborted;
+    ring_acquire();
+    ring_write(REG_CONTROL, value, answer, aborted);
+    ring_release();
+    if (aborted)
+      fail($sformatf("CONTROL write of %04h cut by rst_n", value));
+  endtask
+
+  // CONTROL cleared and read back in the next frame, the first access
+  // after the reset ends
+  task automatic control_release();
+    bit aborted;
+    ring_acquire();
+    burst_request[0] = {1'b1, REG_CONTROL, 8'h00, 16'h0000};
+    burst_request[1] = {1'b0, REG_CONTROL, 8'h00, 16'h0000};
+    ring_burst(2, 0, aborted);
+    ring_release();
+    if (aborted)
+      fail("CONTROL release cut by rst_n");
+    else if (burst_response[1][15:0] !== 16'h0000)
+      fail($sformatf("CONTROL reads %04h right after its release", burst_response[1][15:0]));
+    else
+      first_accesses++;
+  endtask
+
+  task automatic held_counters(input int block);
+    bit aborted;
+    ring_acquire();
+    read_counters(aborted);
+    ring_release();
+    if (aborted)
+      fail("counter read with smp_clk held cut by rst_n");
+    else
+      compare_counters(block);
+  endtask
+
+  // Entered with smp_clk held. clk_core stops once the core has read every
+  // sample and the FIFO fills with 16, so that one domain is reset with
+  // its drop flag set, with clk_core running or stopped. The counters are
+  // read with smp_clk still held, before the reset where clk_core runs and
+  // after it where clk_core was stopped.
+  task automatic mid_reset(input int block, input int kind, input bit running);
+    string name;
+    name = (kind == RESET_CORE) ? "CONTROL.CORE_RST" : (kind == RESET_SMP) ? "CONTROL.SMP_RST" : "rst_n";
+    $display("%0.3f ns  smp_clk held at sample %0d, %s in mid-overflow with clk_core %s",
+             $realtime, sample_index, name, running ? "running" : "stopped");
+    #500;
+    stop_core_clock();
+
+    // A sample reset asserts at the third smp_clk edge after CONTROL, so
+    // CONTROL is written with 15 samples in the FIFO. The 16th fills it,
+    // and the next one is the first drop, seen by a running core before
+    // the reset clears the flag.
+    if (kind == RESET_SMP) begin
+      smp_hold = 1'b0;
+      repeat (15) @(posedge smp_clk);
+      smp_hold = 1'b1;
+      control_write(16'h0002);
+      smp_hold = 1'b0;
+      @(posedge smp_clk);
+      if (running) begin
+        #(SMP_PERIOD / 4.0);
+        start_core_clock();
+      end
+      repeat (2) @(posedge smp_clk);
+      smp_hold = 1'b1;
+      #1000;
+      control_release();
+      if (!running)
+        start_core_clock();
+      #1000;
+      held_counters(block);
+    end else begin
+      smp_hold = 1'b0;
+      repeat (17) @(posedge smp_clk);
+      smp_hold = 1'b1;
+      #(SMP_PERIOD / 4.0);
+      if (running) begin
+        start_core_clock();
+        #1000;
+        held_counters(block);
+      end
+      if (kind == RESET_CORE) begin
+        control_write(16'h0001);
+        if (!running)
+          start_core_clock();
+        #1000;
+        control_release();
+      end else begin
+        chip_reset_pulse();
+        if (!running)
+          start_core_clock();
+      end
+      #3000;
+      if (!running)
+        held_counters(block);
+    end
+    $display("%0.3f ns  smp_clk runs on", $realtime);
+    overflow_ops++;
+    smp_hold = 1'b0;
+  endtask
+
+  // Cases of the overflow run, each from a chip reset
+  string overflow_cases [9] = '{
+    "overflow_counter", "overflow_ring", "overflow_burst",
+    "overflow_smp_running", "overflow_smp_stopped", "overflow_core_running",
+    "overflow_core_stopped", "overflow_rst_n_running", "overflow_rst_n_stopped"
+  };
+
+  task automatic clear_case();
+    sample_count = 0;
+    event_count = 0;
+    report_count = 0;
+    block_count = 0;
+    event_next = 0;
+    sample_index = 0;
+    end_seen = 1'b0;
+    samples_done = 1'b0;
+    current_phase = 0;
+    ready_request = 1'b1;
+    got_report.delete();
+    got_phase.delete();
+    counter_before = '{default: '0};
+    cut_blocks = 0;
+    swap_issues = 0;
+  endtask
+
+  // rst_n in the phase that the power-on pulse has against smp_clk, for
+  // the next case of the run. Its first access is left out, as at power-on.
+  task automatic restart_chip();
+    traffic_go = 1'b0;
+    wait (!driver_busy);
+    first_access = 1'b0;
+    @(posedge smp_clk);
+    #22.2;
+    rst_n = 1'b0;
+    #(4.0 * SMP_PERIOD);
+    rst_n = 1'b1;
+    wait (ring_ready);
+    first_access = 1'b1;
+  endtask
+
+  task automatic run_overflow();
+    int    errors;
+    int    failed;
+    int    ops;
+    int    ran;
+    string only;
+    only = case_name;
+    failed = 0;
+    ran = 0;
+    first_access = 1'b1;
+    foreach (overflow_cases[k]) begin
+      if (only != "overflow" && only != overflow_cases[k])
+        continue;
+      if (only == "overflow" && k > 0)
+        restart_chip();
+      case_name = overflow_cases[k];
+      clear_case();
+      load_case();
+      watchdog_ns = $realtime + 500000.0 + 2.0 * SMP_PERIOD * real'(sample_count);
+      errors = error_count;
+      ops = overflow_ops + clock_stops + ring_stops;
+      ran++;
+      if (only == "overflow" && k > 0)
+        repeat (3) @(posedge smp_clk);
+      else
+        start_after_reset();
+      run_traffic();
+      if (overflow_ops + clock_stops + ring_stops != ops + 1)
+        fail($sformatf("case %s ran %0d overflow event(s), expected 1", case_name,
+                       overflow_ops + clock_stops + ring_stops - ops));
+      errors = error_count - errors;
+      if (errors != 0)
+        failed++;
+      $display("SUBCASE %s %s  %0d error(s)", case_name, (errors == 0) ? "PASS" : "FAIL", errors);
+    end
+    if (ran == 0)
+      fail($sformatf("no overflow case is named %s", only));
+    else
+      $display("overflow cases: %0d run, %0d failed", ran, failed);
+  endtask
+
   task automatic run_resets();
     first_access = 1'b1;
     fork
@@ -1732,6 +2014,8 @@ module wantage_pex_tb;
     end
     if (!$value$plusargs("case=%s", case_name))
       case_name = test_name;
+    if ($value$plusargs("cases=%s", cases_dir) == 0)
+      cases_dir = "tests/cases/";
     verbose = $test$plusargs("verbose");
     if ($value$plusargs("period_ns=%f", core_period) == 0)
       core_period = 8.696;
@@ -1741,6 +2025,8 @@ module wantage_pex_tb;
       "basic", "garble", "workload", "pipeline", "edges", "backpressure", "resets", "bist",
       "testpoints":
         traffic_test = 1'b1;
+      "overflow":
+        traffic_test = 1'b0;
       "testport":
         traffic_test = 1'b0;
       default: begin
@@ -1755,6 +2041,10 @@ module wantage_pex_tb;
       watchdog_ns = 500000.0;
     end
 
+    if (test_name == "overflow") begin
+      run_overflow();
+      finish_run();
+    end
     start_after_reset();
     case (test_name)
       "testport":   run_testport();
