@@ -14,7 +14,8 @@ module decoder_queue #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic [WIDTH-1:0] head,
-  output logic             empty
+  output logic             empty,
+  output logic             room
 );
 
   localparam int POINTER_WIDTH = $clog2(DEPTH);
@@ -32,6 +33,11 @@ module decoder_queue #(
   assign empty = (level == '0);
   assign full  = (level == (POINTER_WIDTH + 1)'(DEPTH));
   assign head  = entry[read_pointer];
+
+  // Room for a read of the sample FIFO: the word being read and the two
+  // that can still be in the front end's pipeline, since it reads at most
+  // every second cycle and takes four cycles to push
+  assign room  = (level <= (POINTER_WIDTH + 1)'(DEPTH - 3));
 
   // Pointers
   always_ff @(posedge clk or negedge core_rst_n) begin

@@ -200,6 +200,7 @@ module pex_core
   logic        word_mode_c;
   logic        word_range_valid;
   logic [15:0] word_n;
+  logic        queue_room;
 
   pulse_front_end u_pulse_front_end (
     .clk              (clk_core),
@@ -211,6 +212,7 @@ module pex_core
     .rd_data          (sample_rd_data),
     .rd_side_reset    (sample_side_reset),
     .overflow_gap     (overflow_gap),
+    .queue_room       (queue_room),
     .rd_en            (sample_rd_en),
     .pulse_men        (pulse_men),
     .pulse_wen        (pulse_wen),
@@ -262,6 +264,7 @@ module pex_core
     .word_mode_c      (word_mode_c),
     .word_range_valid (word_range_valid),
     .word_n           (word_n),
+    .queue_room       (queue_room),
     .store_rd_req     (store_rd_req),
     .store_rd_addr    (store_rd_addr),
     .store_rd_gnt     (store_rd_gnt),

@@ -15,6 +15,7 @@ module pulse_front_end
   input  sample_t     rd_data,
   input  logic        rd_side_reset,
   input  logic        overflow_gap,
+  input  logic        queue_room,
   output logic        rd_en,
 
   output logic        pulse_men,
@@ -48,8 +49,10 @@ module pulse_front_end
   sample_t in_sample;
 
   // One word every second cycle at most, so that every other port cycle
-  // is left for decoder reads of the pulse store.
-  assign rd_en = rd_valid & settings_ready & ~rd_side_reset & ~read_last;
+  // is left for decoder reads of the pulse store, and only while the
+  // decoder's queue has room for every word that can still come out of
+  // this pipeline. A backlog therefore waits in the sample FIFO.
+  assign rd_en = rd_valid & settings_ready & ~rd_side_reset & ~read_last & queue_room;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -19,6 +19,7 @@ module reply_decoder
   input  logic             word_mode_c,
   input  logic             word_range_valid,
   input  logic [15:0]      word_n,
+  output logic             queue_room,
 
   output logic             store_rd_req,
   output logic [8:0]       store_rd_addr,
@@ -105,7 +106,9 @@ module reply_decoder
   assign pop = (state == IDLE) & ~queue_empty;
 
   // Eight words cover four replies decoded back to back while leading
-  // edges keep arriving every second sample.
+  // edges keep arriving every second sample. The front end reads the
+  // sample FIFO only while the queue has room (queue_room), so no word
+  // meets a full queue and a backlog waits in the sample FIFO.
   decoder_queue #(
     .WIDTH ($bits(item_t)),
     .DEPTH (8)
@@ -118,7 +121,8 @@ module reply_decoder
     .push_data  (push_item),
     .pop        (pop),
     .head       (head),
-    .empty      (queue_empty)
+    .empty      (queue_empty),
+    .room       (queue_room)
   );
 
   // Current word
