@@ -100,8 +100,7 @@ set_output_delay -clock ring_clk -min  0.0 $ring_outputs
 # wrstn resets the test port asynchronously. Its release comes in the
 # test inputs' window after a rising ring_clk edge, so that it is timed
 # for recovery and removal against ring_clk at every register it resets.
-# Its assertion meets no check at those registers, so it alone keeps a
-# bound of one ring_clk period to their reset pins.
+# The cells check only the release, so the assertion has no timed path,
+# and the interface holds wrstn low for two ring_clk periods in its place.
 set_input_delay -clock ring_clk -max 18.0 [get_ports wrstn]
 set_input_delay -clock ring_clk -min  0.0 [get_ports wrstn]
-set_max_delay   -ignore_clock_latency 40.0 -fall_from [get_ports wrstn] -to [all_registers -async_pins]

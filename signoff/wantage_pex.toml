@@ -98,6 +98,14 @@ fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2
 max_fanout  = 8
 max_slew_ns = 1.0
 
+# wrstn is released in the test inputs' window after a rising ring_clk
+# edge, which times its release for recovery and removal. Scan shift
+# takes the window of every port.
+[[timing.port]]
+name      = ["wrstn"]
+modes     = ["func", "capture", "bist"]
+input_pct = [0.0, 45.0]
+
 [[timing.macro_pin]]
 name   = ["*rpt_data*/pad", "*rpt_valid*/pad", "*rpt_last*/pad", "*ring_out*/pad", "*ring_sync_out*/pad", "*wso*/pad"]
 reason = "the 16 mA output pads drive the specification's 10 pF board load, which lies above their 2.1 pF Liberty limit but inside their delay tables"
@@ -221,10 +229,6 @@ scheme = "reset"
 from   = ["rst_n"]
 reason = "the board's reset, asserted asynchronously and released through a reset synchroniser in each domain"
 
-[[crossing]]
-scheme = "other"
-from   = ["wrstn"]
-reason = "the test port reset clears the WIR and its data registers directly, as the wrapper rules require, and is released while ring_clk is idle"
 
 # ------------------------------------------------------------------
 # Netlist structure and inserted test logic
