@@ -14,9 +14,7 @@ include flow/flow.mk
 -include scripts/test_points.mk
 -include scripts/decap/decap.mk
 -include scripts/checks.mk
--include scripts/mask_compare.mk
 -include $(sort $(wildcard dft/*.mk))
--include flow/eco.mk eco/eco.mk eco/bench.mk eco/checks.mk eco/signoff.mk
 
 # ------------------------------------------------------------------
 # Reference model cases
@@ -44,6 +42,9 @@ bench:
 # sign-off's benches must not, so it runs apart in the simulator
 -include tb/probe.mk
 
+# The word queue cases against the RTL before the queue's read hold
+-include tb/control.mk
+
 # The placement stage writes its DEF beside the database
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_RESULTS)/3_place.def \
@@ -53,11 +54,9 @@ early: place
 # Continuous integration
 # ------------------------------------------------------------------
 
-# The function checks, the test point probe, the RTL against release 1.2,
-# the pattern generator's known answer, the flow through placement, the
-# equivalence of its netlist, the observation trees, early sign-off of all
-# four modes, the floorplan check and the scan chain check, then the
-# function checks of release 1.4's patched design and the control run of
-# its testbench on release 1.3's RTL
-ci: check_cases bench bench_probe rtl_equiv atpg_check place equiv obs_trees obs_trees_control early \
-    check_floorplan scan_check eco_function eco_bench_control
+# The function checks, the test point probe, the word queue cases'
+# control run, the pattern generator's known answer, the flow through
+# placement, the equivalence of its netlist, the observation trees, early
+# sign-off of all four modes, the floorplan check and the scan chain check
+ci: check_cases bench bench_probe bench_control atpg_check place equiv obs_trees obs_trees_control early \
+    check_floorplan scan_check

@@ -395,10 +395,14 @@ SIGNOFF_REPORT_CHECKS  = bist_netlist
 
 # Threads: 6 for the sign-off, 6 for the pattern lane, 2 to 4 for the rest
 SIGNOFF_THREADS = 6
+
+# Extra options of the whole sign-off run, such as --record when a new
+# layout's figures are recorded
+SIGNOFF_OPTIONS ?=
 SIGNOFF_OWN     = SCAN_LAYOUT=$(FLOW_RESULTS)/6_final.odb CHECKS_SIGNOFF_RUN=$(SIGNOFF_RC) \
                   HANDOFF_RC_FROM=$(PROJECT_DIR)/build/signoff/$(SIGNOFF_RC) ATPG_THREADS=6
 
-signoff_base:
+signoff:
 	@cd $(PROJECT_DIR); mkdir -p $(FLOW_BUILD); rm -f $(SIGNOFF_SUMMARY); \
 	step() { name=$$1; shift; log=$(FLOW_BUILD)/signoff_$$name.log; \
 	  if "$$@" > $$log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
@@ -410,7 +414,7 @@ signoff_base:
 	  --out build/signoff/$(SIGNOFF_RC); \
 	step views $(MAKE) --no-print-directory atpg_build $(LAYOUT_NETLIST) $(HANDOFF)/$(DESIGN_TOP).chains \
 	  sdf $(SIGNOFF_OWN); \
-	step signoff signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/full & \
+	step signoff signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out build/signoff/full & \
 	own $(SIGNOFF_PATTERN_CHECKS) & \
 	own $(SIGNOFF_LAYOUT_CHECKS); \
 	step checks $(MAKE) --no-print-directory -k $(SIGNOFF_NETLIST_CHECKS) $(SIGNOFF_OWN); \
@@ -425,7 +429,7 @@ signoff_base:
 
 .PHONY: synth cells floorplan place cts global_route route final gds route_estimate \
         handoff handoff_layout handoff_gds handoff_lef handoff_lib handoff_netlist handoff_spef handoff_sdc \
-        handoff_chains handoff_pads handoff_spares handoff_timing signoff_base check_floorplan place_image \
+        handoff_chains handoff_pads handoff_spares handoff_timing signoff check_floorplan place_image \
         route_image \
         clean_flow
 
