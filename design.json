@@ -86,7 +86,8 @@
       "+test=bist",
       "+test=testport",
       "+test=testpoints",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -24,7 +24,8 @@ ROWS = 512
 FIFO_DEPTH = 16
 SAMPLE_FIFO_DEPTH = 16
 ROOM_NEEDED = 8
-CORE_SAMPLES = 8.696 / 50.0
+SAMPLE_NS = 50.0
+CORE_SAMPLES = 8.696 / SAMPLE_NS
 INVALIDATION_SAMPLES = 512 * CORE_SAMPLES
 
 # The first sample taken after rst_n rises is captured at the sixth rising edge
@@ -111,6 +112,7 @@ OP_CLOCK_STOP = 0x08
 OP_RING_STOP = 0x09
 OP_CORE_BURST = 0x0A
 OP_MID_RESET = 0x0B
+OP_CORE_PAUSE = 0x0C
 OP_END = 0xFF
 
 # Resets of a MID_RESET event in data[1:0], with data[4] set to keep
@@ -118,6 +120,9 @@ OP_END = 0xFF
 RESET_CORE = 1
 RESET_SMP = 2
 RESET_CHIP = 3
+
+# Words that the sample FIFO may hold in transit when clk_core stops
+PAUSE_TRANSIT = 4
 
 # Reset window of a MID_RESET event, as a ring action of the model only
 OP_MID_WINDOW = 0x100
@@ -406,6 +411,14 @@ class Run:
                 run_end = sample + before + after - 1 + profile.run_end
                 self.stop_drops.append((float(first_drop), float(run_end)))
                 self._overflow(sample + before, sample - 1, run_end + profile.gap_end)
+            elif op == OP_CORE_PAUSE:
+                # clk_core held for data ns while smp_clk runs on. The core
+                # reads the buffered samples in order once its clock runs, so
+                # the sample-domain result is unchanged, as long as the FIFO
+                # takes every sample written meanwhile.
+                if math.ceil(data / SAMPLE_NS) + PAUSE_TRANSIT > SAMPLE_FIFO_DEPTH:
+                    self.problems.append("clk_core pause at sample %d can fill the sample FIFO"
+                                         % sample)
             elif op == OP_MID_RESET:
                 if queue_end > sample:
                     self.problems.append("ring frame in flight at the reset in mid-overflow, "

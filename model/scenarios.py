@@ -16,7 +16,8 @@ from pex_model import (  # noqa: E402
     calibration_angle, make_sample, read_case, range_of,
     report_lines, signed,
     OP_RING_WRITE, OP_RING_CHECK, OP_RPT_READY, OP_RST_PULSE, OP_COUNTERS,
-    OP_PHASE, OP_SCAN_RST, OP_CLOCK_STOP, OP_RING_STOP, OP_CORE_BURST, OP_MID_RESET, OP_END,
+    OP_PHASE, OP_SCAN_RST, OP_CLOCK_STOP, OP_RING_STOP, OP_CORE_BURST, OP_MID_RESET,
+    OP_CORE_PAUSE, OP_END,
     RESET_CORE, RESET_SMP, RESET_CHIP,
     REG_CAPABILITY, REG_CONTROL, REG_SNAPSHOT, REG_DET_THRESH, REG_RSLS_MARGIN,
     REG_AMP_TOL, REG_ANG_TOL, REG_RNG_TOL, REG_AZ_WIN, REG_AZ_CLOSE, REG_CODE_TOL,
@@ -174,6 +175,8 @@ class Case:
         self.mode_c = 0
         self.sweeps = 0
         self.triggers = []
+        self.noise = True
+        self.video = {}
 
     # Sample stream
 
@@ -252,7 +255,7 @@ class Case:
         sums = [0] * length
         diffs = [0] * length
         ctrls = [0] * length
-        for g in range(length):
+        for g in range(length if self.noise else 0):
             s = 8 + rng.randrange(48)
             sums[g] = s
             diffs[g] = min(1023, max(0, s + rng.randrange(-20, 21)))
@@ -265,6 +268,8 @@ class Case:
                     sums[g] = amp
                     diffs[g] = amp + index - 512
                     ctrls[g] = max(0, min(1023, ctrl - rng.randrange(0, 8)))
+        for g, (s, d, c) in self.video.items():
+            sums[g], diffs[g], ctrls[g] = s, d, c
         return [make_sample(sums[g], diffs[g], ctrls[g], self.azs[g], self.trigs[g], self.modes[g])
                 for g in range(length)]
 
@@ -383,6 +388,10 @@ class Case:
         if kind == RESET_CHIP:
             self.registers = dict(RESET_VALUES)
             self.core = dict(RESET_VALUES)
+
+    def core_pause(self, nanoseconds, at=None):
+        """clk_core held in mid-traffic for a time that the sample FIFO covers."""
+        self.event(OP_CORE_PAUSE, 0, nanoseconds, at)
 
     def settle(self, margin=400):
         """Idle until the last snapshot has landed, plus a margin."""
@@ -1601,6 +1610,69 @@ def case_overflow_rst_n_stopped():
                           ("6651", "6652", "6653", "6654", "6655"))
 
 
+# --------------------------------------------------------------------
+# Cases: clk_core restart under the densest load
+# --------------------------------------------------------------------
+
+# Sample numbers below count from the case's origin, which follows the
+# settings and their snapshot. From sample 856 on every leading edge finds
+# an F1 406 samples earlier, so four replies decode back to back and the
+# rest are fifth replies, while the backlog of the pause is read.
+RESTART_PAUSE_AT = 856
+RESTART_PAUSE_NS = 550
+RESTART_RUNS_AT = RESTART_PAUSE_AT + 11
+RESTART_DENSE = (450, 1850)
+RESTART_REPLY_AT = 2377
+RESTART_CLOSE_AT = 4000
+
+
+def restart_case(name, seed, after):
+    case = Case(name, seed, "clk_core stopped for %d ns under a leading edge every second "
+                "sample, Mode C trigger %d samples after the restart" % (RESTART_PAUSE_NS, after))
+    case.strict = False
+    case.noise = False
+    case.write(REG_AMP_TOL, 30)
+    case.write(REG_AZ_CLOSE, 40)
+    case.snapshot()
+    case.settle(400)
+    origin = case.now()
+
+    # Mode A sweep, then the Mode C sweep with one reply, and the closing trigger
+    trigger = RESTART_RUNS_AT + after
+    case.idle(10)
+    case.sweep(trigger - 10, 900, trig_len=2)
+    case.sweep(RESTART_CLOSE_AT - trigger, 930,
+               [Reply(RESTART_REPLY_AT - trigger, 800, 0, 0o2470, label="C1")],
+               mode_c=1, trig_len=2)
+    closing_trigger(case, 2400)
+
+    # Leading edges every second sample, sum and difference 600 +/- 20
+    for g in range(*RESTART_DENSE):
+        if g % 2 == 0:
+            level = 600 + case.rng.randint(-20, 20)
+            case.video[origin + g] = (level, level, 0)
+    case.core_pause(RESTART_PAUSE_NS, at=origin + RESTART_PAUSE_AT)
+    case.notes += [
+        "sample numbers from the origin at sample %d: Mode A trigger at 10, leading edges "
+        "every second sample from %d to %d, clk_core held for %d ns at %d, Mode C trigger at "
+        "%d, reply C1 at %d, closing trigger at %d"
+        % (origin, RESTART_DENSE[0], RESTART_DENSE[1] - 1, RESTART_PAUSE_NS, RESTART_PAUSE_AT,
+           trigger, RESTART_REPLY_AT, RESTART_CLOSE_AT),
+        "the Mode A plot is reported in the pass after the Mode C trigger, and the replies "
+        "after it as Mode C plots at the closing trigger",
+    ]
+    case.finish()
+    return case
+
+
+def case_restart_10():
+    return restart_case("restart_10", 9201, 10)
+
+
+def case_restart_14():
+    return restart_case("restart_14", 9202, 14)
+
+
 CASE_BUILDERS = [
     ("basic", case_basic),
     ("garble", case_garble),
@@ -1620,6 +1692,8 @@ CASE_BUILDERS = [
     ("overflow_core_stopped", case_overflow_core_stopped),
     ("overflow_rst_n_running", case_overflow_rst_n_running),
     ("overflow_rst_n_stopped", case_overflow_rst_n_stopped),
+    ("restart_10", case_restart_10),
+    ("restart_14", case_restart_14),
 ]
 
 

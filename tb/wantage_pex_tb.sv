@@ -42,6 +42,7 @@ module wantage_pex_tb;
   localparam logic [7:0] OP_RING_STOP  = 8'h09;
   localparam logic [7:0] OP_CORE_BURST = 8'h0A;
   localparam logic [7:0] OP_MID_RESET  = 8'h0B;
+  localparam logic [7:0] OP_CORE_PAUSE = 8'h0C;
   localparam logic [7:0] OP_END        = 8'hFF;
 
   // Resets of a MID_RESET event in data[1:0], with data[4] set to keep
@@ -1022,6 +1023,11 @@ module wantage_pex_tb;
           mid_reset(int'(arg), int'(data[1:0]), data[4]);
         join_none
       end
+      OP_CORE_PAUSE: begin
+        fork
+          core_pause(real'(data));
+        join_none
+      end
       OP_END:
         end_seen = 1'b1;
       default:
@@ -1434,6 +1440,18 @@ module wantage_pex_tb;
     wait (!core_stopped);
   endtask
 
+  // clk_core held in mid-traffic for less time than the sample FIFO covers,
+  // so the core reads the backlog once its clock runs again
+  int core_pauses = 0;
+
+  task automatic core_pause(input real pause_ns);
+    stop_core_clock();
+    $display("%0.3f ns  clk_core stopped for %0.1f ns at sample %0d", $realtime, pause_ns, sample_index);
+    #(pause_ns);
+    start_core_clock();
+    core_pauses++;
+  endtask
+
   // rst_n while clk_core is stopped. The core cannot leave reset to ask for
   // its fresh snapshot, so no copy is pending and SNAPSHOT[0] reads 0.
   task automatic stopped_core_reset();
@@ -1642,12 +1660,13 @@ module wantage_pex_tb;
     smp_hold = 1'b0;
   endtask
 
-  // Cases of the overflow run, each from a chip reset
-  string overflow_cases [9] = '{
+  // Cases of the overflow and restart runs
+  string overflow_cases [$] = '{
     "overflow_counter", "overflow_ring", "overflow_burst",
     "overflow_smp_running", "overflow_smp_stopped", "overflow_core_running",
     "overflow_core_stopped", "overflow_rst_n_running", "overflow_rst_n_stopped"
   };
+  string restart_cases [$] = '{"restart_10", "restart_14"};
 
   task automatic clear_case();
     sample_count = 0;
@@ -1682,45 +1701,50 @@ module wantage_pex_tb;
     first_access = 1'b1;
   endtask
 
-  task automatic run_overflow();
+  function automatic int clock_events();
+    return overflow_ops + clock_stops + ring_stops + core_pauses;
+  endfunction
+
+  // Each case from a chip reset, with one clock event in it. +case= picks
+  // one case, and each prints its own verdict.
+  task automatic run_cases(input string names [$]);
     int    errors;
     int    failed;
-    int    ops;
+    int    events;
     int    ran;
     string only;
     only = case_name;
     failed = 0;
     ran = 0;
     first_access = 1'b1;
-    foreach (overflow_cases[k]) begin
-      if (only != "overflow" && only != overflow_cases[k])
+    foreach (names[k]) begin
+      if (only != test_name && only != names[k])
         continue;
-      if (only == "overflow" && k > 0)
+      if (ran > 0)
         restart_chip();
-      case_name = overflow_cases[k];
+      case_name = names[k];
       clear_case();
       load_case();
       watchdog_ns = $realtime + 500000.0 + 2.0 * SMP_PERIOD * real'(sample_count);
       errors = error_count;
-      ops = overflow_ops + clock_stops + ring_stops;
-      ran++;
-      if (only == "overflow" && k > 0)
+      events = clock_events();
+      if (ran > 0)
         repeat (3) @(posedge smp_clk);
       else
         start_after_reset();
+      ran++;
       run_traffic();
-      if (overflow_ops + clock_stops + ring_stops != ops + 1)
-        fail($sformatf("case %s ran %0d overflow event(s), expected 1", case_name,
-                       overflow_ops + clock_stops + ring_stops - ops));
+      if (clock_events() != events + 1)
+        fail($sformatf("case %s ran %0d clock event(s), expected 1", case_name, clock_events() - events));
       errors = error_count - errors;
       if (errors != 0)
         failed++;
       $display("SUBCASE %s %s  %0d error(s)", case_name, (errors == 0) ? "PASS" : "FAIL", errors);
     end
     if (ran == 0)
-      fail($sformatf("no overflow case is named %s", only));
+      fail($sformatf("no %s case is named %s", test_name, only));
     else
-      $display("overflow cases: %0d run, %0d failed", ran, failed);
+      $display("%s cases: %0d run, %0d failed", test_name, ran, failed);
   endtask
 
   task automatic run_resets();
@@ -2025,7 +2049,7 @@ module wantage_pex_tb;
       "basic", "garble", "workload", "pipeline", "edges", "backpressure", "resets", "bist",
       "testpoints":
         traffic_test = 1'b1;
-      "overflow":
+      "overflow", "restart":
         traffic_test = 1'b0;
       "testport":
         traffic_test = 1'b0;
@@ -2042,7 +2066,11 @@ module wantage_pex_tb;
     end
 
     if (test_name == "overflow") begin
-      run_overflow();
+      run_cases(overflow_cases);
+      finish_run();
+    end
+    if (test_name == "restart") begin
+      run_cases(restart_cases);
       finish_run();
     end
     start_after_reset();
