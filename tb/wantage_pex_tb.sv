@@ -22,6 +22,7 @@ module wantage_pex_tb;
   localparam real RING_PERIOD     = 40.0;
   localparam real SMP_DRIVE       = 6.0;
   localparam real RING_DRIVE      = 10.0;
+  localparam real WRSTN_WINDOW    = 18.0;
   localparam real QUIET_NS        = 20000.0;
   localparam real SHORT_RST_NS    = 2.0;
 
@@ -1247,15 +1248,29 @@ module wantage_pex_tb;
       fail($sformatf("WIR captured %03b in the first cycle after wrstn, expected 001", data_out[2:0]));
   endtask
 
-  // Release wrstn 5 ns after the controls of a WIR capture are set
+  // wrstn rises with the controls of a WIR capture, as a test input after
+  // a rising ring_clk edge, so that recovery at the next edge is met
   task automatic wrstn_release();
+    if ($realtime != ring_edge_time)
+      @(posedge ring_clk);
     #(RING_DRIVE);
     select_wir = 1'b1;
     capture_wr = 1'b1;
-    #5.0;
     wrstn = 1'b1;
     wrstn_releases++;
   endtask
+
+  // wrstn may rise only 0 to 18 ns after a rising ring_clk edge, the
+  // window of the other test inputs. A release while ring_clk is held low
+  // falls outside it as well.
+  initial begin : wrstn_window
+    forever begin
+      @(posedge wrstn);
+      if ($realtime > 0.0 && $realtime - ring_edge_time > WRSTN_WINDOW)
+        fail($sformatf("wrstn released %0.3f ns after the rising ring_clk edge, outside 0 to %0.1f ns",
+                       $realtime - ring_edge_time, WRSTN_WINDOW));
+    end
+  end
 
   initial begin : test_port_power_on
     #20.0;
@@ -1275,7 +1290,6 @@ module wantage_pex_tb;
     logic [63:0] data_out;
     logic        unused;
     logic        bit_out;
-    @(posedge ring_clk);
     wrstn_release();
     data_out = '0;
     for (int j = 0; j < 3; j++) begin
