@@ -247,7 +247,7 @@ reason = "the board's reset, asserted asynchronously and released through a rese
 [[crossing]]
 scheme = "other"
 from   = ["wrstn"]
-reason = "the test port reset clears the WIR and its data registers directly, as the wrapper rules require, and is released while ring_clk is idle"
+reason = "the test port reset clears the WIR and its data registers directly. The change keeps release 1.3's constraints, which bound its release by a maximum delay of one ring_clk period from the pin and do not time it against ring_clk, so this layout is defined only for a release with ring_clk idle"
 
 # ------------------------------------------------------------------
 # Netlist structure and inserted test logic
