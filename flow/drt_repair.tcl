@@ -34,7 +34,16 @@ proc net_pins {} {
 
 set pins_before [net_pins]
 global_route -start_incremental
+# The test port's mode registers hold every mode by case analysis, so the
+# repair reads the nets behind them, the test point selects among them,
+# as constants with no slew, while the sign-off timer judges their slew.
+# Slew and load are repaired with that case analysis lifted in func, and
+# it is set again before the hold repair.
+set mode_pins [get_pins {u_core.u_test_port.scan_mode*/Q u_core.u_test_port.bist_run*/Q u_core.u_test_port.bist_fault*/Q}]
+unset_case_analysis $mode_pins
 repair_design -slew_margin $::env(DRT_SLEW_MARGIN) -cap_margin $::env(DRT_SLEW_MARGIN)
+set_case_analysis 0 $mode_pins
+
 repair_timing -hold -hold_margin $::env(DRT_HOLD_MARGIN)
 set ::obs_pin_slew $::env(OBS_PIN_SLEW)
 source $::env(DESIGN_DIR)/obs_taps.tcl
