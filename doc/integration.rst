@@ -309,10 +309,14 @@ uncertainty, which must cover the jitter of the board's clocks.
 ==========  ==============  ==========  ================================================
 Clock       Pad             Frequency   Board
 ==========  ==============  ==========  ================================================
-clk_core    south, slot 0   115 MHz     free-running, no relation to the other clocks
+clk_core    south, slot 0   115 MHz     no relation to the other clocks, may stop
 smp_clk     west, slot 16   20 MHz      forwarded with the sample bus, both edges used
 ring_clk    south, slot 4   25 MHz      control ring host, and WRCK of the test port
 ==========  ==============  ==========  ================================================
+
+``clk_core`` may stop in functional use. The samples then wait in the
+sample FIFO, or are dropped and counted as the design specification,
+section 2.2, gives.
 
 ``smp_clk`` carries data on both edges, and the constraints place its
 falling edge at 25 ns. A duty cycle away from 50% takes its difference
@@ -755,10 +759,11 @@ register's power-up value, which the flush fails whatever it is.
 7.5 Memory BIST
 ---------------
 
-BIST runs March C- on all 11 macros at once on ``clk_core`` at 115 MHz
-and takes about 5,200 core cycles (45 us). The core is held in reset for
-the whole run, so reports and samples stop and the counters clear. A run
-is made as follows.
+BIST runs March C- on all 11 macros at once on ``clk_core`` at 115 MHz,
+and a capture reads done about 44.8 us after the update edge that starts
+the run (interface specification, section 5). The core is held in reset
+for the whole run, so reports and samples stop and the counters clear. A
+run is made as follows.
 
 1. With ``clk_core`` and ``ring_clk`` running, release ``wrstn`` and load
    BIST (100). The update starts the run.
@@ -1200,7 +1205,14 @@ release 1.3.
      - rises by 1 for each run of drops
    * - N samples dropped behind a stopped ``clk_core``
      - rises by N mod 2
-     - rises by 1
+     - rises by 1, or by 0 with no overflow gap if the flag has fallen
+       before ``clk_core`` restarts
+   * - Two runs with no rising edge of ``clk_core`` sampling the flag
+       clear between them, as when ``clk_core`` stops again within a few
+       cycles of restarting
+     - rises by the parity of the drops between two rising edges of
+       ``clk_core``
+     - rises by 1 for both runs
    * - ``ring_clk`` stopped in the snapshot wait, any length
      - rises by every drop
      - rises by 1

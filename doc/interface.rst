@@ -21,7 +21,9 @@ smp_clk             in    west    (clock)     20 MHz, forwarded with the sample 
 smp_d[14:0]         in    west    smp_clk     both edges, valid 11 ns after each edge,
                                               held 2 ns after the next
 az[11:0]            in    north   smp_clk     rising edge, as smp_d
-trig                in    north   smp_clk     rising edge, as smp_d
+trig                in    north   smp_clk     rising edge, as smp_d. Marks range zero,
+                                              the sample at which the F1 of a reply
+                                              from zero range arrives
 mode_c              in    north   smp_clk     rising edge, as smp_d
 rpt_data[15:0]      out   east    smp_clk     valid 12 ns after the rising edge
 rpt_valid           out   east    smp_clk     valid 12 ns after the rising edge
@@ -86,7 +88,9 @@ rising edge of ``smp_clk``. A word transfers at a rising edge where
 ``rpt_data`` stays unchanged until the word transfers. ``rpt_last`` marks
 the fourth word. Bits 63:48 of the report go first. The port sends at most
 one word a cycle and may send the words of consecutive reports back to
-back. ``rpt_valid`` is low while no report is waiting.
+back. Once a report is on the port, ``rpt_valid`` stays high until its
+fourth word has transferred, and only ``rst_n`` cuts it short.
+``rpt_valid`` is low while no report is waiting.
 
 3.2 Format
 ----------
@@ -178,7 +182,9 @@ Address    Name            Acc   Reset     Function
 
 CAPABILITY is a constant whose bits 3:0 give LANES. A write to SNAPSHOT
 or STATUS_REQ acts whatever its data, and its response reads 1. The
-pending bit reads 1 until the copy is loaded.
+pending bit reads 1 until the copy is loaded. With ``clk_core`` running
+and no core reset, the copy is loaded before the next frame ends, so a
+read in that frame returns 0.
 
 4.3 Counters
 ------------
@@ -209,9 +215,10 @@ Address  Counter                       Event
 =======  ============================  =========================================================
 
 The correlator's throughput is ISSUE_CYCLES divided by CORRELATED. A
-drain that a swap cuts short counts its cycles up to the swap. CLOSED also
-counts reports lost when a sample-domain reset clears the report FIFO in
-the middle of a sweeper row.
+drain that a swap cuts short counts its cycles from its first issue up
+to, not including, the cycle in which the next table is handed over.
+CLOSED also counts reports lost when a sample-domain reset clears the
+report FIFO in the middle of a sweeper row.
 
 5. Test port
 ============
@@ -259,17 +266,22 @@ which shows that every fail bit can be set.
 Every update that loads BIST or BIST_FAULT starts one BIST run and
 clears the previous result. The core is held in reset from the
 synchronised start of the run until BIST is left. BIST takes 10 x 512
-operations and about 5,200 core cycles (45 us). An update to another
-instruction, or ``wrstn`` low, leaves BIST, and the core reset then runs
-with the bank invalidation.
+operations. Done rises 5,130 to 5,132 core cycles (44.6 us) after the
+update edge that starts the run, two fewer after an update that restarts
+it. A capture reads done from the third or fourth rising edge of
+``ring_clk`` after that, so the first capture that reads done comes 5,140
+to 5,151 core cycles (44.7 to 44.8 us) after the update edge. An update
+to another instruction, or ``wrstn`` low, leaves BIST, and the core reset
+then runs with the bank invalidation.
 
 6. Concurrent requests
 ======================
 
 Wherever two requests can meet on one address or resource, the outcome is
 fixed, and the next table gives it. The one order left free is that of
-reports under back-pressure, as the table says. Cycle numbers refer to
-the correlator pipeline of the design specification, section 4.6.
+reports under back-pressure or with close triggers, as the table says.
+Cycle numbers refer to the correlator pipeline of the design
+specification, section 4.6.
 
 .. list-table::
    :header-rows: 1
@@ -308,12 +320,13 @@ the correlator pipeline of the design specification, section 4.6.
        ``A_BIST_EN`` rises until two cycles after it falls.
    * - Open plot
      - sweeper pass and the next drain
-     - With ``rpt_ready`` high a pass ends before the next drain starts.
-       Under back-pressure rows and replies interleave at row boundaries,
-       and each sees the other's completed writes. A plot whose row is
-       swept after a reply of the next drain has merged into it closes
-       with that reply, or in a later pass. The order of the reports is
-       then free.
+     - With ``rpt_ready`` high and triggers further apart than a drain and
+       its pass (design specification, section 9.2), a pass ends before
+       the next drain starts. Under back-pressure, or with closer triggers,
+       rows and replies interleave at row boundaries, and each sees the
+       other's completed writes. A plot whose row is swept after a reply
+       of the next drain has merged into it closes with that reply, or in
+       a later pass. The order of the reports is then free.
    * - Sweeper
      - pass request while a pass runs
      - Kept, and started when the running pass ends, with the newest
@@ -325,7 +338,8 @@ the correlator pipeline of the design specification, section 4.6.
      - swap while a drain is in progress
      - Replies already issued finish with their own data. Replies not
        yet issued are dropped and added to UNDRAINED, ISSUE_CYCLES counts
-       up to the swap, and the cut drain requests no sweeper pass.
+       up to, not including, the cycle in which the next table is handed
+       over, and the cut drain requests no sweeper pass.
    * - Hit table
      - reply after 512 in one sweep
      - Dropped. It is counted in TABLE_FULL and in DECODED, and occupies
@@ -386,7 +400,8 @@ the correlator pipeline of the design specification, section 4.6.
    * - Sample FIFO
      - write while full
      - The sample is dropped. A run of drops counts once in FIFO_OVERFLOW,
-       at its overflow event. The range is invalid from that event until
+       at its overflow event, but for the cases that the specification,
+       section 2.2, lists. The range is invalid from that event until
        the first trigger after the overflow gap (specification section
        2.4), so no reply of that sweep is stored at a wrong range.
    * - Sample FIFO

@@ -102,13 +102,20 @@ drops under one set flag form a run. The flag reaches the core through a
 two-stage synchroniser and one more register, and each rising edge of
 that copy is one overflow event. An overflow event adds one to
 FIFO_OVERFLOW and opens the overflow gap of section 2.4. FIFO_OVERFLOW
-therefore counts runs of drops, not dropped samples. With ``clk_core``
-running every run is counted, since the flag stays clear for at least
-one ``smp_clk`` period between two runs. The count differs from the
-runs in these cases:
+therefore counts runs of drops, not dropped samples. A run is counted
+when a rising edge of ``clk_core`` samples the flag set after another
+has sampled it clear. With ``clk_core`` running every run is counted,
+since the flag stays set, and clear between two runs, for at least one
+``smp_clk`` period. The count differs from the runs in these cases:
 
-* Two runs inside one stop of ``clk_core`` count as one, because the
-  core sees the flag only as a level once its clock runs again.
+* Two runs count as one when no rising edge of ``clk_core`` samples the
+  flag clear between them. This happens when ``clk_core`` stops again
+  within a few cycles of restarting, or stops with the FIFO nearly full,
+  since the write side uses the room of a read only from the fourth
+  rising edge of ``smp_clk`` after it.
+* A run that starts and ends while ``clk_core`` is stopped is not counted
+  and opens no overflow gap, so the range then counts across its lost
+  samples. Such a run needs a stop that begins with the FIFO nearly full.
 * A sample-domain reset while ``clk_core`` is stopped clears a flag that
   the core has not seen, and that run is not counted. The range is then
   invalid by the reset.
@@ -187,7 +194,7 @@ The range is valid only from a trigger to the next reset of either
 domain or the next overflow event of the sample FIFO. After any of these,
 no reply is accepted until the next trigger sample has restarted ``n``.
 This keeps a reply from being stored at a range that was counted from a
-lost sample or a cleared counter.
+cleared counter, or from a lost sample that an overflow event reports.
 
 An overflow event opens the overflow gap, which ends once the core's
 copy of the drop flag has fallen and the FIFO has then read empty. Every
@@ -253,7 +260,8 @@ not near, above                                             0      0
 not near, not above                                         0      1
 ==========================================================  =====  ==========
 
-A reply is garbled when any of its 12 bits has confidence 0.
+A reply is garbled when any of its 12 bits has confidence 0, D1 included
+in a Mode C reply.
 
 The 12-bit code is ordered A4 A2 A1 B4 B2 B1 C4 C2 C1 D4 D2 D1 from bit
 11 to bit 0. In a Mode C reply, D1 is not used, and the Gillham altitude
@@ -286,8 +294,9 @@ correlator with its entry count and the trigger's azimuth, and the other
 table is written from address 0. A table holds 512 replies. A further
 reply in the same sweep is dropped and counted in the hit table full
 counter. Such a reply still counts as decoded and occupies its slot.
-Every trigger swaps the tables, the first after a reset too, which hands
-over an empty table.
+Every trigger swaps the tables, the first after a core reset too, which
+hands over an empty table. The first trigger after a sample-domain reset
+hands over the replies decoded before the reset.
 
 3.5 Word queue
 --------------
@@ -451,9 +460,12 @@ The sweeper uses bank cycles only when no reply is in flight, and a reply
 waits while a sweeper row is in flight. A row starts only when the report
 FIFO has room for eight reports, so back-pressure on the report port
 delays closing plots and never stops the correlator. With the report port
-ready, a pass ends before the next drain starts, and the reports come in
-pass, row and bank order. Under back-pressure a pass can overlap the next
-drain, and reports can then come in another order.
+ready and triggers further apart than a drain and its pass (9.2), a pass
+ends before the next drain starts, and the reports come in pass, row and
+bank order. Under back-pressure, or with closer triggers, the next drain
+can start during a pass, which then stops at a row boundary whatever
+``rpt_ready`` does. Rows and replies interleave at row boundaries, and
+the order of the reports is free.
 
 After a core reset the sweeper writes zero to all 4,096 entries in 512
 cycles, and the correlator issues no reply before that ends.
@@ -497,7 +509,10 @@ The chip has four resets. ``rst_n`` is asserted asynchronously and
 released through a two-stage reset synchroniser in each domain. The
 control-bit resets are synchronised into their domain on assertion and on
 release, so that no register of a domain that stays out of reset sees an
-asynchronous change. The next table gives what each reset clears.
+asynchronous change. A CONTROL write takes effect at the ``ring_clk`` edge
+after the one that samples the frame's last bit, and the domain's reset
+asserts or ends at the third or fourth rising edge of that domain's clock
+after it. The next table gives what each reset clears.
 
 .. list-table::
    :header-rows: 1
