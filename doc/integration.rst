@@ -371,10 +371,12 @@ sample and report pins, so no pin is added for scan.
 -------------
 
 The port is clocked by the rising edge of ``ring_clk`` at 25 MHz, which
-is its WRCK, and reset asynchronously by ``wrstn`` low. Its registers are
-given in the interface specification, section 5. The instructions that a
-tester uses are listed in the next table, and any other code acts as
-BYPASS.
+is its WRCK, and reset asynchronously by ``wrstn`` low for at least
+80 ns. ``wrstn`` rises 0 to 18 ns after a rising edge of ``ring_clk``,
+in the window of the other test inputs, and the next edge is the first
+at which the port acts. Its registers are given in the interface
+specification, section 5. The instructions that a tester uses are listed
+in the next table, and any other code acts as BYPASS.
 
 ======  ===========  ==================================================
 Code    Name         Use
@@ -465,7 +467,9 @@ idle      none        none        10 ns            35 ns
 The test setup is made as follows.
 
 1. Hold ``rst_n`` and ``wrstn`` low for one cycle with no clock pulse,
-   then release ``wrstn``.
+   then release ``wrstn`` at 10 ns of the next idle cycle. It rises 70 ns
+   before the first ``ring_clk`` edge of step 2, and so meets recovery as
+   a release in the test inputs' window does.
 2. Load SCAN (010) through the test port as section 7.1 gives, pulsing
    ``ring_clk`` alone.
 3. In the cycle after the update, set ``select_wir`` low, ``shift_wr``
@@ -765,8 +769,9 @@ the run (interface specification, section 5). The core is held in reset
 for the whole run, so reports and samples stop and the counters clear. A
 run is made as follows.
 
-1. With ``clk_core`` and ``ring_clk`` running, release ``wrstn`` and load
-   BIST (100). The update starts the run.
+1. With ``clk_core`` and ``ring_clk`` running, release ``wrstn`` 0 to
+   18 ns after a rising edge of ``ring_clk``, and load BIST (100) from
+   the next edge. The update starts the run.
 2. Wait 5 us, then read the status register: one cycle with
    ``capture_wr`` high and ``select_wir`` low, then 12 cycles with
    ``shift_wr`` high. ``wso``, read before each shift edge, gives bits 0
@@ -798,14 +803,18 @@ Load BYPASS (000) with an update    SCAN or BIST ends at the update edge
                                     and SCAN or BIST ends
 ==================================  ==========================================
 
-After scan the registers hold what the last shift or capture left, so
-``rst_n`` must be pulsed low before functional use. After BIST the core
-reset runs by itself with the bank invalidation.
+``wrstn`` is released 0 to 18 ns after a rising edge of ``ring_clk``, as
+section 7.1 gives. After scan the registers hold what the last shift or
+capture left, so ``rst_n`` must be pulsed low before functional use.
+After BIST the core reset runs by itself with the bank invalidation.
 
-The testbench drives both. Its testport run loads BYPASS after SCAN and
-pulses ``rst_n``, and its bist run loads BYPASS after each run and aborts
-a third run with ``wrstn`` low. Its resets run takes ``wrstn`` low under
-SCAN before ``rst_n`` rises, which keeps the scan enable low throughout.
+The testbench drives both, and releases ``wrstn`` 10 ns after a rising
+edge of ``ring_clk`` with a WIR capture set up for the next edge, which
+must read 001. A release outside the window fails the run. Its testport
+run loads BYPASS after SCAN and pulses ``rst_n``, and its bist run loads
+BYPASS after each run and aborts a third run with ``wrstn`` low. Its
+resets run takes ``wrstn`` low under SCAN before ``rst_n`` rises, which
+keeps the scan enable low throughout.
 
 The testpoints run first loads SCAN over the F1 pulse of a reply and
 leaves it by ``wrstn`` before F2. The reply must not be found (DECODED,
@@ -1226,7 +1235,9 @@ release 1.3.
 
 A host that turned FIFO_OVERFLOW into a count of lost samples must now
 read it as a count of overflow episodes. No other register, port or
-timing changes.
+timing changes. The change keeps the constraints of release 1.3, which
+bound the release of ``wrstn`` by a maximum delay alone, so its layout is
+timed only for a release of ``wrstn`` with ``ring_clk`` idle.
 
 10.2 Change list
 ----------------

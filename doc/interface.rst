@@ -36,7 +36,9 @@ ring_in             in    south   ring_clk    set up 18 ns after the rising edge
 ring_sync_in        in    south   ring_clk    set up 18 ns after the rising edge
 ring_out            out   south   ring_clk    valid 12 ns after the rising edge
 ring_sync_out       out   south   ring_clk    valid 12 ns after the rising edge
-wrstn               in    south   (async)     low resets the test port
+wrstn               in    south   ring_clk    low for at least 80 ns resets the test
+                                              port, rises 0 to 18 ns after the rising
+                                              edge (section 5)
 select_wir          in    south   ring_clk    as ring_in
 shift_wr            in    south   ring_clk    as ring_in
 capture_wr          in    south   ring_clk    as ring_in
@@ -226,11 +228,16 @@ report FIFO in the middle of a sweeper row.
 The test port follows the rules of the *Wrapper Instruction Register (WIR)
 Specifications* (IEEE P1500 WIR task force). It is clocked by the rising
 edge of ``ring_clk``, which is its WRCK, and reset asynchronously by
-``wrstn`` low. ``rst_n`` does not reset it. ``wso`` is a register that
-shows bit 0 of the selected register as it stands after each rising edge,
-so after a capture it shows the captured bit 0 and after ``k`` shifts bit
-``k``. With ``select_wir`` high the WIR lies between ``wsi`` and ``wso``.
-With it low, the data register that the active instruction selects does.
+``wrstn`` low. ``rst_n`` does not reset it. ``wrstn`` must stay low for
+at least two ``ring_clk`` periods (80 ns), and must rise 0 to 18 ns after
+a rising edge of ``ring_clk``, the window of the other test inputs, so
+that its release meets recovery and removal at every register of the
+port. The next rising edge is the first at which the port acts, so a WIR
+capture set up for it reads 001. ``wso`` is a register that shows bit 0
+of the selected register as it stands after each rising edge, so after a
+capture it shows the captured bit 0 and after ``k`` shifts bit ``k``.
+With ``select_wir`` high the WIR lies between ``wsi`` and ``wso``. With
+it low, the data register that the active instruction selects does.
 ``capture_wr``, ``shift_wr`` and ``update_wr`` act at the rising edge when
 high, and update acts only with ``select_wir`` high. Section 6 gives the
 outcome when more than one of them is high.

@@ -92,8 +92,9 @@ edge. One sample is written every ``smp_clk`` period (20 MS/s).
 The sample FIFO holds 16 words of 44 bits (sum, difference, control,
 azimuth, trigger, mode). Its pointers cross in Gray code through
 two-stage synchronisers. The core side reads a word whenever one is
-present, so the FIFO never fills in normal operation. A write while the
-FIFO is full is dropped.
+present and the decoder's word queue has room (section 3.5). A backlog
+therefore waits in the FIFO, which fills only in the cases of section
+9.2. A write while the FIFO is full is dropped.
 
 The write side then sets its drop flag. The flag stays set while the
 FIFO is full as the write side sees it, and clears at the first write
@@ -309,6 +310,13 @@ the 12 code positions and writes the hit. Because words leave the queue
 in sample order, a reply always belongs to the sweep of its F2 sample,
 even when the trigger that follows it arrives while the reply is still
 being decoded.
+
+The front end reads the sample FIFO only while the queue has at least
+three free entries, one for the word that the read can push and two for
+the words still in the front end's pipeline, since the front end reads
+at most every second core cycle and pushes a word four cycles after its
+read. No word therefore meets a full queue, and a backlog waits in the
+sample FIFO.
 
 The front end writes the pulse store once per sample and has priority.
 A decoder read waits for a cycle without a write, and its data arrives
@@ -1242,7 +1250,7 @@ F1, which the word of ``s2 + 106`` overwrites. F1 lies at most 407
 samples before F2, so the earliest code position is ``s2 - 378``, which
 the word of ``s2 + 134`` overwrites. The F1 word must therefore be read
 within 106 samples of F2, and every code position of the reply within
-134 samples. The decoder meets both with a wide margin (9.2).
+134 samples. The decoder meets both (9.2).
 
 9.2 Rates and depths
 --------------------
@@ -1257,26 +1265,54 @@ sweep lasts 3.2 ms, so a drain and its pass end long before the next
 trigger.
 
 The decoder takes 20 core cycles for a reply, plus one cycle for each
-pulse store write that meets one of its reads, about 24 in steady flow.
-A leading edge that finds no reply, and a fifth reply, take 5 or 6
-cycles and a trigger word 2. Leading edges come at most every second
-sample (11.5 core cycles) and replies at most four in 407 samples, so the
-worst load takes about 56% of the decoder's cycles. The queue of eight
-words covers four replies decoded back to back (about 96 cycles, 17
-samples) while leading edges keep arriving every second sample. The word
-of a sample reaches the decoder two samples late, and a reply's last code
-read then comes at most about 25 samples after its F2, against the 106
-and 134 samples of 9.1.
+pulse store write that meets one of its 13 reads, about 24 in steady flow
+and at most 33 while the front end writes every second cycle. A leading
+edge that finds no reply, and a fifth reply, take 5 or 6 cycles and a
+trigger word 2. Leading edges come at most every second sample (11.5
+core cycles) and replies at most four in 407 samples, so the worst load
+takes about 56% of the decoder's cycles. In steady flow words reach the
+queue at the sample rate, and its eight words cover four replies decoded
+back to back (about 96 cycles, 17 samples) while leading edges keep
+arriving every second sample. The word of a sample reaches the decoder
+two samples late, and a reply's last code read then comes at most about
+25 samples after its F2.
 
 The sample FIFO holds 16 words. The front end reads a word at most every
 second core cycle (57.5 MS/s against 20 MS/s), so in steady flow the FIFO
 holds only the words in transit through its pointer synchronisers. It
-fills only while the front end waits for the fresh snapshot after a core
+fills while the front end waits for the fresh snapshot after a core
 reset, about 4 ``ring_clk`` periods and 6 core cycles (0.2 us, 5
 samples), of which part overlaps the FIFO's own recovery. Sixteen words
-leave a margin of more than 10 samples. If ``ring_clk`` stops, the snapshot never arrives
-and the FIFO overflows. The drops form one run however long the stop
-lasts, and FIFO_OVERFLOW rises by one.
+leave a margin of more than 10 samples. If ``ring_clk`` stops, the
+snapshot never arrives and the FIFO overflows. The drops form one run
+however long the stop lasts, and FIFO_OVERFLOW rises by one.
+
+Behind a stop of ``clk_core`` the FIFO gains one word per sample. Up to
+one word is in transit when the clock stops, and after the restart the
+write side uses the room of the first reads only from the fourth rising
+edge of ``smp_clk`` (2.2), so about three more samples arrive before it
+sees room. The front end then empties the backlog at up to 57.5 MS/s. A
+backlog of 16 words holds up to eight leading edges, which would reach
+the queue while the decoder is still on four replies (about 96 cycles).
+With the read held back (3.5), the backlog stays in the sample FIFO and
+drains as the decoder takes words. While the queue is full, each word
+that the decoder takes lets at least two samples in, since leading edges
+are at least two samples apart, and the worst load leaves 44% of the
+decoder's cycles for the catch-up. A stop shorter than about 12 samples
+(600 ns) therefore drops nothing. Where the FIFO fills all the same, the
+drops are an overflow, counted and with the range invalid as 2.2 and 2.4
+give.
+
+The held read also bounds how far the front end runs ahead of the
+decoder. When a word is pushed, at most seven words wait ahead of it in
+the queue and one is in the decoder, because the read that led to it
+found at least three free entries and at most two earlier words were
+still in the pipeline. At most four of these eight are replies (9.1). A
+reply takes at most 33 cycles and any other word 6, so the F1 read of a
+word, and the last code read of a reply, come within about 160 cycles of
+its push. The front end writes at most one pulse store word every second
+cycle, so by then at most about 80 words have been written after the F2
+sample, against the 106 and 134 samples of 9.1.
 
 The report FIFO holds 16 reports and the output register a seventeenth.
 A sweeper row closes at most eight plots, one from each bank, and starts
