@@ -86,7 +86,7 @@ set_false_path -hold                       -from [get_ports rst_n]
 # test inputs' window after a rising ring_clk edge, so that it is timed
 # for recovery and removal against ring_clk at every register it resets.
 # The cells check only the release, so the assertion has no timed path,
-# and the interface holds wrstn low for two ring_clk periods in its place.
+# and the interface holds wrstn low for one ring_clk period in its place.
 set_input_delay -clock ring_clk -max 18.0 [get_ports wrstn]
 set_input_delay -clock ring_clk -min  0.0 [get_ports wrstn]
 

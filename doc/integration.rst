@@ -372,8 +372,9 @@ sample and report pins, so no pin is added for scan.
 
 The port is clocked by the rising edge of ``ring_clk`` at 25 MHz, which
 is its WRCK, and reset asynchronously by ``wrstn`` low for at least
-80 ns. ``wrstn`` rises 0 to 18 ns after a rising edge of ``ring_clk``,
-in the window of the other test inputs, and the next edge is the first
+40 ns. ``wrstn`` rises 0 to 18 ns after a rising edge of ``ring_clk``,
+in the window of the other test inputs, or with ``ring_clk`` idle at
+least 22 ns before its next rising edge, and the next edge is the first
 at which the port acts. Its registers are given in the interface
 specification, section 5. The instructions that a tester uses are listed
 in the next table, and any other code acts as BYPASS.
@@ -1042,10 +1043,9 @@ Held after    -0.002 (``rpt_data[15]``)    -0.001 (``rpt_data[13]``)
 
 The largest differences lie on the test port's inputs, whose paths run
 through the scan muxes, where the layout tool's model writer and the open
-timer calculate delays apart. The inputs ``rst_n`` and ``wrstn`` carry a
-maximum delay in the constraints, not a window, and the Liberty gives
-them a setup figure against each clock, which the check compares like
-the others.
+timer calculate delays apart. The input ``rst_n`` carries a maximum
+delay in the constraints, not a window, and the Liberty gives it a setup
+figure against each clock, which the check compares like the others.
 
 9.2 Functional mode
 -------------------

@@ -36,9 +36,9 @@ ring_in             in    south   ring_clk    set up 18 ns after the rising edge
 ring_sync_in        in    south   ring_clk    set up 18 ns after the rising edge
 ring_out            out   south   ring_clk    valid 12 ns after the rising edge
 ring_sync_out       out   south   ring_clk    valid 12 ns after the rising edge
-wrstn               in    south   ring_clk    low for at least 80 ns resets the test
+wrstn               in    south   ring_clk    low for at least 40 ns resets the test
                                               port, rises 0 to 18 ns after the rising
-                                              edge (section 5)
+                                              edge or 22 ns before it (section 5)
 select_wir          in    south   ring_clk    as ring_in
 shift_wr            in    south   ring_clk    as ring_in
 capture_wr          in    south   ring_clk    as ring_in
@@ -229,8 +229,9 @@ The test port follows the rules of the *Wrapper Instruction Register (WIR)
 Specifications* (IEEE P1500 WIR task force). It is clocked by the rising
 edge of ``ring_clk``, which is its WRCK, and reset asynchronously by
 ``wrstn`` low. ``rst_n`` does not reset it. ``wrstn`` must stay low for
-at least two ``ring_clk`` periods (80 ns), and must rise 0 to 18 ns after
-a rising edge of ``ring_clk``, the window of the other test inputs, so
+at least one ``ring_clk`` period (40 ns), and must rise 0 to 18 ns after
+a rising edge of ``ring_clk``, the window of the other test inputs, or
+with ``ring_clk`` idle at least 22 ns before its next rising edge, so
 that its release meets recovery and removal at every register of the
 port. The next rising edge is the first at which the port acts, so a WIR
 capture set up for it reads 001. ``wso`` is a register that shows bit 0
