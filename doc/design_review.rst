@@ -353,9 +353,10 @@ reports them.
        holds ``u_core.u_test_port.scan_mode`` at 0 on both sides, with
        the observation registers unmatched and the macros compared at
        their pins. A control leaves ``scan_mode`` free.
-     - ``make rtl_equiv`` (in CI): 31,900 of 31,900 points proved; the
-       control leaves 3,849 points unproven, among them all 672 bits of
-       the read capture registers ``q`` (run r20).
+     - ``make rtl_equiv`` (in CI up to commit 12f9005, release 1.5's RTL
+       differs in function): 31,900 of 31,900 points proved; the control
+       leaves 3,849 points unproven, among them all 672 bits of the read
+       capture registers ``q`` (run r20).
    * - P3
      - Fault injection turned a fault on only between the last load edge
        and the first unload edge, where a scan enable stuck at 0 is

@@ -877,9 +877,9 @@ testpoints run of section 7.6 relies on.
 With ``scan_mode`` low, in functional mode and under BIST and
 BIST_FAULT, the test points are inert. Every macro pin and every read
 capture register then behaves as in release 1.2, and the ``obs``
-registers hold their values. ``make rtl_equiv`` proves the RTL equal to
-that of release 1.2 with ``scan_mode`` held at 0 in both, the macros
-compared at their pins and the ``obs`` registers left unpaired.
+registers hold their values. This was proved against the RTL of release
+1.2 with ``scan_mode`` held at 0 in both (``make rtl_equiv`` at commit
+12f9005), before the changes of section 10.
 
 7.8 Spare cells
 ---------------
@@ -1183,13 +1183,14 @@ Output              Clock edge     Valid after (ns)  Held after (ns)
 
 Bounded by a maximum delay, with no window: ``rst_n``, ``wrstn``.
 
-10. Metal-only change of release 1.4
-====================================
+10. Changes from release 1.3
+============================
 
-Release 1.4 changes the overflow signalling of the sample FIFO on the
-metal and via layers of release 1.3 alone (Metal1 to Metal4 and Via1 to
-Via3). Its cells, placement, base layers, pads, pin order and scan chains
-are those of release 1.3, and so are the chain and pad order files.
+Release 1.5 changes the overflow signalling of the sample FIFO, holds the
+front end's FIFO reads while the decoder's word queue lacks room, and
+times the release of ``wrstn`` against ``ring_clk``. It is a new layout
+on the outline, pads, pin order, clocks and modes of release 1.3, so
+every mask, the scan chains, the spare list and the pattern file are new.
 
 10.1 Counter and overflow gap
 -----------------------------
@@ -1208,7 +1209,7 @@ release 1.3.
 
    * - Case
      - Release 1.3
-     - Release 1.4
+     - Release 1.5
    * - N samples dropped with ``clk_core`` running
      - FIFO_OVERFLOW rises by N
      - rises by 1 for each run of drops
@@ -1233,130 +1234,36 @@ release 1.3.
      - ignored, the range valid again from the first trigger after the
        gap
 
-A host that turned FIFO_OVERFLOW into a count of lost samples must now
-read it as a count of overflow episodes. No other register, port or
-timing changes. The change keeps the constraints of release 1.3, which
-bound the release of ``wrstn`` by a maximum delay alone, so its layout is
-timed only for a release of ``wrstn`` with ``ring_clk`` idle.
+A host that turned FIFO_OVERFLOW into a count of lost samples must read
+it as a count of overflow episodes.
 
-10.2 Change list
+10.2 Word queue and test port reset
+-----------------------------------
+
+After a stop of ``clk_core`` the front end of release 1.3 read the FIFO's
+backlog at up to 57.5 MS/s whatever the room in the decoder's queue, and
+words that met a full queue, trigger words among them, were lost. A lost
+trigger merged two sweeps into one table. In release 1.5 the front end
+reads the FIFO only while the queue has room for every word that its
+pipeline can still deliver (specification, sections 3.5 and 9.2), so the
+backlog waits in the FIFO. A stop of up to about 12 samples drops
+nothing, and a longer one gives a counted overflow with the range
+invalid.
+
+Release 1.3 bounded the release of ``wrstn`` by a maximum delay alone.
+Release 1.5 times it for recovery and removal against ``ring_clk`` at
+every register of the test port, in every mode, so a board or tester
+must release ``wrstn`` in the window of the interface's pin table. No
+other register, port or timing changes.
+
+10.3 Release 1.4
 ----------------
 
-The change list (``eco/change_list.txt``, and ``wantage_pex.changes`` in
-the hand-off) gives every pin that the change moves, with its net in
-release 1.3 and after the change. The next table sums it up.
+Release 1.4 made the overflow change of section 10.1 on the metal and
+via layers of release 1.3 alone, with nine spare cells. It was built and
+signed off to SIGNOFF OPEN (runs r27 to r29) but never cut, and release
+1.5 takes its place. Its patches, flow variant, sign-off configuration
+and checks (``eco/``, ``flow/eco.mk``, ``flow/eco_*``,
+``scripts/mask_compare.*``, ``signoff/wantage_pex_eco.toml``) run at
+commit 12f9005 and are outside the build.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 12 54
-
-   * - Cells
-     - Cluster
-     - Function
-   * - ``spare_c14_inv``, ``spare_c14_aoi21``, ``_58669_``
-     - c14
-     - drop flag, into the D pin of release 1.3's toggle flop
-       ``u_core.u_sample_fifo.overflow_toggle``
-   * - ``spare_c14_nand2``, ``spare_c14_nor2``
-     - c14
-     - overflow event on the rising edge of the synchronised flag
-   * - ``spare_c14_oai21``, ``spare_c14_mux2``, ``spare_c14_flop0``
-     - c14
-     - overflow gap register (``u_core.u_sample_fifo.overflow_gap``) and
-       its hold term, reset by the core reset
-   * - ``spare_c14_clkbuf``
-     - c14
-     - the gap register's clock, tapped from ``clknet_9_29__f__00752_``
-   * - ``spare_c13_mux2``, ``_46406_``
-     - c13
-     - trigger bit of the FIFO read held high in the gap
-   * - ``_58426_``
-     - c14
-     - the front end's trigger and range state take the gap
-
-The outputs of ``_58668_``, ``_58566_`` and the tie cell
-``spare_c14_tie2`` are left open, and each keeps its inputs. The gap
-register is not in a scan chain.
-
-10.3 Spare cells after the change
----------------------------------
-
-The change uses nine of the 377 spare cells: eight of cluster c14 and the
-multiplexer of cluster c13. The other 27 clusters are as in release 1.3.
-Cluster c14 keeps its XOR2 and its second flip-flop, which the spare
-buffer ``spare_c14_clkbuf`` can also clock, since it drives one sink.
-Its tie cell ``spare_c14_tie2`` has no load left.
-
-The hand-off spare list of the change (``wantage_pex.spares``) lists the
-368 free cells and names the nine used ones in its header.
-
-10.4 Masks
-----------
-
-The change's GDS differs from release 1.3's on seven masks: Metal1,
-Via1, Metal2, Via2, Metal3, Via3 and Metal4. Every front-end layer, the
-seal ring, the Activ and GatPoly fill and every layer from Via4 up are
-unchanged, as ``make mask_compare`` shows layer by layer (run r29). The
-list of changed masks is ``wantage_pex.masks`` in the change's hand-off.
-
-10.5 Patterns
--------------
-
-The changed registers capture other values than in release 1.3, so the
-pattern file of release 1.3 must not be used on the changed silicon. The
-patterns were made again on the change's routed netlist with the same
-chain and procedure files (run r29): 1,842 patterns, 79.5 ms at 25 MHz,
-95.27% test coverage (95.09% of collapsed faults). The next table sets
-the fault classes against release 1.3 (run r22).
-
-==============  ========  ========
-Class           r22       r29
-==============  ========  ========
-DT              260,568   260,403
-DC              89,265    89,265
-UD              13,556    13,547
-UD-SPARE        2,204     2,142
-AU              1,164     1,338
-ND-SRAM         13,067    13,067
-ND-SHIFT        2,927     2,927
-ND-ABORTED      23        23
-==============  ========  ========
-
-The nine used spare cells leave the spare class, and their 62 faults
-take the classes of the logic they join. The overflow gap register lies
-outside the chains, so the faults that only it can launch into the
-front end are untestable with the chains alone (AU, 174 more), and the
-captures that it feeds hold 873 unknown expected bits (run r29).
-
-Every pattern passes the zero-delay simulation of the change's routed
-netlist (15,893,724 bits), 45 patterns and the 10 capture patterns that
-detect faults of the changed cells pass with the layout's delays at
-slow and fast, and 526 injected faults and 73 more in the changed cells
-fail or pass where the generator recorded them (run r29). The chain
-and pad order files are those of release 1.3, byte for byte.
-
-10.6 Sign-off state of the change
----------------------------------
-
-The change's sign-off configuration (``signoff/wantage_pex_eco.toml``,
-name ``wantage_pex-eco``) holds the same locked limits and a [frozen]
-table from release 1.3's final DEF. Its whole run in r29 reads SIGNOFF
-OPEN on the two ``tool:`` rows of release 1.3 alone, with the [frozen]
-items passing: no cell added, moved or resized, the clock tree changed
-by the new sink and its buffer alone, and every layer from Via4 up
-unchanged. The next table gives the margins of release 1.0 on the
-change.
-
-=====================================  ====================  ====================
-Margin                                 Limit                 Change (r29)
-=====================================  ====================  ====================
-clk_core insertion at slow, all sinks  3.15 ns               3.005 ns
-clk_core skew at slow                  0.54 ns               0.416 ns
-new sink's insertion, slow and fast    inside the spread     2.680 and 1.101 ns
-worst hold, flip-flop or macro         0.05 ns               0.066 ns (A_DIN)
-slew on the change's wires, slow       1.0 ns                0.576 ns
-static IR at 1.25 x BIST               2% per rail           0.63% and 0.67%
-=====================================  ====================  ====================
-
-Release 1.4 is not cut: ``make signoff``, which builds and signs off
-release 1.3 and then the change, has not been run as one release run.

@@ -793,11 +793,14 @@ where it is, and one whose capture path would miss setup in the capture
 mode steps back up its chain (layout flow, section 7). The same check
 runs on the routed netlist (``make obs_trees_routed``).
 
-``make rtl_equiv`` proves the RTL equal to the RTL of release 1.2 with
-``u_core.u_test_port.scan_mode`` held at 0 in both, the macros compared
-at their pins and the ``obs`` registers unpaired. Its control run leaves
-``scan_mode`` free and must fail on all 672 bits of the read capture
-registers ``q``.
+The test points were proved inert with
+``u_core.u_test_port.scan_mode`` held at 0 against the RTL of release
+1.2 (``make rtl_equiv`` at commit 12f9005), with the macros compared at
+their pins and the ``obs`` registers unpaired. The control run left
+``scan_mode`` free and failed on all 672 bits of the read capture
+registers ``q``. The RTL of release 1.5 differs from release 1.2's in
+function (integration notes, section 10), so the proof is not run on
+it.
 
 7. Floorplan
 ============
