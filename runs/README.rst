@@ -315,3 +315,26 @@ A record of each run lies beside this file.
      - none
      - 0 markers; SIGNOFF OPEN on the two ``tool:`` rows
      - test coverage 95.27%; masks Metal1 to Metal4, Via1 to Via3
+   * - r30
+     - e7f2e9d
+     - restart tests of the word queue on the RTL before its read hold
+       (``make bench_control``): both cases fail, basic, edges and
+       resets pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r31
+     - 0d96a3b, then 495c993
+     - release 1.5 to GDS, early sign-off, slack, electrical, clocks and
+       crossings; slew repair with the mode registers' case analysis
+       lifted
+     - 0.000 (latch)
+     - 0.00
+     - +0.065 (fast)
+     - none
+     - 40 pins over the slew limit at slow behind ``scan_mode``, then
+       none but the bond pads
+     - 37,781 cells after synthesis
