@@ -34,6 +34,51 @@ proc net_pins {} {
 
 set pins_before [net_pins]
 global_route -start_incremental
+
+# A tie cell drives at most eight pins, so the repairs build trees of
+# buffers and inverters behind ties of larger fanout, such as the reset
+# pins of the SRAM observation registers. The repair takes those nets as
+# constants and fixes no slew on them, while the sign-off timer judged
+# 1.13 ns at slow behind single-strength cells (run r31). Every cell of
+# such a tree gets the strength of eight.
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+set tie_tree {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set queue [list $inst]
+  while {[llength $queue] > 0} {
+    set net [output_net [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[$iterm getIoType] eq "INPUT" && [regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]
+          && ![string match $::env(SPARE_PREFIX)* [$load getName]]} {
+        lappend tie_tree $load
+        lappend queue $load
+      }
+    }
+  }
+}
+foreach inst $tie_tree {
+  regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind
+  replace_cell [$inst getName] sg13g2_${kind}_8
+}
+utl::info FLW 582 "Tie trees: [llength $tie_tree] buffers and inverters at the strength of eight."
+
 # The test port's mode registers hold every mode by case analysis, so the
 # repair reads the nets behind them, the test point selects among them,
 # as constants with no slew, while the sign-off timer judges their slew.
