@@ -93,9 +93,10 @@ foreach inst $port_registers {
 check [expr {[llength $port_registers] > 0 && [llength $port_in_chains] == 0}] \
   "no test port register on a chain or a scan flop" $port_in_chains
 
-# Each SCAN_EXCLUDE pattern matches test port registers or spare cells
-# and nothing else, and every register it matches stays a plain
-# flip-flop off the chains
+# Each SCAN_EXCLUDE pattern matches test port registers, spare cells or
+# the registers that SCAN_OFF_CHAIN names, and nothing else, and every
+# register it matches stays a plain flip-flop off the chains
+set off_chain [expr {[info exists ::env(SCAN_OFF_CHAIN)] ? $::env(SCAN_OFF_CHAIN) : {}}]
 set bad_matches {}
 foreach pattern $::env(SCAN_EXCLUDE) {
   set matches 0
@@ -105,7 +106,8 @@ foreach pattern $::env(SCAN_EXCLUDE) {
     }
     incr matches
     set spare [expr {[string first $::env(SPARE_PREFIX) [$inst getName]] == 0}]
-    if {$spare && ![string match sg13g2_sdf* [master_of $inst]] && ![info exists on_chain($inst)]} {
+    set listed [expr {$pattern in $off_chain && [string match sg13g2_df* [master_of $inst]]}]
+    if {($spare || $listed) && ![string match sg13g2_sdf* [master_of $inst]] && ![info exists on_chain($inst)]} {
       continue
     }
     if {$inst ni $port_registers || ![string match sg13g2_df* [master_of $inst]]} {
@@ -117,7 +119,7 @@ foreach pattern $::env(SCAN_EXCLUDE) {
   }
 }
 check [expr {[llength $bad_matches] == 0}] \
-  "[llength $::env(SCAN_EXCLUDE)] exclusion patterns match only plain test port registers and spare cells" \
+  "[llength $::env(SCAN_EXCLUDE)] exclusion patterns match only plain test port registers, spare cells and [llength $off_chain] listed registers" \
   $bad_matches
 
 # ------------------------------------------------------------------
