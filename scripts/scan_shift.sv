@@ -279,9 +279,15 @@ module scan_shift;
     repeat (2) @(negedge clk);
     load_scan_instruction();
 
-    // Under the scan instruction rst_n drives every register reset
-    rst_n    = 1'b1;
+    // Under the scan instruction rst_n drives every register reset. It is
+    // released at 10 ns of a cycle, as the scan procedure's setup does,
+    // because a release at the falling edge races the registers that the
+    // falling sample edge clocks.
     shift_wr = 1'b1;
+    @(posedge clk);
+    #(PERIOD / 4);
+    rst_n = 1'b1;
+    @(negedge clk);
 
     // Once every chain is full, each cell is read in both clock phases
     // of a window of cycles
