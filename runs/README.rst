@@ -338,3 +338,15 @@ A record of each run lies beside this file.
      - 40 pins over the slew limit at slow behind ``scan_mode``, then
        none but the bond pads
      - 37,781 cells after synthesis
+   * - r32
+     - a1ded31 (release 1.5); two steps again at 29cab9c
+     - release run with ``--record``: clean checkout to GDS, whole
+       sign-off, own checks, hand-off, patterns and capture simulations
+     - 0.000 (latch); 0.262 to flip-flops
+     - 0.00
+     - +0.100 (fast)
+     - none
+     - 0 markers, main, density and extra rules; SIGNOFF OPEN on the
+       two ``tool:`` rows; scan check and timed shift failed on script
+       faults and passed again
+     - 61.9% of the core, 987,797 um2 cells, test coverage 95.01%

@@ -89,10 +89,42 @@ side by side, from the same checks of the sign-off command.
      -
      - +0.065 ns
 
-3. Release of wrstn
+3. Scan chains and tie trees
+============================
+
+The first release run of this layout (commit e01e95a) stopped in its
+pattern lane. The overflow gap register is a new register of the RTL, so
+the scan swap took 8,609 flip-flops and the chains came out 1,077 and
+1,076 long:
+
+.. code-block:: text
+
+   ATPG FAIL /work/rel15/build/flow/handoff/wantage_pex.chains: chains of different lengths
+   TESTER_TIMING netlist FAIL  scan flops or clock gates differ from the design facts
+
+The pattern generator and the tester procedure take chains of one
+length, so the scan swap keeps the gap register out of the chains
+(commit b441af5), as the spare flip-flop that held it in release 1.4
+was. The chains are again eight of 1,076 registers. The same run failed
+the hand-off port timing check on the test port's inputs, where the
+Liberty view and flat timing differed by up to 75 ps against the 60 ps
+allowed. On the layouts of b441af5 and a1ded31 the largest difference
+is 44 ps (setup of ``wsi`` at slow), and the check passes.
+
+The slack and electrical checks on the layout of b441af5 found eight
+more pins over the slew limit at slow, up to 1.129 ns at the reset pins
+of ``u_core.u_hit[0].obs[*]``. Those pins are tied high through a tree of
+30 buffers and inverters, which the repairs built because a tie cell may
+drive eight pins, and which the layout tool's timer again takes as
+constant. The repair on the detailed routes now gives every cell of a
+tree behind a tie the strength of eight (commit a1ded31). On that
+layout every slew item holds the 21 bond pads alone, slack passes 84 of
+84 items and the worst hold slack is +0.100 ns.
+
+4. Release of wrstn
 ===================
 
-On the layout of 495c993 the release of ``wrstn`` in func has these
+On the layout of 495c993 the release of ``wrstn`` in func had these
 worst slacks on the sign-off's extraction, in the open timer with the
 functional constraints:
 
@@ -103,6 +135,17 @@ Recovery           10.57       16.60
 Removal            1.86        0.71
 =================  ==========  ==========
 
-Both are at ``u_core.u_test_port.u_done_sync.stage1`` (recovery) and the
-WIR and bypass registers (removal). The release run ``r32`` times every
-mode at every corner.
+Both were at ``u_core.u_test_port.u_done_sync.stage1`` (recovery) and
+the WIR and bypass registers (removal). On the layout of a1ded31, which
+the release run ``r32`` built again byte for byte, they are as follows,
+with the path from the pin at most 6.74 ns at slow:
+
+=================  ==========  ==========
+Check              Slow (ns)   Fast (ns)
+=================  ==========  ==========
+Recovery           15.57       18.60
+Removal            1.80        0.73
+=================  ==========  ==========
+
+Recovery is worst at the BIST status register, removal at ``wso`` and
+the WIR. The sign-off's slack items time every mode at every corner.
