@@ -23,7 +23,7 @@ sign-off.
 
 The hand-off holds the views in the next table, all of the one flat level
 ``wantage_pex`` and all written by ``make handoff`` from the final layout
-of release 1.3, in its release run r22. The spare cell list is new with
+of release 1.5, in its release run r32. The spare cell list is new with
 release 1.3. The column on the right gives what each view was compared
 with.
 
@@ -91,7 +91,7 @@ with.
        ``wantage_pex_coverage.rst``, the faults by class, the coverage
        and the test points (section 7.4)
      - the project's pattern generator (``dft/atpg``) on the final
-       netlist, the chain file and the procedure, run r22
+       netlist, the chain file and the procedure, run r32
      - the load, capture and unload simulation of the routed netlist
        (section 7.4): every pattern without delays, 45 with the
        layout's delays at slow and fast, and 526 faults injected at
@@ -145,19 +145,18 @@ the activity of a March C- run on the routed netlist, in which every
 macro is accessed through its BIST port in every cycle. The pads' own
 power is left out, because they draw it from their own rings, and the
 leakage of the decap cells is counted in both. The next table gives the
-two loads of the first release run of release 1.3, r22 (r24 gave the
-same).
+two loads of the release run of release 1.5, r32.
 
 ===================  ==========  ==========  ======================
 Load                 Core power  In macros   Current at 1.25 times
 ===================  ==========  ==========  ======================
-Dense-garble         29.69 mW    8.45 mW     30.9 mA
-BIST, all macros     120.63 mW   90.16 mW    125.7 mA
+Dense-garble         29.60 mW    8.45 mW     30.8 mA
+BIST, all macros     120.62 mW   90.16 mW    125.6 mA
 ===================  ==========  ==========  ======================
 
 BIST is the larger load, at 4.1 times the workload, so the rails are
-judged at 150.79 mW. The workload with the pads' power included comes to
-29.79 mW, against 29.79 mW from the sign-off's power check on the same
+judged at 150.77 mW. The workload with the pads' power included comes to
+29.70 mW, against 29.70 mW from the sign-off's power check on the same
 simulation.
 
 3.2 Static drop
@@ -166,13 +165,13 @@ simulation.
 The drop is solved on the layout's supply grid with the resistances of
 the flow's technology views. Each rail is fed where its TopMetal2 wiring
 lies on a core supply pad, and every one of the 12 pads is joined. The
-next table gives the worst drop on each rail in run r22.
+next table gives the worst drop on each rail in run r32.
 
 ====  ================  ===============  =======
 Rail  BIST x 1.25       Workload x 1.25  Limit
 ====  ================  ===============  =======
-VDD   7.53 mV (0.63%)   2.48 mV (0.21%)  24 mV
-VSS   8.09 mV (0.67%)   2.71 mV (0.23%)  24 mV
+VDD   11.10 mV (0.93%)  3.69 mV (0.31%)  24 mV
+VSS   8.01 mV (0.67%)   2.53 mV (0.21%)  24 mV
 ====  ================  ===============  =======
 
 The drop in the package and on the board is outside these figures and
@@ -182,24 +181,25 @@ adds to them, so the system's supply budget must leave room for both.
 ----------------
 
 The next table gives the current that each core supply pad carries at
-1.25 times the BIST load in run r22, by side and slot as in section 4.
-The pads of each rail together carry the whole 125.7 mA.
+1.25 times the BIST load in run r32, by side and slot as in section 4.
+The pads of each rail together carry the whole load current of 125.64 mA,
+125.62 mA on VDD and 125.65 mA on VSS.
 
 =========  =====  ====  ==========
 Pad        Side   Slot  Current
 =========  =====  ====  ==========
-VDD        West   0     10.7 mA
-VDD        West   15    25.0 mA
-VDD        North  16    30.0 mA
-VDD        East   0     23.4 mA
-VDD        East   23    17.4 mA
-VDD        South  2     19.2 mA
-VSS        West   1     21.1 mA
-VSS        West   17    27.4 mA
-VSS        North  17    15.5 mA
-VSS        East   1     26.6 mA
-VSS        East   24    24.4 mA
-VSS        South  3     10.6 mA
+VDD        West   0     10.68 mA
+VDD        West   15    25.00 mA
+VDD        North  16    29.90 mA
+VDD        East   0     23.55 mA
+VDD        East   23    17.32 mA
+VDD        South  2     19.17 mA
+VSS        West   1     21.19 mA
+VSS        West   17    27.40 mA
+VSS        North  17    15.43 mA
+VSS        East   1     26.80 mA
+VSS        East   24    24.30 mA
+VSS        South  3     10.54 mA
 =========  =====  ====  ==========
 
 3.4 Decoupling cells
@@ -207,17 +207,19 @@ VSS        South  3     10.6 mA
 
 The layout fills every row gap of four sites or more with the kit's
 decap cells, after the repairs on the detailed routes. Releases 1.0 to
-1.2 held none. The next table gives the decap of release 1.3 (``make
-decap_count`` on the layout of runs r21 and r22).
+1.2 held none. The next table gives the decap of release 1.5 in run r32,
+counted from the cells of the drop check's loads, with the capacitance
+and leakage that the decap deck gives for each cell at the typical
+corner.
 
 ===========================  =================================
-Item                         Release 1.3
+Item                         Release 1.5 (r32)
 ===========================  =================================
-``sg13g2_decap_8``           51,296 cells
-``sg13g2_decap_4``           9,269 cells
-Capacitance                  1.986 nF
-Leakage at 1.2 V, 25 C       44.8 uW
-Cells and macros over core   62.0%, or 79.4% with the decap
+``sg13g2_decap_8``           52,139 cells
+``sg13g2_decap_4``           8,947 cells
+Capacitance                  2.010 nF
+Leakage at 1.2 V, 25 C       45.4 uW
+Cells and macros over core   61.9%, or 79.4% with the decap
 ===========================  =================================
 
 The decap leakage is part of both loads of the drop check, the workload
@@ -416,14 +418,16 @@ the falling edge of its one tester clock.
 ---------------
 
 The design has eight scan chains of 1,076 registers each, with 18 lockup
-latches at the changes of clock or edge (run r22). The 8,608 scan
-flip-flops include the 128 observation registers of the SRAM test points
-(section 7.7). The chains of releases 1.0 to 1.2 (run r16) hold 1,060
-registers each, and their hand-off chain file and pattern file are
-written for that length. Chain ``k`` enters on
+latches at the changes of clock or edge (run r32, the same as in release
+1.3). The 8,608 scan flip-flops include the 128 observation registers of
+the SRAM test points (section 7.7). The chains of releases 1.0 to 1.2
+(run r16) hold 1,060 registers each, and their hand-off chain file and
+pattern file are written for that length. Chain ``k`` enters on
 ``smp_d[k]`` and leaves on ``rpt_data[k]``. The 24 registers of the test
 port stay out of the chains, so ``wso`` shows the bypass register while
-the chains shift.
+the chains shift. The overflow gap register of the sample FIFO
+(``u_sample_fifo.overflow_gap``) also stays out of the chains, so that
+the other 8,608 registers fill eight chains of equal length.
 
 The hand-off's chain file (``wantage_pex.chains``) is traced in the
 final layout. It gives each chain's scan-in and scan-out ports and
@@ -491,9 +495,10 @@ capture     1       the capture clock  0         none
 ==========  ======  =================  ========  ==========================
 
 The shift count is the chain length that the pattern file gives. On the
-layout of release 1.3 it is 1,076, and a capture pattern takes 1,079
-tester cycles (run r22). Release 1.2's pattern file (run r18) gives
-1,060, so its patterns shift 1,060 times and take 1,063 cycles.
+layout of release 1.5 it is 1,076, and a capture pattern takes 1,079
+tester cycles (run r32, the same as in release 1.3). Release 1.2's
+pattern file (run r18) gives 1,060, so its patterns shift 1,060 times
+and take 1,063 cycles.
 
 The release cycle puts the load's bit for the last register of each
 chain on ``smp_d[k]``, and each shift cycle but the last puts the next
@@ -579,18 +584,18 @@ another value.
 
 ``make tester_timing`` times the edges of the procedure with the
 tester's delays on the routed layout, at slow and fast. The release of
-``rst_n`` reaches 3,010 register resets and 39 clock gate enables, and
+``rst_n`` reaches 3,011 register resets and 39 clock gate enables, and
 the scan enable ``shift_wr`` reaches 8,690 scan enable pins. The resets
 of the 58 spare flip-flops are tied low and count as held. The next
-table gives the worst slack of each check in run r22.
+table gives the worst slack of each check in run r32.
 
 ===================  ==================  =========  =========
 Check                Edge                Slow (ns)  Fast (ns)
 ===================  ==================  =========  =========
-``rst_n`` recovery   first unload edge   +8.330     +11.768
-``rst_n`` removal    last load edge      +124.973   +124.887
-``shift_wr`` setup   first unload edge   +23.602    +26.852
-``shift_wr`` hold    last load edge      +32.340    +30.798
+``rst_n`` recovery   first unload edge   +7.073     +11.273
+``rst_n`` removal    last load edge      +124.641   +124.773
+``shift_wr`` setup   first unload edge   +23.920    +27.005
+``shift_wr`` hold    last load edge      +31.851    +30.613
 ===================  ==================  =========  =========
 
 7.4 Scan patterns
@@ -650,30 +655,30 @@ capture patterns the generator checked all 33 macro select pins to be 0
 in the setup cycle and at the capture edge (118,998 pin values).
 Transition faults and at-speed capture are not covered.
 
-Release 1.3 (run r22) adds the SRAM test points, reset patterns and
-the spare cells. The generator made 1,794 patterns: the chain test,
-1,213 of ``clk_core``, 215 of ``smp_clk``, 354 of ``ring_clk`` and 11
-reset patterns, 77.5 ms of tester time. Test coverage is 95.32% (95.13%
-of the collapsed faults) and fault coverage 91.92%, of 380,570 faults,
-as the next table gives against release 1.2.
+Release 1.3 added the SRAM test points, reset patterns and the spare
+cells. On the layout of release 1.5 (run r32) the generator made 1,807
+patterns: the chain test, 1,204 of ``clk_core``, 225 of ``smp_clk``, 364
+of ``ring_clk`` and 13 reset patterns, 78.0 ms of tester time. Test
+coverage is 95.01% (94.87% of the collapsed faults) and fault coverage
+91.61%, of 377,978 faults, as the next table gives against release 1.2.
 
-==========================================  ===========  ===========
-Class                                       Release 1.2  Release 1.3
-==========================================  ===========  ===========
-Detected by a capture or reset pattern      224,677      260,568
-Detected in the shift cycles (DC)           82,181       89,265
-Undetectable (UD), spare cells included     11,087       13,556
-ATPG-untestable (AU)                        4,765        1,164
-Not detected: SRAM shadow                   22,736       13,067
-Not detected: changes shifting              4,161        2,927
-Not detected: solver limit                  27           23
-All                                         349,634      380,570
-==========================================  ===========  ===========
+==========================================  ===========  =================
+Class                                       Release 1.2  Release 1.5 (r32)
+==========================================  ===========  =================
+Detected by a capture or reset pattern      224,677      258,593
+Detected in the shift cycles (DC)           82,181       87,672
+Undetectable (UD), spare cells included     11,087       13,529
+ATPG-untestable (AU)                        4,765        1,451
+Not detected: SRAM shadow                   22,736       13,260
+Not detected: changes shifting              4,161        3,436
+Not detected: solver limit                  27           37
+All                                         349,634      377,978
+==========================================  ===========  =================
 
 The faults of the 377 spare cells form a class of their own (UD-SPARE,
-2,204), outside the test coverage's denominator. The procedure holds no
-``load_value`` record, and the generator still checks every macro
-select pin at every capture edge. The faults still lost at the macros
+2,204, the same as in release 1.3), outside the test coverage's
+denominator. The procedure holds no ``load_value`` record, and the
+generator still checks every macro select pin at every capture edge. The faults still lost at the macros
 lie on the macro pins themselves, on clock buffers that serve only the
 macros, on the DOUT side of the bypass multiplexers and on the ties of
 the macros' constant pins.
@@ -712,45 +717,50 @@ The patterns are checked on the routed netlist (``make capture_sim``,
        chain test fault at its recorded strobe (seven of them as held
        unknowns), and every undetectable fault passes
 
-On the layout of release 1.3 (run r22) all 1,794 patterns pass without
-delays (15,480,405 bits compared, none masked, since the bypass leaves no
-macro output in a captured value). With delays, 45
-patterns pass at slow and fast, reset patterns among them, with no
-timing check failed in a capture window; every check that fails outside
-the windows is a setup check on a scan flip-flop's ``D``, and a reset
-pattern whose ``rst_n`` rises at 37 ns fails. Fault injection passes
-526 faults: 410 detected by capture and reset patterns, with shares in
-the observation registers and their trees, the select gates and bypass
-multiplexers and the register resets, 40 chain test faults, 36
-shift-frame credits (10 beside a change of clock) and 40 undetectable
-faults.
+On the layout of release 1.5 (run r32) all 1,807 patterns pass without
+delays, with 15,591,835 bits compared and 747 masked. The masked bits
+are those that the pattern file expects unknown. They lie at five
+registers of the pulse front end (``range_valid``, ``word_range_valid``,
+``trig_last``, ``above_last`` and the trigger bit of ``in_sample``),
+whose captured values depend on the overflow gap register, which no
+chain loads (section 7.2). With
+delays, 45 patterns pass at slow and fast, reset patterns among them,
+with no timing check failed in a capture window (776,548 bits compared
+and 20 masked); every check that fails outside the windows is a setup
+check on a scan flip-flop's ``D``, and a reset pattern whose ``rst_n``
+rises at 37 ns fails. Fault injection passes 526 faults: 410 detected by
+capture and reset patterns, with shares in the observation registers
+and their trees, the select gates and bypass multiplexers and the
+register resets, 40 chain test faults, 36 shift-frame credits (9 beside
+a change of clock) and 40 undetectable faults.
 
-The checks that fail outside the windows come from two crossings
-between clocks that are asynchronous in function and pulse together
-while shifting (capture simulation with delays of run r22, counted by
-register):
+The checks that fail outside the windows come from crossings between
+clocks that are asynchronous in function and pulse together while
+shifting, as the next list gives (capture simulation with delays of run
+r32, counted by register from its check reports):
 
-- 2,106,224 of the 2,165,709 at slow (118 registers) and 850,872 of the
-  908,316 at fast (44 registers) are on the core copy of the control
-  settings (``u_control_snapshot.settings``), whose ``D`` pins are fed
-  by the ring's settings registers on ``ring_clk``. At slow the ``D``
-  pins change on average 2.158 ns into the shift cycle and the
-  ``clk_core`` edge reaches those registers at 2.471 ns, inside the
-  setup limit of about 0.347 ns, which they miss by 34 ps on average;
-- 59,485 at slow (20 registers) and 34,329 at fast (15) are on the pulse
-  front end's sample register (``u_pulse_front_end.in_sample``), fed
-  from the sample FIFO's store on ``smp_clk``;
-- at fast, 11,842 and 11,273 are on the first stages of two
-  synchronisers.
+- 4,762,105 of the 5,002,194 at slow (251 registers) and 3,009,320 of
+  the 3,163,155 at fast (157 registers) are on the core copy of the
+  control settings (``u_control_snapshot.settings``), whose ``D`` pins
+  are fed by the ring's settings registers on ``ring_clk``. At slow the
+  ``D`` pins change on average 1.990 ns into the shift cycle and the
+  ``clk_core`` edge reaches those registers at 2.303 ns, inside the
+  setup limit of about 0.348 ns, which they miss by 35 ps on average;
+- 157,759 at slow and 106,892 at fast (41 registers at each corner) are
+  on the pulse front end's sample register
+  (``u_pulse_front_end.in_sample``), fed from the sample FIFO's store on
+  ``smp_clk``;
+- 82,327 at slow (four synchronisers) and 46,940 at fast (two) are on
+  the first stages of the report FIFO's synchronisers;
+- 3 at each corner are on ``fall_word`` registers of the sample capture,
+  within the first 2 ns of the simulation, before any clock is pulsed.
 
 While shifting, the scan enable selects the scan input, so none of
 these values reaches a register, and in a capture only one clock
-pulses. The rise since release 1.2 (run r18: 159,665 at slow, of which
-9,043 on ``settings``, all on one register that missed by 4 ps) is
-the settings crossing moving into the setup window: the ring's data
-arrives later or the ``clk_core`` edge earlier at those registers by a
-few tens of picoseconds in the layout of release 1.3, which was not
-traced to a cell.
+pulses. Their count follows the few tens of picoseconds by which the
+ring's data and the ``clk_core`` edge meet at the settings registers,
+and so changes from layout to layout (run r18 of release 1.2 counted
+159,665 at slow, of which 9,043 on ``settings``).
 
 A capture fault acts from the last load edge to the first unload edge of
 its recorded pattern, so that the chains load and unload unharmed, and a
@@ -789,7 +799,7 @@ BIST_FAULT, and shifts 16 bits with a known pattern behind the status
 to check its length. It first reads done 45.8 us after it starts to poll,
 on the RTL and on the routed netlist (r16). The BIST netlist simulation
 drives the same sequence for BIST alone and reads 0x001 50.0 us after the
-load (r16 and r22).
+load (r16, and the same in r32).
 
 7.6 Leaving test mode
 ---------------------
@@ -849,7 +859,7 @@ registers take ``din``.
 Each SRAM wrapper takes ``scan_mode`` from the test port, which is high
 only under SCAN. The wrapper then holds its macro deselected, bypasses
 its read data and compacts its input pins into observation registers,
-as the next table gives for the layout of release 1.3.
+as the next table gives for the layout of release 1.5 (run r32).
 
 ======================  ====================================================
 Test point              Under SCAN
@@ -885,9 +895,9 @@ registers hold their values. This was proved against the RTL of release
 ---------------
 
 The core holds 377 spare cells for a metal-only change, in 29 clusters
-on a grid over the cell bands (runs r20 and r22). Each cluster contains the cells
-of the next table, so the core holds 29 of each gate, 58 flip-flops and
-87 tie cells.
+on a grid over the cell bands (run r32, the same as in release 1.3).
+Each cluster contains the cells of the next table, so the core holds 29
+of each gate, 58 flip-flops and 87 tie cells.
 
 ================  =====  ====================================================
 Cell              Count  Use
@@ -933,17 +943,29 @@ section 7.5.
 8. Sign-off state
 =================
 
-The design is not signed off. The release run of release 1.3 (r24,
-commit 408f922) reads SIGNOFF OPEN: every check of the sign-off command
-passes but two items, which are, as in the release run of release 1.0
-(r16), faults of the sign-off command that stand in the pending list
-with the project's own check beside them. The first release run of 1.3
-(r22, commit 6517bc9) had also failed the record check on the wire
-length, which the partial runs that recorded the new layout had not
-measured; run r23 recorded it again on the same layout, and r24 built
-that layout again byte for byte. The next table gives every item of
-sign-off and its state in run r22; run r24 gave the same states and
-figures.
+The design is not signed off. The release run of release 1.5 (r32,
+``make signoff`` from a clean checkout of commit a1ded31) reads SIGNOFF
+OPEN: 27 checks of the sign-off command pass, routing and electrical are
+open, and frozen, rebuilt, levels, faults and record do not apply. The
+two open items are the two ``tool:`` rows of the pending list, faults of
+the sign-off command with the project's own check beside each: the slew
+of the output bond pads into 10 pF (2.81, 1.83 and 1.30 ns at slow,
+typical and fast) and the 63 bond-pad port terminals counted as routing
+on TopMetal2. Both were tried again in r32 with the same figures. The
+record check does not apply because the run recorded its figures in
+``runs/signoff.csv``.
+
+Two of the project's own steps failed in r32 on faults of their own
+scripts and pass when run again on the same layout at commit 29cab9c.
+The scan check's exclusion rule did not yet allow the overflow gap
+register, which is kept out of the chains on purpose (section 7.2). The
+timed scan shift at fast failed one recovery check by 10 ps at
+``u_sample_capture.fall_word[1]``, because its testbench released
+``rst_n`` at the falling clock edge. It now releases ``rst_n`` at 10 ns
+of the cycle, as the test setup of section 7.3 does.
+
+The next table gives every item of sign-off and its state in run r32,
+with those two steps as run again at commit 29cab9c.
 
 .. list-table::
    :header-rows: 1
@@ -954,20 +976,27 @@ figures.
    * - Testbench, coverage, mutants
      - All runs pass on the RTL and on the routed netlist, with reports
        compared in port order wherever the interface specification fixes
-       it. Coverage is 99.0% of lines and 98.3% of
-       branches. Mutants: 28 of 30 and 18 of 20 in control logic are
-       caught; the four survivors are analysed in the README.
-   * - Equivalence and RTL comparison
+       it. Coverage is 99.0% of lines and 98.3% of branches. Mutants: 28
+       of 30 and 18 of 20 in control logic are caught; the four survivors
+       are analysed in the README. Run r32 gave the same figures as release
+       1.3.
+   * - Equivalence
      - The placed netlist is proved equal to the RTL with the scan enable
-       low, and the RTL equal to release 1.2's with ``scan_mode`` held at
-       0. The sign-off's comparison of the routed netlist passes.
+       low. The sign-off's comparisons of the routed netlist with the
+       synthesised netlist and with the RTL pass, with the scan enable
+       low. In the RTL comparison 88 of 28,532 compare points rest on
+       64 random runs of 20,000 cycles in place of a proof. The
+       comparison of the RTL with release 1.2's ran at commit 12f9005
+       and is no longer run, since the RTL now differs from it in
+       function (section 7.7).
    * - Setup and hold, four modes
      - Met at slow, typical and fast on the sign-off extraction with 5%
        derates: worst setup slack 0.000 ns, time borrowed by a lockup
-       latch, and 0.600 ns to flip-flops in func and 0.155 ns in
-       capture; worst hold slack +0.066 ns, at a bank's ``A_DIN``. The
-       extraction leaves out the metal fill, whose coupling run r13
-       bounded and the repairs keep as margin.
+       latch, and 0.262 ns to flip-flops in func (the recovery of a BIST
+       register's reset at slow) and 0.824 ns in capture; worst hold
+       slack +0.100 ns, at a bank's ``A_DIN`` at fast. The extraction
+       leaves out the metal fill, whose coupling run r13 bounded and the
+       repairs keep as margin.
    * - Slew, capacitance, fanout
      - Met everywhere but on the 21 output bond pads, whose slew into the
        10 pF board load (2.81 ns at slow) the command holds to the
@@ -979,10 +1008,10 @@ figures.
        routing on TopMetal2. The own signal_layers check finds no signal
        wire above Metal5.
    * - Clock insertion and skew
-     - clk_core 2.590 to 3.005 ns and 0.416 ns skew at slow, 1.131 to
-       1.262 ns and 0.131 ns at fast, over all 6,699 sinks (own check).
+     - clk_core 2.462 to 2.788 ns and 0.326 ns skew at slow, 1.074 to
+       1.247 ns and 0.174 ns at fast, over all 6,700 sinks (own check).
    * - Static IR drop
-     - 0.63% on VDD and 0.67% on VSS at 1.25 times the 120.63 mW BIST
+     - 0.93% on VDD and 0.67% on VSS at 1.25 times the 120.62 mW BIST
        load, fed at all twelve core supply pads (own check, section 3).
    * - DRC, LVS, antennas
      - The kit's main, density and extra rules leave no marker, LVS and
@@ -995,12 +1024,13 @@ figures.
      - A pattern passes through all eight chains of the routed netlist in
        the order of the hand-off chain file, without delays and with the
        layout's delays at slow and fast, and ``wso`` follows the bypass
-       register meanwhile.
+       register meanwhile. The scan check finds the chains of the layout
+       equal to the chain file line for line.
    * - Stuck-at patterns
-     - 1,794 patterns at 95.32% test coverage; all pass the zero-delay
-       simulation of the routed netlist, 45 pass with the layout's delays at slow and fast, and 526 injected
-       faults fail or pass where the generator recorded them
-       (section 7.4).
+     - 1,807 patterns at 95.01% test coverage; all pass the zero-delay
+       simulation of the routed netlist, 45 pass with the layout's delays
+       at slow and fast, and 526 injected faults fail or pass where the
+       generator recorded them (section 7.4).
 
 9. Port timing by mode
 ======================
@@ -1011,12 +1041,13 @@ are the worst over the bits of a bus, both data edges and the slow and
 fast corners, from flat timing of the routed layout in the open timer,
 on the sign-off extraction of each corner and with the 5% derates of the
 constraints, one session for each mode and corner (``make handoff``, in
-the first release run of 1.3, r22, and the same in r24). Setup is the time that an input must be
-valid before the clock edge and hold the time that it must stay after it, so a
-negative hold may change before the edge. Outputs are valid at the pin
-into 10 pF at most the first figure after the edge, and stay at least
-the second. The tables of sections 9.2 to 9.5 are generated by
-``flow/port_modes.py``.
+the release run of release 1.5, r32). Setup is the time that an input
+must be valid before the clock edge and hold the time that it must stay
+after it, so a negative hold may change before the edge. Outputs are
+valid at the pin into 10 pF at most the first figure after the edge, and
+stay at least the second. The tables of sections 9.2 to 9.5 are
+generated by ``flow/port_modes.py`` from the port timing of the hand-off
+of r32.
 
 9.1 Liberty against flat timing
 -------------------------------
@@ -1029,16 +1060,17 @@ when a port is missing from either side or a figure differs by more than
 60 ps on an input of the test port. The Liberty's
 clock-to-output was taken with the 5% derates that a reading design
 applies to it. The next table gives the largest difference of each kind,
-over 296 arcs of 60 ports at each corner, in the first release run of
-1.3 (r22); the views of r24 are the same files byte for byte.
+over 297 arcs of 60 ports at each corner, in the release run of release
+1.5 (r32). Where several ports share the largest figure, the table names
+one of them.
 
 ============  ===========================  =========================
 Figure        Slow (ns)                    Fast (ns)
 ============  ===========================  =========================
-Setup         -0.045 (``select_wir``)      -0.012 (``select_wir``)
-Hold          -0.038 (``capture_wr``)      -0.008 (``shift_wr``)
-Valid after   +0.007 (``ring_sync_out``)   +0.002 (``rpt_data[8]``)
-Held after    -0.002 (``rpt_data[15]``)    -0.001 (``rpt_data[13]``)
+Setup         -0.044 (``wsi``)             -0.018 (``wsi``)
+Hold          +0.039 (``shift_wr``)        +0.016 (``shift_wr``)
+Valid after   +0.006 (``ring_out``)        +0.002 (``ring_out``)
+Held after    -0.002 (``rpt_data[2]``)     -0.001 (``rpt_data[0]``)
 ============  ===========================  =========================
 
 The largest differences lie on the test port's inputs, whose paths run
@@ -1055,33 +1087,34 @@ In functional use every port is timed against its own clock, as the next tables 
 ================  =============  ==========  =========
 Input             Clock edge     Setup (ns)  Hold (ns)
 ================  =============  ==========  =========
-``az[11:0]``      smp_clk rise   1.18        0.43
-``capture_wr``    ring_clk rise  3.67        -0.76
-``mode_c``        smp_clk rise   1.05        -0.00
-``ring_in``       ring_clk rise  3.58        -0.85
-``ring_sync_in``  ring_clk rise  3.68        -0.39
-``rpt_ready``     smp_clk rise   10.85       -0.52
-``select_wir``    ring_clk rise  4.49        -0.71
-``shift_wr``      ring_clk rise  4.10        -0.82
-``smp_d[14:0]``   smp_clk fall   2.83        0.65
-``smp_d[14:0]``   smp_clk rise   3.45        0.56
-``trig``          smp_clk rise   1.07        -0.00
-``update_wr``     ring_clk rise  3.75        -0.53
-``wsi``           ring_clk rise  4.74        -1.02
+``az[11:0]``      smp_clk rise   1.08        0.39
+``capture_wr``    ring_clk rise  4.59        -0.79
+``mode_c``        smp_clk rise   0.71        0.26
+``ring_in``       ring_clk rise  3.41        -0.78
+``ring_sync_in``  ring_clk rise  4.00        -0.81
+``rpt_ready``     smp_clk rise   9.45        -0.55
+``select_wir``    ring_clk rise  6.32        -0.89
+``shift_wr``      ring_clk rise  5.47        -0.80
+``smp_d[14:0]``   smp_clk fall   2.82        0.77
+``smp_d[14:0]``   smp_clk rise   3.37        0.82
+``trig``          smp_clk rise   0.70        0.26
+``update_wr``     ring_clk rise  5.67        -0.88
+``wrstn``         ring_clk rise  5.24        -0.79
+``wsi``           ring_clk rise  3.55        -0.80
 ================  =============  ==========  =========
 
 ==================  =============  ================  ===============
 Output              Clock edge     Valid after (ns)  Held after (ns)
 ==================  =============  ================  ===============
-``ring_out``        ring_clk rise  6.86              2.33
-``ring_sync_out``   ring_clk rise  6.86              2.33
-``rpt_data[15:0]``  smp_clk rise   6.87              2.21
-``rpt_last``        smp_clk rise   6.57              2.23
-``rpt_valid``       smp_clk rise   6.59              2.22
-``wso``             ring_clk rise  7.19              2.40
+``ring_out``        ring_clk rise  6.80              2.32
+``ring_sync_out``   ring_clk rise  6.83              2.32
+``rpt_data[15:0]``  smp_clk rise   6.98              2.24
+``rpt_last``        smp_clk rise   6.87              2.29
+``rpt_valid``       smp_clk rise   6.78              2.28
+``wso``             ring_clk rise  6.71              2.22
 ==================  =============  ================  ===============
 
-Bounded by a maximum delay, with no window: ``rst_n``, ``wrstn``.
+Bounded by a maximum delay, with no window: ``rst_n``.
 
 9.3 Scan shift
 --------------
@@ -1091,26 +1124,27 @@ In scan shift only the scan inputs ``smp_d[7:0]`` and the test port keep a windo
 ==============  =============  ==========  =========
 Input           Clock edge     Setup (ns)  Hold (ns)
 ==============  =============  ==========  =========
-``capture_wr``  ring_clk rise  3.67        -0.76
-``select_wir``  ring_clk rise  4.49        -0.71
-``smp_d[7:0]``  smp_clk fall   0.46        --
-``smp_d[7:0]``  smp_clk rise   3.45        -0.61
-``update_wr``   ring_clk rise  3.75        -0.53
-``wsi``         ring_clk rise  4.74        -1.02
+``capture_wr``  ring_clk rise  4.59        -0.79
+``select_wir``  ring_clk rise  6.32        -0.86
+``smp_d[7:0]``  smp_clk fall   0.37        --
+``smp_d[7:0]``  smp_clk rise   3.37        -0.81
+``update_wr``   ring_clk rise  5.67        -0.85
+``wrstn``       ring_clk rise  5.24        -0.79
+``wsi``         ring_clk rise  3.55        -0.80
 ==============  =============  ==========  =========
 
 ==================  =============  ================  ===============
 Output              Clock edge     Valid after (ns)  Held after (ns)
 ==================  =============  ================  ===============
-``ring_out``        ring_clk rise  6.86              2.33
-``ring_sync_out``   ring_clk rise  6.86              2.33
-``rpt_data[15:0]``  smp_clk rise   6.87              2.21
-``rpt_last``        smp_clk rise   6.57              2.23
-``rpt_valid``       smp_clk rise   6.59              2.22
-``wso``             ring_clk rise  7.19              2.40
+``ring_out``        ring_clk rise  6.80              2.32
+``ring_sync_out``   ring_clk rise  6.83              2.32
+``rpt_data[15:0]``  smp_clk rise   6.98              2.24
+``rpt_last``        smp_clk rise   6.87              2.29
+``rpt_valid``       smp_clk rise   6.78              2.28
+``wso``             ring_clk rise  6.71              2.22
 ==================  =============  ================  ===============
 
-Bounded by a maximum delay, with no window: ``az[11:0]``, ``mode_c``, ``ring_in``, ``ring_sync_in``, ``rpt_ready``, ``smp_d[14:8]``, ``trig``, ``wrstn``.
+Bounded by a maximum delay, with no window: ``az[11:0]``, ``mode_c``, ``ring_in``, ``ring_sync_in``, ``rpt_ready``, ``smp_d[14:8]``, ``trig``.
 
 9.4 Scan capture
 ----------------
@@ -1120,32 +1154,33 @@ In the capture mode of the sign-off the clocks run at their functional periods, 
 ================  =============  ==========  =========
 Input             Clock edge     Setup (ns)  Hold (ns)
 ================  =============  ==========  =========
-``az[11:0]``      smp_clk rise   1.18        0.43
-``capture_wr``    ring_clk rise  3.67        -0.77
-``mode_c``        smp_clk rise   1.05        -0.00
-``ring_in``       ring_clk rise  3.58        -0.85
-``ring_sync_in``  ring_clk rise  3.68        -0.39
-``rpt_ready``     smp_clk rise   10.85       -0.52
-``select_wir``    ring_clk rise  4.39        -0.71
-``smp_d[14:0]``   smp_clk fall   2.83        0.65
-``smp_d[14:0]``   smp_clk rise   3.45        0.56
-``trig``          smp_clk rise   1.07        -0.00
-``update_wr``     ring_clk rise  3.75        -0.53
-``wsi``           ring_clk rise  4.74        -1.20
+``az[11:0]``      smp_clk rise   1.08        0.39
+``capture_wr``    ring_clk rise  4.59        -0.79
+``mode_c``        smp_clk rise   0.71        0.26
+``ring_in``       ring_clk rise  3.41        -0.78
+``ring_sync_in``  ring_clk rise  4.00        -0.81
+``rpt_ready``     smp_clk rise   9.45        -0.55
+``select_wir``    ring_clk rise  6.22        -0.86
+``smp_d[14:0]``   smp_clk fall   2.82        0.77
+``smp_d[14:0]``   smp_clk rise   3.37        0.82
+``trig``          smp_clk rise   0.70        0.26
+``update_wr``     ring_clk rise  5.67        -0.85
+``wrstn``         ring_clk rise  5.24        -0.79
+``wsi``           ring_clk rise  3.55        -0.80
 ================  =============  ==========  =========
 
 ==================  =============  ================  ===============
 Output              Clock edge     Valid after (ns)  Held after (ns)
 ==================  =============  ================  ===============
-``ring_out``        ring_clk rise  6.86              2.33
-``ring_sync_out``   ring_clk rise  6.86              2.33
-``rpt_data[15:0]``  smp_clk rise   6.87              2.21
-``rpt_last``        smp_clk rise   6.57              2.23
-``rpt_valid``       smp_clk rise   6.59              2.22
-``wso``             ring_clk rise  7.19              2.40
+``ring_out``        ring_clk rise  6.80              2.32
+``ring_sync_out``   ring_clk rise  6.83              2.32
+``rpt_data[15:0]``  smp_clk rise   6.98              2.24
+``rpt_last``        smp_clk rise   6.87              2.29
+``rpt_valid``       smp_clk rise   6.78              2.28
+``wso``             ring_clk rise  6.71              2.22
 ==================  =============  ================  ===============
 
-Bounded by a maximum delay, with no window: ``rst_n``, ``wrstn``.
+Bounded by a maximum delay, with no window: ``rst_n``.
 
 9.5 Memory BIST
 ---------------
@@ -1155,33 +1190,34 @@ During BIST the test port and the functional ports are timed as the next tables 
 ================  =============  ==========  =========
 Input             Clock edge     Setup (ns)  Hold (ns)
 ================  =============  ==========  =========
-``az[11:0]``      smp_clk rise   1.18        0.43
-``capture_wr``    ring_clk rise  5.60        -0.70
-``mode_c``        smp_clk rise   1.05        -0.00
-``ring_in``       ring_clk rise  3.58        -0.85
-``ring_sync_in``  ring_clk rise  3.68        -0.39
-``rpt_ready``     smp_clk rise   10.85       -0.52
-``select_wir``    ring_clk rise  6.31        -0.61
-``shift_wr``      ring_clk rise  4.50        -0.77
-``smp_d[14:0]``   smp_clk fall   2.83        0.65
-``smp_d[14:0]``   smp_clk rise   3.45        0.56
-``trig``          smp_clk rise   1.07        -0.00
-``update_wr``     ring_clk rise  3.60        -0.42
-``wsi``           ring_clk rise  4.67        -0.77
+``az[11:0]``      smp_clk rise   1.08        0.39
+``capture_wr``    ring_clk rise  5.78        -0.61
+``mode_c``        smp_clk rise   0.71        0.26
+``ring_in``       ring_clk rise  3.41        -0.78
+``ring_sync_in``  ring_clk rise  4.00        -0.81
+``rpt_ready``     smp_clk rise   9.45        -0.55
+``select_wir``    ring_clk rise  7.07        -0.86
+``shift_wr``      ring_clk rise  5.99        -0.69
+``smp_d[14:0]``   smp_clk fall   2.82        0.77
+``smp_d[14:0]``   smp_clk rise   3.37        0.82
+``trig``          smp_clk rise   0.70        0.26
+``update_wr``     ring_clk rise  5.67        -0.85
+``wrstn``         ring_clk rise  5.24        -0.79
+``wsi``           ring_clk rise  3.41        -0.79
 ================  =============  ==========  =========
 
 ==================  =============  ================  ===============
 Output              Clock edge     Valid after (ns)  Held after (ns)
 ==================  =============  ================  ===============
-``ring_out``        ring_clk rise  6.86              2.33
-``ring_sync_out``   ring_clk rise  6.86              2.33
-``rpt_data[15:0]``  smp_clk rise   6.87              2.21
-``rpt_last``        smp_clk rise   6.57              2.23
-``rpt_valid``       smp_clk rise   6.59              2.22
-``wso``             ring_clk rise  7.19              2.40
+``ring_out``        ring_clk rise  6.80              2.32
+``ring_sync_out``   ring_clk rise  6.83              2.32
+``rpt_data[15:0]``  smp_clk rise   6.98              2.24
+``rpt_last``        smp_clk rise   6.87              2.29
+``rpt_valid``       smp_clk rise   6.78              2.28
+``wso``             ring_clk rise  6.71              2.22
 ==================  =============  ================  ===============
 
-Bounded by a maximum delay, with no window: ``rst_n``, ``wrstn``.
+Bounded by a maximum delay, with no window: ``rst_n``.
 
 10. Changes from release 1.3
 ============================
