@@ -168,5 +168,4 @@ feeds, since it lies outside the chains. The other own checks gave:
 
 The release run was not repeated at the final commit after the two
 script faults were mended, so the summary above keeps their two FAIL
-lines. The out-of-window setup counts of the capture simulations with
-delays were not split by register in this run.
+lines.
