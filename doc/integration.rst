@@ -943,29 +943,22 @@ section 7.5.
 8. Sign-off state
 =================
 
-The design is not signed off. The release run of release 1.5 (r32,
-``make signoff`` from a clean checkout of commit a1ded31) reads SIGNOFF
-OPEN: 27 checks of the sign-off command pass, routing and electrical are
-open, and frozen, rebuilt, levels, faults and record do not apply. The
-two open items are the two ``tool:`` rows of the pending list, faults of
-the sign-off command with the project's own check beside each: the slew
-of the output bond pads into 10 pF (2.81, 1.83 and 1.30 ns at slow,
-typical and fast) and the 63 bond-pad port terminals counted as routing
-on TopMetal2. Both were tried again in r32 with the same figures. The
-record check does not apply because the run recorded its figures in
-``runs/signoff.csv``.
-
-Two of the project's own steps failed in r32 on faults of their own
-scripts and pass when run again on the same layout at commit 29cab9c.
-The scan check's exclusion rule did not yet allow the overflow gap
-register, which is kept out of the chains on purpose (section 7.2). The
-timed scan shift at fast failed one recovery check by 10 ps at
-``u_sample_capture.fall_word[1]``, because its testbench released
-``rst_n`` at the falling clock edge. It now releases ``rst_n`` at 10 ns
-of the cycle, as the test setup of section 7.3 does.
+The design is not signed off. Release 1.5 was cut by the release run
+r33, ``make signoff`` from a clean checkout of commit 178c153 with an
+empty build folder, which passed every step of the project's own and
+read SIGNOFF OPEN: 28 checks of the sign-off command pass, the record
+check among them, routing and electrical are open, and frozen, rebuilt,
+levels and faults do not apply. The two open items are the two
+``tool:`` rows of the pending list, faults of the sign-off command with
+the project's own check beside each: the slew of the output bond pads
+into 10 pF (2.81, 1.83 and 1.30 ns at slow, typical and fast) and the 63
+bond-pad port terminals counted as routing on TopMetal2. Both were tried
+again with the same figures. The first release run, r32 at commit
+a1ded31, built the same layout byte for byte and recorded its figures in
+``runs/signoff.csv``, which r33 met.
 
 The next table gives every item of sign-off and its state in run r32,
-with those two steps as run again at commit 29cab9c.
+and r33 gave the same states and figures.
 
 .. list-table::
    :header-rows: 1

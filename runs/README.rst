@@ -350,3 +350,15 @@ A record of each run lies beside this file.
        two ``tool:`` rows; scan check and timed shift failed on script
        faults and passed again
      - 61.9% of the core, 987,797 um2 cells, test coverage 95.01%
+   * - r33
+     - 178c153 (release 1.5, cut)
+     - release run: clean checkout to GDS, whole sign-off, own checks,
+       hand-off, patterns and capture simulations; layout of r32 byte
+       for byte
+     - 0.000 (latch); 0.262 to flip-flops
+     - 0.00
+     - +0.100 (fast)
+     - none
+     - 0 markers; SIGNOFF OPEN on the two ``tool:`` rows, record passed,
+       every own step passed
+     - as r32: 61.9% of the core, test coverage 95.01%

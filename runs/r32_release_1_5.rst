@@ -163,9 +163,9 @@ feeds, since it lies outside the chains. The other own checks gave:
    BOARD_PADS slow PASS  21 output ports
    SIGNAL_LAYERS PASS  every signal wire on Metal1 to Metal5
 
-4. Not run
-==========
+4. Release run again
+====================
 
-The release run was not repeated at the final commit after the two
-script faults were mended, so the summary above keeps their two FAIL
-lines.
+The summary above keeps the two FAIL lines of this run. The release run
+``r33`` at commit 178c153, after both scripts were mended, built the same
+layout and passed every step (``runs/r33_release_1_5.rst``).
