@@ -10,7 +10,7 @@ TESTER_THREADS ?= 4
 
 # Scan flops and clock gates as the design facts give them. The netlist
 # must hold exactly these, and the timing must reach one SCE pin on each.
-TESTER_SCAN_FLOPS  ?= 8608
+TESTER_SCAN_FLOPS  ?= 8616
 TESTER_CLOCK_GATES ?= 82
 
 # $(call tester_corner,CORNER) times one corner on the sign-off

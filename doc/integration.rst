@@ -317,8 +317,10 @@ ring_clk    south, slot 4   25 MHz      control ring host, and WRCK of the test 
 ==========  ==============  ==========  ================================================
 
 ``clk_core`` may stop in functional use. The samples then wait in the
-sample FIFO, or are dropped and counted as the design specification,
-section 2.2, gives.
+sample FIFO, and a stop within the bounds of the design specification,
+section 9.2, drops none. Samples dropped behind a longer stop are
+counted as overflow events, with the range invalid until the next
+trigger (specification, sections 2.2 and 2.4).
 
 ``smp_clk`` carries data on both edges, and the constraints place its
 falling edge at 25 ns. A duty cycle away from 50% takes its difference
@@ -417,17 +419,15 @@ the falling edge of its one tester clock.
 7.2 Scan chains
 ---------------
 
-The design has eight scan chains of 1,076 registers each, with 18 lockup
-latches at the changes of clock or edge (run r32, the same as in release
-1.3). The 8,608 scan flip-flops include the 128 observation registers of
+The design has eight scan chains of 1,077 registers each, with 18 lockup
+latches at the changes of clock or edge (run r34). The 8,616 scan
+flip-flops include the 128 observation registers of
 the SRAM test points (section 7.7). The chains of releases 1.0 to 1.2
 (run r16) hold 1,060 registers each, and their hand-off chain file and
 pattern file are written for that length. Chain ``k`` enters on
 ``smp_d[k]`` and leaves on ``rpt_data[k]``. The 24 registers of the test
 port stay out of the chains, so ``wso`` shows the bypass register while
-the chains shift. The overflow gap register of the sample FIFO
-(``u_sample_fifo.overflow_gap``) also stays out of the chains, so that
-the other 8,608 registers fill eight chains of equal length.
+the chains shift. Releases 1.3 and 1.5 have chains of 1,076 registers.
 
 The hand-off's chain file (``wantage_pex.chains``) is traced in the
 final layout. It gives each chain's scan-in and scan-out ports and
@@ -1215,51 +1215,69 @@ Bounded by a maximum delay, with no window: ``rst_n``.
 10. Changes from release 1.3
 ============================
 
-Release 1.5 changes the overflow signalling of the sample FIFO, holds the
+Release 1.6 changes the overflow signalling of the sample FIFO, holds the
 front end's FIFO reads while the decoder's word queue lacks room, and
 times the release of ``wrstn`` against ``ring_clk``. It is a new layout
 on the outline, pads, pin order, clocks and modes of release 1.3, so
 every mask, the scan chains, the spare list and the pattern file are new.
 
+Release 1.5 made the same changes, but a run of drops that started and
+ended while ``clk_core`` was stopped went uncounted and opened no gap
+there, so the range could be counted across a lost sample. Release 1.6
+holds the drop flag until the core has acknowledged the run (section
+10.1). It is a new layout against release 1.5 too, and its eight scan
+chains hold 1,077 registers each, the overflow gap register included,
+against 1,076 in release 1.5.
+
 10.1 Counter and overflow gap
 -----------------------------
 
-The write side of the sample FIFO holds a drop flag while it drops
-samples at a full FIFO, and the core counts one overflow event for each
-rising edge of its synchronised copy (specification, section 2.2). From
-the event the front end keeps the range invalid and takes no trigger
-until the flag has fallen and the FIFO has read empty (section 2.4). The
-next table gives what a host reads in each overflow case, against
-release 1.3.
+The first drop of a run at the sample FIFO toggles a signal that the
+core acknowledges, and the core counts one overflow event for each
+toggle (specification, section 2.2). The write side holds its drop flag
+until the run has ended and the acknowledge has returned. From the event
+the front end keeps the range invalid and takes no trigger until the
+flag has fallen and the FIFO has read empty (section 2.4). The next
+table gives what a host reads in each overflow case, against releases
+1.3 and 1.5.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Case
      - Release 1.3
      - Release 1.5
+     - Release 1.6
    * - N samples dropped with ``clk_core`` running
      - FIFO_OVERFLOW rises by N
+     - rises by 1 for each run of drops
      - rises by 1 for each run of drops
    * - N samples dropped behind a stopped ``clk_core``
      - rises by N mod 2
      - rises by 1, or by 0 with no overflow gap if the flag has fallen
        before ``clk_core`` restarts
-   * - Two runs with no rising edge of ``clk_core`` sampling the flag
-       clear between them, as when ``clk_core`` stops again within a few
-       cycles of restarting
+     - rises by 1
+   * - Two runs close together, the second starting before the core
+       has acknowledged the first, or both inside one stop of
+       ``clk_core``
      - rises by the parity of the drops between two rising edges of
        ``clk_core``
+     - rises by 1 for both runs where no rising edge of ``clk_core``
+       samples the flag clear between them, else by 2
      - rises by 1 for both runs
    * - ``ring_clk`` stopped in the snapshot wait, any length
      - rises by every drop
      - rises by 1
+     - rises by 1
    * - Sample-domain reset while ``clk_core`` is stopped, after drops
      - not counted
      - not counted, the range invalid by the reset
+     - not counted, the range invalid by the reset
    * - Trigger among the words buffered before the drops
      - may restart the range across the lost samples
+     - ignored, the range valid again from the first trigger after the
+       gap
      - ignored, the range valid again from the first trigger after the
        gap
 
@@ -1272,15 +1290,15 @@ it as a count of overflow episodes.
 After a stop of ``clk_core`` the front end of release 1.3 read the FIFO's
 backlog at up to 57.5 MS/s whatever the room in the decoder's queue, and
 words that met a full queue, trigger words among them, were lost. A lost
-trigger merged two sweeps into one table. In release 1.5 the front end
-reads the FIFO only while the queue has room for every word that its
+trigger merged two sweeps into one table. From release 1.5 on the front
+end reads the FIFO only while the queue has room for every word that its
 pipeline can still deliver (specification, sections 3.5 and 9.2), so the
-backlog waits in the FIFO. A stop of up to about 12 samples drops
-nothing, and a longer one gives a counted overflow with the range
-invalid.
+backlog waits in the FIFO. A stop within the bounds of specification
+section 9.2 drops nothing, and a longer one gives a counted overflow with
+the range invalid.
 
 Release 1.3 bounded the release of ``wrstn`` by a maximum delay alone.
-Release 1.5 times it for recovery and removal against ``ring_clk`` at
+Releases 1.5 and 1.6 time it for recovery and removal against ``ring_clk`` at
 every register of the test port, in every mode, so a board or tester
 must release ``wrstn`` in the window of the interface's pin table. No
 other register, port or timing changes.
@@ -1290,8 +1308,8 @@ other register, port or timing changes.
 
 Release 1.4 made the overflow change of section 10.1 on the metal and
 via layers of release 1.3 alone, with nine spare cells. It was built and
-signed off to SIGNOFF OPEN (runs r27 to r29) but never cut, and release
-1.5 takes its place. Its patches, flow variant, sign-off configuration
+signed off to SIGNOFF OPEN (runs r27 to r29) but never cut, and releases
+1.5 and 1.6 take its place. Its patches, flow variant, sign-off configuration
 and checks (``eco/``, ``flow/eco.mk``, ``flow/eco_*``,
 ``scripts/mask_compare.*``, ``signoff/wantage_pex_eco.toml``) run at
 commit 12f9005 and are outside the build.

@@ -407,11 +407,12 @@ specification, section 4.6.
      - Both domains reset. Each leaves reset when its own bit clears.
    * - Sample FIFO
      - write while full
-     - The sample is dropped. A run of drops counts once in FIFO_OVERFLOW,
-       at its overflow event, but for the cases that the specification,
-       section 2.2, lists. The range is invalid from that event until
-       the first trigger after the overflow gap (specification section
-       2.4), so no reply of that sweep is stored at a wrong range.
+     - The sample is dropped. Every run of drops is an overflow event,
+       which counts once in FIFO_OVERFLOW, and runs close together can
+       merge into one (specification, section 2.2). The range is invalid
+       from that event until the first trigger after the overflow gap
+       (specification, section 2.4), so no reply of that sweep is stored
+       at a wrong range.
    * - Sample FIFO
      - read while empty
      - The front end waits for the next sample.

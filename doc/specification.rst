@@ -96,34 +96,33 @@ present and the decoder's word queue has room (section 3.5). A backlog
 therefore waits in the FIFO, which fills only in the cases of section
 9.2. A write while the FIFO is full is dropped.
 
-The write side then sets its drop flag. The flag stays set while the
-FIFO is full as the write side sees it, and clears at the first write
-edge at which it sees room, where that sample is written. Consecutive
-drops under one set flag form a run. The flag reaches the core through a
-two-stage synchroniser and one more register, and each rising edge of
-that copy is one overflow event. An overflow event adds one to
-FIFO_OVERFLOW and opens the overflow gap of section 2.4. FIFO_OVERFLOW
-therefore counts runs of drops, not dropped samples. A run is counted
-when a rising edge of ``clk_core`` samples the flag set after another
-has sampled it clear. With ``clk_core`` running every run is counted,
-since the flag stays set, and clear between two runs, for at least one
-``smp_clk`` period. The count differs from the runs in these cases:
+The first drop of a run toggles the write side's drop toggle, which
+reaches the core through a two-stage synchroniser and one more register.
+The core counts an overflow event whenever its copy differs from its
+acknowledge, which it then sets equal to the copy and returns to the
+write side through a two-stage synchroniser. An overflow event adds one
+to FIFO_OVERFLOW and opens the overflow gap of section 2.4.
 
-* Two runs count as one when no rising edge of ``clk_core`` samples the
-  flag clear between them. This happens when ``clk_core`` stops again
-  within a few cycles of restarting, or stops with the FIFO nearly full,
-  since the write side uses the room of a read only from the fourth
-  rising edge of ``smp_clk`` after it.
-* A run that starts and ends while ``clk_core`` is stopped is not counted
-  and opens no overflow gap, so the range then counts across its lost
-  samples. Such a run needs a stop that begins with the FIFO nearly full.
-* A sample-domain reset while ``clk_core`` is stopped clears a flag that
-  the core has not seen, and that run is not counted. The range is then
-  invalid by the reset.
+A run of drops lasts while the FIFO is full as the write side sees it,
+and ends at the first write edge at which it sees room, where that
+sample is written. The write side also holds a drop flag, set from the
+first drop of a run until the run has ended and the core has
+acknowledged the toggle. The flag reaches the core as the toggle does,
+and the overflow gap stays open while the core's copy of it is set.
+Every run therefore reaches the core as an overflow event, whatever
+``clk_core`` does, and FIFO_OVERFLOW counts runs of drops, not dropped
+samples. A run that starts before the core has acknowledged the last
+toggle does not toggle again, and counts with that event. With
+``clk_core`` running the acknowledge returns within three ``smp_clk``
+periods of the first drop, so only runs that close together merge. The
+count also differs from the runs in these cases:
+
 * A stopped ``ring_clk`` during the snapshot wait gives one run however
   long the stop lasts, counted once.
-* A run whose flag is cleared by a reset of either domain before the core
-  sees it is not counted.
+* A reset of either domain clears the toggle, the flag and the
+  acknowledge, so a run that the core has not counted by then is not
+  counted. After a sample-domain reset while ``clk_core`` is stopped the
+  range is invalid by the reset.
 
 2.3 Pulse front end
 -------------------
@@ -195,7 +194,7 @@ The range is valid only from a trigger to the next reset of either
 domain or the next overflow event of the sample FIFO. After any of these,
 no reply is accepted until the next trigger sample has restarted ``n``.
 This keeps a reply from being stored at a range that was counted from a
-cleared counter, or from a lost sample that an overflow event reports.
+lost sample or a cleared counter.
 
 An overflow event opens the overflow gap, which ends once the core's
 copy of the drop flag has fallen and the FIFO has then read empty. Every
@@ -1290,20 +1289,38 @@ leave a margin of more than 10 samples. If ``ring_clk`` stops, the
 snapshot never arrives and the FIFO overflows. The drops form one run
 however long the stop lasts, and FIFO_OVERFLOW rises by one.
 
-Behind a stop of ``clk_core`` the FIFO gains one word per sample. Up to
-one word is in transit when the clock stops, and after the restart the
-write side uses the room of the first reads only from the fourth rising
-edge of ``smp_clk`` (2.2), so about three more samples arrive before it
-sees room. The front end then empties the backlog at up to 57.5 MS/s. A
-backlog of 16 words holds up to eight leading edges, which would reach
-the queue while the decoder is still on four replies (about 96 cycles).
-With the read held back (3.5), the backlog stays in the sample FIFO and
-drains as the decoder takes words. While the queue is full, each word
-that the decoder takes lets at least two samples in, since leading edges
-are at least two samples apart, and the worst load leaves 44% of the
-decoder's cycles for the catch-up. A stop shorter than about 12 samples
-(600 ns) therefore drops nothing. Where the FIFO fills all the same, the
-drops are an overflow, counted and with the range invalid as 2.2 and 2.4
+Behind a stop of ``clk_core`` the FIFO gains one word per sample. After
+the restart the write side sees the room of the first reads only from
+the fourth rising edge of ``smp_clk`` after them, since the read pointer
+crosses through a two-stage synchroniser and is decoded in one more
+register, so about three more samples arrive before it sees room. The
+front end then empties the backlog at up to 57.5 MS/s. A backlog of 16
+words holds up to eight leading edges, which would reach the queue while
+the decoder is still on four replies (about 96 cycles). With the read
+held back (3.5), the backlog stays in the sample FIFO and drains as the
+decoder takes words. While the queue is full, each word that the decoder
+takes lets at least two samples in, since leading edges are at least two
+samples apart, and the worst load leaves 44% of the decoder's cycles for
+the catch-up.
+
+The next table gives the stop of ``clk_core`` that a host can rely on to
+drop no sample, under any load that the specification allows. A stop of
+11 samples fills the FIFO to 11 + 2 + 3 = 16 words at most, since at most
+two words wait in the FIFO with ``clk_core`` running and three more
+arrive after the restart. Under the densest load of the restart test
+cases the FIFO held at most two words with ``clk_core`` running, and the
+backlog of a 550 ns stop drained within 1.3 us of the restart (run r34).
+The least time between stops leaves more than seven times that.
+
+=======================================  ================
+Item                                     Value
+=======================================  ================
+Longest stop that drops no sample        550 ns
+Least running time before the stop       10 us
+=======================================  ================
+
+A stop outside these bounds can drop samples. Every run of drops is then
+an overflow event, counted and with the range invalid as 2.2 and 2.4
 give.
 
 The held read also bounds how far the front end runs ahead of the

@@ -85,10 +85,9 @@ export MOUTH_DENSITY   = 40
 # database that already holds the grid. The test port's registers stay
 # out of the chains, so that it still works while the chains shift.
 # Spare cells carry a prefix that the swap excludes too, so that no
-# spare flop can ever join a chain with its clock tied off. The overflow
-# gap register stays out as well, so that the 8,608 other registers fill
-# eight chains of equal length, which the pattern generator and the
-# tester procedure need.
+# spare flop can ever join a chain with its clock tied off. The other
+# 8,616 registers fill eight chains of equal length, which the pattern
+# generator and the tester procedure need.
 export SPARE_PREFIX = spare_
 export PRE_PDN_TCL  = $(DESIGN_DIR)/scan_swap.tcl
 export SCAN_EXCLUDE = *u_test_port.instruction* *u_test_port.scan_mode* \
@@ -96,7 +95,7 @@ export SCAN_EXCLUDE = *u_test_port.instruction* *u_test_port.scan_mode* \
                       *u_test_port.bist_start* *u_test_port.bypass* \
                       *u_test_port.status* *u_test_port.result_stale* \
                       *u_test_port.wso* *u_test_port.u_done_sync.* \
-                      *u_sample_fifo.overflow_gap* *$(SPARE_PREFIX)*
+                      *$(SPARE_PREFIX)*
 export PDN_TCL      = $(DESIGN_DIR)/pdn.tcl
 export POST_PDN_TCL = $(DESIGN_DIR)/pad_straps.tcl
 

@@ -58,13 +58,9 @@ $(SCAN_WORK)/files.f: $(SCAN_NETLIST) $(SCAN_PROBES) $(PROJECT_DIR)/scripts/scan
 
 scan_order: $(SCAN_CHAINS)
 
-# Registers that the swap keeps out of the chains beside the test port
-# and the spare cells, each for a reason given at SCAN_EXCLUDE
-SCAN_OFF_CHAIN = *u_sample_fifo.overflow_gap*
-
 scan_check: $(SCAN_CHAINS)
 	$(ORFS_OPEN) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/scan_check.tcl RUN_LOG_NAME_STEM=scan_check \
-	  SCAN_DEF=$(SCAN_DEF) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_OFF_CHAIN="$(SCAN_OFF_CHAIN)"
+	  SCAN_DEF=$(SCAN_DEF) SCAN_CHAINS=$(SCAN_CHAINS)
 
 # GATE_SIM comes from the tool settings: file list, top, run arguments
 scan_shift: $(SCAN_WORK)/files.f $(SCAN_CHAINS)

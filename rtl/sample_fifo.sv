@@ -51,7 +51,12 @@ module sample_fifo
   logic [4:0] rd_bin_seen;
   logic       full;
   logic       write;
+  logic       drop;
+  logic       drop_run;
+  logic       drop_toggle;
+  logic       drop_pending;
   logic       drop_flag;
+  logic       ack_seen;
 
   logic       rd_up;
   logic       rd_saw_down;
@@ -65,8 +70,10 @@ module sample_fifo
   logic       pop;
   logic       flag_seen;
   logic       flag_q;
-  logic       flag_last;
-  logic       flag_rise;
+  logic       toggle_seen;
+  logic       toggle_q;
+  logic       drop_ack;
+  logic       event_now;
 
   // --------------------------------------------------------------------
   // Reset unit
@@ -119,18 +126,42 @@ module sample_fifo
     .q     (flag_seen)
   );
 
+  sync_cell u_toggle_sync (
+    .clk   (rd_clk),
+    .rst_n (rd_rst_n),
+    .d     (drop_toggle),
+    .q     (toggle_seen)
+  );
+
+  sync_cell u_ack_sync (
+    .clk   (wr_clk),
+    .rst_n (wr_rst_n),
+    .d     (drop_ack),
+    .q     (ack_seen)
+  );
+
   // --------------------------------------------------------------------
   // Write side
   // --------------------------------------------------------------------
 
   assign full  = (wr_bin[3:0] == rd_bin_seen[3:0]) && (wr_bin[4] != rd_bin_seen[4]);
   assign write = wr_en & wr_active & ~full;
+  assign drop  = wr_en & wr_active & full;
+
+  // A run of drops toggles drop_toggle at its first drop, unless an
+  // earlier toggle still waits for the core's acknowledge, and the run
+  // then merges into that event. The flag stays set until the toggle is
+  // acknowledged, so no run can start and end unseen while clk_core is
+  // stopped.
+  assign drop_pending = drop_toggle ^ ack_seen;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n)
     if (!wr_rst_n) begin
       wr_bin          <= '0;
       wr_gray         <= '0;
       rd_bin_seen     <= '0;
+      drop_run        <= 1'b0;
+      drop_toggle     <= 1'b0;
       drop_flag       <= 1'b0;
     end else begin
       rd_bin_seen <= from_gray(rd_gray_seen);
@@ -141,10 +172,12 @@ module sample_fifo
         wr_bin  <= wr_bin + 5'd1;
         wr_gray <= to_gray(wr_bin + 5'd1);
       end
-      if (!wr_active || !full)
-        drop_flag <= 1'b0;
-      else if (wr_en)
-        drop_flag <= 1'b1;
+      drop_run  <= wr_active & full & (drop_run | wr_en);
+      drop_flag <= wr_active & ((full & (drop_run | wr_en)) | drop_pending);
+      if (!wr_active)
+        drop_toggle <= 1'b0;
+      else if (drop && !drop_run && !drop_pending)
+        drop_toggle <= ~drop_toggle;
     end
 
   always_ff @(posedge wr_clk)
@@ -180,37 +213,41 @@ module sample_fifo
       end
     end
 
-  // Overflow event, one core cycle per run of drops
-  // The flag is cleared with the pointers on both sides, so the reset
-  // handshake that orders the pointers also keeps a cleared flag from
-  // being counted.
-  assign flag_rise = rd_active & flag_q & ~flag_last;
+  // Overflow event, one core cycle per acknowledged toggle
+  // The toggle and the flag are cleared with the pointers on both sides,
+  // so the reset handshake that orders the pointers also keeps a cleared
+  // toggle from being counted. The toggle's copy passes one register more
+  // than the link's, so the side goes inactive first.
+  assign event_now = rd_active & (toggle_q ^ drop_ack);
 
   always_ff @(posedge rd_clk or negedge rd_rst_n)
     if (!rd_rst_n) begin
       flag_q       <= 1'b0;
-      flag_last    <= 1'b0;
+      toggle_q     <= 1'b0;
+      drop_ack     <= 1'b0;
       overflow_evt <= 1'b0;
     end else begin
-      flag_q <= flag_seen;
+      flag_q   <= flag_seen;
+      toggle_q <= toggle_seen;
       if (!rd_active) begin
-        flag_last    <= 1'b0;
+        drop_ack     <= 1'b0;
         overflow_evt <= 1'b0;
       end else begin
-        flag_last    <= flag_q;
-        overflow_evt <= flag_rise;
+        drop_ack     <= toggle_q;
+        overflow_evt <= event_now;
       end
     end
 
   // Gap after an overflow
   // Set with the event and held until the flag has fallen and the FIFO
-  // has then read empty. Every word written before the flag fell was
-  // visible to the read side by the time the flag's fall was, so no word
-  // buffered before or during the drops is read after the gap ends.
+  // has then read empty. The flag falls only after the acknowledge, and
+  // every word written before it fell was visible to the read side by the
+  // time its fall was, so no word buffered before or during the drops is
+  // read after the gap ends.
   always_ff @(posedge rd_clk or negedge rd_rst_n)
     if (!rd_rst_n)
       overflow_gap <= 1'b0;
-    else if (flag_rise)
+    else if (event_now)
       overflow_gap <= 1'b1;
     else if (!flag_q && !valid_q)
       overflow_gap <= 1'b0;

@@ -127,8 +127,13 @@ reason = "reset handshake between the two sides of the FIFO, which form one rese
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_core.u_sample_fifo.drop_toggle", "u_core.u_sample_fifo.drop_ack"]
+reason = "overflow event handshake: the write side toggles a level at the first drop of a run, and the core counts each change of its synchronised copy and returns it as a level through a second synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_core.u_sample_fifo.drop_flag"]
-reason = "drop flag, a level held while the write side sees the FIFO full and counted once per rising edge of its synchronised copy, which also opens the overflow gap"
+reason = "drop flag, a level held from the first drop of a run until the run has ended and its toggle is acknowledged, which keeps the overflow gap open"
 
 [[crossing]]
 scheme = "qualified"
