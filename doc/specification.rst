@@ -775,7 +775,10 @@ and add nothing to their trees.
 
 The rule is checked on the synthesized netlist by ``make obs_trees``,
 which traces every tree input through XOR, XNOR, buffer and inverter
-cells to its driving net. It fails where a tree takes a net twice or
+cells to its driving net. Where synthesis also gates the data arm of the
+hold choice with the mode register, the arm is traced with the mode
+register at the value that selects it (``u_bank[2].obs[10]`` in run
+r34). It fails where a tree takes a net twice or
 with its complement, lacks a non-constant bit of the vector, or takes a
 net outside it. ``make obs_trees_control`` moves one input of
 ``u_bank[0].obs[2]`` from ``din[2]`` to ``wen`` in a copy of the netlist

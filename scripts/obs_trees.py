@@ -41,24 +41,32 @@ def read_liberty(paths):
     return cells
 
 
-def affine_inputs(function):
-    """Inputs of a function that is an XOR of its inputs and a constant, else None.
-
-    Buffers, inverters, XOR and XNOR gates are affine. Tie cells give an
-    empty list."""
-    if function is None:
-        return None
+def evaluator(function):
+    """Input names of a Liberty function and a callable over a dict of them."""
     names = sorted(set(re.findall(r"[A-Za-z_]\w*", function)))
     expression = function.replace("!", " not ").replace("*", " and ").replace("+", " or ")
     expression = re.sub(r"\b1\b", "True", re.sub(r"\b0\b", "False", expression))
+    return names, lambda values: bool(eval(expression, {}, values))
+
+
+def affine_inputs(function, fixed=None):
+    """Inputs of a function that is an XOR of its inputs and a constant, else None.
+
+    Buffers, inverters, XOR and XNOR gates are affine. Tie cells give an
+    empty list. Inputs in fixed are held at the given values first."""
+    if function is None:
+        return None
+    names, evaluate = evaluator(function)
+    fixed = fixed or {}
+    free = [name for name in names if name not in fixed]
     table = {}
-    for values in itertools.product((False, True), repeat=len(names)):
-        table[values] = bool(eval(expression, {}, dict(zip(names, values))))
-    base = table[tuple(False for _ in names)]
+    for values in itertools.product((False, True), repeat=len(free)):
+        table[values] = evaluate(dict(fixed, **dict(zip(free, values))))
+    base = table[tuple(False for _ in free)]
     for values, result in table.items():
         if result != (base ^ (sum(values) % 2 == 1)):
             return None
-    return names
+    return free
 
 
 # --------------------------------------------------------------------
@@ -118,19 +126,55 @@ class Design:
 
     def root(self, net):
         """The net behind buffers and inverters."""
+        return self.polarity(net)[0]
+
+    def polarity(self, net):
+        """The net behind buffers and inverters, and whether they invert it."""
+        inverted = False
         while True:
             step = self.affine_driver(net)
             if step is None or len(step[1]) != 1:
-                return net
+                return net, inverted
+            name, pin = self.driver[net]
+            cell, _ = self.instances[name]
+            names, evaluate = evaluator(self.cells[cell][pin])
+            inverted ^= evaluate({names[0]: False})
             net = step[1][0]
 
-    def leaves(self, net):
-        """Nets at the edge of the affine cone of a net, with path counts."""
+    def held_driver(self, net, held):
+        """(instance, input nets) where a cell is affine once the nets behind
+        held, a map from a root net to its value, take their values."""
+        step = self.affine_driver(net)
+        if step is not None or not held or net not in self.driver:
+            return step
+        name, pin = self.driver[net]
+        cell, pins = self.instances[name]
+        if is_register(cell, self.cells) or self.cells[cell].get(pin) is None:
+            return None
+        fixed = {}
+        for input, nets in pins.items():
+            if input in self.cells[cell]:
+                continue
+            root, inverted = self.polarity(nets[0])
+            if root in held:
+                fixed[input] = held[root] ^ inverted
+        if not fixed:
+            return None
+        inputs = affine_inputs(self.cells[cell][pin], fixed)
+        if inputs is None or any(input not in pins for input in inputs):
+            return None
+        return name, [pins[input][0] for input in inputs]
+
+    def leaves(self, net, held=None):
+        """Nets at the edge of the affine cone of a net, with path counts.
+
+        With held, cells count as affine once the nets behind its roots
+        take their values."""
         counts = Counter()
         stack = [net]
         while stack:
             current = stack.pop()
-            step = self.affine_driver(current)
+            step = self.held_driver(current, held)
             if step is None:
                 counts[current] += 1
             else:
@@ -292,25 +336,53 @@ def hold_cell_inputs(design, counts, output_net, hold_root):
     """Leaves of the data arm of the hold choice in front of the register.
 
     The arm that reads the register holds it, and the input that comes
-    from the mode register selects. None where no such choice is found."""
+    from the mode register selects. None where no such choice is found.
+    Synthesis may gate the data arm with the select as well, so the arm is
+    traced with the mode register at the value that picks it."""
     if len(counts) != 1:
         return None
     net = next(iter(counts))
     if net not in design.driver:
         return None
-    name, _ = design.driver[net]
+    name, output_pin = design.driver[net]
     cell, pins = design.instances[name]
-    inputs = [nets[0] for pin, nets in pins.items() if pin not in design.cells.get(cell, {})]
-    total = Counter()
-    held = selected = False
-    for input in inputs:
-        if design.root(input) == hold_root:
-            selected = True
+    function = design.cells.get(cell, {}).get(output_pin)
+    inputs = [(pin, nets[0]) for pin, nets in pins.items() if pin not in design.cells.get(cell, {})]
+    select, holding, data = {}, [], []
+    for pin, input in inputs:
+        root, inverted = design.polarity(input)
+        if root == hold_root:
+            select[pin] = inverted
         elif output_net in design.fanin(input):
-            held = True
+            holding.append(pin)
         else:
-            total.update(design.leaves(input))
-    return total if held and selected else None
+            data.append((pin, input))
+    if not select or not holding or function is None:
+        return None
+
+    # Mode register value at which the output no longer reads the held arm
+    names, evaluate = evaluator(function)
+    picks = []
+    for value in (False, True):
+        fixed = {pin: value ^ inverted for pin, inverted in select.items()}
+        others = [pin for pin in names if pin not in fixed and pin not in holding]
+        free = True
+        for values in itertools.product((False, True), repeat=len(others)):
+            outcomes = set()
+            for held_values in itertools.product((False, True), repeat=len(holding)):
+                assignment = dict(fixed, **dict(zip(others, values)), **dict(zip(holding, held_values)))
+                outcomes.add(evaluate(assignment))
+            if len(outcomes) > 1:
+                free = False
+                break
+        if free:
+            picks.append(value)
+    if len(picks) != 1:
+        return None
+    total = Counter()
+    for pin, input in data:
+        total.update(design.leaves(input, {hold_root: picks[0]}))
+    return total
 
 
 # --------------------------------------------------------------------
