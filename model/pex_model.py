@@ -113,6 +113,8 @@ OP_RING_STOP = 0x09
 OP_CORE_BURST = 0x0A
 OP_MID_RESET = 0x0B
 OP_CORE_PAUSE = 0x0C
+OP_CORE_HOLD = 0x0D
+OP_CORE_RUN = 0x0E
 OP_END = 0xFF
 
 # Resets of a MID_RESET event in data[1:0], with data[4] set to keep
@@ -123,6 +125,19 @@ RESET_CHIP = 3
 
 # Words that the sample FIFO may hold in transit when clk_core stops
 PAUSE_TRANSIT = 4
+
+# HOLD and RUN events fall data picoseconds after the launch of their sample.
+# Holds that start less than 10 us (200 samples) after the last one ended
+# may share one backlog in the FIFO, the least running time of the
+# specification's stop bound.
+SAMPLE_PS = 50000
+HOLD_SEPARATION = 200
+
+# Outcomes of a case whose clk_core holds may or may not drop a sample
+OUTCOME_ANY = 0
+OUTCOME_KEPT = 1
+OUTCOME_DROPPED = 2
+OUTCOME_NAMES = {OUTCOME_KEPT: "no drop", OUTCOME_DROPPED: "overflow"}
 
 # Reset window of a MID_RESET event, as a ring action of the model only
 OP_MID_WINDOW = 0x100
@@ -231,6 +246,60 @@ PROFILES = (FAST, SLOW)
 
 
 # --------------------------------------------------------------------
+# Holds of clk_core
+# --------------------------------------------------------------------
+
+def core_holds(events):
+    """Holds of clk_core as (start, end) in sample periods, grouped by backlog, and problems.
+
+    A HOLD event leaves no rising edge of clk_core after its time until the
+    RUN event after it, which gives one at its own time.
+    """
+    problems = []
+    marks = []
+    for sample, op, _, data in events:
+        if op not in (OP_CORE_HOLD, OP_CORE_RUN):
+            continue
+        if data >= SAMPLE_PS:
+            problems.append("clk_core event at sample %d falls after its sample" % sample)
+        marks.append((sample + data / SAMPLE_PS, op, sample))
+    holds = []
+    start = None
+    for time, op, sample in sorted(marks):
+        if op == OP_CORE_HOLD:
+            if start is not None:
+                problems.append("clk_core held again at sample %d without a run" % sample)
+            start = time
+        elif start is None:
+            problems.append("clk_core run at sample %d without a hold" % sample)
+        else:
+            holds.append((start, time))
+            start = None
+    if start is not None:
+        problems.append("clk_core held at sample %d and never run again" % int(start))
+
+    groups = []
+    for first, last in holds:
+        if last - first < 2 * CORE_SAMPLES:
+            problems.append("clk_core hold at sample %d is shorter than two core cycles" % int(first))
+        if last - first >= SAMPLE_FIFO_DEPTH + 1:
+            problems.append("clk_core hold at sample %d overflows the sample FIFO for certain"
+                            % int(first))
+        if groups and first - groups[-1][-1][1] < HOLD_SEPARATION:
+            groups[-1].append((first, last))
+        else:
+            groups.append([(first, last)])
+    if sum(1 for group in groups if may_drop(group)) > 1:
+        problems.append("more than one group of clk_core holds may drop a sample")
+    return groups, problems
+
+
+def may_drop(group):
+    """The FIFO can fill behind a group of holds when it spans more samples than it holds."""
+    return math.ceil(group[-1][1] - group[0][0]) + PAUSE_TRANSIT > SAMPLE_FIFO_DEPTH
+
+
+# --------------------------------------------------------------------
 # Plot entry and report
 # --------------------------------------------------------------------
 
@@ -302,10 +371,11 @@ def make_sample(sum_video, diff_video, ctrl_video, az, trig, mode_c):
 class Run:
     """One pass of the model over a case at one timing profile."""
 
-    def __init__(self, samples, events, profile):
+    def __init__(self, samples, events, profile, dropped=False):
         self.samples = samples
         self.events = sorted(events, key=lambda e: e[0])
         self.profile = profile
+        self.dropped = dropped
         self.counter_log = []
         self.counter_clears = [-1.0]
         self.counter_holds = {}
@@ -323,14 +393,15 @@ class Run:
     def _overflow(self, time, first, last):
         """One overflow event at the given time, with its gap over samples first to last - 1.
 
-        FIFO_OVERFLOW counts the rising edges of the core's copy of the drop
-        flag, so every run of drops counts once while clk_core runs. The count
-        differs from the runs where the core cannot see each edge of the flag:
-        - two runs inside one stop of clk_core count as one;
-        - a run whose flag a reset of either domain clears before the core sees
-          it is not counted and opens no gap. A sample-domain reset while
-          clk_core is stopped is such a case, and the range is then invalid by
-          the reset;
+        FIFO_OVERFLOW counts the toggles that the core acknowledges, one for
+        each run of drops, whatever clk_core does. The count differs from
+        the runs in these cases:
+        - a run that starts before the core has acknowledged the last toggle,
+          as two runs inside one stop of clk_core, counts with it;
+        - a run whose toggle a reset of either domain clears before the core
+          counts it is not counted and opens no gap. A sample-domain reset
+          while clk_core is stopped is such a case, and the range is then
+          invalid by the reset;
         - a stopped ring_clk in the snapshot wait gives one run of any length.
         """
         self.count(float(time), FIFO_OVERFLOW)
@@ -502,6 +573,37 @@ class Run:
         self.settings_changes = settings_changes
         self.windows = sorted(windows, key=lambda w: w[1])
         self.holds = holds
+
+    def _core_holds(self):
+        """Holds of clk_core, with one sample dropped behind a group that can fill the FIFO.
+
+        Whether the FIFO fills depends on the phase of the holds against
+        smp_clk, so the model gives the outcome without a drop and the one
+        with it. The drop is one overflow event once clk_core runs after the
+        last hold, whatever it did in between. The samples that may be dropped
+        must carry no trigger and no detection, so that either outcome holds
+        wherever the drop falls.
+        """
+        profile = self.profile
+        groups, problems = core_holds(self.events)
+        self.problems += problems
+        for group in groups:
+            if not may_drop(group):
+                continue
+            first = math.floor(group[0][0])
+            restart = math.ceil(group[-1][1])
+            earliest = first - 1 + SAMPLE_FIFO_DEPTH - PAUSE_TRANSIT
+            for g in range(earliest, min(restart + profile.run_end, len(self.samples))):
+                sum_video, _, _, _, trig, _ = split_sample(self.samples[g])
+                if trig or sum_video >= self._settings_at(g).det_thresh:
+                    self.problems.append("sample %d, which a clk_core hold may drop, carries a "
+                                         "trigger or a detection" % g)
+                    break
+            if self.dropped:
+                first_drop = first - 1 + SAMPLE_FIFO_DEPTH
+                self.stop_drops.append((float(first_drop), float(first_drop + 1)))
+                self._overflow(restart + profile.sync, first - 1,
+                               restart + profile.run_end + profile.gap_end)
 
     def _mid_reset(self, sample, block, data, ring_actions):
         """A reset of one domain with the drop flag set, as the testbench runs it.
@@ -887,6 +989,7 @@ class Run:
     def run(self):
         profile = self.profile
         self._ring_timeline()
+        self._core_holds()
         self._front_end()
 
         self.ready_changes = sorted((float(e[0]), e[3] & 1) for e in self.events
@@ -1050,8 +1153,8 @@ class Expectation:
     between the bounds is checked as non-zero or as an upper limit.
     """
 
-    def __init__(self, samples, events, profiles=PROFILES):
-        self.runs = [Run(samples, events, p).run() for p in profiles]
+    def __init__(self, samples, events, profiles=PROFILES, dropped=False):
+        self.runs = [Run(samples, events, p, dropped).run() for p in profiles]
         self.problems = []
         for run in self.runs:
             for problem in run.problems:
@@ -1201,6 +1304,17 @@ class Expectation:
         return result
 
 
+def outcomes(samples, events):
+    """Expectations by outcome: one for any outcome, or one without and one with the
+    drop where clk_core holds may fill the sample FIFO.
+    """
+    groups, _ = core_holds(events)
+    if not any(may_drop(group) for group in groups):
+        return {OUTCOME_ANY: Expectation(samples, events)}
+    return {OUTCOME_KEPT: Expectation(samples, events),
+            OUTCOME_DROPPED: Expectation(samples, events, dropped=True)}
+
+
 # --------------------------------------------------------------------
 # Case files
 # --------------------------------------------------------------------
@@ -1227,17 +1341,24 @@ def read_case(folder):
     reports = []
     for word in read_hex(folder + "/reports.hex"):
         flags = word >> 64
-        reports.append((flags >> 4, word & ((1 << 64) - 1), bool(flags & 1), bool(flags & 2)))
+        reports.append((flags >> 4, word & ((1 << 64) - 1), bool(flags & 1), bool(flags & 2),
+                        (flags >> 2) & 3))
+
+    # Blocks are numbered within their outcome
     counter_words = read_hex(folder + "/counters.hex")
     counters = {}
-    for block in range(len(counter_words) // 9):
-        counters[block] = [(w >> 32, w & 0xFFFFFFFF) for w in counter_words[9 * block:9 * block + 9]]
+    for start in range(0, len(counter_words) - 8, 9):
+        lines = counter_words[start:start + 9]
+        outcome = (lines[0] >> 36) & 3
+        blocks = counters.setdefault(outcome, {})
+        blocks[len(blocks)] = [((w >> 32) & 0x0F, w & 0xFFFFFFFF) for w in lines]
     return samples, events, reports, counters
 
 
-def report_lines(expectation):
+def report_lines(expectation, outcome=OUTCOME_ANY):
     lines = []
     for phase, word, optional in expectation.reports:
-        flags = (phase << 4) | (2 if phase in expectation.free_phases else 0) | (1 if optional else 0)
+        flags = ((phase << 4) | (outcome << 2) | (2 if phase in expectation.free_phases else 0)
+                 | (1 if optional else 0))
         lines.append("%02X%016X" % (flags, word))
     return lines

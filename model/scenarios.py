@@ -12,12 +12,13 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from pex_model import (  # noqa: E402
     CODE_SAMPLES, COUNTER_NAMES, FLAG_CUT_DRAIN, FLAG_EQUAL, FLAG_UNCHECKED, HEADER, POSITION_BIT,
-    FAST, SLOW, RESET_VALUES, RST_N_LOST, SAMPLE_FIFO_DEPTH, SETTING_MASKS, CAPABILITY, Expectation,
-    calibration_angle, make_sample, read_case, range_of,
+    FAST, SLOW, RESET_VALUES, RST_N_LOST, SAMPLE_FIFO_DEPTH, SAMPLE_PS, SETTING_MASKS, CAPABILITY,
+    FIFO_OVERFLOW, OUTCOME_ANY, OUTCOME_DROPPED, OUTCOME_NAMES,
+    calibration_angle, core_holds, make_sample, may_drop, outcomes, read_case, range_of,
     report_lines, signed,
     OP_RING_WRITE, OP_RING_CHECK, OP_RPT_READY, OP_RST_PULSE, OP_COUNTERS,
     OP_PHASE, OP_SCAN_RST, OP_CLOCK_STOP, OP_RING_STOP, OP_CORE_BURST, OP_MID_RESET,
-    OP_CORE_PAUSE, OP_END,
+    OP_CORE_PAUSE, OP_CORE_HOLD, OP_CORE_RUN, OP_END,
     RESET_CORE, RESET_SMP, RESET_CHIP,
     REG_CAPABILITY, REG_CONTROL, REG_SNAPSHOT, REG_DET_THRESH, REG_RSLS_MARGIN,
     REG_AMP_TOL, REG_ANG_TOL, REG_RNG_TOL, REG_AZ_WIN, REG_AZ_CLOSE, REG_CODE_TOL,
@@ -393,15 +394,25 @@ class Case:
         """clk_core held in mid-traffic for a time that the sample FIFO covers."""
         self.event(OP_CORE_PAUSE, 0, nanoseconds, at)
 
+    def hold_core(self, start_ps, nanoseconds):
+        """No rising edge of clk_core from start_ps, counted from the launch of sample 0,
+        for the given time, then one edge at its end, whose time is returned.
+        """
+        end_ps = start_ps + 1000 * nanoseconds
+        for op, time in ((OP_CORE_HOLD, start_ps), (OP_CORE_RUN, end_ps)):
+            sample, offset = divmod(time, SAMPLE_PS)
+            self.event(op, 0, offset, sample)
+        return end_ps
+
     def settle(self, margin=400):
         """Idle until the last snapshot has landed, plus a margin."""
         target = int(self.landing) + 1 + margin
         if target > self.now():
             self.idle(target - self.now())
 
-    def finish(self, block=0):
+    def finish(self, block=0, idle=650):
         """Counter block once the last pass has ended, then the end of the case."""
-        self.idle(650)
+        self.idle(idle)
         self.counters(block)
         self.idle(1)
         self.events.append((self.now() - 1, OP_END, 0, 0))
@@ -1673,6 +1684,56 @@ def case_restart_14():
     return restart_case("restart_14", 9202, 14)
 
 
+# --------------------------------------------------------------------
+# Cases: two clk_core holds close together over one smp_clk period
+# --------------------------------------------------------------------
+
+# Sample numbers below count from the Mode A trigger. The first hold
+# starts at one of TWICE_PHASES points of sample TWICE_HOLD_AT, so the
+# FIFO may fill in the second hold and drop a sample or not.
+TWICE_PHASES = 16
+TWICE_HOLD_AT = 90
+TWICE_HOLDS_NS = (636, 94, 155)
+TWICE_REPLY_AT = 450
+TWICE_CLOSE_AT = 930
+
+
+def twice_case(phase):
+    offset_ps = phase * SAMPLE_PS // TWICE_PHASES
+    first, running, second = TWICE_HOLDS_NS
+    case = Case("restart_twice_%02d" % phase, 9300 + phase,
+                "clk_core held for %d ns from %d ps into sample %d, run for %d ns and held for "
+                "%d ns" % (first, offset_ps, TWICE_HOLD_AT, running, second))
+    case.noise = False
+    case.write(REG_AZ_CLOSE, 40)
+    case.snapshot()
+    case.settle(400)
+    origin = case.now()
+
+    # One Mode A reply in an empty sweep, control video zero
+    case.sweep(TWICE_CLOSE_AT, 200, [Reply(TWICE_REPLY_AT, 600, 0, mode_a("4775"), index=512,
+                                           label="A1")], trig_len=2)
+    for start, amp, index, _ in case.pulses:
+        for g in range(start, start + PULSE_SAMPLES):
+            case.video[g] = (amp, amp + index - 512, 0)
+    closing_trigger(case, 1700)
+
+    start_ps = (origin + TWICE_HOLD_AT) * SAMPLE_PS + offset_ps
+    end_ps = case.hold_core(start_ps, first)
+    case.hold_core(end_ps + 1000 * running, second)
+    case.notes += [
+        "sample numbers from the Mode A trigger at sample %d: clk_core held at %d plus %d ps "
+        "for %d ns, run for %d ns and held for %d ns, reply A1 at %d, closing trigger at %d"
+        % (origin, TWICE_HOLD_AT, offset_ps, first, running, second, TWICE_REPLY_AT,
+           TWICE_CLOSE_AT),
+        "outcome 1 keeps every sample and reports A1 at range %d. In outcome 2 a sample is "
+        "dropped, FIFO_OVERFLOW counts one event and A1 is lost in the invalid range"
+        % range_of(TWICE_REPLY_AT),
+    ]
+    case.finish(idle=100)
+    return case
+
+
 CASE_BUILDERS = [
     ("basic", case_basic),
     ("garble", case_garble),
@@ -1694,15 +1755,20 @@ CASE_BUILDERS = [
     ("overflow_rst_n_stopped", case_overflow_rst_n_stopped),
     ("restart_10", case_restart_10),
     ("restart_14", case_restart_14),
-]
+] + [("restart_twice_%02d" % phase, lambda phase=phase: twice_case(phase))
+     for phase in range(TWICE_PHASES)]
 
 
 # --------------------------------------------------------------------
 # Output and checks
 # --------------------------------------------------------------------
 
-def check_intent(case, expectation):
-    """Clean replies must decode exactly as intended and nothing else may decode."""
+def check_intent(case, expectation, lost_from=None):
+    """Clean replies must decode exactly as intended and nothing else may decode.
+
+    With a sample dropped, no reply may decode whose F2 comes from lost_from on,
+    up to the next trigger.
+    """
     run = expectation.runs[0]
     hits = {(h.f1, h.f2): h for h in run.hits}
     problems = []
@@ -1712,6 +1778,11 @@ def check_intent(case, expectation):
         if reply.found is None:
             matched.add((f1, f2))
             continue
+        trigger = max((t for t in case.triggers if t <= f1), default=-1)
+        if lost_from is not None and trigger < lost_from <= f2:
+            if hit is not None:
+                problems.append("reply %s at %d decoded after a drop" % (reply.label, f1))
+            continue
         if not reply.found:
             if hit is not None:
                 problems.append("reply %s at %d decoded, intended to be rejected" % (reply.label, f1))
@@ -1720,7 +1791,6 @@ def check_intent(case, expectation):
             problems.append("reply %s at %d not decoded" % (reply.label, f1))
             continue
         matched.add((f1, f2))
-        trigger = max(t for t in case.triggers if t <= f1)
         az = (4 * case.azs[f2] + reply.angle) % 16384
         if hit.range != range_of(f1 - trigger):
             problems.append("reply %s at %d: range %d" % (reply.label, f1, hit.range))
@@ -1736,7 +1806,7 @@ def check_intent(case, expectation):
     return problems
 
 
-def case_files(case, expectation):
+def case_files(case, expectations):
     samples_text = [HEADER, "// case %s: %s" % (case.name, case.title),
                     "// {mode_c, trig, az[11:0], ctrl[9:0], diff[9:0], sum[9:0]}"]
     samples_text += ["%011X" % word for word in case.samples]
@@ -1744,16 +1814,25 @@ def case_files(case, expectation):
     events_text += ["%08X%02X%02X%04X" % e for e in sorted(case.events, key=lambda e: e[0])]
     reports_text = [HEADER, "// {flags[7:0], report[63:0]} in port order, flags[7:4] phase,",
                     "// flags[1] order of the phase free, flags[0] optional"]
-    reports_text += ["// " + note for note in case.notes]
-    reports_text += report_lines(expectation)
     counters_text = [HEADER, "// {flags[7:0], value[31:0]}, 9 per block in register order",
                      "// ISSUE_CYCLES is 2N-1 per drain of N replies. Flags 04 mark one cut drain",
                      "// since the block before, value {complete drains[15:0], replies handed[15:0]}"]
+    if len(expectations) > 1:
+        reports_text.append("// flags[3:2] outcome, 1 with no sample dropped, 2 with an overflow event")
+        counters_text += ["// flags[5:4] outcome as in reports.hex. The run takes the outcome whose",
+                          "// FIFO_OVERFLOW it reads in its first block, and blocks count within it"]
+    reports_text += ["// " + note for note in case.notes]
     counters_text += ["// " + note for note in case.notes]
-    for block in sorted(expectation.counters):
-        counters_text.append("// block %d" % block)
-        for name, (flag, value) in zip(COUNTER_NAMES, expectation.counters[block]):
-            counters_text.append("%02X%08X  // %s" % (flag, value, name))
+    for outcome, expectation in sorted(expectations.items()):
+        reports_text += report_lines(expectation, outcome)
+        for block in sorted(expectation.counters):
+            if outcome == OUTCOME_ANY:
+                counters_text.append("// block %d" % block)
+            else:
+                counters_text.append("// block %d, outcome %d (%s)"
+                                     % (block, outcome, OUTCOME_NAMES[outcome]))
+            for name, (flag, value) in zip(COUNTER_NAMES, expectation.counters[block]):
+                counters_text.append("%02X%08X  // %s" % ((outcome << 4) | flag, value, name))
     return {
         "samples.hex": samples_text,
         "events.hex": events_text,
@@ -1795,11 +1874,13 @@ def spacing_problems(case):
             done = sample + 18 + SLOW.sync + SLOW.core_restart
             queue_end = float(sample + 18) + 2 + SLOW.ring_op
             control = 0
+        elif op == OP_CORE_RUN:
+            done = sample + 1 + SLOW.run_end + SLOW.gap_end
         else:
             done = sample
         critical = (op == OP_RING_WRITE and arg in (REG_SNAPSHOT, REG_CONTROL)
                     or op in (OP_RST_PULSE, OP_SCAN_RST, OP_CLOCK_STOP, OP_RING_STOP,
-                              OP_CORE_BURST, OP_MID_RESET))
+                              OP_CORE_BURST, OP_MID_RESET, OP_CORE_HOLD, OP_CORE_RUN))
         if not critical:
             continue
         later = [t for t in case.triggers if t >= sample]
@@ -1815,27 +1896,39 @@ def build(name, builder):
     case.events.sort(key=lambda e: e[0])
     if len(case.samples) > MAX_SAMPLES or len(case.events) > MAX_EVENTS:
         raise SystemExit("%s: too many samples or events" % name)
-    expectation = Expectation(case.samples, case.events)
-    problems = list(expectation.problems) + check_intent(case, expectation)
-    problems += spacing_problems(case)
-    for block, lines in sorted(expectation.counters.items()):
-        for name, (flag, value) in zip(COUNTER_NAMES, lines):
-            if (flag not in (FLAG_EQUAL, FLAG_UNCHECKED, FLAG_CUT_DRAIN)
-                    and name not in case.loose_counters):
-                problems.append("counter %s of block %d depends on timing" % (name, block))
-    optional = sum(1 for r in expectation.reports if r[2])
-    if optional and not case.allow_optional:
-        problems.append("%d optional reports in a case that allows none" % optional)
-    if len(expectation.reports) > MAX_REPORTS or len(expectation.counters) > MAX_BLOCKS:
+    expectations = outcomes(case.samples, case.events)
+    groups, _ = core_holds(case.events)
+    lost_from = min([int(group[0][0]) for group in groups if may_drop(group)], default=None)
+    problems = spacing_problems(case)
+    reports = blocks = 0
+    for outcome, expectation in sorted(expectations.items()):
+        problems += [p for p in expectation.problems if p not in problems]
+        problems += check_intent(case, expectation,
+                                 lost_from if outcome == OUTCOME_DROPPED else None)
+        for block, lines in sorted(expectation.counters.items()):
+            for name, (flag, value) in zip(COUNTER_NAMES, lines):
+                if (flag not in (FLAG_EQUAL, FLAG_UNCHECKED, FLAG_CUT_DRAIN)
+                        and name not in case.loose_counters):
+                    problems.append("counter %s of block %d depends on timing" % (name, block))
+        optional = sum(1 for r in expectation.reports if r[2])
+        if optional and not case.allow_optional:
+            problems.append("%d optional reports in a case that allows none" % optional)
+        reports += len(expectation.reports)
+        blocks += len(expectation.counters)
+    if reports > MAX_REPORTS or blocks > MAX_BLOCKS:
         problems.append("too many reports or counter blocks")
-    return case, expectation, problems
+
+    # The testbench tells the outcomes apart by FIFO_OVERFLOW in the first block
+    if len(expectations) > 1:
+        firsts = [e.counters.get(0, [None] * 9)[FIFO_OVERFLOW] for e in expectations.values()]
+        if (None in firsts or any(flag != FLAG_EQUAL for flag, _ in firsts)
+                or len({value for _, value in firsts}) != len(firsts)):
+            problems.append("FIFO_OVERFLOW of block 0 does not tell the outcomes apart")
+    return case, expectations, problems
 
 
-def summary(case, expectation):
-    reports = expectation.reports
-    optional = sum(1 for r in reports if r[2])
-    lines = ["%-13s %7d samples %4d events %4d reports (%d optional)"
-             % (case.name, len(case.samples), len(case.events), len(reports), optional)]
+def counter_lines(expectation):
+    lines = []
     for block in sorted(expectation.counters):
         fields = []
         for name, (flag, value) in zip(COUNTER_NAMES, expectation.counters[block]):
@@ -1843,6 +1936,24 @@ def summary(case, expectation):
                     FLAG_CUT_DRAIN: "cut:"}[flag]
             fields.append("%s=%s%d" % (name, mark, value))
         lines.append("    block %d: %s" % (block, " ".join(fields)))
+    return lines
+
+
+def summary(case, expectations):
+    if len(expectations) == 1:
+        expectation = expectations[OUTCOME_ANY]
+        reports = expectation.reports
+        optional = sum(1 for r in reports if r[2])
+        lines = ["%-13s %7d samples %4d events %4d reports (%d optional)"
+                 % (case.name, len(case.samples), len(case.events), len(reports), optional)]
+        return "\n".join(lines + counter_lines(expectation))
+    lines = ["%-13s %7d samples %4d events, %d outcomes"
+             % (case.name, len(case.samples), len(case.events), len(expectations))]
+    for outcome, expectation in sorted(expectations.items()):
+        optional = sum(1 for r in expectation.reports if r[2])
+        lines.append("  outcome %d (%s): %d reports (%d optional)"
+                     % (outcome, OUTCOME_NAMES[outcome], len(expectation.reports), optional))
+        lines += counter_lines(expectation)
     return "\n".join(lines)
 
 
@@ -1851,7 +1962,7 @@ def generate(names):
     for name, builder in CASE_BUILDERS:
         if names and name not in names:
             continue
-        case, expectation, problems = build(name, builder)
+        case, expectations, problems = build(name, builder)
         for problem in problems:
             print("%s: %s" % (name, problem))
         if problems:
@@ -1859,10 +1970,10 @@ def generate(names):
             continue
         folder = os.path.join(CASES_DIR, name)
         os.makedirs(folder, exist_ok=True)
-        for file_name, lines in case_files(case, expectation).items():
+        for file_name, lines in case_files(case, expectations).items():
             with open(os.path.join(folder, file_name), "w") as handle:
                 handle.write("\n".join(lines) + "\n")
-        print(summary(case, expectation))
+        print(summary(case, expectations))
     return status
 
 
@@ -1879,26 +1990,36 @@ def check(folder_root, names):
         folder = os.path.join(folder_root, name)
         try:
             samples, events, reports, counters = read_case(folder)
-            expectation = Expectation(samples, events)
+            expectations = outcomes(samples, events)
         except (OSError, ValueError) as error:
             print("%s: FAIL %s" % (name, error))
             status = 1
             continue
-        errors = list(expectation.problems)
-        expected = [(p, w, o, p in expectation.free_phases) for p, w, o in expectation.reports]
+        errors = []
+        expected = []
+        model_counters = {}
+        for outcome, expectation in sorted(expectations.items()):
+            errors += [p for p in expectation.problems if p not in errors]
+            expected += [(p, w, o, p in expectation.free_phases, outcome)
+                         for p, w, o in expectation.reports]
+            if expectation.counters:
+                model_counters[outcome] = {b: list(v) for b, v in expectation.counters.items()}
         if reports != expected:
             errors.append("reports or their order differ from the model (%d in file, %d from "
                           "the model)" % (len(reports), len(expected)))
-        model_counters = {b: list(v) for b, v in expectation.counters.items()}
         if counters != model_counters:
             errors.append("counter blocks differ from the model")
         if errors:
             status = 1
             for error in errors:
                 print("%s: FAIL %s" % (name, error))
+        elif len(expectations) > 1:
+            print("%s: pass, %d samples, %d outcomes, %d reports, %d counter blocks"
+                  % (name, len(samples), len(expectations), len(reports),
+                     sum(len(blocks) for blocks in counters.values())))
         else:
             print("%s: pass, %d samples, %d reports, %d counter blocks"
-                  % (name, len(samples), len(reports), len(counters)))
+                  % (name, len(samples), len(reports), len(counters.get(OUTCOME_ANY, {}))))
     return status
 
 

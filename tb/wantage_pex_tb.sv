@@ -44,6 +44,8 @@ module wantage_pex_tb;
   localparam logic [7:0] OP_CORE_BURST = 8'h0A;
   localparam logic [7:0] OP_MID_RESET  = 8'h0B;
   localparam logic [7:0] OP_CORE_PAUSE = 8'h0C;
+  localparam logic [7:0] OP_CORE_HOLD  = 8'h0D;
+  localparam logic [7:0] OP_CORE_RUN   = 8'h0E;
   localparam logic [7:0] OP_END        = 8'hFF;
 
   // Resets of a MID_RESET event in data[1:0], with data[4] set to keep
@@ -136,6 +138,10 @@ module wantage_pex_tb;
   int          event_count   = 0;
   int          report_count  = 0;
   int          block_count   = 0;
+
+  // Cases with two outcomes, without and with a dropped sample
+  int          outcome_count = 0;
+  int          case_outcome  = 0;
 
   string counter_name [COUNTERS] = '{
     "FIFTH_DROPS", "WINDOW_FULL", "TABLE_FULL", "UNDRAINED", "FIFO_OVERFLOW",
@@ -703,6 +709,8 @@ module wantage_pex_tb;
       end
       OP_COUNTERS: begin
         read_counters(aborted);
+        if (!aborted && outcome_count > 1 && case_outcome == 0)
+          choose_outcome(int'(entry[23:16]));
         if (!aborted)
           compare_counters(int'(entry[23:16]));
       end
@@ -872,6 +880,10 @@ module wantage_pex_tb;
     int    missing;
     int    extra;
     int    optional_count;
+    if (outcome_count > 1 && case_outcome == 0) begin
+      fail("no counter block was read to pick the outcome, outcome 1 checked");
+      select_outcome(1);
+    end
     optional_count = 0;
     for (int i = 0; i < report_count; i++) begin
       key = $sformatf("%0d %016h", report_mem[i][71:68], report_mem[i][63:0]);
@@ -1029,6 +1041,16 @@ module wantage_pex_tb;
           core_pause(real'(data));
         join_none
       end
+      OP_CORE_HOLD: begin
+        fork
+          hold_core(real'(data) / 1000.0);
+        join_none
+      end
+      OP_CORE_RUN: begin
+        fork
+          run_core(real'(data) / 1000.0);
+        join_none
+      end
       OP_END:
         end_seen = 1'b1;
       default:
@@ -1129,6 +1151,99 @@ module wantage_pex_tb;
       fail("samples.hex holds no sample");
     $display("case %s: %0d samples, %0d events, %0d reports, %0d counter blocks",
              case_name, sample_count, event_count, report_count, block_count);
+
+    // Outcome fields: flags[3:2] of a report, flags[5:4] of a counter line
+    outcome_count = 0;
+    for (int i = 0; i < report_count; i++)
+      if (int'(report_mem[i][67:66]) > outcome_count)
+        outcome_count = int'(report_mem[i][67:66]);
+    for (int b = 0; b < block_count; b++)
+      if (int'(counter_mem[b * COUNTERS][37:36]) > outcome_count)
+        outcome_count = int'(counter_mem[b * COUNTERS][37:36]);
+    if (outcome_count == 1)
+      fail("the case files give outcome 1 without outcome 2");
+    else if (outcome_count > 1)
+      $display("case %s: outcome 1 without a dropped sample, outcome 2 with an overflow event", case_name);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Outcomes
+  // ------------------------------------------------------------------
+
+  // File index of a block of one outcome, or -1. Blocks of outcome 0 hold
+  // in every outcome.
+  function automatic int outcome_block(input int outcome, input int block);
+    int found;
+    found = 0;
+    for (int b = 0; b < block_count; b++)
+      if (counter_mem[b * COUNTERS][37:36] == 2'd0 || int'(counter_mem[b * COUNTERS][37:36]) == outcome) begin
+        if (found == block)
+          return b;
+        found++;
+      end
+    return -1;
+  endfunction
+
+  // The case files are cut down to the chosen outcome, so that the
+  // comparisons run as for a case with one
+  task automatic select_outcome(input int outcome);
+    int kept;
+    kept = 0;
+    for (int i = 0; i < report_count; i++)
+      if (report_mem[i][67:66] == 2'd0 || int'(report_mem[i][67:66]) == outcome) begin
+        report_mem[kept] = report_mem[i];
+        kept++;
+      end
+    for (int i = kept; i < report_count; i++)
+      report_mem[i] = '1;
+    report_count = kept;
+    kept = 0;
+    for (int b = 0; b < block_count; b++)
+      if (counter_mem[b * COUNTERS][37:36] == 2'd0 || int'(counter_mem[b * COUNTERS][37:36]) == outcome) begin
+        for (int k = 0; k < COUNTERS; k++) begin
+          counter_mem[kept * COUNTERS + k] = counter_mem[b * COUNTERS + k];
+          counter_mem[kept * COUNTERS + k][37:36] = 2'd0;
+        end
+        kept++;
+      end
+    for (int i = kept * COUNTERS; i < block_count * COUNTERS; i++)
+      counter_mem[i] = '1;
+    block_count = kept;
+    case_outcome = outcome;
+  endtask
+
+  // Whether clk_core holds drop a sample depends on their phase against
+  // smp_clk, so FIFO_OVERFLOW in the first block read picks the outcome.
+  // A value that neither outcome gives fails, and outcome 1 is checked.
+  task automatic choose_outcome(input int block);
+    logic [31:0] expected [2];
+    int          index;
+    int          chosen;
+    for (int o = 0; o < 2; o++) begin
+      index = outcome_block(o + 1, block);
+      if (index < 0) begin
+        fail($sformatf("counter block %0d missing in outcome %0d", block, o + 1));
+        select_outcome(1);
+        return;
+      end
+      expected[o] = counter_mem[index * COUNTERS + CNT_FIFO_OVERFLOW][31:0];
+    end
+    if (counter_value[CNT_FIFO_OVERFLOW] == expected[0])
+      chosen = 1;
+    else if (counter_value[CNT_FIFO_OVERFLOW] == expected[1])
+      chosen = 2;
+    else
+      chosen = 0;
+    if (chosen == 0)
+      fail($sformatf("FIFO_OVERFLOW is %0d, which neither outcome gives (%0d without a drop, %0d with one)",
+                     counter_value[CNT_FIFO_OVERFLOW], expected[0], expected[1]));
+    else if (chosen == 1)
+      $display("%0.3f ns  outcome 1, no sample dropped, by FIFO_OVERFLOW %0d", $realtime,
+               counter_value[CNT_FIFO_OVERFLOW]);
+    else
+      $display("%0.3f ns  outcome 2, overflow event, by FIFO_OVERFLOW %0d", $realtime,
+               counter_value[CNT_FIFO_OVERFLOW]);
+    select_outcome((chosen == 0) ? 1 : chosen);
   endtask
 
   // ==================================================================
@@ -1466,6 +1581,30 @@ module wantage_pex_tb;
     core_pauses++;
   endtask
 
+  // A hold leaves no rising edge of clk_core after its time, and the run
+  // after it gives one at its own time. The clock finishes the period
+  // under way, so its last edge comes up to one period before the hold.
+  // Both fall a given time after the launch of their sample, so that a
+  // hold can be placed at any phase of smp_clk.
+  int core_holds = 0;
+
+  task automatic hold_core(input real delay_ns);
+    #(delay_ns);
+    if (core_hold)
+      fail("clk_core held again before it ran");
+    core_hold = 1'b1;
+    $display("%0.3f ns  clk_core held at sample %0d", $realtime, sample_index);
+  endtask
+
+  task automatic run_core(input real delay_ns);
+    #(delay_ns);
+    if (!core_stopped)
+      fail("clk_core run again before it had stopped");
+    core_hold = 1'b0;
+    core_holds++;
+    $display("%0.3f ns  clk_core runs at sample %0d", $realtime, sample_index);
+  endtask
+
   // rst_n while clk_core is stopped. The core cannot leave reset to ask for
   // its fresh snapshot, so no copy is pending and SNAPSHOT[0] reads 0.
   task automatic stopped_core_reset();
@@ -1681,6 +1820,7 @@ module wantage_pex_tb;
     "overflow_core_stopped", "overflow_rst_n_running", "overflow_rst_n_stopped"
   };
   string restart_cases [$] = '{"restart_10", "restart_14"};
+  localparam int TWICE_PHASES = 16;
 
   task automatic clear_case();
     sample_count = 0;
@@ -1693,6 +1833,8 @@ module wantage_pex_tb;
     samples_done = 1'b0;
     current_phase = 0;
     ready_request = 1'b1;
+    outcome_count = 0;
+    case_outcome = 0;
     got_report.delete();
     got_phase.delete();
     counter_before = '{default: '0};
@@ -1716,15 +1858,27 @@ module wantage_pex_tb;
   endtask
 
   function automatic int clock_events();
-    return overflow_ops + clock_stops + ring_stops + core_pauses;
+    return overflow_ops + clock_stops + ring_stops + core_pauses + core_holds;
   endfunction
 
-  // Each case from a chip reset, with one clock event in it. +case= picks
-  // one case, and each prints its own verdict.
+  // A hold and its run count as one event
+  function automatic int case_clock_events();
+    int count;
+    count = 0;
+    for (int i = 0; i < event_count; i++)
+      if (event_mem[i][31:24] inside {OP_CLOCK_STOP, OP_RING_STOP, OP_CORE_BURST, OP_MID_RESET,
+                                      OP_CORE_PAUSE, OP_CORE_RUN})
+        count++;
+    return count;
+  endfunction
+
+  // Each case from a chip reset, with the clock events that its files name.
+  // +case= picks one case, and each prints its own verdict.
   task automatic run_cases(input string names [$]);
     int    errors;
     int    failed;
     int    events;
+    int    named;
     int    ran;
     string only;
     only = case_name;
@@ -1742,14 +1896,17 @@ module wantage_pex_tb;
       watchdog_ns = $realtime + 500000.0 + 2.0 * SMP_PERIOD * real'(sample_count);
       errors = error_count;
       events = clock_events();
+      named = case_clock_events();
+      if (named == 0)
+        fail($sformatf("case %s names no clock event", case_name));
       if (ran > 0)
         repeat (3) @(posedge smp_clk);
       else
         start_after_reset();
       ran++;
       run_traffic();
-      if (clock_events() != events + 1)
-        fail($sformatf("case %s ran %0d clock event(s), expected 1", case_name, clock_events() - events));
+      if (clock_events() != events + named)
+        fail($sformatf("case %s ran %0d clock event(s), expected %0d", case_name, clock_events() - events, named));
       errors = error_count - errors;
       if (errors != 0)
         failed++;
@@ -2084,6 +2241,8 @@ module wantage_pex_tb;
       finish_run();
     end
     if (test_name == "restart") begin
+      for (int p = 0; p < TWICE_PHASES; p++)
+        restart_cases.push_back($sformatf("restart_twice_%02d", p));
       run_cases(restart_cases);
       finish_run();
     end
