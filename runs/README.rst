@@ -362,3 +362,14 @@ A record of each run lies beside this file.
      - 0 markers; SIGNOFF OPEN on the two ``tool:`` rows, record passed,
        every own step passed
      - as r32: 61.9% of the core, test coverage 95.01%
+   * - r34
+     - 04af468, 3fd0214, f4c1f77
+     - layout of release 1.6 to GDS; slack, electrical and crossings
+       checks; observation tree check mended; restart_twice cases on
+       both RTL versions; FIFO level probe
+     - 0.000 (latch)
+     - 0.00
+     - +0.087
+     - none
+     - not run (sign-off DRC in r35)
+     - 37,745 cells after synthesis; 8 chains of 1,077
