@@ -373,3 +373,15 @@ A record of each run lies beside this file.
      - none
      - not run (sign-off DRC in r35)
      - 37,745 cells after synthesis; 8 chains of 1,077
+   * - r35
+     - f4c1f77 (release 1.6, cut)
+     - release run: clean checkout to GDS, whole sign-off with
+       ``--record``, own checks, hand-off, patterns and capture
+       simulations; layout of r34 byte for byte
+     - 0.000 (latch); 0.614 to flip-flops
+     - 0.00
+     - +0.113 (fast)
+     - none
+     - 0 markers; SIGNOFF OPEN on the two ``tool:`` rows, figures
+       recorded, every own step passed
+     - 61.9% of the core, 990,015 um2 cells, test coverage 95.24%
