@@ -353,8 +353,8 @@ reports them.
        holds ``u_core.u_test_port.scan_mode`` at 0 on both sides, with
        the observation registers unmatched and the macros compared at
        their pins. A control leaves ``scan_mode`` free.
-     - ``make rtl_equiv`` (in CI up to commit 12f9005, release 1.5's RTL
-       differs in function): 31,900 of 31,900 points proved; the control
+     - ``make rtl_equiv`` (in CI up to commit 12f9005, the RTL of
+       releases 1.5 and 1.6 differs in function): 31,900 of 31,900 points proved; the control
        leaves 3,849 points unproven, among them all 672 bits of the read
        capture registers ``q`` (run r20).
    * - P3

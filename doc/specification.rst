@@ -800,8 +800,8 @@ The test points were proved inert with
 1.2 (``make rtl_equiv`` at commit 12f9005), with the macros compared at
 their pins and the ``obs`` registers unpaired. The control run left
 ``scan_mode`` free and failed on all 672 bits of the read capture
-registers ``q``. The RTL of release 1.5 differs from release 1.2's in
-function (integration notes, section 10), so the proof is not run on
+registers ``q``. The RTL of releases 1.5 and 1.6 differs from release
+1.2's in function (integration notes, section 10), so the proof is not run on
 it.
 
 7. Floorplan
