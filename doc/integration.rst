@@ -23,7 +23,7 @@ sign-off.
 
 The hand-off holds the views in the next table, all of the one flat level
 ``wantage_pex`` and all written by ``make handoff`` from the final layout
-of release 1.5, in its release run r32. The spare cell list is new with
+of release 1.6, in its release run r35. The spare cell list is new with
 release 1.3. The column on the right gives what each view was compared
 with.
 
@@ -91,7 +91,7 @@ with.
        ``wantage_pex_coverage.rst``, the faults by class, the coverage
        and the test points (section 7.4)
      - the project's pattern generator (``dft/atpg``) on the final
-       netlist, the chain file and the procedure, run r32
+       netlist, the chain file and the procedure, run r35
      - the load, capture and unload simulation of the routed netlist
        (section 7.4): every pattern without delays, 45 with the
        layout's delays at slow and fast, and 526 faults injected at
@@ -145,18 +145,18 @@ the activity of a March C- run on the routed netlist, in which every
 macro is accessed through its BIST port in every cycle. The pads' own
 power is left out, because they draw it from their own rings, and the
 leakage of the decap cells is counted in both. The next table gives the
-two loads of the release run of release 1.5, r32.
+two loads of the release run of release 1.6, r35.
 
 ===================  ==========  ==========  ======================
 Load                 Core power  In macros   Current at 1.25 times
 ===================  ==========  ==========  ======================
-Dense-garble         29.60 mW    8.45 mW     30.8 mA
-BIST, all macros     120.62 mW   90.16 mW    125.6 mA
+Dense-garble         29.66 mW    8.45 mW     30.9 mA
+BIST, all macros     120.89 mW   90.16 mW    125.9 mA
 ===================  ==========  ==========  ======================
 
 BIST is the larger load, at 4.1 times the workload, so the rails are
-judged at 150.77 mW. The workload with the pads' power included comes to
-29.70 mW, against 29.70 mW from the sign-off's power check on the same
+judged at 151.11 mW. The workload with the pads' power included comes to
+29.76 mW, against 29.76 mW from the sign-off's power check on the same
 simulation.
 
 3.2 Static drop
@@ -165,13 +165,13 @@ simulation.
 The drop is solved on the layout's supply grid with the resistances of
 the flow's technology views. Each rail is fed where its TopMetal2 wiring
 lies on a core supply pad, and every one of the 12 pads is joined. The
-next table gives the worst drop on each rail in run r32.
+next table gives the worst drop on each rail in run r35.
 
 ====  ================  ===============  =======
 Rail  BIST x 1.25       Workload x 1.25  Limit
 ====  ================  ===============  =======
-VDD   11.10 mV (0.93%)  3.69 mV (0.31%)  24 mV
-VSS   8.01 mV (0.67%)   2.53 mV (0.21%)  24 mV
+VDD   7.60 mV (0.63%)   2.35 mV (0.20%)  24 mV
+VSS   8.21 mV (0.68%)   2.41 mV (0.20%)  24 mV
 ====  ================  ===============  =======
 
 The drop in the package and on the board is outside these figures and
@@ -181,25 +181,25 @@ adds to them, so the system's supply budget must leave room for both.
 ----------------
 
 The next table gives the current that each core supply pad carries at
-1.25 times the BIST load in run r32, by side and slot as in section 4.
-The pads of each rail together carry the whole load current of 125.64 mA,
-125.62 mA on VDD and 125.65 mA on VSS.
+1.25 times the BIST load in run r35, by side and slot as in section 4.
+The pads of each rail together carry 125.92 mA, against a load current
+of 125.93 mA.
 
 =========  =====  ====  ==========
 Pad        Side   Slot  Current
 =========  =====  ====  ==========
-VDD        West   0     10.68 mA
-VDD        West   15    25.00 mA
-VDD        North  16    29.90 mA
-VDD        East   0     23.55 mA
-VDD        East   23    17.32 mA
-VDD        South  2     19.17 mA
-VSS        West   1     21.19 mA
-VSS        West   17    27.40 mA
-VSS        North  17    15.43 mA
-VSS        East   1     26.80 mA
-VSS        East   24    24.30 mA
-VSS        South  3     10.54 mA
+VDD        West   0     10.76 mA
+VDD        West   15    25.05 mA
+VDD        North  16    30.05 mA
+VDD        East   0     23.43 mA
+VDD        East   23    17.36 mA
+VDD        South  2     19.27 mA
+VSS        West   1     21.25 mA
+VSS        West   17    27.48 mA
+VSS        North  17    15.52 mA
+VSS        East   1     26.64 mA
+VSS        East   24    24.40 mA
+VSS        South  3     10.64 mA
 =========  =====  ====  ==========
 
 3.4 Decoupling cells
@@ -207,17 +207,17 @@ VSS        South  3     10.54 mA
 
 The layout fills every row gap of four sites or more with the kit's
 decap cells, after the repairs on the detailed routes. Releases 1.0 to
-1.2 held none. The next table gives the decap of release 1.5 in run r32,
+1.2 held none. The next table gives the decap of release 1.6 in run r35,
 counted from the cells of the drop check's loads, with the capacitance
 and leakage that the decap deck gives for each cell at the typical
 corner.
 
 ===========================  =================================
-Item                         Release 1.5 (r32)
+Item                         Release 1.6 (r35)
 ===========================  =================================
-``sg13g2_decap_8``           52,139 cells
-``sg13g2_decap_4``           8,947 cells
-Capacitance                  2.010 nF
+``sg13g2_decap_8``           52,161 cells
+``sg13g2_decap_4``           8,835 cells
+Capacitance                  2.009 nF
 Leakage at 1.2 V, 25 C       45.4 uW
 Cells and macros over core   61.9%, or 79.4% with the decap
 ===========================  =================================
@@ -420,14 +420,17 @@ the falling edge of its one tester clock.
 ---------------
 
 The design has eight scan chains of 1,077 registers each, with 18 lockup
-latches at the changes of clock or edge (run r34). The 8,616 scan
-flip-flops include the 128 observation registers of
-the SRAM test points (section 7.7). The chains of releases 1.0 to 1.2
-(run r16) hold 1,060 registers each, and their hand-off chain file and
-pattern file are written for that length. Chain ``k`` enters on
-``smp_d[k]`` and leaves on ``rpt_data[k]``. The 24 registers of the test
-port stay out of the chains, so ``wso`` shows the bypass register while
-the chains shift. Releases 1.3 and 1.5 have chains of 1,076 registers.
+latches at the changes of clock or edge (run r35). The 8,616 scan
+flip-flops include the 128 observation registers of the SRAM test points
+(section 7.7) and the overflow gap register of the sample FIFO
+(``u_sample_fifo.overflow_gap``), which lies on chain 0. The chains of
+releases 1.0 to 1.2 (run r16) hold 1,060 registers each, and their
+hand-off chain file and pattern file are written for that length. Chain
+``k`` enters on ``smp_d[k]`` and leaves on ``rpt_data[k]``. The 24
+registers of the test port stay out of the chains, so ``wso`` shows the
+bypass register while the chains shift. Releases 1.3 and 1.5 have chains
+of 1,076 registers, and release 1.5 kept the overflow gap register out
+of them so that its eight chains were of equal length.
 
 The hand-off's chain file (``wantage_pex.chains``) is traced in the
 final layout. It gives each chain's scan-in and scan-out ports and
@@ -488,22 +491,22 @@ A pattern then runs the next cycles.
 Cycle       Count   Pulsed clocks      shift_wr  Strobe
 ==========  ======  =================  ========  ==========================
 release     1       none               1         scan outputs (unload)
-shift       1,076   all three          1         scan outputs in the first
-                                                 1,075 (unload)
+shift       1,077   all three          1         scan outputs in the first
+                                                 1,076 (unload)
 setup       1       none               0         all outputs
 capture     1       the capture clock  0         none
 ==========  ======  =================  ========  ==========================
 
 The shift count is the chain length that the pattern file gives. On the
-layout of release 1.5 it is 1,076, and a capture pattern takes 1,079
-tester cycles (run r32, the same as in release 1.3). Release 1.2's
-pattern file (run r18) gives 1,060, so its patterns shift 1,060 times
-and take 1,063 cycles.
+layout of release 1.6 it is 1,077, and a capture pattern takes 1,080
+tester cycles (run r35). Those of releases 1.3 and 1.5 give 1,076 and
+1,079 (runs r22 and r32). Release 1.2's pattern file (run r18) gives
+1,060, so its patterns shift 1,060 times and take 1,063 cycles.
 
 The release cycle puts the load's bit for the last register of each
 chain on ``smp_d[k]``, and each shift cycle but the last puts the next
 one. The unload of the previous pattern is strobed on ``rpt_data[k]`` in
-the release cycle and the first 1,075 shift cycles, the last register
+the release cycle and the first 1,076 shift cycles, the last register
 first. The setup cycle lowers ``shift_wr``, applies the pattern's values
 to the 32 free inputs and strobes the outputs. The capture cycle pulses
 one of ``clk_core``, ``smp_clk`` and ``ring_clk``. For ``smp_clk`` the
@@ -584,18 +587,18 @@ another value.
 
 ``make tester_timing`` times the edges of the procedure with the
 tester's delays on the routed layout, at slow and fast. The release of
-``rst_n`` reaches 3,011 register resets and 39 clock gate enables, and
-the scan enable ``shift_wr`` reaches 8,690 scan enable pins. The resets
+``rst_n`` reaches 3,018 register resets and 39 clock gate enables, and
+the scan enable ``shift_wr`` reaches 8,698 scan enable pins. The resets
 of the 58 spare flip-flops are tied low and count as held. The next
-table gives the worst slack of each check in run r32.
+table gives the worst slack of each check in run r35.
 
 ===================  ==================  =========  =========
 Check                Edge                Slow (ns)  Fast (ns)
 ===================  ==================  =========  =========
-``rst_n`` recovery   first unload edge   +7.073     +11.273
-``rst_n`` removal    last load edge      +124.641   +124.773
-``shift_wr`` setup   first unload edge   +23.920    +27.005
-``shift_wr`` hold    last load edge      +31.851    +30.613
+``rst_n`` recovery   first unload edge   +6.236     +10.869
+``rst_n`` removal    last load edge      +127.592   +125.927
+``shift_wr`` setup   first unload edge   +24.368    +27.175
+``shift_wr`` hold    last load edge      +31.781    +30.582
 ===================  ==================  =========  =========
 
 7.4 Scan patterns
@@ -656,29 +659,30 @@ in the setup cycle and at the capture edge (118,998 pin values).
 Transition faults and at-speed capture are not covered.
 
 Release 1.3 added the SRAM test points, reset patterns and the spare
-cells. On the layout of release 1.5 (run r32) the generator made 1,807
-patterns: the chain test, 1,204 of ``clk_core``, 225 of ``smp_clk``, 364
-of ``ring_clk`` and 13 reset patterns, 78.0 ms of tester time. Test
-coverage is 95.01% (94.87% of the collapsed faults) and fault coverage
-91.61%, of 377,978 faults, as the next table gives against release 1.2.
+cells. On the layout of release 1.6 (run r35) the generator made 1,795
+patterns: the chain test, 1,202 of ``clk_core``, 234 of ``smp_clk``, 347
+of ``ring_clk`` and 11 reset patterns, 77.6 ms of tester time. Test
+coverage is 95.24% (95.07% of the collapsed faults) and fault coverage
+91.80%, of 377,902 faults, as the next table gives against release 1.2.
 
 ==========================================  ===========  =================
-Class                                       Release 1.2  Release 1.5 (r32)
+Class                                       Release 1.2  Release 1.6 (r35)
 ==========================================  ===========  =================
-Detected by a capture or reset pattern      224,677      258,593
-Detected in the shift cycles (DC)           82,181       87,672
-Undetectable (UD), spare cells included     11,087       13,529
-ATPG-untestable (AU)                        4,765        1,451
-Not detected: SRAM shadow                   22,736       13,260
-Not detected: changes shifting              4,161        3,436
-Not detected: solver limit                  27           37
-All                                         349,634      377,978
+Detected by a capture or reset pattern      224,677      257,286
+Detected in the shift cycles (DC)           82,181       89,642
+Undetectable (UD), spare cells included     11,087       13,652
+ATPG-untestable (AU)                        4,765        1,258
+Not detected: SRAM shadow                   22,736       13,103
+Not detected: changes shifting              4,161        2,934
+Not detected: solver limit                  27           27
+All                                         349,634      377,902
 ==========================================  ===========  =================
 
 The faults of the 377 spare cells form a class of their own (UD-SPARE,
-2,204, the same as in release 1.3), outside the test coverage's
-denominator. The procedure holds no ``load_value`` record, and the
-generator still checks every macro select pin at every capture edge. The faults still lost at the macros
+2,204, the same as in releases 1.3 and 1.5), outside the test
+coverage's denominator. The procedure holds no ``load_value`` record, and
+the generator still checks every macro select pin at every capture edge.
+The faults still lost at the macros
 lie on the macro pins themselves, on clock buffers that serve only the
 macros, on the DOUT side of the bypass multiplexers and on the ties of
 the macros' constant pins.
@@ -717,43 +721,44 @@ The patterns are checked on the routed netlist (``make capture_sim``,
        chain test fault at its recorded strobe (seven of them as held
        unknowns), and every undetectable fault passes
 
-On the layout of release 1.5 (run r32) all 1,807 patterns pass without
-delays, with 15,591,835 bits compared and 747 masked. The masked bits
-are those that the pattern file expects unknown. They lie at five
-registers of the pulse front end (``range_valid``, ``word_range_valid``,
-``trig_last``, ``above_last`` and the trigger bit of ``in_sample``),
-whose captured values depend on the overflow gap register, which no
-chain loads (section 7.2). With
-delays, 45 patterns pass at slow and fast, reset patterns among them,
-with no timing check failed in a capture window (776,548 bits compared
-and 20 masked); every check that fails outside the windows is a setup
-check on a scan flip-flop's ``D``, and a reset pattern whose ``rst_n``
-rises at 37 ns fails. Fault injection passes 526 faults: 410 detected by
-capture and reset patterns, with shares in the observation registers
-and their trees, the select gates and bypass multiplexers and the
-register resets, 40 chain test faults, 36 shift-frame credits (9 beside
-a change of clock) and 40 undetectable faults.
+On the layout of release 1.6 (run r35) all 1,795 patterns pass without
+delays, with 15,503,394 bits compared and none masked, since the pattern
+file expects no unknown value. The five registers of the pulse front end
+whose captures depend on the overflow gap register (``range_valid``,
+``word_range_valid``, ``trig_last``, ``above_last`` and the trigger bit
+of ``in_sample``) are compared in every pattern, because a chain now
+loads that register (section 7.2). Release 1.5 kept it off the chains,
+and its patterns masked 747 bits at those five registers (run r32).
+With delays, 45 patterns pass at slow and fast, reset patterns among
+them, with no timing check failed in a capture window (777,288 bits
+compared, none masked). Every check that fails outside the windows is a
+setup check on a scan flip-flop's ``D``, and a reset pattern whose
+``rst_n`` rises at 37 ns fails. Fault injection passes 526 faults: 410
+detected by capture and reset patterns, with shares in the observation
+registers and their trees, the select gates and bypass multiplexers and
+the register resets, 40 chain test faults, 36 shift-frame credits (6 on
+registers beside a change of clock or fed by another clock) and 40
+undetectable faults.
 
 The checks that fail outside the windows come from crossings between
 clocks that are asynchronous in function and pulse together while
 shifting, as the next list gives (capture simulation with delays of run
-r32, counted by register from its check reports):
+r35, counted by register from its check reports):
 
-- 4,762,105 of the 5,002,194 at slow (251 registers) and 3,009,320 of
-  the 3,163,155 at fast (157 registers) are on the core copy of the
-  control settings (``u_control_snapshot.settings``), whose ``D`` pins
-  are fed by the ring's settings registers on ``ring_clk``. At slow the
-  ``D`` pins change on average 1.990 ns into the shift cycle and the
-  ``clk_core`` edge reaches those registers at 2.303 ns, inside the
-  setup limit of about 0.348 ns, which they miss by 35 ps on average;
-- 157,759 at slow and 106,892 at fast (41 registers at each corner) are
+- 1,353,470 of the 1,514,390 at slow (78 registers) and 81,829 of the
+  290,515 at fast (5 registers) are on the core copy of the control
+  settings (``u_control_snapshot.settings``), whose ``D`` pins are fed
+  by the ring's settings registers on ``ring_clk``. At slow the ``D``
+  pins change on average 2.014 ns into the shift cycle and the
+  ``clk_core`` edge reaches those registers at 2.339 ns, inside the
+  setup limit of about 0.351 ns, which they miss by 27 ps on average.
+- 160,917 at slow (44 registers) and 208,679 at fast (43 registers) are
   on the pulse front end's sample register
   (``u_pulse_front_end.in_sample``), fed from the sample FIFO's store on
-  ``smp_clk``;
-- 82,327 at slow (four synchronisers) and 46,940 at fast (two) are on
-  the first stages of the report FIFO's synchronisers;
-- 3 at each corner are on ``fall_word`` registers of the sample capture,
-  within the first 2 ns of the simulation, before any clock is pulsed.
+  ``smp_clk``.
+- 3 at slow and 7 at fast are on ``fall_word`` registers of the sample
+  capture, within the first 2 ns of the simulation, before any clock is
+  pulsed.
 
 While shifting, the scan enable selects the scan input, so none of
 these values reaches a register, and in a capture only one clock
@@ -799,7 +804,7 @@ BIST_FAULT, and shifts 16 bits with a known pattern behind the status
 to check its length. It first reads done 45.8 us after it starts to poll,
 on the RTL and on the routed netlist (r16). The BIST netlist simulation
 drives the same sequence for BIST alone and reads 0x001 50.0 us after the
-load (r16, and the same in r32).
+load (r16, and the same in r35).
 
 7.6 Leaving test mode
 ---------------------
@@ -859,7 +864,7 @@ registers take ``din``.
 Each SRAM wrapper takes ``scan_mode`` from the test port, which is high
 only under SCAN. The wrapper then holds its macro deselected, bypasses
 its read data and compacts its input pins into observation registers,
-as the next table gives for the layout of release 1.5 (run r32).
+as the next table gives for the layout of release 1.6 (run r35).
 
 ======================  ====================================================
 Test point              Under SCAN
@@ -895,7 +900,8 @@ registers hold their values. This was proved against the RTL of release
 ---------------
 
 The core holds 377 spare cells for a metal-only change, in 29 clusters
-on a grid over the cell bands (run r32, the same as in release 1.3).
+on a grid over the cell bands (run r35, the same as in releases 1.3 and
+1.5).
 Each cluster contains the cells of the next table, so the core holds 29
 of each gate, 58 flip-flops and 87 tie cells.
 
@@ -943,22 +949,21 @@ section 7.5.
 8. Sign-off state
 =================
 
-The design is not signed off. Release 1.5 was cut by the release run
-r33, ``make signoff`` from a clean checkout of commit 178c153 with an
+The design is not signed off. Release 1.6 was cut by the release run
+r35, ``make signoff`` from a clean checkout of commit f4c1f77 with an
 empty build folder, which passed every step of the project's own and
-read SIGNOFF OPEN: 28 checks of the sign-off command pass, the record
-check among them, routing and electrical are open, and frozen, rebuilt,
-levels and faults do not apply. The two open items are the two
-``tool:`` rows of the pending list, faults of the sign-off command with
-the project's own check beside each: the slew of the output bond pads
-into 10 pF (2.81, 1.83 and 1.30 ns at slow, typical and fast) and the 63
-bond-pad port terminals counted as routing on TopMetal2. Both were tried
-again with the same figures. The first release run, r32 at commit
-a1ded31, built the same layout byte for byte and recorded its figures in
-``runs/signoff.csv``, which r33 met.
+read SIGNOFF OPEN: 27 checks of the sign-off command pass, routing and
+electrical are open, and frozen, rebuilt, levels, faults and record do
+not apply. The two open items are the two ``tool:`` rows of the pending
+list, faults of the sign-off command with the project's own check beside
+each: the slew of the output bond pads into 10 pF (2.81, 1.83 and
+1.30 ns at slow, typical and fast) and the 63 bond-pad port terminals
+counted as routing on TopMetal2. Both were tried again in r35 with the
+same figures. The record check does not apply because the run recorded
+its 16 figures in ``runs/signoff.csv``. The layout of r35 is the one
+that run r34 built at commit 04af468, byte for byte.
 
-The next table gives every item of sign-off and its state in run r32,
-and r33 gave the same states and figures.
+The next table gives every item of sign-off and its state in run r35.
 
 .. list-table::
    :header-rows: 1
@@ -969,15 +974,14 @@ and r33 gave the same states and figures.
    * - Testbench, coverage, mutants
      - All runs pass on the RTL and on the routed netlist, with reports
        compared in port order wherever the interface specification fixes
-       it. Coverage is 99.0% of lines and 98.3% of branches. Mutants: 28
-       of 30 and 18 of 20 in control logic are caught; the four survivors
-       are analysed in the README. Run r32 gave the same figures as release
-       1.3.
+       it. Coverage is 99.0% of lines and 98.5% of branches. Mutants: 28
+       of 30 and 18 of 20 in control logic are caught, and the four
+       survivors are analysed in the README.
    * - Equivalence
      - The placed netlist is proved equal to the RTL with the scan enable
        low. The sign-off's comparisons of the routed netlist with the
        synthesised netlist and with the RTL pass, with the scan enable
-       low. In the RTL comparison 88 of 28,532 compare points rest on
+       low. In the RTL comparison 89 of 28,553 compare points rest on
        64 random runs of 20,000 cycles in place of a proof. The
        comparison of the RTL with release 1.2's ran at commit 12f9005
        and is no longer run, since the RTL now differs from it in
@@ -985,11 +989,11 @@ and r33 gave the same states and figures.
    * - Setup and hold, four modes
      - Met at slow, typical and fast on the sign-off extraction with 5%
        derates: worst setup slack 0.000 ns, time borrowed by a lockup
-       latch, and 0.262 ns to flip-flops in func (the recovery of a BIST
-       register's reset at slow) and 0.824 ns in capture; worst hold
-       slack +0.100 ns, at a bank's ``A_DIN`` at fast. The extraction
-       leaves out the metal fill, whose coupling run r13 bounded and the
-       repairs keep as margin.
+       latch, and 0.614 ns to flip-flops in func (a read of bank 6 into
+       its capture register at slow) and 0.436 ns in capture. The worst
+       hold slack is +0.113 ns, at a bank's ``A_DIN`` at fast. The
+       extraction leaves out the metal fill, whose coupling run r13
+       bounded and the repairs keep as margin.
    * - Slew, capacitance, fanout
      - Met everywhere but on the 21 output bond pads, whose slew into the
        10 pF board load (2.81 ns at slow) the command holds to the
@@ -1001,10 +1005,10 @@ and r33 gave the same states and figures.
        routing on TopMetal2. The own signal_layers check finds no signal
        wire above Metal5.
    * - Clock insertion and skew
-     - clk_core 2.462 to 2.788 ns and 0.326 ns skew at slow, 1.074 to
-       1.247 ns and 0.174 ns at fast, over all 6,700 sinks (own check).
+     - clk_core 2.577 to 2.921 ns and 0.344 ns skew at slow, 1.075 to
+       1.288 ns and 0.213 ns at fast, over all 6,703 sinks (own check).
    * - Static IR drop
-     - 0.93% on VDD and 0.67% on VSS at 1.25 times the 120.62 mW BIST
+     - 0.63% on VDD and 0.68% on VSS at 1.25 times the 120.89 mW BIST
        load, fed at all twelve core supply pads (own check, section 3).
    * - DRC, LVS, antennas
      - The kit's main, density and extra rules leave no marker, LVS and
@@ -1020,10 +1024,10 @@ and r33 gave the same states and figures.
        register meanwhile. The scan check finds the chains of the layout
        equal to the chain file line for line.
    * - Stuck-at patterns
-     - 1,807 patterns at 95.01% test coverage; all pass the zero-delay
-       simulation of the routed netlist, 45 pass with the layout's delays
-       at slow and fast, and 526 injected faults fail or pass where the
-       generator recorded them (section 7.4).
+     - 1,795 patterns at 95.24% test coverage. All pass the zero-delay
+       simulation of the routed netlist with no bit masked, 45 pass with
+       the layout's delays at slow and fast, and 526 injected faults fail
+       or pass where the generator recorded them (section 7.4).
 
 9. Port timing by mode
 ======================
@@ -1034,13 +1038,13 @@ are the worst over the bits of a bus, both data edges and the slow and
 fast corners, from flat timing of the routed layout in the open timer,
 on the sign-off extraction of each corner and with the 5% derates of the
 constraints, one session for each mode and corner (``make handoff``, in
-the release run of release 1.5, r32). Setup is the time that an input
+the release run of release 1.6, r35). Setup is the time that an input
 must be valid before the clock edge and hold the time that it must stay
 after it, so a negative hold may change before the edge. Outputs are
 valid at the pin into 10 pF at most the first figure after the edge, and
 stay at least the second. The tables of sections 9.2 to 9.5 are
 generated by ``flow/port_modes.py`` from the port timing of the hand-off
-of r32.
+of r35.
 
 9.1 Liberty against flat timing
 -------------------------------
@@ -1054,16 +1058,16 @@ when a port is missing from either side or a figure differs by more than
 clock-to-output was taken with the 5% derates that a reading design
 applies to it. The next table gives the largest difference of each kind,
 over 297 arcs of 60 ports at each corner, in the release run of release
-1.5 (r32). Where several ports share the largest figure, the table names
-one of them.
+1.6 (r35), to the four decimals of the comparison report. Where several
+ports share the largest figure, the table names one of them.
 
 ============  ===========================  =========================
 Figure        Slow (ns)                    Fast (ns)
 ============  ===========================  =========================
-Setup         -0.044 (``wsi``)             -0.018 (``wsi``)
-Hold          +0.039 (``shift_wr``)        +0.016 (``shift_wr``)
-Valid after   +0.006 (``ring_out``)        +0.002 (``ring_out``)
-Held after    -0.002 (``rpt_data[2]``)     -0.001 (``rpt_data[0]``)
+Setup         -0.0153 (``wsi``)            -0.0045 (``wsi``)
+Hold          -0.0165 (``update_wr``)      -0.0044 (``update_wr``)
+Valid after   +0.0060 (``ring_out``)       +0.0022 (``wso``)
+Held after    -0.0022 (``rpt_data[14]``)   -0.0008 (``ring_out``)
 ============  ===========================  =========================
 
 The largest differences lie on the test port's inputs, whose paths run
@@ -1080,31 +1084,31 @@ In functional use every port is timed against its own clock, as the next tables 
 ================  =============  ==========  =========
 Input             Clock edge     Setup (ns)  Hold (ns)
 ================  =============  ==========  =========
-``az[11:0]``      smp_clk rise   1.08        0.39
-``capture_wr``    ring_clk rise  4.59        -0.79
-``mode_c``        smp_clk rise   0.71        0.26
-``ring_in``       ring_clk rise  3.41        -0.78
-``ring_sync_in``  ring_clk rise  4.00        -0.81
-``rpt_ready``     smp_clk rise   9.45        -0.55
-``select_wir``    ring_clk rise  6.32        -0.89
-``shift_wr``      ring_clk rise  5.47        -0.80
-``smp_d[14:0]``   smp_clk fall   2.82        0.77
-``smp_d[14:0]``   smp_clk rise   3.37        0.82
-``trig``          smp_clk rise   0.70        0.26
-``update_wr``     ring_clk rise  5.67        -0.88
-``wrstn``         ring_clk rise  5.24        -0.79
-``wsi``           ring_clk rise  3.55        -0.80
+``az[11:0]``      smp_clk rise   1.23        0.50
+``capture_wr``    ring_clk rise  3.62        -0.85
+``mode_c``        smp_clk rise   0.39        0.53
+``ring_in``       ring_clk rise  3.24        -0.83
+``ring_sync_in``  ring_clk rise  3.54        -0.72
+``rpt_ready``     smp_clk rise   10.25       -0.53
+``select_wir``    ring_clk rise  5.91        -0.89
+``shift_wr``      ring_clk rise  3.87        -0.87
+``smp_d[14:0]``   smp_clk fall   2.74        0.75
+``smp_d[14:0]``   smp_clk rise   3.41        0.87
+``trig``          smp_clk rise   0.95        0.05
+``update_wr``     ring_clk rise  4.54        -0.42
+``wrstn``         ring_clk rise  6.89        -0.79
+``wsi``           ring_clk rise  4.02        -0.86
 ================  =============  ==========  =========
 
 ==================  =============  ================  ===============
 Output              Clock edge     Valid after (ns)  Held after (ns)
 ==================  =============  ================  ===============
-``ring_out``        ring_clk rise  6.80              2.32
-``ring_sync_out``   ring_clk rise  6.83              2.32
-``rpt_data[15:0]``  smp_clk rise   6.98              2.24
-``rpt_last``        smp_clk rise   6.87              2.29
-``rpt_valid``       smp_clk rise   6.78              2.28
-``wso``             ring_clk rise  6.71              2.22
+``ring_out``        ring_clk rise  6.83              2.24
+``ring_sync_out``   ring_clk rise  6.84              2.24
+``rpt_data[15:0]``  smp_clk rise   6.84              2.19
+``rpt_last``        smp_clk rise   6.63              2.22
+``rpt_valid``       smp_clk rise   6.69              2.23
+``wso``             ring_clk rise  6.67              2.19
 ==================  =============  ================  ===============
 
 Bounded by a maximum delay, with no window: ``rst_n``.
@@ -1117,24 +1121,24 @@ In scan shift only the scan inputs ``smp_d[7:0]`` and the test port keep a windo
 ==============  =============  ==========  =========
 Input           Clock edge     Setup (ns)  Hold (ns)
 ==============  =============  ==========  =========
-``capture_wr``  ring_clk rise  4.59        -0.79
-``select_wir``  ring_clk rise  6.32        -0.86
-``smp_d[7:0]``  smp_clk fall   0.37        --
-``smp_d[7:0]``  smp_clk rise   3.37        -0.81
-``update_wr``   ring_clk rise  5.67        -0.85
-``wrstn``       ring_clk rise  5.24        -0.79
-``wsi``         ring_clk rise  3.55        -0.80
+``capture_wr``  ring_clk rise  3.62        -0.85
+``select_wir``  ring_clk rise  5.91        -0.89
+``smp_d[7:0]``  smp_clk fall   0.36        --
+``smp_d[7:0]``  smp_clk rise   3.41        -0.46
+``update_wr``   ring_clk rise  4.54        -0.42
+``wrstn``       ring_clk rise  6.89        -0.79
+``wsi``         ring_clk rise  4.02        -0.86
 ==============  =============  ==========  =========
 
 ==================  =============  ================  ===============
 Output              Clock edge     Valid after (ns)  Held after (ns)
 ==================  =============  ================  ===============
-``ring_out``        ring_clk rise  6.80              2.32
-``ring_sync_out``   ring_clk rise  6.83              2.32
-``rpt_data[15:0]``  smp_clk rise   6.98              2.24
-``rpt_last``        smp_clk rise   6.87              2.29
-``rpt_valid``       smp_clk rise   6.78              2.28
-``wso``             ring_clk rise  6.71              2.22
+``ring_out``        ring_clk rise  6.83              2.24
+``ring_sync_out``   ring_clk rise  6.84              2.24
+``rpt_data[15:0]``  smp_clk rise   6.84              2.19
+``rpt_last``        smp_clk rise   6.63              2.22
+``rpt_valid``       smp_clk rise   6.69              2.23
+``wso``             ring_clk rise  6.67              2.19
 ==================  =============  ================  ===============
 
 Bounded by a maximum delay, with no window: ``az[11:0]``, ``mode_c``, ``ring_in``, ``ring_sync_in``, ``rpt_ready``, ``smp_d[14:8]``, ``trig``.
@@ -1147,30 +1151,30 @@ In the capture mode of the sign-off the clocks run at their functional periods, 
 ================  =============  ==========  =========
 Input             Clock edge     Setup (ns)  Hold (ns)
 ================  =============  ==========  =========
-``az[11:0]``      smp_clk rise   1.08        0.39
-``capture_wr``    ring_clk rise  4.59        -0.79
-``mode_c``        smp_clk rise   0.71        0.26
-``ring_in``       ring_clk rise  3.41        -0.78
-``ring_sync_in``  ring_clk rise  4.00        -0.81
-``rpt_ready``     smp_clk rise   9.45        -0.55
-``select_wir``    ring_clk rise  6.22        -0.86
-``smp_d[14:0]``   smp_clk fall   2.82        0.77
-``smp_d[14:0]``   smp_clk rise   3.37        0.82
-``trig``          smp_clk rise   0.70        0.26
-``update_wr``     ring_clk rise  5.67        -0.85
-``wrstn``         ring_clk rise  5.24        -0.79
-``wsi``           ring_clk rise  3.55        -0.80
+``az[11:0]``      smp_clk rise   1.23        0.50
+``capture_wr``    ring_clk rise  3.62        -0.86
+``mode_c``        smp_clk rise   0.39        0.53
+``ring_in``       ring_clk rise  3.24        -0.83
+``ring_sync_in``  ring_clk rise  3.54        -0.72
+``rpt_ready``     smp_clk rise   10.25       -0.53
+``select_wir``    ring_clk rise  5.91        -0.89
+``smp_d[14:0]``   smp_clk fall   2.74        0.75
+``smp_d[14:0]``   smp_clk rise   3.41        0.87
+``trig``          smp_clk rise   0.95        0.05
+``update_wr``     ring_clk rise  4.54        -0.42
+``wrstn``         ring_clk rise  6.89        -0.79
+``wsi``           ring_clk rise  4.02        -0.97
 ================  =============  ==========  =========
 
 ==================  =============  ================  ===============
 Output              Clock edge     Valid after (ns)  Held after (ns)
 ==================  =============  ================  ===============
-``ring_out``        ring_clk rise  6.80              2.32
-``ring_sync_out``   ring_clk rise  6.83              2.32
-``rpt_data[15:0]``  smp_clk rise   6.98              2.24
-``rpt_last``        smp_clk rise   6.87              2.29
-``rpt_valid``       smp_clk rise   6.78              2.28
-``wso``             ring_clk rise  6.71              2.22
+``ring_out``        ring_clk rise  6.83              2.24
+``ring_sync_out``   ring_clk rise  6.84              2.24
+``rpt_data[15:0]``  smp_clk rise   6.84              2.19
+``rpt_last``        smp_clk rise   6.63              2.22
+``rpt_valid``       smp_clk rise   6.69              2.23
+``wso``             ring_clk rise  6.67              2.19
 ==================  =============  ================  ===============
 
 Bounded by a maximum delay, with no window: ``rst_n``.
@@ -1183,31 +1187,31 @@ During BIST the test port and the functional ports are timed as the next tables 
 ================  =============  ==========  =========
 Input             Clock edge     Setup (ns)  Hold (ns)
 ================  =============  ==========  =========
-``az[11:0]``      smp_clk rise   1.08        0.39
-``capture_wr``    ring_clk rise  5.78        -0.61
-``mode_c``        smp_clk rise   0.71        0.26
-``ring_in``       ring_clk rise  3.41        -0.78
-``ring_sync_in``  ring_clk rise  4.00        -0.81
-``rpt_ready``     smp_clk rise   9.45        -0.55
-``select_wir``    ring_clk rise  7.07        -0.86
-``shift_wr``      ring_clk rise  5.99        -0.69
-``smp_d[14:0]``   smp_clk fall   2.82        0.77
-``smp_d[14:0]``   smp_clk rise   3.37        0.82
-``trig``          smp_clk rise   0.70        0.26
-``update_wr``     ring_clk rise  5.67        -0.85
-``wrstn``         ring_clk rise  5.24        -0.79
-``wsi``           ring_clk rise  3.41        -0.79
+``az[11:0]``      smp_clk rise   1.23        0.50
+``capture_wr``    ring_clk rise  6.85        -0.85
+``mode_c``        smp_clk rise   0.39        0.53
+``ring_in``       ring_clk rise  3.24        -0.83
+``ring_sync_in``  ring_clk rise  3.54        -0.72
+``rpt_ready``     smp_clk rise   10.25       -0.53
+``select_wir``    ring_clk rise  7.63        -0.83
+``shift_wr``      ring_clk rise  6.79        -0.87
+``smp_d[14:0]``   smp_clk fall   2.74        0.75
+``smp_d[14:0]``   smp_clk rise   3.41        0.87
+``trig``          smp_clk rise   0.95        0.05
+``update_wr``     ring_clk rise  4.54        -0.35
+``wrstn``         ring_clk rise  6.89        -0.79
+``wsi``           ring_clk rise  3.81        -0.86
 ================  =============  ==========  =========
 
 ==================  =============  ================  ===============
 Output              Clock edge     Valid after (ns)  Held after (ns)
 ==================  =============  ================  ===============
-``ring_out``        ring_clk rise  6.80              2.32
-``ring_sync_out``   ring_clk rise  6.83              2.32
-``rpt_data[15:0]``  smp_clk rise   6.98              2.24
-``rpt_last``        smp_clk rise   6.87              2.29
-``rpt_valid``       smp_clk rise   6.78              2.28
-``wso``             ring_clk rise  6.71              2.22
+``ring_out``        ring_clk rise  6.83              2.24
+``ring_sync_out``   ring_clk rise  6.84              2.24
+``rpt_data[15:0]``  smp_clk rise   6.84              2.19
+``rpt_last``        smp_clk rise   6.63              2.22
+``rpt_valid``       smp_clk rise   6.69              2.23
+``wso``             ring_clk rise  6.67              2.19
 ==================  =============  ================  ===============
 
 Bounded by a maximum delay, with no window: ``rst_n``.
