@@ -883,8 +883,8 @@ The observation registers have no reset and no functional reader, and
 are read only through the scan chains. The trees and their inputs are
 given in the design specification, section 6.4. In the layout each tree
 input reads the net at its macro pin, past the buffers and hold delay
-cells in front of the pin, except 36 on nets that two pins of one macro
-share and a few that the flow keeps further up for setup in capture or
+cells in front of the pin, except 35 on nets that two pins of one macro
+share (run r35) and a few that the flow keeps further up for setup in capture or
 for the pin's slew. Note that functional
 traffic run under SCAN does not reach the macros either, which the
 testpoints run of section 7.6 relies on.
@@ -941,9 +941,9 @@ A spare gate can drive a wire of up to 320 um, its reach, within 10% of
 the ``clk_core`` period at the slow corner. The grid keeps the cells of
 the decoder, correlator and south bands within that Manhattan distance
 of a cluster centre, but for the few cells in the strip between the
-pulse store and the hit row, which lie up to 350 um away. The channels
-beside the macro rows hold no cluster, and their bus repeaters lie up to
-480 um from one. The reach is derived in the design specification,
+pulse store and the hit row, which lie up to 340 um away (run r35). The
+channels beside the macro rows hold no cluster, and their bus repeaters
+lie up to 477 um from one. The reach is derived in the design specification,
 section 7.5.
 
 8. Sign-off state
