@@ -57,6 +57,7 @@ early: place
 # The function checks, the test point probe, the word queue cases'
 # control run, the pattern generator's known answer, the flow through
 # placement, the equivalence of its netlist, the observation trees, early
-# sign-off of all four modes, the floorplan check and the scan chain check
+# sign-off of all four modes, the floorplan check, the scan chain check
+# and the control of the TopMetal2 space check
 ci: check_cases bench bench_probe bench_control atpg_check place equiv obs_trees obs_trees_control early \
-    check_floorplan scan_check
+    check_floorplan scan_check tm2_space_control

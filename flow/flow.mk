@@ -389,7 +389,7 @@ SIGNOFF_RC      = rc
 SIGNOFF_PATTERN_CHECKS = handoff_patterns capture_sim fault_inject capture_sim_timed
 SIGNOFF_LAYOUT_CHECKS  = check_floorplan equiv scan_check scan_shift obs_trees_routed atpg_check \
                          handoff_layout timing_margin tester_timing
-SIGNOFF_NETLIST_CHECKS = xstate xstate_netlist bist_netlist_sim ir_drop clock_tree board_pads signal_layers \
+SIGNOFF_NETLIST_CHECKS = xstate xstate_netlist bist_netlist_sim ir_drop clock_tree board_pads signal_layers tm2_space \
                          xstate_netlist_timed bist_netlist_timed scan_shift_timed
 SIGNOFF_REPORT_CHECKS  = bist_netlist
 

@@ -27,9 +27,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------
 
 # The ring lies in the 60 um gap between core and pads. The supply
-# pads are joined to it after the grid is built (pad_straps.tcl).
+# pads are joined to it after the grid is built (pad_straps.tcl). Its
+# halves are 5 um apart, the kit's least space beside a TopMetal2 line
+# wider than 5 um over a run of more than 50 um (rule TM2.bR).
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings 4.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings 5.0 \
   -core_offsets 8.0
 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring

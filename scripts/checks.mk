@@ -22,6 +22,11 @@ LAYOUT_DEF := $(CHECKS_ROOT)/$(shell python3 -c 'import tomllib, sys; \
                 print(tomllib.load(open(sys.argv[1], "rb"))["files"]["def"])' $(CHECKS_CONFIG))
 endif
 
+ifndef LAYOUT_GDS
+LAYOUT_GDS := $(CHECKS_ROOT)/$(shell python3 -c 'import tomllib, sys; \
+                print(tomllib.load(open(sys.argv[1], "rb"))["files"]["gds"])' $(CHECKS_CONFIG))
+endif
+
 CHECKS_KIT      = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECKS_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECKS_SRAMS    = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -256,15 +261,22 @@ margin_mode   = $(firstword $(subst _, ,$(1)))
 margin_corner = $(lastword $(subst _, ,$(1)))
 
 # ------------------------------------------------------------------
+# TopMetal2 space beside wide lines
+# ------------------------------------------------------------------
+
+TM2_SPACE_DIR = $(CHECKS_BUILD)/tm2_space
+TM2_SPACE     = $(CHECKS_TIMEOUT) 600 $(PYTHON_EXE) $(CHECKS_DIR)/tm2_space.py
+
+# ------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------
 
 .PHONY: checks xstate xstate_netlist bist_netlist_sim ir_drop clock_tree bist_netlist \
         board_pads signal_layers sdf xstate_netlist_timed bist_netlist_timed scan_shift_timed \
-        timing_margin $(MARGIN_RUNS)
+        timing_margin $(MARGIN_RUNS) tm2_space tm2_space_control
 
 checks: xstate xstate_netlist bist_netlist_sim ir_drop clock_tree bist_netlist board_pads signal_layers \
-        xstate_netlist_timed bist_netlist_timed scan_shift_timed
+        tm2_space xstate_netlist_timed bist_netlist_timed scan_shift_timed
 
 xstate:
 	$(call checks_sim,$(XSTATE_DIR),rtl,$(CHECKS_RTL) $(XSTATE_TB),xstate_tb,,XSTATE,XSTATE PASS)
@@ -316,6 +328,18 @@ board_pads:
 
 signal_layers:
 	$(CHECKS_TIMEOUT) 600 python3 $(CHECKS_DIR)/signal_layers_check.py $(LAYOUT_DEF)
+
+tm2_space:
+	mkdir -p $(TM2_SPACE_DIR)
+	set -o pipefail; $(TM2_SPACE) $(LAYOUT_GDS) | tee $(TM2_SPACE_DIR)/final.txt
+
+# Two 12 um lines 4 um apart must give exactly one marker
+tm2_space_control:
+	mkdir -p $(TM2_SPACE_DIR)
+	$(TM2_SPACE) --draw-control $(TM2_SPACE_DIR)/control.gds
+	$(TM2_SPACE) $(TM2_SPACE_DIR)/control.gds --top control > $(TM2_SPACE_DIR)/control.txt; \
+	  status=$$?; cat $(TM2_SPACE_DIR)/control.txt; \
+	  test $$status -eq 1 && grep -q "^TM2_SPACE FAIL 1 markers" $(TM2_SPACE_DIR)/control.txt
 
 sdf: $(foreach corner,$(TIMED_CORNERS),$(SDF_DIR)/$(corner).sdf)
 
