@@ -7,7 +7,9 @@ ATPG_ROOT     := $(abspath $(ATPG_DIR)/..)
 ATPG_BUILD    ?= $(ATPG_ROOT)/build/dft/atpg
 ATPG_THREADS  ?= 8
 ATPG_SEED     ?= 1
-ATPG_TIMEOUT  ?= 3600
+# Beside the whole sign-off run, the generator and its grading of the
+# shift faults took just over an hour on a 15-core host
+ATPG_TIMEOUT  ?= 10800
 ATPG_CXX      ?= g++
 ATPG_CXXFLAGS ?= -std=c++17 -O2 -Wall -Wextra
 
