@@ -385,3 +385,27 @@ A record of each run lies beside this file.
      - 0 markers; SIGNOFF OPEN on the two ``tool:`` rows, figures
        recorded, every own step passed
      - 61.9% of the core, 990,015 um2 cells, test coverage 95.24%
+   * - r36
+     - 8823810, 0f6be8e
+     - release 1.6 rebuilt; the kit's TopMetal rules with recommended
+       rules on its GDS; TopMetal2 space check; layout with the ring
+       halves 5 um apart to GDS
+     - not timed
+     -
+     -
+     - none
+     - TM2.bR: 2 markers on release 1.6 by the own check, 0 by the
+       kit's deck; 0 on the new layout
+     - cells placed as in r35, 5 nets routed differently
+   * - r37
+     - 0f6be8e, d23663a (release 1.7, cut)
+     - release run: clean checkout to GDS, whole sign-off with
+       ``--record``, own checks, hand-off; pattern lane again at
+       d23663a after the generator's time-out
+     - 0.000 (latch); 0.614 to flip-flops
+     - 0.00
+     - +0.113 (fast)
+     - none
+     - 0 markers, TM2.bR 0 by the own check; SIGNOFF OPEN on the two
+       ``tool:`` rows, figures recorded equal to r35's
+     - 61.9% of the core, 990,015 um2 cells, test coverage 95.24%
