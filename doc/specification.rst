@@ -932,7 +932,9 @@ beside the macro rows is held low.
 --------------
 
 The core ring lies in the 60 um gap, on TopMetal1 and TopMetal2, 12 um
-wide and 4 um apart, and is joined to the core supply pads. TopMetal1
+wide and 5 um apart, and is joined to the core supply pads. The space
+is the kit's recommended least space beside a TopMetal2 line wider than
+5 um over a run of more than 50 um (rule TM2.bR). TopMetal1
 straps run north to south and TopMetal2 straps east to west, in 4 um
 pairs every 60.48 um. Metal5 straps, 2.2 um pairs every 39.6 um, cross
 each macro to reach its Metal4 supply pins, and Metal1 rails run on every
