@@ -23,7 +23,7 @@ sign-off.
 
 The hand-off holds the views in the next table, all of the one flat level
 ``wantage_pex`` and all written by ``make handoff`` from the final layout
-of release 1.6, in its release run r35. The spare cell list is new with
+of release 1.7, in its release run r37. The spare cell list is new with
 release 1.3. The column on the right gives what each view was compared
 with.
 
@@ -91,7 +91,7 @@ with.
        ``wantage_pex_coverage.rst``, the faults by class, the coverage
        and the test points (section 7.4)
      - the project's pattern generator (``dft/atpg``) on the final
-       netlist, the chain file and the procedure, run r35
+       netlist, the chain file and the procedure, run r37
      - the load, capture and unload simulation of the routed netlist
        (section 7.4): every pattern without delays, 45 with the
        layout's delays at slow and fast, and 526 faults injected at
@@ -145,7 +145,7 @@ the activity of a March C- run on the routed netlist, in which every
 macro is accessed through its BIST port in every cycle. The pads' own
 power is left out, because they draw it from their own rings, and the
 leakage of the decap cells is counted in both. The next table gives the
-two loads of the release run of release 1.6, r35.
+two loads of the release run of release 1.7, r37.
 
 ===================  ==========  ==========  ======================
 Load                 Core power  In macros   Current at 1.25 times
@@ -165,13 +165,13 @@ simulation.
 The drop is solved on the layout's supply grid with the resistances of
 the flow's technology views. Each rail is fed where its TopMetal2 wiring
 lies on a core supply pad, and every one of the 12 pads is joined. The
-next table gives the worst drop on each rail in run r35.
+next table gives the worst drop on each rail in run r37.
 
 ====  ================  ===============  =======
 Rail  BIST x 1.25       Workload x 1.25  Limit
 ====  ================  ===============  =======
-VDD   7.60 mV (0.63%)   2.35 mV (0.20%)  24 mV
-VSS   8.21 mV (0.68%)   2.41 mV (0.20%)  24 mV
+VDD   7.58 mV (0.63%)   2.35 mV (0.20%)  24 mV
+VSS   8.20 mV (0.68%)   2.41 mV (0.20%)  24 mV
 ====  ================  ===============  =======
 
 The drop in the package and on the board is outside these figures and
@@ -181,24 +181,24 @@ adds to them, so the system's supply budget must leave room for both.
 ----------------
 
 The next table gives the current that each core supply pad carries at
-1.25 times the BIST load in run r35, by side and slot as in section 4.
-The pads of each rail together carry 125.92 mA, against a load current
-of 125.93 mA.
+1.25 times the BIST load in run r37, by side and slot as in section 4.
+The VDD pads together carry 125.91 mA and the VSS pads 125.93 mA,
+against a load current of 125.93 mA.
 
 =========  =====  ====  ==========
 Pad        Side   Slot  Current
 =========  =====  ====  ==========
-VDD        West   0     10.76 mA
-VDD        West   15    25.05 mA
-VDD        North  16    30.05 mA
-VDD        East   0     23.43 mA
-VDD        East   23    17.36 mA
-VDD        South  2     19.27 mA
-VSS        West   1     21.25 mA
+VDD        West   0     10.88 mA
+VDD        West   15    24.94 mA
+VDD        North  16    30.28 mA
+VDD        East   0     23.30 mA
+VDD        East   23    17.26 mA
+VDD        South  2     19.25 mA
+VSS        West   1     21.23 mA
 VSS        West   17    27.48 mA
-VSS        North  17    15.52 mA
-VSS        East   1     26.64 mA
-VSS        East   24    24.40 mA
+VSS        North  17    15.51 mA
+VSS        East   1     26.68 mA
+VSS        East   24    24.39 mA
 VSS        South  3     10.64 mA
 =========  =====  ====  ==========
 
@@ -207,13 +207,13 @@ VSS        South  3     10.64 mA
 
 The layout fills every row gap of four sites or more with the kit's
 decap cells, after the repairs on the detailed routes. Releases 1.0 to
-1.2 held none. The next table gives the decap of release 1.6 in run r35,
+1.2 held none. The next table gives the decap of release 1.7 in run r37,
 counted from the cells of the drop check's loads, with the capacitance
 and leakage that the decap deck gives for each cell at the typical
 corner.
 
 ===========================  =================================
-Item                         Release 1.6 (r35)
+Item                         Release 1.7 (r37)
 ===========================  =================================
 ``sg13g2_decap_8``           52,161 cells
 ``sg13g2_decap_4``           8,835 cells
@@ -420,7 +420,7 @@ the falling edge of its one tester clock.
 ---------------
 
 The design has eight scan chains of 1,077 registers each, with 18 lockup
-latches at the changes of clock or edge (run r35). The 8,616 scan
+latches at the changes of clock or edge (run r37). The 8,616 scan
 flip-flops include the 128 observation registers of the SRAM test points
 (section 7.7) and the overflow gap register of the sample FIFO
 (``u_sample_fifo.overflow_gap``), which lies on chain 0. The chains of
@@ -498,8 +498,8 @@ capture     1       the capture clock  0         none
 ==========  ======  =================  ========  ==========================
 
 The shift count is the chain length that the pattern file gives. On the
-layout of release 1.6 it is 1,077, and a capture pattern takes 1,080
-tester cycles (run r35). Those of releases 1.3 and 1.5 give 1,076 and
+layout of release 1.7 it is 1,077, and a capture pattern takes 1,080
+tester cycles (run r37). Those of releases 1.3 and 1.5 give 1,076 and
 1,079 (runs r22 and r32). Release 1.2's pattern file (run r18) gives
 1,060, so its patterns shift 1,060 times and take 1,063 cycles.
 
@@ -590,7 +590,7 @@ tester's delays on the routed layout, at slow and fast. The release of
 ``rst_n`` reaches 3,018 register resets and 39 clock gate enables, and
 the scan enable ``shift_wr`` reaches 8,698 scan enable pins. The resets
 of the 58 spare flip-flops are tied low and count as held. The next
-table gives the worst slack of each check in run r35.
+table gives the worst slack of each check in run r37.
 
 ===================  ==================  =========  =========
 Check                Edge                Slow (ns)  Fast (ns)
@@ -659,14 +659,14 @@ in the setup cycle and at the capture edge (118,998 pin values).
 Transition faults and at-speed capture are not covered.
 
 Release 1.3 added the SRAM test points, reset patterns and the spare
-cells. On the layout of release 1.6 (run r35) the generator made 1,795
+cells. On the layout of release 1.7 (run r37) the generator made 1,795
 patterns: the chain test, 1,202 of ``clk_core``, 234 of ``smp_clk``, 347
 of ``ring_clk`` and 11 reset patterns, 77.6 ms of tester time. Test
 coverage is 95.24% (95.07% of the collapsed faults) and fault coverage
 91.80%, of 377,902 faults, as the next table gives against release 1.2.
 
 ==========================================  ===========  =================
-Class                                       Release 1.2  Release 1.6 (r35)
+Class                                       Release 1.2  Release 1.7 (r37)
 ==========================================  ===========  =================
 Detected by a capture or reset pattern      224,677      257,286
 Detected in the shift cycles (DC)           82,181       89,642
@@ -679,7 +679,7 @@ All                                         349,634      377,902
 ==========================================  ===========  =================
 
 The faults of the 377 spare cells form a class of their own (UD-SPARE,
-2,204, the same as in releases 1.3 and 1.5), outside the test
+2,204, the same as in releases 1.3, 1.5 and 1.6), outside the test
 coverage's denominator. The procedure holds no ``load_value`` record, and
 the generator still checks every macro select pin at every capture edge.
 The faults still lost at the macros
@@ -721,7 +721,7 @@ The patterns are checked on the routed netlist (``make capture_sim``,
        chain test fault at its recorded strobe (seven of them as held
        unknowns), and every undetectable fault passes
 
-On the layout of release 1.6 (run r35) all 1,795 patterns pass without
+On the layout of release 1.7 (run r37) all 1,795 patterns pass without
 delays, with 15,503,394 bits compared and none masked, since the pattern
 file expects no unknown value. The five registers of the pulse front end
 whose captures depend on the overflow gap register (``range_valid``,
@@ -729,21 +729,22 @@ whose captures depend on the overflow gap register (``range_valid``,
 of ``in_sample``) are compared in every pattern, because a chain now
 loads that register (section 7.2). Release 1.5 kept it off the chains,
 and its patterns masked 747 bits at those five registers (run r32).
-With delays, 45 patterns pass at slow and fast, reset patterns among
-them, with no timing check failed in a capture window (777,288 bits
-compared, none masked). Every check that fails outside the windows is a
-setup check on a scan flip-flop's ``D``, and a reset pattern whose
-``rst_n`` rises at 37 ns fails. Fault injection passes 526 faults: 410
-detected by capture and reset patterns, with shares in the observation
-registers and their trees, the select gates and bypass multiplexers and
-the register resets, 40 chain test faults, 36 shift-frame credits (6 on
-registers beside a change of clock or fed by another clock) and 40
-undetectable faults.
+With delays, on the layout of release 1.7 (run r37), 45 patterns pass
+at slow and fast, reset patterns among them, with no timing check failed
+in a capture window (777,288 bits compared, none masked). Every check
+that fails outside the windows is a setup check on a scan flip-flop's
+``D``, and a reset pattern whose ``rst_n`` rises at 37 ns fails. Fault
+injection on release 1.7 (run r37) passes 526 faults: 410 detected by
+capture and reset patterns, with shares in the observation registers and
+their trees, the select gates and bypass multiplexers and the register
+resets, 40 chain test faults, 36 shift-frame credits (6 on registers
+beside a change of clock or fed by another clock) and 40 undetectable
+faults.
 
 The checks that fail outside the windows come from crossings between
 clocks that are asynchronous in function and pulse together while
 shifting, as the next list gives (capture simulation with delays of run
-r35, counted by register from its check reports):
+r37, counted by register from its check reports, the same as in r35):
 
 - 1,353,470 of the 1,514,390 at slow (78 registers) and 81,829 of the
   290,515 at fast (5 registers) are on the core copy of the control
@@ -804,7 +805,7 @@ BIST_FAULT, and shifts 16 bits with a known pattern behind the status
 to check its length. It first reads done 45.8 us after it starts to poll,
 on the RTL and on the routed netlist (r16). The BIST netlist simulation
 drives the same sequence for BIST alone and reads 0x001 50.0 us after the
-load (r16, and the same in r35).
+load (r16, and the same in r37).
 
 7.6 Leaving test mode
 ---------------------
@@ -864,7 +865,7 @@ registers take ``din``.
 Each SRAM wrapper takes ``scan_mode`` from the test port, which is high
 only under SCAN. The wrapper then holds its macro deselected, bypasses
 its read data and compacts its input pins into observation registers,
-as the next table gives for the layout of release 1.6 (run r35).
+as the next table gives for the layout of release 1.7 (run r37).
 
 ======================  ====================================================
 Test point              Under SCAN
@@ -884,7 +885,7 @@ are read only through the scan chains. The trees and their inputs are
 given in the design specification, section 6.4. In the layout each tree
 input reads the net at its macro pin, past the buffers and hold delay
 cells in front of the pin, except 35 on nets that two pins of one macro
-share (run r35) and a few that the flow keeps further up for setup in capture or
+share (run r37) and a few that the flow keeps further up for setup in capture or
 for the pin's slew. Note that functional
 traffic run under SCAN does not reach the macros either, which the
 testpoints run of section 7.6 relies on.
@@ -900,8 +901,8 @@ registers hold their values. This was proved against the RTL of release
 ---------------
 
 The core holds 377 spare cells for a metal-only change, in 29 clusters
-on a grid over the cell bands (run r35, the same as in releases 1.3 and
-1.5).
+on a grid over the cell bands (run r37, the same as in releases 1.3,
+1.5 and 1.6).
 Each cluster contains the cells of the next table, so the core holds 29
 of each gate, 58 flip-flops and 87 tie cells.
 
@@ -941,7 +942,7 @@ A spare gate can drive a wire of up to 320 um, its reach, within 10% of
 the ``clk_core`` period at the slow corner. The grid keeps the cells of
 the decoder, correlator and south bands within that Manhattan distance
 of a cluster centre, but for the few cells in the strip between the
-pulse store and the hit row, which lie up to 340 um away (run r35). The
+pulse store and the hit row, which lie up to 340 um away (run r37). The
 channels beside the macro rows hold no cluster, and their bus repeaters
 lie up to 477 um from one. The reach is derived in the design specification,
 section 7.5.
@@ -949,21 +950,29 @@ section 7.5.
 8. Sign-off state
 =================
 
-The design is not signed off. Release 1.6 was cut by the release run
-r35, ``make signoff`` from a clean checkout of commit f4c1f77 with an
-empty build folder, which passed every step of the project's own and
-read SIGNOFF OPEN: 27 checks of the sign-off command pass, routing and
-electrical are open, and frozen, rebuilt, levels, faults and record do
-not apply. The two open items are the two ``tool:`` rows of the pending
-list, faults of the sign-off command with the project's own check beside
-each: the slew of the output bond pads into 10 pF (2.81, 1.83 and
-1.30 ns at slow, typical and fast) and the 63 bond-pad port terminals
-counted as routing on TopMetal2. Both were tried again in r35 with the
-same figures. The record check does not apply because the run recorded
-its 16 figures in ``runs/signoff.csv``. The layout of r35 is the one
-that run r34 built at commit 04af468, byte for byte.
+The design is not signed off. The release run of release 1.7 is r37,
+``make signoff`` from a clean checkout of commit 0f6be8e with an empty
+build folder, which read SIGNOFF OPEN: 27 checks of the sign-off command
+pass, routing and electrical are open, and frozen, rebuilt, levels,
+faults and record do not apply. The pattern generator ran into its
+time-out of 3600 s on the first try, because the host is slower than
+that of r35. The time-out was raised to 3 hours (commit d23663a) and the
+four steps of the pattern lane (``handoff_patterns``, ``capture_sim``,
+``fault_inject`` and ``capture_sim_timed``) were run again on the same
+build, where all four passed. Every other step of the project's own
+passed at the first try.
 
-The next table gives every item of sign-off and its state in run r35.
+The two open items are the two ``tool:`` rows of the pending list,
+faults of the sign-off command with the project's own check beside each:
+the slew of the output bond pads into 10 pF (2.81, 1.83 and 1.30 ns at
+slow, typical and fast) and the 63 bond-pad port terminals counted as
+routing on TopMetal2. Both were tried again in r37 with the same
+figures. The record check does not apply because the
+run recorded its 16 figures in ``runs/signoff.csv``, where they equal
+those of r35. The layout of r37 is the one that run r36 built at
+commit 0f6be8e, byte for byte (routed DEF MD5 6b1b6f21...).
+
+The next table gives every item of sign-off and its state in run r37.
 
 .. list-table::
    :header-rows: 1
@@ -1011,8 +1020,12 @@ The next table gives every item of sign-off and its state in run r35.
      - 0.63% on VDD and 0.68% on VSS at 1.25 times the 120.89 mW BIST
        load, fed at all twelve core supply pads (own check, section 3).
    * - DRC, LVS, antennas
-     - The kit's main, density and extra rules leave no marker, LVS and
-       antennas pass.
+     - The kit's main, density and extra rules leave no marker. The kit's
+       recommended rule TM2.bR (5.0 um beside a TopMetal2 line wider than
+       5.0 um over a parallel run of more than 50 um) cannot be reported
+       by the kit's deck, and is held by the own tm2_space check on the
+       final GDS, with 0 markers (r37). Release 1.6 broke it at two sites
+       of the core ring (r36). LVS and antennas pass.
    * - BIST on the routed netlist
      - March C- passes on all 11 macros in the sign-off's gate simulation
        and in the own runs, without delays and with the layout's delays
@@ -1025,9 +1038,10 @@ The next table gives every item of sign-off and its state in run r35.
        equal to the chain file line for line.
    * - Stuck-at patterns
      - 1,795 patterns at 95.24% test coverage. All pass the zero-delay
-       simulation of the routed netlist with no bit masked, 45 pass with
-       the layout's delays at slow and fast, and 526 injected faults fail
-       or pass where the generator recorded them (section 7.4).
+       simulation of the routed netlist with no bit masked, and 526
+       injected faults fail or pass where the generator recorded them.
+       On the layout of release 1.7 (r37), 45 passed with the layout's
+       delays at slow and fast (section 7.4).
 
 9. Port timing by mode
 ======================
@@ -1038,13 +1052,13 @@ are the worst over the bits of a bus, both data edges and the slow and
 fast corners, from flat timing of the routed layout in the open timer,
 on the sign-off extraction of each corner and with the 5% derates of the
 constraints, one session for each mode and corner (``make handoff``, in
-the release run of release 1.6, r35). Setup is the time that an input
+the release run of release 1.7, r37). Setup is the time that an input
 must be valid before the clock edge and hold the time that it must stay
 after it, so a negative hold may change before the edge. Outputs are
 valid at the pin into 10 pF at most the first figure after the edge, and
 stay at least the second. The tables of sections 9.2 to 9.5 are
 generated by ``flow/port_modes.py`` from the port timing of the hand-off
-of r35.
+of r37.
 
 9.1 Liberty against flat timing
 -------------------------------
@@ -1058,7 +1072,7 @@ when a port is missing from either side or a figure differs by more than
 clock-to-output was taken with the 5% derates that a reading design
 applies to it. The next table gives the largest difference of each kind,
 over 297 arcs of 60 ports at each corner, in the release run of release
-1.6 (r35), to the four decimals of the comparison report. Where several
+1.7 (r37), to the four decimals of the comparison report. Where several
 ports share the largest figure, the table names one of them.
 
 ============  ===========================  =========================
@@ -1233,6 +1247,18 @@ holds the drop flag until the core has acknowledged the run (section
 chains hold 1,077 registers each, the overflow gap register included,
 against 1,076 in release 1.5.
 
+Release 1.7 is the layout of release 1.6 with the two halves of the core
+ring 5 um apart in place of 4 um. At 4 um the ring broke the kit's
+recommended rule TM2.bR on its north and south sides, which the kit's
+deck cannot report (section 8). The outer VDD ring moves out by 1 um,
+and the core, the inner VSS ring and the stripes stay where they were.
+Every cell is placed as in release 1.6, and 5 of 55,554 signal nets are
+routed differently, each by a jog of at most 2.1 um under the ring. The
+RTL, the scan chains, the patterns and the timing are those of release
+1.6, and the sign-off's 16 recorded figures are unchanged. The static
+drop moves by 0.02 mV at most and each pad current by 0.23 mA at most
+(section 3).
+
 10.1 Counter and overflow gap
 -----------------------------
 
@@ -1252,7 +1278,7 @@ table gives what a host reads in each overflow case, against releases
    * - Case
      - Release 1.3
      - Release 1.5
-     - Release 1.6
+     - Releases 1.6 and 1.7
    * - N samples dropped with ``clk_core`` running
      - FIFO_OVERFLOW rises by N
      - rises by 1 for each run of drops
@@ -1302,7 +1328,7 @@ section 9.2 drops nothing, and a longer one gives a counted overflow with
 the range invalid.
 
 Release 1.3 bounded the release of ``wrstn`` by a maximum delay alone.
-Releases 1.5 and 1.6 time it for recovery and removal against ``ring_clk`` at
+Releases 1.5 to 1.7 time it for recovery and removal against ``ring_clk`` at
 every register of the test port, in every mode, so a board or tester
 must release ``wrstn`` in the window of the interface's pin table. No
 other register, port or timing changes.
@@ -1313,7 +1339,7 @@ other register, port or timing changes.
 Release 1.4 made the overflow change of section 10.1 on the metal and
 via layers of release 1.3 alone, with nine spare cells. It was built and
 signed off to SIGNOFF OPEN (runs r27 to r29) but never cut, and releases
-1.5 and 1.6 take its place. Its patches, flow variant, sign-off configuration
+1.5 to 1.7 take its place. Its patches, flow variant, sign-off configuration
 and checks (``eco/``, ``flow/eco.mk``, ``flow/eco_*``,
 ``scripts/mask_compare.*``, ``signoff/wantage_pex_eco.toml``) run at
 commit 12f9005 and are outside the build.
