@@ -409,3 +409,14 @@ A record of each run lies beside this file.
      - 0 markers, TM2.bR 0 by the own check; SIGNOFF OPEN on the two
        ``tool:`` rows, figures recorded equal to r35's
      - 61.9% of the core, 990,015 um2 cells, test coverage 95.24%
+   * - r38
+     - 727b3e1
+     - the kit's deck on four drawn pairs of lines, tables
+       ``topmetal2`` and ``metaln``, recommended rules on
+     - not timed
+     -
+     -
+     - not routed
+     - TM2.bR and M2.e: 1 marker for a narrow line beside a wide one,
+       0 for two wide lines
+     - no layout of the chip
