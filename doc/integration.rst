@@ -1022,10 +1022,10 @@ The next table gives every item of sign-off and its state in run r37.
    * - DRC, LVS, antennas
      - The kit's main, density and extra rules leave no marker. The kit's
        recommended rule TM2.bR (5.0 um beside a TopMetal2 line wider than
-       5.0 um over a parallel run of more than 50 um) cannot be reported
-       by the kit's deck, and is held by the own tm2_space check on the
-       final GDS, with 0 markers (r37). Release 1.6 broke it at two sites
-       of the core ring (r36). LVS and antennas pass.
+       5.0 um over a parallel run of more than 50 um), which the kit's
+       deck misses between two wide lines, is held by the own tm2_space
+       check on the final GDS, with 0 markers (r37). LVS and antennas
+       pass.
    * - BIST on the routed netlist
      - March C- passes on all 11 macros in the sign-off's gate simulation
        and in the own runs, without delays and with the layout's delays
@@ -1250,8 +1250,9 @@ against 1,076 in release 1.5.
 Release 1.7 is the layout of release 1.6 with the two halves of the core
 ring 5 um apart in place of 4 um. At 4 um the ring broke the kit's
 recommended rule TM2.bR on its north and south sides, which the kit's
-deck cannot report (section 8). The outer VDD ring moves out by 1 um,
-and the core, the inner VSS ring and the stripes stay where they were.
+deck misses between two wide lines (section 8). The outer VDD ring
+moves out by 1 um, and the core, the inner VSS ring and the stripes stay
+where they were.
 Every cell is placed as in release 1.6, and 5 of 55,554 signal nets are
 routed differently, each by a jog of at most 2.1 um under the ring. The
 RTL, the scan chains, the patterns and the timing are those of release

@@ -3,11 +3,11 @@
 # ====================================================================
 """Finds TopMetal2 spaces under 5.0 um over a parallel run of more than
 50 um where at least one side is a line wider than 5.0 um (the kit's
-recommended rule TM2.bR). The kit's deck compares the layer with a part
-of itself for this rule, and such a separation check reports nothing, so
-this check measures from the edges of the wide parts to every edge of
-the layer. Exit 0 with no marker, 1 with markers, 2 when the
-layout can't be read."""
+recommended rule TM2.bR). The kit's deck reports this rule where a
+narrow line is beside a wide one, but nothing between two wide lines.
+This check measures from the edges of the wide parts to every edge of
+the layer, so it finds both cases. Exit 0 with no marker, 1 with
+markers, 2 when the layout can't be read."""
 
 import argparse
 import sys
